@@ -1,0 +1,140 @@
+Tarn-EQ design review
+=====================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second set of cases came from a later
+reading of the plan and the requirements. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. The runs are those of the verification plan (Tarn-EQ verification).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Descriptors paired with bursts by queue order. One missed grant moves
+       every later burst onto another ONU's context, and a descriptor still
+       crossing at burst start does the same.
+     - serious
+     - Descriptors carry a start window on a burst-time counter. A burst takes
+       the head descriptor only when its window holds the counter; expired
+       ones are discarded and counted; an unmatched burst runs on the default
+       context and is never stored.
+     - bench run ``grants``, compared with the model's stores and reports
+   * - The update loop had 4 cycles of spare, not 22. With the first capture
+       at cycle 18 and a 128-cycle interval, update 15 captures at 1,938 and
+       closes outside the preamble.
+     - serious
+     - Update interval of 120 cycles at three taps, loop of 110 cycles (limit
+       128), sixteenth update closing 120 cycles before the preamble ends.
+     - ``workload`` figures ``update_loop_cycles``, ``preamble_updates`` and
+       ``update_margin_cycles``, held as sign-off goals
+   * - The die did not fit. Four 55 um lanes and three 12 um channels need
+       256 um against a 250 um die.
+     - serious
+     - Die derived from the lane stacks with 8 um channels; the floorplan is
+       derived from the first synthesis.
+     - floorplan check in CI on the placed design
+   * - Insertion window with OCV. With 5% on the whole path every sink must
+       sit between 495 and 533 ps nominal; a 20 ps pin spread and an 80 ps
+       lane tree put sinks at 575 ps.
+     - serious
+     - Target 514 ps nominal, partition pins within 5 ps, lane tree spread at
+       most 25 ps, top branches trimmed to the same latency.
+     - trunk report on the routed design (not built yet)
+   * - Partition-pin matching lost to OCV on 130 ps of unshared branch.
+     - moderate
+     - Symmetric branches of equal length, latency moved into the common trim.
+     - trunk report (not built yet)
+   * - SRAM input hold. Same-edge inputs need about 7,600 hold buffers on
+       1,518 pins.
+     - moderate
+     - SRAM inputs come from falling-edge registers beside the pins.
+     - hold at the fast corner in the top's sign-off; top cell count
+   * - A runt burst after a full one stores the previous ONU's context, since
+       its end comes before its own load.
+     - moderate
+     - A burst is stored only when matched and at least 16 words long, which
+       is after its own load.
+     - bench run ``runt``
+   * - Configuration applied on arrival lands at a cycle set by the clock
+       crossing, so the model cannot match bit for bit.
+     - moderate
+     - Head descriptor prefetched; configuration goes to shadow registers
+       that take effect at the next burst start.
+     - bench run ``config``
+   * - The gate override was released with the reset, so a reset stage inside
+       a closed lane kept its value and reset the lane at the next burst.
+     - moderate
+     - Every gate stays open for 8 cycles after the reset synchronizer
+       releases; the minimum reset length includes them.
+     - bench run ``gatereset``; four-state reset simulation (not built yet)
+   * - Report overflow. The sample port has no backpressure, so one report per
+       burst cannot hold while ``m_axis_tready`` stays low.
+     - moderate
+     - Reports are dropped when the FIFO is full and counted; the count
+       travels in the next report.
+     - bench run ``backpressure``
+   * - Scan shift untimed in the flow, since OpenSTA passes no edge through a
+       clock gate whose test enable is held at 1.
+     - moderate
+     - The flow's constraints leave ``scan_en`` free.
+     - shift-mode hold at the fast corner at both levels
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Counter alignment waited in a shadow register, so a realignment loaded
+       a stale time at the next burst start, and every later burst missed its
+       window.
+     - serious
+     - Alignment is exempt from the shadow rule. It is applied when it leaves
+       its synchronizer, with the nominal crossing time added; a burst start
+       in the same cycle is matched against the old value.
+     - bench run ``align``
+   * - An alignment packet queued behind descriptors could not correct the
+       counter that held them, for instance after a ``dsp_clk`` reset alone.
+     - serious
+     - Alignment has its own crossing. Descriptors more than 2^24 cycles ahead
+       are discarded, and a full descriptor queue drops new descriptors
+       instead of stalling the stream.
+     - bench run ``align``
+   * - Holding ``scan_en`` at 1 in shift sign-off stops ``scan_clk`` at every
+       regional gate, so lane, engine and SRAM-region flops are untimed.
+     - serious
+     - The shift constraints hold the flops' scan-enable pins at 1 and leave
+       the gates' test enables free.
+     - shift-mode timing at both levels, and a check that every register's
+       clock pin has ``scan_clk`` (not built yet)
+   * - A reset of ``dsp_clk`` alone cut stream packets, and the restarted
+       parser read a payload beat as a header; a cut report lost its
+       ``tlast``.
+     - moderate
+     - Packet state lives on ``mac_clk`` and survives a ``dsp_clk`` reset;
+       the report leaving is held on ``mac_clk`` and completed.
+     - bench run ``resets``
+   * - Half-cycle SRAM paths had no allowance for the clock's duty cycle.
+     - moderate
+     - The duty cycle at the ``dsp_clk`` pin is specified as 47.5 to 52.5%,
+       and the 24 ps it can cost is added to the uncertainty of rise-to-fall
+       and fall-to-rise paths.
+     - constraints of the top; integration notes
+   * - Falling-edge flops last in a chain copy the bit of the rising-edge flop
+       before them, so a mixed chain loses one bit.
+     - moderate
+     - Falling-edge flops come first in each chain, nearest ``scan_in``.
+     - scan shift simulation with each chain's exact length (not built yet)

@@ -1,0 +1,591 @@
+Tarn-EQ specification
+=====================
+
+Tarn-EQ is the polarization tracker of a coherent burst-mode PON upstream
+receiver. Eight lane partitions each equalize one DP-QPSK symbol per
+``dsp_clk`` cycle with a 2x2 butterfly of 3-tap complex filters, slice the
+result and form the error against the pilot sequence or the decision. A
+recursive least-squares (RLS) update engine takes one lane's regressor and
+error at a time, updates the gain, the 6x6 inverse-correlation matrix P and
+the taps, and broadcasts the taps to all lanes. A burst controller loads each
+ONU's context (P and taps) from eleven single-port SRAMs at burst start and
+stores it at burst end.
+
+The block is implemented in ASAP7 at 1,062.5 MHz (941 ps) as a top level
+``tarn_eq`` that holds eight instances, ``u_lane0`` to ``u_lane7``, of one
+hardened partition ``tarn_lane``. Ports, registers and packets are given in
+the interface description (Tarn-EQ interface).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``TAPS``
+     - 3 (accepted 2 to 3)
+     - taps per filter
+   * - N
+     - 2 x ``TAPS`` = 6
+     - regressor length and order of P
+   * - I
+     - 120 at three taps, 96 at two
+     - update interval in cycles
+   * - B0
+     - 18
+     - word of the first regressor capture
+   * - D
+     - I - 18 = 102
+     - words from a regressor capture to the first word filtered with its taps
+   * - L
+     - 8
+     - lane latency, window pins to symbol and error pins
+   * - ``PREAMBLE_LEN``
+     - 2,048 (configurable, 0 to 65,535)
+     - preamble length in words
+   * - Shortest stored burst
+     - 16 words
+     -
+
+The implementation builds ``TAPS`` = 3. The rules for two taps are stated so
+that the size can move, but that variant is not built.
+
+Number formats
+--------------
+
+All values are two's complement. ``rnd(x, s)`` is ``(x + 2^(s-1)) >> s`` with
+an arithmetic shift (round half up). ``sat_n(x)`` clamps x to
+[-2^(n-1), 2^(n-1) - 1]. A complex value has its real part in the low half of
+its field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale (value = integer x scale)
+     - Range
+   * - Sample component (XI, XQ, YI, YQ)
+     - 7
+     - 2^-6
+     - [-1, 1)
+   * - Tap component
+     - 16
+     - 2^-14
+     - [-2, 2)
+   * - Symbol output component
+     - 8
+     - 2^-6
+     - [-2, 2)
+   * - Reference (pilot or decision)
+     - 8
+     - 2^-6
+     - +32 or -32
+   * - Error component
+     - 12
+     - 2^-6
+     - [-159, 160] in use
+   * - P entry component
+     - 24
+     - 2^-20
+     - [-8, 8)
+   * - Pu component, gain k component
+     - 24
+     - 2^-20
+     - [-8, 8)
+   * - lambda (``LAMBDA``)
+     - 16, unsigned
+     - 2^-16
+     - [0.5, 1)
+   * - 1/lambda (``LAMBDA_INV``)
+     - 18, unsigned
+     - 2^-16
+     - (1, 2]
+   * - Denominator d
+     - 24, unsigned
+     - 2^-20
+     - [0.5, 16)
+   * - Reciprocal r
+     - 22, unsigned
+     - 2^-20
+     - (1/16, 2]
+
+A sample of 28 bits holds XI in bits 6:0, XQ in 13:7, YI in 20:14 and YQ in
+27:21. The X polarization is x = XI + jXQ, the Y polarization y = YI + jYQ.
+
+Data path
+---------
+
+Sample word k carries the eight symbol-spaced samples 8k to 8k+7, sample 8k+i
+of lane i in bits 28i+27 to 28i. Lane i filters sample n = 8k+i. Its window is
+the 84-bit value {s(n-2), s(n-1), s(n)}, sample n in bits 27:0, n-1 in 55:28
+and n-2 in 83:56. Lanes 0 and 1 take the missing samples from the word that
+was at the sample port in the previous cycle, whatever it carried.
+
+The regressor of a window is u = [x(n), x(n-1), x(n-2), y(n), y(n-1), y(n-2)]
+with integer components (scale 2^-6). Each output polarization has six taps,
+w_X for X and w_Y for Y, ordered as u. The filter forms, for each output,
+
+    acc = sum over m of conj(w[m]) x u[m]
+
+which is acc_re = sum (w_re u_re + w_im u_im) and acc_im = sum (w_re u_im -
+w_im u_re), kept exactly (at most 27 bits). The output component is
+``sat_8(rnd(acc, 14))``. Unit taps (16,384 on the middle tap of the XX and YY
+filters) therefore pass x(n-1) and y(n-1) unchanged.
+
+The slicer decides each output component separately: +32 where the component
+is zero or positive, -32 where it is negative. The reference is the pilot
+during the preamble and the decision on the payload. The error of a component
+is the reference minus the output, sign-extended to 12 bits.
+
+Pilot sequence
+^^^^^^^^^^^^^^
+
+The pilot bits p[m] follow PRBS31: p[m] = 1 for m = 0 to 30 and
+p[m] = p[m-31] xor p[m-28] for m >= 31. The sequence restarts at every burst,
+word 0 being the burst-start word. Symbol n = 8k + i takes p[4n], p[4n+1],
+p[4n+2] and p[4n+3] for XI, XQ, YI and YQ. A bit of 0 stands for +32, a bit of
+1 for -32. Word k is in the preamble when k < ``PREAMBLE_LEN``.
+
+Pipeline and latency
+^^^^^^^^^^^^^^^^^^^^
+
+Cycles of a burst are counted from the cycle in which the burst-start word is
+at the sample port (cycle 0), so that word k is at the port in cycle k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event for word k
+   * - k
+     - sample word at ``smp_data``
+   * - k + 1
+     - in the sample port register
+   * - k + 2
+     - window, pilot and flags at every lane's ``win_*`` pins
+   * - k + 10
+     - symbols and error at the lane's ``sym_*`` and ``upd_*`` pins (L = 8)
+   * - k + 11
+     - in the top's symbol register
+   * - k + 12
+     - at ``sym_data``
+
+The latency from ``smp_data`` to ``sym_data`` is therefore 12 cycles. A window
+that is at a lane's pins in the same cycle as ``tap_load``, or later, is
+filtered with the new taps. Earlier windows use the previous taps.
+
+RLS update
+----------
+
+Each update j uses the window of lane (j mod 8) from word b_j and that window's
+error. The regressor is captured from the top's window register (it is not
+returned by the lane). With integer components and the formats above, one
+update computes, for i and m from 0 to 5:
+
+1. P is Hermitian and held as its upper triangle. For m < i,
+   P[i][m] = conj(P[m][i]).
+2. ``Pu[i] = sat_24(rnd(sum_m P[i][m] x u[m], 6))`` (complex products,
+   the sum kept exactly).
+3. ``s = sum_i (u_re[i] Pu_re[i] + u_im[i] Pu_im[i])``, kept exactly (the real
+   part of u^H Pu; the imaginary part is not formed).
+4. ``d = clamp(16 x LAMBDA + rnd(s, 6), 2^19, 2^24 - 1)``.
+5. ``r = floor(2^40 / d)``, by radix-2 restoring division, one quotient bit a
+   cycle. r has at most 22 bits.
+6. ``k[i] = sat_24(rnd(Pu[i] x r, 20))`` for both parts.
+7. The taps move by ``k conj(e)``. For X, with error e_X = (eI, eQ) of the
+   X output:
+   ``w_X_re[i] = sat_16(w_X_re[i] + rnd(k_re[i] eI + k_im[i] eQ, 12))`` and
+   ``w_X_im[i] = sat_16(w_X_im[i] + rnd(k_im[i] eI - k_re[i] eQ, 12))``.
+   w_Y moves alike with e_Y.
+8. For i <= m: ``t = P[i][m] - rnd(k[i] conj(Pu[m]), 20)`` for both parts,
+   where k conj(Pu) = (k_re Pu_re + k_im Pu_im) + j(k_im Pu_re - k_re Pu_im),
+   then ``P[i][m] = sat_24(rnd(t x LAMBDA_INV, 16))``. A diagonal entry's
+   imaginary part is set to zero.
+
+Every step uses the P and taps of the previous committed update, or of the
+loaded context for the first update of a burst. ``LAMBDA`` and ``LAMBDA_INV``
+are the values active for the burst.
+
+Schedule
+^^^^^^^^
+
+Update j captures word b_j = B0 + j x I of the burst (18, 138, 258 and so on
+at three taps) from lane j mod 8. Its taps are at every lane's ``tap_data``
+pins with ``tap_load`` high in cycle b_j + D + 2, so the first word filtered
+with them is f_j = b_j + D (b_j + 102 at three taps). Its P replaces the
+engine's P in the same cycle. That cycle commits the update. The next capture
+comes at b_j + I, after f_j, so every error that the engine uses was formed
+with the taps of the previous update.
+
+An update is captured only while its word belongs to the burst (b_j <= e, the
+burst-end word). An update whose commit cycle is later than the burst-end
+cycle e is dropped: its taps are never broadcast and its P is discarded.
+
+The update loop of update j runs from the regressor window at the lane pins
+(cycle b_j + 2) to the error of word f_j at the lane pins (cycle f_j + 10), so
+it takes D + 8 = 110 cycles (limit 128). Update j completes inside the
+preamble when f_j + 8 < ``PREAMBLE_LEN``, which holds for j = 0 to 15 at the
+default length, with 2,048 - (1,920 + 8) = 120 cycles of margin after the
+sixteenth. The budget of the planned engine is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Regressor capture, window at pins to engine register
+     - 2
+   * - Pu and u^H Pu: 21 issue cycles on two complex MACs, two MAC latencies of 3
+     - 27
+   * - Reciprocal, 22 quotient bits and set-up
+     - 24
+   * - Gain, taps and P: 30 issue cycles and latencies
+     - 40
+   * - Spare before commit (results held)
+     - 9
+   * - Broadcast, two register stages to the lane pins
+     - 2
+   * - Lane latency to the error of word f_j
+     - 8
+   * - Total
+     - 112, so the engine holds its result for any spare
+
+The engine commits at the fixed cycle above whatever its internal timing, so
+that the reference model reproduces every output bit.
+
+With two taps (N = 4), I = 96 and D = 78, with 10 P entries in the context.
+
+Context memory
+--------------
+
+Each of the 256 ONUs has one 1,408-bit context word, held at the same address
+in eleven 256x128 single-port SRAMs (``fakeram_256x128`` behind the wrapper
+``tarn_sram``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Bits of the context word
+     - Contents
+   * - 0 to 7
+     - 1,023:0 (SRAM s holds bits 128s+127 to 128s)
+     - P entries e = 0 to 20 in bits 48e+47 to 48e (real part in the low 24),
+       in the order (0,0), (0,1) ... (0,5), (1,1) ... (5,5); bits 1,023 to
+       1,008 hold the ONU's stored-burst count
+   * - 8 to 10
+     - 1,407:1,024
+     - taps as on ``tap_data``
+
+``tap_data`` holds tap t (0 to 11) in bits 32t+31 to 32t, real part in the low
+16 bits. Taps 0 to 5 are w_X[0..5], taps 6 to 11 are w_Y[0..5].
+
+SRAM contents are unknown after power-up. A valid bit for each ONU, cleared by
+the ``dsp_clk`` reset and set by a store, marks the words that have been
+written. A load of an ONU whose bit is clear uses the default context.
+
+The default context has P = ``DELTA`` x I (the diagonal real parts equal
+``DELTA``, every other part zero), taps w_X[1] = w_Y[4] = 16,384 + j0 and
+every other tap zero, and a stored-burst count of zero. After a ``dsp_clk``
+reset the lanes hold the default taps and the engine the default P, with the
+reset values of the configuration registers.
+
+The SRAM inputs (address, write data, write and chip enables) come from
+registers clocked on the falling edge of ``dsp_clk`` beside the SRAM pins,
+which gives the SRAM's 50 ps hold half a cycle. Read data is taken into rising
+edge registers in the cycle after the read. Every chip enable is held low
+while ``scan_mode`` is high.
+
+Burst sequencing
+----------------
+
+Burst-time counter
+^^^^^^^^^^^^^^^^^^
+
+A 32-bit counter on ``dsp_clk`` counts every cycle and wraps. The ``dsp_clk``
+reset clears it. An alignment packet (type 3) carries the time T that the MAC
+wants the counter to hold when the packet's last beat is accepted. Alignment
+has a crossing of its own, bypasses the descriptor and configuration queues,
+and is exempt from the shadow rule: in the cycle in which the value leaves its
+synchronizer the counter is loaded with T + 6, where 6 compensates the
+nominal crossing time. The counter then lies within 3 cycles of the MAC's
+time. A burst start in the cycle of the load is matched against the counter's
+value before the load. Descriptor windows must be wider than this uncertainty.
+
+Descriptors
+^^^^^^^^^^^
+
+A descriptor (type 1) gives an ONU number, a window start W and a window
+length V. Its window holds the counter value c when (c - W) mod 2^32 <= V.
+Descriptors cross to ``dsp_clk`` through an 8-entry asynchronous FIFO, and the
+head is prefetched into a register. In every cycle the head is classified by
+the counter value of that cycle, with d = (c - W) mod 2^32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Condition
+     - Action
+   * - current
+     - d <= V
+     - held; matched by a burst start in this cycle
+   * - expired
+     - V < d < 2^31
+     - discarded and counted as a missed grant
+   * - too far ahead
+     - d >= 2^31 and 2^32 - d > 2^24
+     - discarded and counted as a missed grant
+   * - waiting
+     - otherwise
+     - held
+
+At most one descriptor is discarded each cycle. A window more than 2^24
+cycles (15.8 ms) ahead cannot be a grant of this frame, so it is discarded
+rather than left to block the queue, for instance after a ``dsp_clk`` reset
+has cleared the counter.
+
+When the descriptor FIFO is full, a new descriptor is dropped on the
+``mac_clk`` side and counted, and the count travels in the next report. The
+stream input never stalls for a full queue.
+
+Matching
+^^^^^^^^
+
+A burst starts at a word with ``smp_valid`` and ``smp_burst_start`` high while
+no burst is open, from the eighth cycle after the ``dsp_clk`` reset is
+released. A start while a burst is open is ignored. The burst ends at the
+first later word with ``smp_burst_end`` high, and a start word with
+``smp_burst_end`` high is a burst of one word. Inside a burst every cycle
+carries a word, and ``smp_valid`` must stay high. Outside a burst the words
+are not processed and ``sym_valid`` stays low.
+
+If the head descriptor is current in the cycle of the burst start, the burst
+belongs to its ONU and the descriptor is removed. Otherwise the burst is
+unannounced: it runs on the default context, is never stored, and its report
+says so. Queue order alone never pairs a burst with an ONU.
+
+Load and store
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Load of a burst that starts in cycle 0
+   * - 0
+     - start word at the sample port, descriptor matched
+   * - 1
+     - SRAM read at the edge that ends the cycle
+   * - 2
+     - read data taken into the context register
+   * - 3
+     - P into the engine, taps into the first broadcast stage
+   * - 4
+     - taps in the second broadcast stage
+   * - 5
+     - taps at every lane's pins with ``tap_load``; word 3 is the first
+       filtered with them
+
+Context load therefore takes 5 cycles from the burst-start marker at the port
+to the loaded taps active at every lane (limit 8). Words 0 to 2 of every burst
+are filtered with the taps that the lanes held before.
+
+At the burst-end word e, the store writes the committed P and taps and the
+stored-burst count plus one (saturating at 65,535) at the edge that ends cycle
+e + 1, and sets the ONU's valid bit. A burst is stored only when it was
+matched and is at least 16 words long (e >= 15), which also ensures that its
+own load finished before. A shorter burst is a runt and is not stored.
+
+A new burst may start in cycle e + 1. Its read comes one cycle after the
+store, so a burst of the same ONU reads the word just written.
+
+Configuration
+^^^^^^^^^^^^^
+
+Configuration packets (type 2) write shadow registers on ``dsp_clk``. At every
+accepted burst start the shadow values become the active ones for that burst,
+so a setting never changes inside a burst. A packet that arrives during a
+burst takes effect at the next burst start. The shadow and active registers
+are in the interface description.
+
+Reports
+^^^^^^^
+
+One report leaves on the error stream for each burst, four 32-bit beats, built
+at cycle e + 1 and queued in a 4-entry report FIFO. When the FIFO is full the
+report is dropped and counted, and the count (saturating at 255) travels in
+the next report that is queued, and is then cleared. The missed-grant count
+works alike. The error energy is the sum, over the burst's committed updates,
+of eXI^2 + eXQ^2 + eYI^2 + eYQ^2 of the error that each update used.
+
+Clocks, gating and resets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup / hold uncertainty
+     - Logic
+   * - ``dsp_clk``
+     - south, middle
+     - 941 ps
+     - 28 / 8 ps
+     - data path, engine, controller, SRAMs
+   * - ``mac_clk``
+     - north
+     - 2,572 ps
+     - 77 / 8 ps
+     - stream receive and transmit, asynchronous to ``dsp_clk``
+   * - ``scan_clk``
+     - south
+     - 10 ns
+     - 100 / 8 ps
+     - every flop in shift mode
+
+The high time of ``dsp_clk`` at its pin must lie between 47.5% and 52.5% of
+the period. A half-cycle path (into and out of the falling-edge SRAM
+registers) can lose 24 ps to that, which the constraints add to the
+uncertainty of rise-to-fall and fall-to-rise paths (52 ps setup, 32 ps hold).
+
+A clock multiplexer at each clock root (``tarn_clock_mux``) selects
+``scan_clk`` when ``scan_mode`` is high.
+
+Regional gates
+^^^^^^^^^^^^^^
+
+Ten regional gates (``tarn_clock_gate``, the kit's integrated clock gate)
+drive the eight lanes, the update engine and the context SRAMs. Each enable
+comes from a flop beside its gate, set one cycle ahead of the first edge that
+it must pass. The gate's test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Passes the edges
+   * - Lane i
+     - from the edge that ends cycle 2 of a burst (first window) to the edge
+       that ends cycle e + 10 (last symbol and error leave the lane)
+   * - Engine
+     - from the edge that ends cycle 2 of a burst to the edge that ends
+       cycle e + 2
+   * - Context SRAMs
+     - the rising and falling edges of cycles 1 and 2 of a burst (read) and
+       of cycle e + 1 (store)
+
+Between bursts every gate is closed. While ``dsp_rst_n`` is low, and for 8
+cycles after its synchronizer releases, every enable flop holds its gate open,
+so that every reset stage inside a gated region sees the reset and its
+release.
+
+Resets
+^^^^^^
+
+``dsp_rst_n`` and ``mac_rst_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. Flops take a
+synchronous reset from the synchronizer, pipelined by two stages to each
+region, because the kit's scan flops have no reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``dsp_rst_n``
+     - 16 ``dsp_clk`` cycles
+     - every ``dsp_clk`` register: lanes, engine, controller, counter,
+       configuration, valid bits, report FIFO; the three crossings on both
+       sides
+   * - ``mac_rst_n``
+     - 8 ``mac_clk`` cycles
+     - the stream receiver and transmitter; the three crossings and the
+       report FIFO on both sides
+
+A reset of one domain alone:
+
+* ``dsp_rst_n`` alone cuts any open burst (no store, no report), clears every
+  stored context, and flushes queued descriptors, configuration, alignment and
+  reports. The receiver on ``mac_clk`` keeps its packet state, so a packet
+  that was cut by the low ``s_axis_tready`` continues after release and is
+  read correctly. A report that has started to leave on ``m_axis`` is
+  completed. The counter restarts at 0, so the MAC must send an alignment
+  packet before new descriptors.
+* ``mac_rst_n`` alone clears the receiver and transmitter and flushes the
+  crossings. Bursts continue on ``dsp_clk`` with their contexts and settings.
+  Reports built while the report FIFO is held in reset are dropped and
+  counted.
+
+``s_axis_tready`` is low while either reset is asserted and until both
+synchronizers have released (at most 4 ``mac_clk`` cycles after the later
+release). ``m_axis_tvalid`` is low while ``mac_rst_n`` is asserted.
+
+Modes and scan
+--------------
+
+There are two modes. In ``func`` mode ``scan_mode`` and ``scan_en`` are low.
+In ``shift`` mode both are high, ``scan_clk`` clocks every flop through the
+root multiplexers, and the regional gates pass the clock through their test
+enable. The shift-mode constraints hold the flops' scan-enable pins at 1 and
+leave the gates' test enables free, so that the timer propagates
+``scan_clk`` through every gate.
+
+Each lane has 6 scan chains and the top 24, brought out one to one on
+``scan_in`` and ``scan_out`` (72 of each). A chain holds at most 500 flops and
+stays within one clock region (one regional gate, the ungated ``dsp_clk``
+logic, or the ``mac_clk`` logic). Falling-edge flops come first in a chain,
+nearest ``scan_in``, because a rising-edge flop that feeds a falling-edge one
+would copy its bit in the same shift cycle. No chain ends on a synchronizer's
+first stage.
+
+Floorplan and clock plan
+------------------------
+
+These sizes are estimates until the first synthesis replaces them.
+
+The lane outline follows from its cell area at 60% utilization, about 110 by
+52 um. Four lanes and three 8 um channels make a stack 4 x 52 + 3 x 8 = 232 um
+high. Two stacks of 110 um and a spine of about 200 um give a core about
+420 um wide, and the 1.6:1 outline a die of about 424 by 265 um. The lanes
+stand in two stacks of four on either side of the spine, rows holding lanes 0
+and 1, 2 and 3, 4 and 5, 6 and 7 from north to south, each with its pin edge
+against the spine. The west stack is mirrored about the vertical axis.
+
+Insertion delay from the ``dsp_clk`` pin to every sink must lie in 470 to
+560 ps at the slow corner with 5% OCV on the whole path. The late arrival
+(1.05 x nominal) must stay under 560 ps and the early one (0.95 x nominal)
+over 470 ps, so every nominal insertion lies between 495 and 533 ps, a window
+of 38 ps around 514 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk segment (slow corner, planning)
+     - ps
+   * - Root multiplexer and pin buffer
+     - 30
+   * - Pin to die centre
+     - 75
+   * - Latency trim at the root
+     - about 190
+   * - Centre to the gates, equal length on every branch
+     - 70
+   * - Regional gate
+     - 35
+   * - Lane tree
+     - 110
+   * - Total
+     - 510
+
+The eight partition clock pins lie within 5 ps of each other (limit 20 ps),
+the spread inside a lane tree is at most 25 ps, and the top's own branches are
+trimmed to the same 514 ps. Latency sits in the common trim ahead of the
+split, to keep OCV off the paths that sinks do not share.

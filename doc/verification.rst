@@ -1,0 +1,131 @@
+Tarn-EQ verification
+====================
+
+The design is checked against a bit-exact and cycle-exact reference model in
+Python (``model/``). The model generates each run's stimulus and expected
+outputs into ``tests/cases/RUN/``, and the self-checking testbench
+(``tb/tarn_eq_tb.sv``) replays the stimulus on ``tarn_eq`` and compares every
+symbol word and every report beat. ``make model`` regenerates the cases.
+
+Runs
+----
+
+Each run is one plusargs entry of the bench, ``+test=RUN``, and reads
+``tests/cases/RUN/``. All runs together stay under 40 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it exercises
+   * - ``workload``
+     - sustained traffic: back-to-back bursts of several ONUs with the
+       default 2,048-word preamble and a payload; prints the figures
+   * - ``idle``
+     - bursts separated by long idle gaps with every gate closed, for the
+       idle-power ratio
+   * - ``grants``
+     - a missed grant, a late descriptor, an unannounced burst, and a
+       descriptor more than 2^24 cycles ahead
+   * - ``runt``
+     - a runt burst right after a full burst of the same ONU and of another
+   * - ``b2b``
+     - back-to-back bursts of the same ONU and of different ONUs
+   * - ``config``
+     - ``LAMBDA``, ``LAMBDA_INV``, ``DELTA`` and ``PREAMBLE_LEN`` written
+       during a burst, taking effect at the next
+   * - ``backpressure``
+     - ``m_axis_tready`` low for many bursts: report drops and their count
+   * - ``align``
+     - routine realignment while bursts run, and a ``dsp_clk`` reset followed
+       by descriptors queued ahead of the alignment packet
+   * - ``gatereset``
+     - ``dsp_rst_n`` between bursts with every gate closed, then a burst in
+       the first cycle allowed
+   * - ``resets``
+     - each reset alone in mid-traffic, with an access in the first cycle
+       after each ends; a ``dsp_clk`` reset inside a multi-beat stream packet
+       and while a report leaves
+   * - ``minreset``
+     - both resets at their minimum length, alone and together, in each
+       cycle of a transfer between the clocks, from a random start state
+
+Case files
+----------
+
+Every file holds one hexadecimal value per line, most significant digit
+first, with no address marks, so that ``$readmemh`` reads it. Cycle numbers
+count ``dsp_clk`` rising edges from the first edge of the run (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+     - Fields, low bit first
+   * - ``dsp.hex``
+     - one per ``dsp_clk`` cycle, 232 bits
+     - [223:0] ``smp_data``, [224] ``smp_valid``, [225] ``smp_burst_start``,
+       [226] ``smp_burst_end``, [227] ``dsp_rst_n``, [228] ``mac_rst_n``,
+       [229] ``m_axis_tready``, [231:230] zero
+   * - ``axis.hex``
+     - one per stream beat, 104 bits
+     - [63:0] ``tdata``, [64] ``tlast``, [71:65] zero, [103:72] the cycle
+       from which the beat is offered
+   * - ``sym.hex``
+     - one per symbol word, 296 bits
+     - [255:0] ``sym_data``, [256] ``sym_burst_start``, [257]
+       ``sym_burst_end``, [263:258] zero, [295:264] the cycle in which the
+       word is at the port
+   * - ``rep.hex``
+     - one per report beat, 32 bits
+     - the beat; every fourth carries ``m_axis_tlast``
+   * - ``upd.hex``
+     - one per committed update, 800 bits
+     - [383:0] taps before, [767:384] taps after, [775:768] lane,
+       [791:776] b_j, [799:792] burst number in the run (0 first)
+   * - ``meta.hex``
+     - four lines
+     - cycles to run, symbol words, report beats, committed updates
+
+Values in ``dsp.hex`` are applied just after the rising edge that starts
+their cycle. The reset and ``m_axis_tready`` columns are applied in the same
+way, so they change at ``dsp_clk`` edges, which are asynchronous to
+``mac_clk``. A stream beat is offered from the first ``mac_clk`` edge after
+its cycle begins, and held until it is taken, later beats waiting in order.
+
+The bench checks that ``sym_valid`` is high in exactly the listed cycles, with
+the listed data and markers, and that the report beats arrive in the listed
+order. Cases keep every event that crosses between clocks far enough from the
+next event that depends on it, so that the outcome does not depend on where
+``mac_clk`` edges fall.
+
+Figures
+-------
+
+The ``workload`` run prints these figures, measured at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measurement
+     - Limit
+   * - ``symbols_per_cycle``
+     - symbols delivered per cycle from the first to the last symbol word of
+       the run's back-to-back bursts
+     - at least 8
+   * - ``context_load_cycles``
+     - f + 2, where word f is the first of a burst whose symbols equal the
+       filter output with the loaded taps and not with the previous ones
+     - at most 8
+   * - ``update_loop_cycles``
+     - the largest f_j - b_j + 8 over the updates, where f_j is the first
+       word whose symbols equal the output with update j's taps
+     - at most 128
+   * - ``preamble_updates``
+     - updates of the first burst with f_j + 8 < ``PREAMBLE_LEN``
+     - at least 16
+   * - ``update_margin_cycles``
+     - ``PREAMBLE_LEN`` - (f_15 + 8) in the first burst
+     - not negative
