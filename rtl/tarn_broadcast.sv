@@ -1,0 +1,53 @@
+`default_nettype none
+
+module tarn_broadcast (
+  input  wire            clk,
+  input  wire            rst_n,
+  input  wire            load_context,
+  input  wire [383:0]    context_taps,
+  input  wire            load_update,
+  input  wire [383:0]    update_taps,
+  output logic [8*384-1:0] tap_data,
+  output logic [7:0]     tap_load
+);
+
+  logic         stage1_load;
+  logic [383:0] stage1_taps;
+
+  // stage 1 beside the engine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_load <= 1'b0;
+    end else begin
+      stage1_load <= load_context | load_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_context) begin
+      stage1_taps <= context_taps;
+    end else if (load_update) begin
+      stage1_taps <= update_taps;
+    end
+  end
+
+  // stage 2, one copy per lane in the side columns
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tap_load[lane] <= 1'b0;
+      end else begin
+        tap_load[lane] <= stage1_load;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage1_load) begin
+        tap_data[384*lane +: 384] <= stage1_taps;
+      end
+    end
+  end
+
+endmodule
+
+`default_nettype wire

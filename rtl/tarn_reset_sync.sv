@@ -1,0 +1,23 @@
+`default_nettype none
+
+module tarn_reset_sync (
+  input  wire  clk,
+  input  wire  arst_n,
+  output logic rst_n
+);
+
+  logic meta;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      meta <= 1'b0;
+      rst_n <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      rst_n <= meta;
+    end
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,26 @@
+`default_nettype none
+
+module tarn_sync #(
+  parameter int WIDTH = 1
+) (
+  input  wire              clk,
+  input  wire              rst_n,
+  input  wire [WIDTH-1:0]  d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= '0;
+      q <= '0;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
+endmodule
+
+`default_nettype wire
