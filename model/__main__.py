@@ -1,0 +1,66 @@
+import argparse
+import json
+import os
+import sys
+import time
+
+from . import casefiles
+from . import runs
+from . import scenario as scenarios
+from . import stream
+
+
+def report_run(name, sc, result, folder):
+    print('%s: %d cycles, %d bursts, %d symbol words, %d reports, %d updates, %.1f kB' % (
+        name, result.cycles, len(result.bursts), len(result.symbols), len(result.reports),
+        len(result.updates), casefiles.folder_size(folder) / 1000))
+    for note in sc.notes:
+        print('  note: %s' % note)
+    for burst, committed, first, last, errors, payload in scenarios.burst_figures(sc, result):
+        state = 'cut' if burst.cut is not None else 'stored' if burst.stored else 'not stored'
+        first_text = '-' if first is None else '%.1f' % first
+        last_text = '-' if last is None else '%.1f' % last
+        ser = '-' if payload == 0 else '%d/%d' % (errors, payload)
+        print('  burst %d at %d: onu %d %s, %d words, %d updates, mse first %s last %s, '
+              'payload symbol errors %s' % (
+                  burst.number, burst.start, burst.onu,
+                  'matched' if burst.matched else 'unannounced',
+                  (burst.end if burst.cut is None else burst.cut - 1) - burst.start + 1,
+                  committed, first_text, last_text, ser) + ', ' + state)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog='python3 -m model')
+    parser.add_argument('--out', default='tests/cases')
+    parser.add_argument('--timings', type=int, default=6, help='random timing sets besides the three fixed ones')
+    parser.add_argument('--scenario', help='json file with a scenario of its own')
+    parser.add_argument('runs', nargs='*')
+    args = parser.parse_args(argv)
+
+    if args.scenario:
+        with open(args.scenario) as handle:
+            description = json.load(handle)
+        builders = {description['name']: lambda: scenarios.from_description(description)}
+    else:
+        builders = {name: runs.RUNS[name] for name in (args.runs or list(runs.RUNS))}
+    timings = stream.timing_set(count=args.timings)
+    total_cycles = 0
+    total_size = 0
+    for name, build in builders.items():
+        began = time.time()
+        sc = build()
+        stimulus = sc.stimulus()
+        result = scenarios.run_checked(stimulus, timings)
+        result.cycles = stimulus.cycles
+        folder = os.path.join(args.out, name)
+        casefiles.write_case(folder, stimulus, result)
+        report_run(name, sc, result, folder)
+        print('  %.1f s' % (time.time() - began))
+        total_cycles += stimulus.cycles
+        total_size += casefiles.folder_size(folder)
+    print('total: %d cycles, %.2f MB' % (total_cycles, total_size / 1e6))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
