@@ -62,6 +62,6 @@ side.
 Power
 -----
 
-The static IR-drop limit of 3% per rail is shared, 2% for the top and 1% for
+The static IR-drop limit of 3% per rail is divided, 2% for the top and 1% for
 each lane partition, with 3 mW counted for each SRAM. The block's grid is fed
 from the parent's bumps on the M9 straps.

@@ -428,7 +428,8 @@ Where requests meet
      - the report is dropped and counted in the next queued report
    * - Descriptor FIFO full when a descriptor arrives
      - the descriptor is dropped and counted in the next report that leaves
-   * - Burst start within 8 cycles after the ``dsp_clk`` reset is released
+   * - Burst start before cycle c + 10, where ``dsp_rst_n`` is first high at
+       the pin in cycle c
      - ignored, as are the burst's words
    * - ``dsp_rst_n`` during a burst
      - the burst is cut, not stored and not reported

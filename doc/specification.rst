@@ -216,43 +216,48 @@ Schedule
 Update j captures word b_j = B0 + j x I of the burst (18, 138, 258 and so on
 at three taps) from lane j mod 8. Its taps are at every lane's ``tap_data``
 pins with ``tap_load`` high in cycle b_j + D + 2, so the first word filtered
-with them is f_j = b_j + D (b_j + 102 at three taps). Its P replaces the
-engine's P in the same cycle. That cycle commits the update. The next capture
+with them is f_j = b_j + D (b_j + 102 at three taps). The engine's P and taps
+take the update's results at the end of cycle f_j, which commits it. The next
+capture
 comes at b_j + I, after f_j, so every error that the engine uses was formed
 with the taps of the previous update.
 
 An update is captured only while its word belongs to the burst (b_j <= e, the
-burst-end word). An update whose commit cycle is later than the burst-end
-cycle e is dropped: its taps are never broadcast and its P is discarded.
+burst-end word). It is committed only when its first new-tap word f_j also
+belongs to the burst (f_j <= e). Otherwise it is dropped: its taps are never
+broadcast and its P is discarded. The engine takes the results at the end of
+cycle f_j, when the controller has seen every word before f_j, so the rule
+needs no look-ahead.
 
 The update loop of update j runs from the regressor window at the lane pins
 (cycle b_j + 2) to the error of word f_j at the lane pins (cycle f_j + 10), so
 it takes D + 8 = 110 cycles (limit 128). Update j completes inside the
 preamble when f_j + 8 < ``PREAMBLE_LEN``, which holds for j = 0 to 15 at the
 default length, with 2,048 - (1,920 + 8) = 120 cycles of margin after the
-sixteenth. The budget of the planned engine is:
+sixteenth. The engine's budget, counted from the regressor window at the lane
+pins, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Regressor capture, window at pins to engine register
-     - 2
-   * - Pu and u^H Pu: 21 issue cycles on two complex MACs, two MAC latencies of 3
+   * - Pu on two complex MACs (18 launch cycles) and u^H Pu (three launches),
+       MAC latency 4, to the start of the reciprocal
      - 27
-   * - Reciprocal, 22 quotient bits and set-up
-     - 24
-   * - Gain, taps and P: 30 issue cycles and latencies
-     - 40
-   * - Spare before commit (results held)
-     - 9
+   * - Reciprocal, 22 quotient bits and a cycle of set-up
+     - 23
+   * - Gain, taps and P update with the 1/lambda scaling fed back through
+       the MACs
+     - 38
+   * - Spare, results held for the commit
+     - 12
    * - Broadcast, two register stages to the lane pins
      - 2
    * - Lane latency to the error of word f_j
      - 8
    * - Total
-     - 112, so the engine holds its result for any spare
+     - 110
 
 The engine commits at the fixed cycle above whatever its internal timing, so
 that the reference model reproduces every output bit.
@@ -357,8 +362,8 @@ Matching
 ^^^^^^^^
 
 A burst starts at a word with ``smp_valid`` and ``smp_burst_start`` high while
-no burst is open, from the eighth cycle after the ``dsp_clk`` reset is
-released. A start while a burst is open is ignored. The burst ends at the
+no burst is open, from cycle c + 10 on, where c is the first cycle in which
+``dsp_rst_n`` is high at the pin (two synchronizer cycles and eight more). A start while a burst is open is ignored. The burst ends at the
 first later word with ``smp_burst_end`` high, and a start word with
 ``smp_burst_end`` high is a burst of one word. Inside a burst every cycle
 carries a word, and ``smp_valid`` must stay high. Outside a burst the words
@@ -399,7 +404,8 @@ At the burst-end word e, the store writes the committed P and taps and the
 stored-burst count plus one (saturating at 65,535) at the edge that ends cycle
 e + 1, and sets the ONU's valid bit. A burst is stored only when it was
 matched and is at least 16 words long (e >= 15), which also ensures that its
-own load finished before. A shorter burst is a runt and is not stored.
+own load finished before. A shorter burst is a runt and is not stored. A load
+that has begun completes even if its burst has already ended.
 
 A new burst may start in cycle e + 1. Its read comes one cycle after the
 store, so a burst of the same ONU reads the word just written.
@@ -419,7 +425,9 @@ Reports
 One report leaves on the error stream for each burst, four 32-bit beats, built
 at cycle e + 1 and queued in a 4-entry report FIFO. When the FIFO is full the
 report is dropped and counted, and the count (saturating at 255) travels in
-the next report that is queued, and is then cleared. The missed-grant count
+the next report that is queued, and is then cleared. Five reports can wait
+while ``m_axis_tready`` is low: four in the FIFO and the one leaving, which
+is the one whose first beat is on ``m_axis``. The missed-grant count
 works alike. The error energy is the sum, over the burst's committed updates,
 of eXI^2 + eXQ^2 + eYI^2 + eYQ^2 of the error that each update used.
 
@@ -520,9 +528,10 @@ A reset of one domain alone:
   completed. The counter restarts at 0, so the MAC must send an alignment
   packet before new descriptors.
 * ``mac_rst_n`` alone clears the receiver and transmitter and flushes the
-  crossings. Bursts continue on ``dsp_clk`` with their contexts and settings.
-  Reports built while the report FIFO is held in reset are dropped and
-  counted.
+  crossings. The prefetched head descriptor is kept. Bursts continue on
+  ``dsp_clk`` with their contexts and settings. Reports built while the report
+  FIFO is held in reset are dropped and counted in the ``dsp_clk`` count of
+  dropped reports, which this reset does not clear.
 
 ``s_axis_tready`` is low while either reset is asserted and until both
 synchronizers have released (at most 4 ``mac_clk`` cycles after the later

@@ -83,7 +83,8 @@ count ``dsp_clk`` rising edges from the first edge of the run (cycle 0).
    * - ``upd.hex``
      - one per committed update, 800 bits
      - [383:0] taps before, [767:384] taps after, [775:768] lane,
-       [791:776] b_j, [799:792] burst number in the run (0 first)
+       [791:776] b_j, [799:792] burst number in the run (0 first; bursts cut
+       by a reset count, ignored starts do not)
    * - ``meta.hex``
      - four lines
      - cycles to run, symbol words, report beats, committed updates
