@@ -1,0 +1,5 @@
+# Sign-off func mode: the flow's constraints with scan_en held low.
+source [file join [file dirname [info script]] tarn_eq.sdc]
+
+# scan_en is low in func mode, and so is the gates' test enable
+set_case_analysis 0 [get_ports scan_en]
