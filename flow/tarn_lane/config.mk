@@ -1,0 +1,35 @@
+LANE_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+LANE_ROOT := $(abspath $(LANE_FLOW)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = tarn_lane
+export DESIGN_NICKNAME = tarn_lane
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(LANE_ROOT)/build/tarn_lane/synth/tarn_lane.v
+export SDC_FILE = $(LANE_ROOT)/constraints/tarn_lane.sdc
+
+# libraries: the thresholds of synthesis, both corners
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan; the outline is written by mk/flow_lane.mk from the netlist
+include $(LANE_ROOT)/build/tarn_lane/outline.mk
+export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export POST_FLOORPLAN_TCL = $(LANE_ROOT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_stitch.tcl
