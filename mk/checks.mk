@@ -1,0 +1,76 @@
+CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(CHECKS_PROJECT)/tools/tools.mk
+
+EQUIVALENCE_MK ?= $(CHECKS_PROJECT)/tools/eqcheck.mk
+include $(EQUIVALENCE_MK)
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+CHECKS_BUILD := $(CHECKS_PROJECT)/build/checks
+CHECK_LANE_BUILD := $(CHECKS_PROJECT)/build/tarn_lane
+CHECK_LANE_RESULTS := $(CHECK_LANE_BUILD)/results/asap7/tarn_lane/base
+CHECK_LANE_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_PROJECT)/mk/flow_lane.mk
+
+.PHONY: lane-global-place lane-gp-check lane-floorplan-check floorplan-check-selftest
+
+# Global placement alone, in a make that reads the lane's flow first, so that
+# its inputs and settings are those of the full flow.
+lane-global-place:
+	$(CHECK_LANE_MAKE) -f $(CHECKS_PROJECT)/mk/checks.mk lane-global-place-stage
+
+ifdef LANE_ORFS
+.PHONY: lane-global-place-stage
+lane-global-place-stage: $(LANE_INPUTS)
+	$(LANE_ORFS) 3_3_place_gp
+endif
+
+# stage checks
+LANE_STAGE_SDCS ?= $(CHECKS_PROJECT)/constraints/tarn_lane.sdc \
+  $(CHECKS_PROJECT)/constraints/tarn_lane.func.sdc \
+  $(CHECKS_PROJECT)/constraints/tarn_lane.shift.sdc
+
+lane-gp-check: lane-global-place
+	mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	for sdc in $(LANE_STAGE_SDCS); do \
+	  log=$(CHECKS_BUILD)/gp_$$(basename $$sdc .sdc).log; \
+	  echo "== $$(basename $$sdc)"; \
+	  ODB=$(CHECK_LANE_RESULTS)/3_3_place_gp.odb SDC=$$sdc STAGE=global LIB_VT="LVT RVT" FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR_RUN) $(CHECKS_PROJECT)/flow/common/check_stage.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL)  |^        |^check_stage|ERROR' $$log; \
+	done; \
+	exit $$status
+
+# floorplan and scan targets
+CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LANE_LEFS := $(CHECK_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(CHECK_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+
+lane-floorplan-check:
+	$(CHECK_LANE_MAKE) lane-place-def
+	$(PYTHON) $(CHECKS_PROJECT)/scripts/check_floorplan.py \
+	  --def $(CHECK_LANE_BUILD)/tarn_lane.place.def \
+	  --settings $(CHECKS_PROJECT)/flow/tarn_lane/config.mk --settings $(CHECK_LANE_BUILD)/outline.mk \
+	  $(addprefix --lef ,$(CHECK_LANE_LEFS)) \
+	  --limits $(CHECKS_PROJECT)/signoff/tarn_lane.limits.toml
+
+# Each bad case must fail, and print every line of its .expected file.
+FLOORPLAN_CASES := $(CHECKS_PROJECT)/tests/floorplan
+
+floorplan-check-selftest:
+	mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	for case in long_chain crossed_chains; do \
+	  log=$(CHECKS_BUILD)/selftest_$$case.log; \
+	  if $(PYTHON) $(CHECKS_PROJECT)/scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/$$case.def \
+	    --settings $(FLOORPLAN_CASES)/config.mk --settings $(FLOORPLAN_CASES)/outline.mk \
+	    --lef $(FLOORPLAN_CASES)/cells.lef > $$log 2>&1; then \
+	    echo "$$case: the check passed a bad floorplan"; status=1; continue; \
+	  fi; \
+	  missing=0; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" $$log || { echo "$$case: missing '$$line'"; missing=1; }; \
+	  done < $(FLOORPLAN_CASES)/$$case.expected; \
+	  if [ $$missing = 0 ]; then echo "$$case: failed as expected"; else status=1; cat $$log; fi; \
+	done; \
+	exit $$status
