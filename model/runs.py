@@ -89,6 +89,26 @@ def grants():
     sc.burst(4000, words, 8)
     sc.burst(4400, words, 9)
     sc.note('onu 8 and 9 windows both hold cycle 4000; onu 9 takes the burst at 4400')
+
+    # head waiting across a dsp reset, its window in the restarted time base
+    sc.align(4700, offset=(1 << 32) - 7700)
+    release = sc.reset('dsp', 4900, 20)
+    sc.follow_counter(release)
+    sc.descriptor(4740, 10, release + 430)
+    sc.burst(release + 430, 100, 34)
+    sc.note('onu 10 window lies 3,300 cycles ahead, across the counter wrap, when the dsp reset '
+            'at 4900 flushes it; the burst at %d falls in that window of the restarted count '
+            'and is unannounced' % (release + 430))
+
+    # narrow windows in the exact counter, no alignment since the reset
+    sc.descriptor(5400, 11, 5700, margin=8, length=8)
+    sc.descriptor(5440, 12, 5900, margin=0, length=0)
+    sc.descriptor(5480, 13, 6100, margin=5, length=0)
+    sc.burst(5700, 100, 11)
+    sc.burst(5900, 100, 12)
+    sc.burst(6100, 100, 13)
+    sc.note('window length 8 matched in its last cycle at 5700, length 0 matched at 5900, '
+            'length 0 expired five cycles before the burst at 6100')
     return sc
 
 
@@ -181,6 +201,14 @@ def backpressure():
     for n in range(8):
         sc.burst(400 + 200 * n, 150, n + 1)
     sc.note('m_axis_tready low from 300 to 2000: five reports held, three dropped')
+
+    # nine waiting descriptors fill the queue, the next three are dropped
+    for n in range(9):
+        sc.descriptor(1050 + 40 * n, 20 + n, 2080 + 20 * n)
+    for n in range(3):
+        sc.descriptor(1500 + 82 * n, 29 + n, 2300)
+    sc.note('descriptors of onus 20 to 28 fill the queue and expire from 2105 to 2265; '
+            'onus 29 to 31 at 1500 to 1664 are dropped, counted in the report that leaves next')
     sc.burst(2300, 150, 9)
     sc.tready_pattern(2500, 3700, 0.5)
     for n in range(4):

@@ -73,6 +73,11 @@ class Scenario:
     def mac_time(self, cycle):
         return (cycle + self.mac_offset) & 0xFFFFFFFF
 
+    def follow_counter(self, release):
+        """Take the MAC's time from the counter that a dsp_rst_n released in
+        cycle release has restarted, as if no alignment followed it."""
+        self.mac_offset = -(release + sequencer.COUNTER_START) & 0xFFFFFFFF
+
     def align(self, cycle, offset=None):
         if offset is not None:
             self.mac_offset = offset
@@ -139,8 +144,8 @@ class Scenario:
                                   self.m_ready[:cycles].copy(), list(self.beats))
 
 
-STEPS = ('reset', 'tready_low', 'tready_pattern', 'beat', 'packet', 'align', 'config',
-         'descriptor', 'burst', 'stray', 'flag_start', 'note')
+STEPS = ('reset', 'tready_low', 'tready_pattern', 'beat', 'packet', 'align', 'follow_counter',
+         'config', 'descriptor', 'burst', 'stray', 'flag_start', 'note')
 
 
 def from_description(description):

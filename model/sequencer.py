@@ -13,9 +13,13 @@ RESET_ASSERT_LATENCY = 3
 # the next eight cycles are ignored
 RESET_RELEASE_LATENCY = 2
 IGNORED_AFTER_RELEASE = 8
+# the counter holds 0 in cycle c + 4, where dsp_rst_n is first high at the pin in cycle c
+COUNTER_START = 4
 # the transmitter holds the report that is leaving, so five fit while m_axis_tready is low
 REPORT_FIFO_DEPTH = 4
+# the head register holds a ninth descriptor beside the fifo
 DESCRIPTOR_FIFO_DEPTH = 8
+DESCRIPTORS_HELD = DESCRIPTOR_FIFO_DEPTH + 1
 
 CONFIG_WIDTHS = {0: 16, 1: 18, 2: 24, 3: 16}
 CONFIG_NAMES = {0: 'lambda', 1: 'lambda_inv', 2: 'delta', 3: 'preamble'}
@@ -130,6 +134,11 @@ class Model:
         self.fifo = []
         self.pending_report = None
         self.align_load = None
+        self.clear_descriptor_fifo()
+
+    def clear_descriptor_fifo(self):
+        self.fifo_writes = 0
+        self.fifo_reads = []
 
     def run(self):
         s = self.stimulus
@@ -154,7 +163,10 @@ class Model:
 
         _, packets = stream.accept_packets(s, timing)
         by_cycle = {}
+        taken = {}
         for packet in packets:
+            if packet.kind == stream.TYPE_DESCRIPTOR:
+                taken.setdefault(packet.taken, []).append(packet)
             if packet.lost:
                 self.events.append((packet.effect, 'lost packet type %d' % packet.kind))
                 continue
@@ -169,6 +181,10 @@ class Model:
                     low, _ = self.mac_fifo_reset[-1]
                     self.mac_fifo_reset[-1] = (low, c + timing.mac_reset_release)
 
+            # descriptors written into their fifo or dropped
+            for packet in taken.get(c, []):
+                self.take_descriptor(c, packet)
+
             # dsp_clk reset
             if not s.dsp_rst_n[c]:
                 if not self.in_reset:
@@ -181,7 +197,7 @@ class Model:
             if self.in_reset:
                 self.in_reset = False
                 self.accept_from = c + RESET_RELEASE_LATENCY + IGNORED_AFTER_RELEASE
-                self.count_from = c + timing.counter_start
+                self.count_from = c + COUNTER_START
                 self.counter = 0
 
             # packets leaving their crossings
@@ -236,6 +252,8 @@ class Model:
         if self.queue:
             raise ScenarioError('mac reset at %d with descriptors queued' % c)
         self.mac_fifo_reset.append((c + self.timing.mac_reset_assert, None))
+        self.clear_descriptor_fifo()
+        self.descriptor_drops = 0
 
     def fifo_in_reset(self, c):
         for low, high in self.mac_fifo_reset:
@@ -245,11 +263,23 @@ class Model:
 
     # stream packets
 
+    def take_descriptor(self, c, packet):
+        # a departure frees its entry only once the stream side has seen it
+        seen = sum(1 for read in self.fifo_reads if read + self.timing.full_lag <= c)
+        if self.fifo_writes - seen >= DESCRIPTOR_FIFO_DEPTH:
+            packet.dropped = True
+            self.descriptor_drops += 1
+            self.events.append((c, 'descriptor onu %d dropped' % packet.fields['onu']))
+        else:
+            self.fifo_writes += 1
+
     def apply_packet(self, c, packet):
         f = packet.fields
         if packet.kind == stream.TYPE_DESCRIPTOR:
-            if len(self.queue) >= DESCRIPTOR_FIFO_DEPTH:
-                raise ScenarioError('descriptor fifo overflows at %d' % c)
+            if packet.dropped:
+                return
+            if len(self.queue) >= DESCRIPTORS_HELD:
+                raise ScenarioError('descriptor queue overflows at %d' % c)
             self.queue.append(dict(f, arrived=c))
             self.events.append((c, 'descriptor onu %d' % f['onu']))
         elif packet.kind == stream.TYPE_CONFIG:
@@ -268,6 +298,9 @@ class Model:
         head = self.queue[0]
         if c < max(head['arrived'], self.head_ready):
             return None
+        if 'read' not in head:
+            head['read'] = c
+            self.fifo_reads.append(c)
         d = (self.counter - head['start']) & 0xFFFFFFFF
         if d <= head['length']:
             return 'current'

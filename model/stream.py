@@ -20,6 +20,8 @@ class Timing:
     shadow register 1 to 30 cycles after it (a busy crossing can stall the
     stream for 8 mac_clk cycles), an alignment loads the counter 3 to 9 cycles
     after it, and s_axis_tready rises 1 to 12 cycles after the later reset pin.
+    The descriptor FIFO can look full to the stream side for up to 11 cycles
+    (4 mac_clk cycles) after a descriptor has left it for the head register.
     Cases therefore offer a descriptor or configuration packet at least 200
     cycles before the burst that depends on it.
     """
@@ -32,8 +34,6 @@ class Timing:
     descriptor_latency: int = 10
     config_latency: int = 4
     align_latency: int = 6
-    # the counter runs from this many cycles after the dsp_rst_n pin rises
-    counter_start: int = 3
     # cycles before the next descriptor is at the head after one is removed
     refill: int = 1
     # report built to taken by the transmitter, and taken to slot free on dsp_clk
@@ -42,6 +42,8 @@ class Timing:
     # mac_rst_n pin edges to the report fifo's dsp_clk side
     mac_reset_assert: int = 2
     mac_reset_release: int = 6
+    # a departure from the descriptor fifo to the end of its full flag
+    full_lag: int = 6
 
     def mac_edges_in(self, cycle):
         first = math.ceil((cycle - self.mac_phase) / MAC_PERIOD)
@@ -60,11 +62,11 @@ def timing_set(seed=1, count=6):
     """Nominal, both extremes and a few random mixes."""
     sets = [Timing(),
             Timing(mac_phase=0.0, ready_delay=1.0, push_at_last=False, descriptor_latency=3,
-                   config_latency=1, align_latency=3, counter_start=0, refill=1,
-                   report_pull=2, report_free=1, mac_reset_assert=0, mac_reset_release=1),
+                   config_latency=1, align_latency=3, refill=1, report_pull=2, report_free=1,
+                   mac_reset_assert=0, mac_reset_release=1, full_lag=0),
             Timing(mac_phase=2.7, ready_delay=12.0, push_at_last=True, descriptor_latency=40,
-                   config_latency=30, align_latency=9, counter_start=6, refill=4,
-                   report_pull=14, report_free=8, mac_reset_assert=8, mac_reset_release=14)]
+                   config_latency=30, align_latency=9, refill=4, report_pull=14, report_free=8,
+                   mac_reset_assert=8, mac_reset_release=14, full_lag=11)]
     generator = random.Random(seed)
     for _ in range(count):
         sets.append(Timing(mac_phase=generator.uniform(0, MAC_PERIOD),
@@ -73,12 +75,12 @@ def timing_set(seed=1, count=6):
                            descriptor_latency=generator.randint(3, 40),
                            config_latency=generator.randint(1, 30),
                            align_latency=generator.randint(3, 9),
-                           counter_start=generator.randint(0, 6),
                            refill=generator.randint(1, 4),
                            report_pull=generator.randint(2, 14),
                            report_free=generator.randint(1, 8),
                            mac_reset_assert=generator.randint(0, 8),
-                           mac_reset_release=generator.randint(1, 14)))
+                           mac_reset_release=generator.randint(1, 14),
+                           full_lag=generator.randint(0, 11)))
     return sets
 
 
@@ -90,6 +92,9 @@ class Packet:
     effect: int
     lost: bool = False
     fields: dict = field(default_factory=dict)
+    # cycle in which the header leaves the input register for its crossing
+    taken: int = 0
+    dropped: bool = False
 
 
 def decode(header):
@@ -167,6 +172,7 @@ def accept_packets(stimulus, timing):
             effect = int(math.ceil(start)) + latency
             window = slice(int(math.floor(start)), min(effect + 1, stimulus.cycles))
             lost = bool(dsp_low[window].any() or mac_low[window].any())
-            packets.append(Packet(kind, data0, t, effect, lost, decode(data0)))
+            packets.append(Packet(kind, data0, t, effect, lost, decode(data0),
+                                  int(math.floor(t0 + MAC_PERIOD))))
             header = None
     return accepted, packets
