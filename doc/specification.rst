@@ -312,7 +312,8 @@ Burst-time counter
 ^^^^^^^^^^^^^^^^^^
 
 A 32-bit counter on ``dsp_clk`` counts every cycle and wraps. The ``dsp_clk``
-reset clears it. An alignment packet (type 3) carries the time T that the MAC
+reset clears it: it holds 0 in cycle c + 4, where c is the first cycle in
+which ``dsp_rst_n`` is high at the pin, and counts from there. An alignment packet (type 3) carries the time T that the MAC
 wants the counter to hold when the packet's last beat is accepted. Alignment
 has a crossing of its own, bypasses the descriptor and configuration queues,
 and is exempt from the shadow rule: in the cycle in which the value leaves its
@@ -354,9 +355,12 @@ cycles (15.8 ms) ahead cannot be a grant of this frame, so it is discarded
 rather than left to block the queue, for instance after a ``dsp_clk`` reset
 has cleared the counter.
 
-When the descriptor FIFO is full, a new descriptor is dropped on the
-``mac_clk`` side and counted, and the count travels in the next report. The
-stream input never stalls for a full queue.
+The queue holds nine descriptors, eight in the FIFO and one in the head
+register. A descriptor that arrives while nine are held is dropped on the
+``mac_clk`` side and counted, and the count travels in the next report that
+leaves. Whether a descriptor that arrives within 4 ``mac_clk`` cycles of a
+departure from the FIFO is taken is free. The stream input never stalls for a
+full queue.
 
 Matching
 ^^^^^^^^
