@@ -1,0 +1,72 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = tarn_eq
+export DESIGN_NICKNAME = tarn_eq
+export PLATFORM = asap7
+
+# netlist and constraints come from outside the flow
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+
+# hardened lanes and context SRAMs
+export LANE_MASTER = tarn_lane
+export SRAM_MASTER = fakeram_256x128
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef $(LANE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib $(LANE_LIB_SLOW)
+
+# corners
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib \
+  $(LANE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib \
+  $(LANE_LIB_FAST)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export DIE_ASPECT_RATIO = 1.6
+export DIE_MARGIN = 2
+export LANE_CHANNEL_WIDTH = 8
+export SRAM_CHANNEL_WIDTH = 16
+export SPINE_COLUMN_WIDTH = 25
+export SRAM_PAIR_GAP = 1
+export NORTH_STRIP_HEIGHT = 20
+export SOUTH_STRIP_HEIGHT = 14
+export CENTRE_BAND_MIN_HEIGHT = 40
+
+# macros, keep-outs and taps
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 1
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+
+# every flop takes its scan twin once the floorplan is made
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/../common/scan_swap.tcl
+
+# power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export PDN_M7_PITCH = 10.8
+export PDN_M8_M9_PITCH = 8.64
+
+# signals up to M7, M8 and M9 for the grid alone
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export CLOCK_PIN_CLEARANCE = 4
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/roots.tcl
+export ROOT_GUIDE_WIDTH = 12
+export ROOT_FANOUT_LIMIT = 16
+export PLACE_DENSITY ?= 0.70
+
+# the top's scan chains, stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 48
+export SCAN_CHAINS = 24
+export SCAN_CHAIN_LIMIT = 500
+
+# drop analysis needs resistance on M8 and M9
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

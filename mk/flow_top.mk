@@ -1,0 +1,75 @@
+TOP_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(TOP_PROJECT)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_BUILD := $(TOP_PROJECT)/build/tarn_eq
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/tarn_eq/base
+
+# four cores, pinned, beside the other runs on the machine
+TOP_CPUS ?= 4-7
+
+# the netlist, with the lanes as black boxes, and the lane's abstract and timing views
+TOP_NETLIST ?= $(TOP_BUILD)/synth/tarn_eq.v
+TOP_SDC ?= $(TOP_PROJECT)/constraints/tarn_eq.sdc
+TOP_RTL ?= $(sort $(wildcard $(TOP_PROJECT)/rtl/*.sv))
+LANE_VIEWS ?= $(TOP_PROJECT)/build/tarn_lane/views
+LANE_LEF ?= $(LANE_VIEWS)/tarn_lane.lef
+LANE_LIB_SLOW ?= $(LANE_VIEWS)/tarn_lane_slow.lib
+LANE_LIB_FAST ?= $(LANE_VIEWS)/tarn_lane_fast.lib
+
+# the platform's list is replaced whole on the command line, with the flops that have no scan twin
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_PROJECT)/flow/tarn_eq/config.mk \
+	WORK_HOME=$(TOP_BUILD) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(TOOL_THREADS) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+	LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-floorplan top-place top-report top-picture top-clean
+
+top-synth: $(TOP_NETLIST)
+
+$(TOP_BUILD)/synth/tarn_eq.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PROJECT)/tools/synth.tcl
+	mkdir -p $(TOP_BUILD)/synth
+	cd $(TOP_PROJECT) && SYNTH_BLACKBOX=tarn_lane SYNTH_MACROS=fakeram_256x128 \
+	  taskset -c $(TOP_CPUS) $(call synthesize,tarn_eq,$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_RTL))
+	cat $(TOP_BUILD)/synth/counts.txt
+
+# The flow's own synthesis step would only copy the netlist and redo every stage on each
+# call, so the copies are made here and the flow takes them as they are. A new netlist or
+# constraint file starts the layout again from the floorplan.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(dir $@)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	cp $< $@
+
+TOP_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(LANE_LEF)
+
+top-floorplan: $(TOP_INPUTS)
+	$(TOP_ORFS) floorplan
+
+top-place: $(TOP_INPUTS)
+	$(TOP_ORFS) place
+
+# slow-corner timing and area of the placed design, and a DEF of it
+top-report: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/tarn_eq/report.tcl RUN_LOG_NAME_STEM=3_report
+
+# OpenROAD draws the picture from the DEF
+top-picture: top-report
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_EXE=$(shell command -v openroad) \
+	  run RUN_SCRIPT=$(TOP_PROJECT)/flow/tarn_eq/picture.tcl RUN_LOG_NAME_STEM=3_picture
+
+top-clean:
+	rm -rf $(addsuffix /asap7/tarn_eq,$(addprefix $(TOP_BUILD)/,results logs reports objects))
