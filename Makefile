@@ -1,0 +1,25 @@
+# Tarn-EQ build: model, bench, synthesis, layout and sign-off of both levels.
+# Results go to build/, which may be a link to a cache folder.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
+
+SIGNOFF ?= signoff
+
+.PHONY: help ci bench early signoff floorplan-check
+
+help:
+	@echo "make model            regenerate tests/cases from the reference model"
+	@echo "make bench            run the testbench at both levels through the sign-off command"
+	@echo "make ci               what CI runs on every landing"
+	@echo "make signoff          rebuild every level and run the sign-off command and the project's checks"
+
+bench:
+	$(SIGNOFF) run signoff/tarn_eq.toml --only lock,design,bench --out build/signoff/bench_tarn_eq
+	$(SIGNOFF) run signoff/tarn_lane.toml --only lock,design,bench --out build/signoff/bench_tarn_lane
+
+ci:
+	bash scripts/ci.sh

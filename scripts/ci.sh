@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Checks run on every landing. Every step runs; the script fails if any did.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+jobs=${CI_JOBS:-12}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+cases_match_model() {
+  make -s model > build/ci/model.log && git diff --exit-code --stat -- tests/cases
+}
+
+mkdir -p build/ci
+
+# reference model and its cases
+step "model cases are up to date" cases_match_model
+step "model self-check" make -s model-check
+
+# testbench, coverage and mutants at both levels
+step "tarn_eq bench, coverage, mutants" \
+  signoff run signoff/tarn_eq.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_tarn_eq
+step "tarn_lane bench" \
+  signoff run signoff/tarn_lane.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_tarn_lane
+
+# lane partition through global placement, its equivalence and floorplan
+step "floorplan check self-test" make -s floorplan-check-selftest
+step "tarn_lane through global placement" make -s lane-gp-check
+step "tarn_lane equivalence" make -s lane-eqcheck
+step "tarn_lane floorplan and scan" make -s lane-floorplan-check
+
+# constraints of every level before routing
+step "tarn_lane early" \
+  signoff run signoff/tarn_lane.toml --early build/tarn_lane/tarn_lane.place.def --out build/signoff/ci_tarn_lane_early
+step "tarn_eq synthesis" make -s top-synth
+step "tarn_eq early" \
+  signoff run signoff/tarn_eq.toml --early build/tarn_eq/synth/tarn_eq.v --out build/signoff/ci_tarn_eq_early
+
+if ((failed)); then
+  printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
