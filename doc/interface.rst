@@ -82,7 +82,7 @@ Top-level ports
      - 1
      - ``dsp_clk``
      - east
-     - symbol word of a burst; ``sym_data`` is undefined while low
+     - symbol word of a burst
    * - ``sym_burst_start``
      - out
      - 1
@@ -163,13 +163,13 @@ Top-level ports
      - shift enable, and test enable of the regional gates
    * - ``scan_in``
      - in
-     - 72
+     - 96
      - ``scan_clk``
      - south
-     - chain inputs; bits 6i+5:6i go to lane i, bits 71:48 to the top
+     - chain inputs; bits 6i+5:6i go to lane i, bits 95:48 to the top
    * - ``scan_out``
      - out
-     - 72
+     - 96
      - ``scan_clk``
      - south
      - chain outputs, numbered as ``scan_in``
@@ -184,6 +184,11 @@ Word k of a burst leaves on ``sym_data`` in cycle k + 12, with ``sym_valid``
 high. ``sym_burst_start`` is high with word 0 and ``sym_burst_end`` with the
 burst-end word. ``sym_valid`` is low in every other cycle. The port sustains
 eight symbols a cycle for the whole burst and has no backpressure.
+
+Between two bursts with no reset in between, the lanes' clocks stop, so
+``sym_data`` holds still from cycle e + 13 of the earlier burst (e its end
+word) to cycle s + 4, where s is the cycle of the next burst's start word at
+the sample port. Its value there is otherwise undefined.
 
 Partition ports
 ---------------

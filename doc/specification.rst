@@ -551,8 +551,10 @@ enable. The shift-mode constraints hold the flops' scan-enable pins at 1 and
 leave the gates' test enables free, so that the timer propagates
 ``scan_clk`` through every gate.
 
-Each lane has 6 scan chains and the top 24, brought out one to one on
-``scan_in`` and ``scan_out`` (72 of each). A chain holds at most 500 flops and
+Each lane has 6 scan chains and the top 48, brought out one to one on
+``scan_in`` and ``scan_out`` (96 of each). The top's own flops (about 16,000
+at the first synthesis) need at least 32 chains of 500, and each clock region
+rounds its share up. A chain holds at most 500 flops and
 stays within one clock region (one regional gate, the ungated ``dsp_clk``
 logic, or the ``mac_clk`` logic). Falling-edge flops come first in a chain,
 nearest ``scan_in``, because a rising-edge flop that feeds a falling-edge one

@@ -138,6 +138,11 @@ class Scenario:
 
     def stimulus(self, tail=120):
         cycles = self.length + tail
+
+        # receiver noise between bursts, so that a lane clocked there would show
+        idle = ~self.samples[:cycles].any(axis=(1, 2)) & ~self.valid[:cycles]
+        noise = np.random.default_rng(self.seed + 7919)
+        self.samples[:cycles][idle] = noise.integers(-8, 8, size=(int(idle.sum()), dp.LANES, 4))
         return sequencer.Stimulus(cycles, self.samples[:cycles].copy(), self.valid[:cycles].copy(),
                                   self.start[:cycles].copy(), self.end[:cycles].copy(),
                                   self.dsp_rst_n[:cycles].copy(), self.mac_rst_n[:cycles].copy(),
