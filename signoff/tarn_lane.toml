@@ -6,6 +6,10 @@ synth = "build/tarn_lane/synth/tarn_lane.v"
 def = "build/tarn_lane/tarn_lane.final.def"
 gds = "build/tarn_lane/tarn_lane.gds"
 
+# the SRAMs stand in the top's RTL, which the partition's bench runs around it
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tarn_lane.func.sdc"]

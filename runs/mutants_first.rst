@@ -1,0 +1,42 @@
+Mutants, first two runs
+=======================
+
+``signoff run signoff/tarn_eq.toml --only bench,coverage,mutants -j 6`` on
+the RTL of commit 952335e. Coverage passed (lines and branches over 90%).
+The general draw caught 22 of 30 mutants (26 needed) and the control draw 14
+of 20 (14 needed); the run took 602 s.
+
+Three survivors showed cases that no run reached: the count of descriptors
+dropped at a full input queue, bit 3 of a descriptor's window length, and a
+head descriptor left over a ``dsp_clk`` reset. The ``grants`` and
+``backpressure`` runs gained a queue of nine waiting descriptors with three
+more dropped, exact narrow windows (V = 8 matched at its last cycle, V = 0
+matched at d = 0 and missed at d = 5) on the counter restarted by a reset,
+and a stale head descriptor whose window covers the restarted counter.
+
+The second run, on the cases of commit 97f7135, caught 24 of 30 and 16 of
+20 (543 s). The survivors left, and why no stimulus at the ports shows them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - head ONU register loses its reset
+     - the ONU is read only with the valid bit, which keeps its reset
+   * - stored-burst count bit 11 stuck at 0 in the report
+     - needs 2,048 stores of one ONU
+   * - engine gate enable stuck at 1
+     - the engine is idle between bursts, so extra edges change nothing
+   * - lane 5 gate enable stuck at 1
+     - the symbol port's data is unspecified between bursts, so the lane's
+       extra edges are not seen
+   * - reset of the symbol valid register
+     - the lane's own flags clear one cycle later while the port is still held
+       low, so only a reset pulse shorter than a cycle would show it
+   * - bit 2 of a lane 5 partial sum stuck at 1
+     - moves the 27-bit sum by 4, which changes the rounded output in about one
+       symbol in 8,000
+
+The design is not changed to remove a survivor. The general draw stays a
+listed miss until better tests catch two more.
