@@ -31,7 +31,9 @@ module tarn_broadcast (
     end
   end
 
-  // stage 2, one copy per lane in the side columns
+  // stage 2, one copy per lane in the side columns. The taps are copied every
+  // cycle, so that stage1_load drives no enables here; the lanes take them only
+  // with tap_load.
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -42,9 +44,7 @@ module tarn_broadcast (
     end
 
     always_ff @(posedge clk) begin
-      if (stage1_load) begin
-        tap_data[384*lane +: 384] <= stage1_taps;
-      end
+      tap_data[384*lane +: 384] <= stage1_taps;
     end
   end
 

@@ -22,7 +22,8 @@ module tarn_context (
 
   wire [SRAMS*128-1:0] read_word;
 
-  // falling-edge registers at the sram pins. They run on the ungated clock
+  // falling-edge registers at the sram pins. They copy flops with no logic
+  // between, to leave the long wires half a cycle, and run on the ungated clock
   // because the read command is needed at the falling edge of cycle 1, before
   // the sram gate can be opened.
   for (genvar s = 0; s < SRAMS; s++) begin : g_sram
@@ -35,12 +36,7 @@ module tarn_context (
       ce_fall <= access;
       we_fall <= write;
       addr_fall <= address;
-    end
-
-    always_ff @(negedge clk) begin
-      if (write) begin
-        data_fall <= write_word[128*s +: 128];
-      end
+      data_fall <= write_word[128*s +: 128];
     end
 
     tarn_sram u_sram (

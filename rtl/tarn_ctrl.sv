@@ -183,20 +183,22 @@ module tarn_ctrl (
   // descriptor head. It runs one cycle late and is classified against the
   // counter value of the cycle in which the start word was at smp_data.
   logic [7:0] head_onu;
+  logic [7:0] head_onu_next;
   logic       match;
   logic       discard;
 
   tarn_ctrl_desc u_desc (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .fifo_empty (desc_empty),
-    .fifo_data  (desc_data),
-    .fifo_read  (desc_read),
-    .time_now   (time_before),
-    .start      (start),
-    .head_onu   (head_onu),
-    .matched    (match),
-    .discard    (discard)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .fifo_empty    (desc_empty),
+    .fifo_data     (desc_data),
+    .fifo_read     (desc_read),
+    .time_now      (time_before),
+    .start         (start),
+    .head_onu      (head_onu),
+    .head_onu_next (head_onu_next),
+    .matched       (match),
+    .discard       (discard)
   );
 
   // the burst's own registers
@@ -222,25 +224,45 @@ module tarn_ctrl (
 
   // context load and store
   logic [15:0] loaded_count;
+  logic        store;
 
   wire [15:0] read_count_now = use_stored ? read_count : 16'd0;
-  wire        store = ending & burst_matched & (word_index >= 16'(MIN_STORED - 1));
 
+  // loaded_count changes only in cycle 2 of a burst, so store_count, one cycle
+  // behind it, is ready long before the earliest store in cycle 16
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded_count <= 16'd0;
-    end else if (start_cycle2) begin
-      loaded_count <= read_count_now;
+      store_count <= 16'd1;
+    end else begin
+      if (start_cycle2) begin
+        loaded_count <= read_count_now;
+      end
+      store_count <= (loaded_count == 16'hffff) ? loaded_count : loaded_count + 16'd1;
     end
   end
 
   assign context_capture = start_cycle2;
   assign context_use_stored = use_stored;
-  assign store_count = (loaded_count == 16'hffff) ? loaded_count : loaded_count + 16'd1;
 
-  assign sram_access = start | store;
+  // the sram command is registered a cycle ahead, from the pins and the next
+  // head, so that the falling-edge registers at the srams copy flops. A store
+  // comes at the end word, the cycle after the pins show smp_burst_end.
+  wire store_next = live & smp_burst_end & burst_matched & (word_index >= 16'(MIN_STORED - 2));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store <= 1'b0;
+      sram_access <= 1'b0;
+      sram_address <= 8'd0;
+    end else begin
+      store <= store_next;
+      sram_access <= pin_start | store_next;
+      sram_address <= store_next ? burst_onu : head_onu_next;
+    end
+  end
+
   assign sram_write = store;
-  assign sram_address = store ? onu : head_onu;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,20 +348,34 @@ module tarn_ctrl (
     return 23'(v * v);
   endfunction
 
-  wire [24:0] error_energy = 25'(square(engine_error[11:0])) + 25'(square(engine_error[23:12]))
-                           + 25'(square(engine_error[35:24])) + 25'(square(engine_error[47:36]));
-
+  logic [22:0] error_square [4];
+  logic        square_valid;
   logic [24:0] pending_energy;
   logic [31:0] energy;
   logic [15:0] updates;
 
-  wire [32:0] energy_sum = {1'b0, energy} + 33'(pending_energy);
-
+  // the squares take a cycle of their own, well before the commit
   always_ff @(posedge clk) begin
-    if (engine_error_valid) begin
-      pending_energy <= error_energy;
+    for (int c = 0; c < 4; c++) begin
+      error_square[c] <= square(engine_error[12*c +: 12]);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= engine_error_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (square_valid) begin
+      pending_energy <= 25'(error_square[0]) + 25'(error_square[1]) + 25'(error_square[2]) + 25'(error_square[3]);
+    end
+  end
+
+  wire [32:0] energy_sum = {1'b0, energy} + 33'(pending_energy);
 
   always_ff @(posedge clk) begin
     if (!rst_n || ending) begin

@@ -11,6 +11,7 @@ module tarn_ctrl_desc (
   input  wire  [31:0] time_now,
   input  wire         start,
   output logic [7:0]  head_onu,
+  output logic [7:0]  head_onu_next,
   output logic        matched,
   output logic        discard
 );
@@ -33,6 +34,7 @@ module tarn_ctrl_desc (
   wire pop = matched | discard;
 
   assign fifo_read = (~head_valid | pop) & ~fifo_empty;
+  assign head_onu_next = fifo_read ? fifo_data[7:0] : head_onu;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -30,8 +30,8 @@ module tarn_eq (
 
   input  wire          scan_mode,
   input  wire          scan_en,
-  input  wire [71:0]   scan_in,
-  output logic [71:0]  scan_out
+  input  wire [95:0]   scan_in,
+  output logic [95:0]  scan_out
 );
 
   // clock roots
@@ -434,7 +434,7 @@ module tarn_eq (
     .scan_in         (scan_in[6*7 +: 6]),
     .scan_out        (scan_out[6*7 +: 6])
   );
-  assign scan_out[71:48] = '0;
+  assign scan_out[95:48] = '0;
 
   tarn_back u_back (
     .clk             (dsp_root),
@@ -699,7 +699,7 @@ module tarn_eq (
   );
 
   // verilator lint_off UNUSEDSIGNAL
-  wire unused = &{1'b0, s_axis_tkeep, scan_in[71:48], port_valid, port_start, lane_error_valid,
+  wire unused = &{1'b0, s_axis_tkeep, scan_in[95:48], port_valid, port_start, lane_error_valid,
                   engine_ready, desc_count, config_full, align_full, report_count};
   // verilator lint_on UNUSEDSIGNAL
 

@@ -3,20 +3,30 @@
 module tarn_rls_mult #(
   parameter int XW = 24
 ) (
-  input  wire            clk,
-  input  wire [XW-1:0]   x,
-  input  wire [24:0]     y,
-  output logic [XW+8:0]  part_low,
-  output logic [XW+7:0]  part_mid,
-  output logic [XW+7:0]  part_high
+  input  wire          clk,
+  input  wire [XW-1:0] x,
+  input  wire [24:0]   y,
+  output logic [49:0]  product
 );
 
-  // y is cut into 9, 8 and 8 bits, so that each partial product settles in
-  // one cycle at the slow corner. The accumulate stage adds the three parts.
+  localparam int SLICES = 5;
+  localparam int PART_W = XW + 5;
+
+  // y is cut into four unsigned slices of 5 bits and a signed top slice, so
+  // that each partial product settles in one cycle at the slow corner
+  logic [PART_W-1:0] part [SLICES];
+
   always_ff @(posedge clk) begin
-    part_low <= $signed(x) * $signed({1'b0, y[8:0]});
-    part_mid <= $signed(x) * $signed({1'b0, y[16:9]});
-    part_high <= $signed(x) * $signed(y[24:17]);
+    for (int i = 0; i < SLICES - 1; i++) begin
+      part[i] <= PART_W'($signed(x) * $signed({1'b0, y[5*i +: 5]}));
+    end
+    part[SLICES-1] <= PART_W'($signed(x) * $signed(y[24:20]));
+  end
+
+  // the product is kept modulo 2^50
+  always_ff @(posedge clk) begin
+    product <= 50'($signed(part[0])) + (50'($signed(part[1])) <<< 5) + (50'($signed(part[2])) <<< 10)
+             + (50'($signed(part[3])) <<< 15) + (50'($signed(part[4])) <<< 20);
   end
 
 endmodule
