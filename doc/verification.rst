@@ -25,17 +25,20 @@ Each run is one plusargs entry of the bench, ``+test=RUN``, and reads
      - bursts separated by long idle gaps with every gate closed, for the
        idle-power ratio
    * - ``grants``
-     - a missed grant, a late descriptor, an unannounced burst, and a
-       descriptor more than 2^24 cycles ahead
+     - a missed grant, a late descriptor, an unannounced burst, a descriptor
+       more than 2^24 cycles ahead, a stale head descriptor over a reset, and
+       exact narrow windows on the counter restarted by a reset
    * - ``runt``
      - a runt burst right after a full burst of the same ONU and of another
    * - ``b2b``
      - back-to-back bursts of the same ONU and of different ONUs
    * - ``config``
      - ``LAMBDA``, ``LAMBDA_INV``, ``DELTA`` and ``PREAMBLE_LEN`` written
-       during a burst, taking effect at the next
+       during a burst, taking effect at the next; a weak burst of an ONU
+       followed by a full-scale one, whose outputs saturate both ways
    * - ``backpressure``
-     - ``m_axis_tready`` low for many bursts: report drops and their count
+     - ``m_axis_tready`` low for many bursts: report drops and their count;
+       a full descriptor queue and the count of dropped descriptors
    * - ``align``
      - routine realignment while bursts run, and a ``dsp_clk`` reset followed
        by descriptors queued ahead of the alignment packet
@@ -96,8 +99,8 @@ way, so they change at ``dsp_clk`` edges, which are asynchronous to
 its cycle begins, and held until it is taken, later beats waiting in order.
 
 The bench checks that ``sym_valid`` is high in exactly the listed cycles, with
-the listed data and markers, and that the report beats arrive in the listed
-order. Cases keep every event that crosses between clocks far enough from the
+the listed data and markers, that ``sym_data`` holds still between bursts while
+the lanes are gated, and that the report beats arrive in the listed order. Cases keep every event that crosses between clocks far enough from the
 next event that depends on it, so that the outcome does not depend on where
 ``mac_clk`` edges fall.
 

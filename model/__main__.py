@@ -4,6 +4,8 @@ import os
 import sys
 import time
 
+import numpy as np
+
 from . import casefiles
 from . import runs
 from . import scenario as scenarios
@@ -27,6 +29,15 @@ def report_run(name, sc, result, folder):
                   'matched' if burst.matched else 'unannounced',
                   (burst.end if burst.cut is None else burst.cut - 1) - burst.start + 1,
                   committed, first_text, last_text, ser) + ', ' + state)
+        clipped = burst.clipped
+        if clipped is not None and clipped.any():
+            words = np.nonzero(clipped.any(axis=(1, 2)))[0]
+            high = np.nonzero((clipped > 0).any(axis=(0, 2)))[0]
+            low = np.nonzero((clipped < 0).any(axis=(0, 2)))[0]
+            print('    saturated: %d components at 127 on lanes %s, %d at -128 on lanes %s, '
+                  'in %d words from %d to %d' % (
+                      (clipped > 0).sum(), ','.join(map(str, high)), (clipped < 0).sum(),
+                      ','.join(map(str, low)), len(words), words[0], words[-1]))
 
 
 def main(argv=None):

@@ -27,7 +27,7 @@ class Channel:
         self.rng = rng
         self.theta = theta
 
-    def burst(self, words, preamble):
+    def burst(self, words, preamble, gain=None):
         count = 8 * words + 8
         bits = self.rng.integers(0, 2, size=(count, 4))
         pilot_words = min(preamble, words)
@@ -43,7 +43,7 @@ class Channel:
         m = np.arange(-8, 8 * words)
         pre, main, post = self.isi
         mixed = pre * padded[m + 12] + main * padded[m + 11] + post * padded[m + 10]
-        received = self.gain * mixed @ self.jones.T
+        received = (self.gain if gain is None else gain) * mixed @ self.jones.T
         received = received + self.noise * (self.rng.standard_normal(received.shape)
                                             + 1j * self.rng.standard_normal(received.shape))
         parts = np.stack([received[:, 0].real, received[:, 0].imag,

@@ -106,16 +106,20 @@ def regressors(samples, first, count):
     return real.astype(np.int64), imag.astype(np.int64)
 
 
-def filter_outputs(u_real, u_imag, taps):
-    """Symbol components XI, XQ, YI, YQ for regressors of shape (..., 6)."""
+def filter_sums(u_real, u_imag, taps):
+    """rnd(acc, 14) of XI, XQ, YI, YQ for regressors of shape (..., 6), before saturation."""
     w_real, w_imag = taps_arrays(taps)
     out = []
     for pol in (0, 1):
         acc_real = u_real @ w_real[pol] + u_imag @ w_imag[pol]
         acc_imag = u_imag @ w_real[pol] - u_real @ w_imag[pol]
-        out.append(np.clip((acc_real + 8192) >> 14, -128, 127))
-        out.append(np.clip((acc_imag + 8192) >> 14, -128, 127))
+        out.append((acc_real + 8192) >> 14)
+        out.append((acc_imag + 8192) >> 14)
     return np.stack(out, axis=-1)
+
+
+def filter_outputs(u_real, u_imag, taps):
+    return np.clip(filter_sums(u_real, u_imag, taps), -128, 127)
 
 
 def decisions(symbols):

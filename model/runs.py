@@ -189,6 +189,16 @@ def configuration():
     sc.config(2120, 'preamble', 0xFFFF0100)
     sc.burst(2500, 500, 2, preamble=0x100)
     sc.note('settings of the burst at 1100 written at 600 to 720, during the burst at 400')
+
+    # power step of a new onu
+    # the weak burst needs the delta of 2.0 still active from the write at 2080 to grow
+    # its taps within its four updates
+    sc.descriptor(2600, 3, 3100)
+    sc.descriptor(2640, 3, 3640)
+    sc.burst(3100, 500, 3, preamble=0x100, gain=0.3)
+    sc.burst(3640, 360, 3, preamble=0x100, gain=1.8)
+    sc.note('onu 3 arrives weak at 3100 and at full scale at 3640, where the loaded taps '
+            'saturate the outputs until its updates pull them back')
     return sc
 
 

@@ -101,10 +101,10 @@ class Scenario:
             self.channels[onu] = Channel(self.seed * 1000 + onu, mild=self.mild)
         return self.channels[onu]
 
-    def burst(self, start, words, onu, preamble=None):
+    def burst(self, start, words, onu, preamble=None, gain=None):
         if preamble is None:
             preamble = self.preamble
-        samples, sent = self.channel(onu).burst(words, preamble)
+        samples, sent = self.channel(onu).burst(words, preamble, gain)
         if self.valid[start:start + words].any():
             raise sequencer.ScenarioError('bursts overlap at %d' % start)
         if start > 0 and not self.valid[start - 1]:

@@ -95,6 +95,8 @@ def check_case(folder):
         before, after, lane, word, burst = casefiles.unpack_fields(value, (384, 384, 8, 16, 8))
         updates.setdefault(burst, []).append((word, unpack_taps(before), unpack_taps(after)))
     compared = 0
+    high = 0
+    low = 0
     for burst, items in updates.items():
         start = starts[burst] - dp.SYMBOL_LATENCY
         after_start = [e for e in ends if e >= starts[burst]]
@@ -111,8 +113,11 @@ def check_case(folder):
                 u = np.array(expected)
                 u_re = np.concatenate([u[:, :, 0], u[:, :, 2]], axis=1)
                 u_im = np.concatenate([u[:, :, 1], u[:, :, 3]], axis=1)
-                assert dp.pack_symbols(dp.filter_outputs(u_re, u_im, taps)) == got, \
+                sums = dp.filter_sums(u_re, u_im, taps)
+                assert dp.pack_symbols(np.clip(sums, -128, 127)) == got, \
                     'burst %d word %d' % (burst, k)
+                high += int((sums > 127).sum())
+                low += int((sums < -128).sum())
                 compared += 1
 
     # updates chain: taps after one update are the taps before the next in the burst
@@ -123,7 +128,7 @@ def check_case(folder):
         if previous is not None and previous[0] == burst:
             assert before == previous[1], 'update chain'
         previous = (burst, after)
-    return checked, compared
+    return checked, compared, high, low
 
 
 def unpack_taps(value):
@@ -143,9 +148,10 @@ def main():
         if not os.path.isdir(folder):
             continue
         try:
-            words, compared = check_case(folder)
-            print('%s: %d unit-tap words and %d words against the listed taps agree' % (
-                name, words, compared))
+            words, compared, high, low = check_case(folder)
+            print('%s: %d unit-tap words and %d words against the listed taps agree, '
+                  'with %d components saturated at 127 and %d at -128' % (
+                      name, words, compared, high, low))
         except AssertionError as error:
             print('%s: FAILED %s' % (name, error))
             failed += 1

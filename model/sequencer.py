@@ -80,6 +80,7 @@ class Burst:
     cut: int = None
     updates: list = field(default_factory=list)
     symbols: np.ndarray = None
+    clipped: np.ndarray = None
     symbol_cycles: np.ndarray = None
     stored: bool = False
     report: tuple = None
@@ -408,8 +409,9 @@ class Model:
         burst.energy = energy
         burst.final = Context(p, taps, burst.context.count)
 
-        # symbols
+        # symbols, and the components that saturate (+1 above 127, -1 below -128)
         symbols = np.zeros((words, dp.LANES, 4), dtype=np.int64)
+        clipped = np.zeros((words, dp.LANES, 4), dtype=np.int64)
         u_re, u_im = dp.regressors(samples, 0, words)
         first = start + 2
         boundaries = [0]
@@ -420,13 +422,17 @@ class Model:
         boundaries.append(words)
         for low, high, t in zip(boundaries[:-1], boundaries[1:], segment_taps):
             if high > low:
-                symbols[low:high] = dp.filter_outputs(u_re[low:high], u_im[low:high], t)
+                sums = dp.filter_sums(u_re[low:high], u_im[low:high], t)
+                symbols[low:high] = np.clip(sums, -128, 127)
+                clipped[low:high] = (sums > 127).astype(np.int64) - (sums < -128)
         cycles = start + np.arange(words) + dp.SYMBOL_LATENCY
         if cut is not None:
             keep = cycles < cut + RESET_ASSERT_LATENCY
             symbols = symbols[keep]
+            clipped = clipped[keep]
             cycles = cycles[keep]
         burst.symbols = symbols
+        burst.clipped = clipped
         burst.symbol_cycles = cycles
 
         if cut is not None:
