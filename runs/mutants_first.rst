@@ -40,3 +40,13 @@ The second run, on the cases of commit 97f7135, caught 24 of 30 and 16 of
 
 The design is not changed to remove a survivor. The general draw stays a
 listed miss until better tests catch two more.
+
+The symbol port's data was then specified between bursts: with the lanes
+gated it holds still from cycle e + 13 to cycle s + 4, and the bench checks
+that. Receiver noise now fills the words between bursts, so that a lane
+clocked there would change its output. With the enable of lane 5's gate tied
+to 1 in a copy of the RTL, every run fails, for example::
+
+   fail run/test=workload: BENCH FAIL cycle 7557: sym_data moved between bursts
+
+With the RTL as it is, every run passes.

@@ -37,8 +37,8 @@ step "model self-check" make -s model-check
 # testbench, coverage and mutants at both levels
 step "tarn_eq bench, coverage, mutants" \
   signoff run signoff/tarn_eq.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_tarn_eq
-step "tarn_lane bench and mutants" \
-  signoff run signoff/tarn_lane.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_tarn_lane
+step "tarn_lane bench, coverage, mutants" \
+  signoff run signoff/tarn_lane.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_tarn_lane
 
 # lane partition through global placement, its equivalence and floorplan
 step "floorplan check self-test" make -s floorplan-check-selftest
