@@ -12,7 +12,7 @@ CHECK_LANE_BUILD := $(CHECKS_PROJECT)/build/tarn_lane
 CHECK_LANE_RESULTS := $(CHECK_LANE_BUILD)/results/asap7/tarn_lane/base
 CHECK_LANE_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_PROJECT)/mk/flow_lane.mk
 
-.PHONY: lane-global-place lane-gp-check lane-floorplan-check floorplan-check-selftest
+.PHONY: lane-global-place lane-gp-check lane-floorplan-check floorplan-check-selftest lane-sdc-check top-sdc-check
 
 # Global placement alone, in a make that reads the lane's flow first, so that
 # its inputs and settings are those of the full flow.
@@ -74,3 +74,17 @@ floorplan-check-selftest:
 	  if [ $$missing = 0 ]; then echo "$$case: failed as expected"; else status=1; cat $$log; fi; \
 	done; \
 	exit $$status
+
+# Every constraint of the synthesis SDC, exceptions included, must reach the
+# SDCs of the floorplan and the placement, which the later stages read.
+CHECK_TOP_RESULTS := $(CHECKS_PROJECT)/build/tarn_eq/results/asap7/tarn_eq/base
+
+lane-sdc-check:
+	$(CHECK_LANE_MAKE) lane-place
+	$(PYTHON) $(CHECKS_PROJECT)/flow/common/check_exceptions.py $(CHECK_LANE_RESULTS)/1_synth.sdc \
+	  $(CHECK_LANE_RESULTS)/2_floorplan.sdc $(CHECK_LANE_RESULTS)/3_place.sdc
+
+top-sdc-check:
+	$(MAKE) --no-print-directory -f $(CHECKS_PROJECT)/mk/flow_top.mk top-place
+	$(PYTHON) $(CHECKS_PROJECT)/flow/common/check_exceptions.py $(CHECK_TOP_RESULTS)/1_synth.sdc \
+	  $(CHECK_TOP_RESULTS)/2_floorplan.sdc $(CHECK_TOP_RESULTS)/3_place.sdc

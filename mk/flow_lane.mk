@@ -33,10 +33,13 @@ LANE_ORFS = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 # The flow's own synthesis step only copies the netlist, and would redo every
 # stage on each call, so the copies are made here and the flow is told to
 # take them as they are. Since it then sees no change in them, a new netlist,
-# constraint file or outline clears the later stages here.
+# constraint file, outline, setting or hook clears the later stages here.
 LANE_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
+LANE_HOOKS := $(addprefix $(LANE_PROJECT)/flow/, \
+  tarn_lane/config.mk tarn_lane/pins.tcl tarn_lane/pdn.tcl tarn_lane/scan_stitch.tcl \
+  common/scan_swap.tcl common/place_repair.tcl)
 
-$(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_BUILD)/outline.mk
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_BUILD)/outline.mk $(LANE_HOOKS)
 	mkdir -p $(dir $@)
 	rm -f $(LANE_RESULTS)/1_synth.* $(LANE_RESULTS)/2_* $(LANE_RESULTS)/3_*
 	cp $< $@
@@ -61,7 +64,7 @@ $(LANE_BUILD)/outline.mk: $(LANE_NETLIST) $(LANE_PROJECT)/flow/tarn_lane/outline
 	NETLIST=$(LANE_NETLIST) DESIGN_NAME=tarn_lane OUTLINE=$@ PLACE_SITE=asap7sc7p5t \
 	LEF_FILES="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
 	LANE_UTILIZATION=$(LANE_UTILIZATION) LANE_ASPECT=$(LANE_ASPECT) LANE_MARGIN=$(LANE_MARGIN) \
-	$(PNR_RUN) $(LANE_PROJECT)/flow/tarn_lane/outline.tcl
+	taskset -c $(LANE_CPUS) $(PNR_RUN) $(LANE_PROJECT)/flow/tarn_lane/outline.tcl
 
 lane-floorplan: $(LANE_INPUTS)
 	$(LANE_ORFS) floorplan
@@ -71,12 +74,12 @@ lane-place: $(LANE_INPUTS)
 
 lane-place-def: lane-place
 	ODB=$(LANE_RESULTS)/3_place.odb DEF=$(LANE_BUILD)/tarn_lane.place.def \
-	$(PNR_RUN) $(LANE_PROJECT)/flow/common/write_def.tcl
+	taskset -c $(LANE_CPUS) $(PNR_RUN) $(LANE_PROJECT)/flow/common/write_def.tcl
 
 lane-timing: lane-place
 	ODB=$(LANE_RESULTS)/3_place.odb SDC=$(LANE_PROJECT)/constraints/tarn_lane.func.sdc REPORT=$(LANE_BUILD)/place_timing.txt \
 	FLOW_HOME=$(FLOW_HOME) LIB_VT="LVT RVT" \
-	$(PNR_RUN) $(LANE_PROJECT)/flow/common/place_timing.tcl
+	taskset -c $(LANE_CPUS) $(PNR_RUN) $(LANE_PROJECT)/flow/common/place_timing.tcl
 	cat $(LANE_BUILD)/place_timing.txt | head -40
 
 # Abstract and timing views of the placed lane, so that the top can start
@@ -88,7 +91,7 @@ lane-views: lane-place
 	for view in slow:SS typical:TT fast:FF; do \
 	  ODB=$(LANE_RESULTS)/3_place.odb SDC=$(LANE_SDC) VIEWS=$(LANE_VIEWS) \
 	  VIEW=$${view%%:*} CORNER=$${view##*:} FLOW_HOME=$(FLOW_HOME) LIB_VT="LVT RVT" \
-	  $(PNR_RUN) $(LANE_PROJECT)/flow/tarn_lane/views.tcl || exit 1; \
+	  taskset -c $(LANE_CPUS) $(PNR_RUN) $(LANE_PROJECT)/flow/tarn_lane/views.tcl || exit 1; \
 	done
 
 lane-clean:

@@ -42,9 +42,14 @@ $(TOP_BUILD)/synth/tarn_eq.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PROJECT)/tools/synth.t
 	cat $(TOP_BUILD)/synth/counts.txt
 
 # The flow's own synthesis step would only copy the netlist and redo every stage on each
-# call, so the copies are made here and the flow takes them as they are. A new netlist or
-# constraint file starts the layout again from the floorplan.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+# call, so the copies are made here and the flow takes them as they are. A new netlist,
+# constraint file, setting or hook starts the layout again from the floorplan.
+TOP_HOOKS := $(addprefix $(TOP_PROJECT)/flow/, \
+  $(addprefix tarn_eq/,config.mk outline.tcl plan.tcl macros.tcl tapcell.tcl pdn.tcl pins.tcl \
+    roots.tcl scan_stitch.tcl layer_rc.tcl) \
+  common/scan_swap.tcl common/place_repair.tcl)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_HOOKS)
 	mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	cp $< $@

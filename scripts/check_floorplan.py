@@ -9,7 +9,7 @@ import tomllib
 from collections import defaultdict
 
 UTILIZATION = (55.0, 70.0)
-SIGNAL_EDGE = "east"
+SIGNAL_EDGE = "west"
 SIGNAL_LAYERS = ("M4", "M6")
 LOWEST_LAYERS = ("M1", "M2")
 TOP_LAYER = "M6"

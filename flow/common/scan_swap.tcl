@@ -43,3 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 803 "scan swap: $swapped flops swapped for their scan twins"
+
+# The timer drops every exception that named a swapped flop, since each twin is a new
+# instance. Reading the stage's constraints again makes them name the twins.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

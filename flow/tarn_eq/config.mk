@@ -65,8 +65,12 @@ export PLACE_DENSITY ?= 0.70
 # the top's scan chains, stitched after global placement
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 48
-export SCAN_CHAINS = 24
+export SCAN_CHAINS = 48
 export SCAN_CHAIN_LIMIT = 500
+
+# setup repair on the legal placement, 20 ps (2% of the period) kept for the tree and wires
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/place_repair.tcl
+export PLACE_SETUP_MARGIN = 20
 
 # drop analysis needs resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

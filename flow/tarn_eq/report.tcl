@@ -6,7 +6,7 @@ unset -nocomplain ::env(CORNERS)
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
-puts "Setup at the slow corner, after detailed placement"
+puts "Setup at the slow corner, after placement and its setup repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 

@@ -33,3 +33,7 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_stitch.tcl
+
+# setup repair on the legal placement, 20 ps (2% of the period) kept for the tree and wires
+export POST_DETAIL_PLACE_TCL = $(LANE_ROOT)/flow/common/place_repair.tcl
+export PLACE_SETUP_MARGIN = 20

@@ -1,4 +1,5 @@
-# Every signal pin is on the east edge, which faces the spine, on M4 and M6.
+# Every signal pin is on the west edge, on M4 and M6. The east stack stands
+# upright and the west stack mirrored, so this edge faces the spine in both.
 # Interfaces keep to their own stretch of the edge, south to north, with the
 # clock, reset and scan pins in the middle. The X taps (0 to 5) and the
 # Y taps (6 to 11) are split to either end so that the middle stays free.
@@ -43,6 +44,6 @@ foreach group $groups {
   set low [expr {$bottom + $height * $start / $total}]
   incr start [llength $group]
   set high [expr {$bottom + $height * $start / $total}]
-  set_io_pin_constraint -region [format "right:%.3f-%.3f" $low $high] -pin_names $group
+  set_io_pin_constraint -region [format "left:%.3f-%.3f" $low $high] -pin_names $group
   set_io_pin_constraint -group -order -pin_names $group
 }

@@ -1,9 +1,10 @@
 # Stitches the scan flops into one chain for each scan_in bit, by location.
 # The lane is one clock region. The flops are cut into horizontal bands of
-# equal count, one chain each, and a chain runs west along the upper half of
-# its band and back east along the lower half, so that both of its ends lie
-# near the pin edge. Falling-edge flops come first in a chain, because a
-# rising-edge flop in front of one would pass its bit on in the same shift.
+# equal count, one chain each, and a chain runs east along the upper half of
+# its band and back west along the lower half, so that both of its ends lie
+# near the pin edge on the west. Falling-edge flops come first in a chain,
+# because a rising-edge flop in front of one would pass its bit on in the
+# same shift.
 
 set block [ord::get_db_block]
 
@@ -67,8 +68,8 @@ set count [llength $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set band [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
   set half [expr {[llength $band] / 2}]
-  set lower [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+  set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -increasing -index 1 [lrange $band $half end]]
   set order [concat $upper $lower]
   set order [concat [lsearch -all -inline -index 3 $order 1] [lsearch -all -inline -index 3 $order 0]]
 

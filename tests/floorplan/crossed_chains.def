@@ -72,43 +72,43 @@ PINS 14 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 2000 ) N ;
+        + PLACED ( 42 2000 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 3000 ) N ;
+        + PLACED ( 42 3000 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 2096 ) N ;
+        + PLACED ( 42 2096 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 3096 ) N ;
+        + PLACED ( 42 3096 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 2192 ) N ;
+        + PLACED ( 42 2192 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 3192 ) N ;
+        + PLACED ( 42 3192 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 2288 ) N ;
+        + PLACED ( 42 2288 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 3288 ) N ;
+        + PLACED ( 42 3288 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 2384 ) N ;
+        + PLACED ( 42 2384 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 3384 ) N ;
+        + PLACED ( 42 3384 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -116,15 +116,15 @@ PINS 14 ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 3480 ) N ;
+        + PLACED ( 42 3480 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M5 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 8000 ) N ;
+        + PLACED ( 42 8000 ) N ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
       + PORT
         + LAYER M6 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 29118 8500 ) N ;
+        + PLACED ( 42 8500 ) N ;
 END PINS
 NETS 30 ;
     - scan_in[0] ( PIN scan_in[0] ) ( in0 A ) + USE SIGNAL ;
