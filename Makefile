@@ -23,3 +23,7 @@ bench:
 
 ci:
 	bash scripts/ci.sh
+
+# the README's picture, scaled down from the placed top's
+runs/tarn_eq_place.png: build/tarn_eq/tarn_eq_place.png
+	convert $< -resize 800x -colors 64 $@
