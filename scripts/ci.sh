@@ -45,6 +45,7 @@ step "floorplan check self-test" make -s floorplan-check-selftest
 step "tarn_lane through global placement" make -s lane-gp-check
 step "tarn_lane equivalence" make -s lane-eqcheck
 step "tarn_lane floorplan and scan" make -s lane-floorplan-check
+step "tarn_lane exceptions through placement" make -s lane-sdc-check
 
 # constraints of every level before routing
 step "tarn_lane early" \
@@ -52,6 +53,7 @@ step "tarn_lane early" \
 step "tarn_eq synthesis" make -s top-synth
 step "tarn_eq early" \
   signoff run signoff/tarn_eq.toml --early build/tarn_eq/synth/tarn_eq.v --out build/signoff/ci_tarn_eq_early
+step "tarn_eq placement and exceptions" make -s lane-views top-sdc-check
 
 if ((failed)); then
   printf 'failed: %s\n' "${failures[@]}"
