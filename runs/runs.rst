@@ -1,0 +1,55 @@
+Run table
+=========
+
+Stage reached, slow-corner setup and hold, global-route overflow, router DRC
+count and cell area of each run that decided something. Hold is with ideal
+clocks before the tree. Empty cells were not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - lane_first_placement
+     - tarn_lane
+     - placement
+     - -11.8
+     - -40.1
+     - +43.5
+     -
+     -
+     - 2,650
+   * - top_first_placement
+     - tarn_eq
+     - placement
+     - -689.0 (-321.1 inside dsp_clk)
+     - -406,485
+     -
+     -
+     -
+     - 13,729
+   * - placement_repair
+     - tarn_lane
+     - placement with repair
+     - +45.3
+     - 0
+     - +43.7
+     -
+     -
+     - 2,663
+   * - placement_repair
+     - tarn_eq
+     - placement with repair
+     - +70.1
+     - 0
+     -
+     -
+     -
+     - 13,723

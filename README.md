@@ -20,26 +20,27 @@ come from the runs named in `runs/`.
 | Update loop | at most 128 cycles | 110 | bench, RTL |
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
-| Lane setup at placement, SS, 941 ps | WNS at least -47 ps | -11.8 ps (no repair) | runs/lane_first_placement.rst |
-| Top setup at placement, SS, 941 ps | WNS at least -47 ps | -321 ps (no repair) | runs/top_first_placement.rst |
+| Lane setup at placement, SS, 941 ps | WNS at least -47 ps | +45.3 ps, TNS 0 | runs/placement_repair.rst |
+| Top setup at placement, SS, 941 ps | WNS at least -47 ps | +70.1 ps, TNS 0 | runs/placement_repair.rst |
 | Outline | 1.6:1 | 396.6 x 247.9 um, 1.600 | top floorplan |
 | Channels between lane rows | at most 12 um | 8.1 um | top floorplan |
-| Lane utilization at placement | 60% start | 63.0% | lane floorplan check |
+| Lane utilization at placement | 60% start | 63.3% | lane floorplan check |
 | SLVT share | at most 32% | 0% (lane and top synthesis) | synthesis counts |
-| Scan chain length | at most 500 flops | lane 345 | lane floorplan check |
+| Scan chain length | at most 500 flops | lane 345, top 358 | runs/placement_repair.rst |
 | Insertion delay, skew, trunk | 470 to 560 ps, 100 / 80 / 20 ps | not built | |
 | Idle power ratio | at most 15% | not measured | |
 | Static IR drop | 2% top, 1% lane | not measured | |
 | Testbench | all runs pass | 11 of 11 | sign-off bench check |
 | Coverage | 90% lines and branches | passed | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30, 16 of 20 | runs/mutants_first.rst |
+| Mutants, top | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | runs/mutants_first.rst |
+| Mutants, lane | 26 of 30, 14 of 20 control | passed | sign-off mutants check |
 
-Cell counts at the first synthesis against the plan's estimates: the lane has
-16,080 cells (estimate 26,000), the top 66,775 of its own (estimate 20,000),
-of which the update engine is about 34,000. With eight lanes and the top's
-placed 100,156 cells the design holds about 230,000 placed cells, near the
-planned 228,000. Taps per filter stay at 3, the planned and largest accepted
-value.
+Cell counts at synthesis against the plan's estimates: the lane has 16,080
+cells (estimate 26,000), the top 62,596 of its own (estimate 20,000), of
+which the update engine is about 34,000. After placement the lane holds
+17,412 cells and the top 96,576, so the design holds 235,872 placed cells
+(taps aside), near the planned 228,000. Taps per filter stay at 3, the planned
+and largest accepted value, since the count is already at the plan.
 
 ## Layout of the repository
 
