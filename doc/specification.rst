@@ -504,7 +504,10 @@ Resets
 ``dsp_rst_n`` and ``mac_rst_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer in their own domain. Flops take a
 synchronous reset from the synchronizer, pipelined by two stages to each
-region, because the kit's scan flops have no reset pin.
+region, because the kit's scan flops have no reset pin. The lanes register
+their ``rst_n`` pin once more. With ``dsp_rst_n`` low from cycle a, the top's
+registers hold their reset values from cycle a + 3 and the lanes' from
+a + 4.
 
 .. list-table::
    :header-rows: 1
@@ -564,15 +567,22 @@ first stage.
 Floorplan and clock plan
 ------------------------
 
-These sizes are estimates until the first synthesis replaces them.
+The plan estimated a lane of about 110 by 52 um and a die of about 424 by
+265 um. The first synthesis replaced those figures. The lane holds 2,524 um2
+of cells with its scan flops, so at 60% utilization its core is 93.9 by
+44.8 um and its outline 96.0 by 47.0 um. Four lanes and three 8.1 um channels
+make a stack 4 x 47.0 + 3 x 8.1 = 212.2 um high. The spine holds two side
+columns of 25 um and three SRAM pairs, each two SRAMs of 16.72 um and a
+16 um pin channel, 200.5 um in all. The core is therefore 2 x 96.0 + 200.5 =
+392.5 um wide, and the 1.6:1 outline gives a die of 396.6 by 247.9 um. The
+floorplan scripts derive these sizes again from each synthesis.
 
-The lane outline follows from its cell area at 60% utilization, about 110 by
-52 um. Four lanes and three 8 um channels make a stack 4 x 52 + 3 x 8 = 232 um
-high. Two stacks of 110 um and a spine of about 200 um give a core about
-420 um wide, and the 1.6:1 outline a die of about 424 by 265 um. The lanes
-stand in two stacks of four on either side of the spine, rows holding lanes 0
-and 1, 2 and 3, 4 and 5, 6 and 7 from north to south, each with its pin edge
-against the spine. The west stack is mirrored about the vertical axis.
+The lanes stand in two stacks of four on either side of the spine, rows
+holding lanes 0 and 1, 2 and 3, 4 and 5, 6 and 7 from north to south, each
+with its pin edge against the spine. A lane's pins are on its west edge, so
+the east stack is placed as drawn and the west stack is mirrored about the
+vertical axis. The SRAMs stand upright in two rows of mirrored pairs, six in
+the north row and five in the south, their pins facing the shared channels.
 
 Insertion delay from the ``dsp_clk`` pin to every sink must lie in 470 to
 560 ps at the slow corner with 5% OCV on the whole path. The late arrival
