@@ -73,7 +73,8 @@
       "+test=align",
       "+test=gatereset",
       "+test=resets",
-      "+test=minreset"
+      "+test=minreset",
+      "+test=count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,6 +49,9 @@ Each run is one plusargs entry of the bench, ``+test=RUN``, and reads
      - each reset alone in mid-traffic, with an access in the first cycle
        after each ends; a ``dsp_clk`` reset inside a multi-beat stream packet
        and while a report leaves
+   * - ``count``
+     - 2,048 stored bursts of one ONU, so that its stored-burst count
+       reaches bit 11
    * - ``minreset``
      - both resets at their minimum length, alone and together, in each
        cycle of a transfer between the clocks, from a random start state

@@ -332,6 +332,29 @@ def minreset():
     return sc
 
 
+def count():
+    # the bench holds 8,192 report beats, so 2,048 bursts is the most whose reports all fit
+    sc = Scenario('count', 22)
+    t = opening(sc, preamble=16)
+    onu = 255
+    bursts = 2048
+    words = dp.SHORTEST_STORED
+    first = 300
+    # a descriptor 96 cycles ahead keeps about six of the nine queued, where the usual
+    # 200 would overflow the queue at one burst every 16 cycles
+    lead = 96
+
+    # windows of 7 either side stay clear of the neighbours' at 16 cycles apart
+    for n in range(bursts):
+        begin = first + words * n
+        sc.descriptor(max(t, begin - lead), onu, begin, margin=7)
+    for n in range(bursts):
+        sc.burst(first + words * n, words, onu)
+    sc.note('onu %d stored %d times in back-to-back %d-word bursts from %d to %d' % (
+        onu, bursts, words, first, first + words * bursts - 1))
+    return sc
+
+
 RUNS = {
     'workload': workload,
     'idle': idle,
@@ -344,4 +367,5 @@ RUNS = {
     'gatereset': gatereset,
     'resets': resets,
     'minreset': minreset,
+    'count': count,
 }
