@@ -24,10 +24,10 @@ set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
 # Shift holds the scan enables of the flops at 1, not the scan_en port. That
-# port is also the test enable of the ten regional gates, and the timer passes
-# no edge through a gate whose test enable is held at 1, so holding the port
-# would leave every flop behind a gate without scan_clk. Left free, the test
-# enables let scan_clk through every gate.
+# port is also the test enable of the ten regional gates, and some timers pass
+# no edge through a gate whose test enable is held, which would leave every
+# flop behind a gate without scan_clk. Left free, the test enables let
+# scan_clk through every gate in any timer; scan-clock-check confirms it.
 set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 
 # asynchronous resets, bounded on their way to the synchronizers

@@ -17,9 +17,8 @@ set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
 # Shift holds the scan enables of the flops at 1, not the scan_en port. At the
-# top that port is also the test enable of the regional gates, and the timer
-# passes no edge through a gate whose test enable is held, so every register
-# behind a gate would lose scan_clk. The lane keeps the same rule.
+# top that port is also the test enable of the regional gates, which some
+# timers then stop. The lane keeps the same rule.
 set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 
 # port budgets from the mean clock arrival
