@@ -55,6 +55,10 @@ step "tarn_eq early" \
   signoff run signoff/tarn_eq.toml --early build/tarn_eq/synth/tarn_eq.v --out build/signoff/ci_tarn_eq_early
 step "tarn_eq placement and exceptions" make -s lane-views top-sdc-check
 
+# scan chains of both placed levels
+step "scan shift" make -s scan-shift scan-shift-selftest
+step "scan clocks in shift" make -s scan-clock-check scan-clock-check-selftest
+
 if ((failed)); then
   printf 'failed: %s\n' "${failures[@]}"
 fi
