@@ -541,8 +541,8 @@ A reset of one domain alone:
   dropped reports, which this reset does not clear.
 
 ``s_axis_tready`` is low while either reset is asserted and until both
-synchronizers have released (at most 4 ``mac_clk`` cycles after the later
-release). ``m_axis_tvalid`` is low while ``mac_rst_n`` is asserted.
+synchronizers have released. It rises at most 5 ``mac_clk`` edges after the
+later release. ``m_axis_tvalid`` is low while ``mac_rst_n`` is asserted.
 
 Modes and scan
 --------------

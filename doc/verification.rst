@@ -107,6 +107,19 @@ the lanes are gated, and that the report beats arrive in the listed order. Cases
 next event that depends on it, so that the outcome does not depend on where
 ``mac_clk`` edges fall.
 
+Other simulations
+-----------------
+
+A four-state simulation of the RTL (``make reset-x``) starts with every
+register unknown and checks that ``sym_valid``, ``sym_burst_start``,
+``sym_burst_end``, ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast``
+are known through both resets and a ``dsp_clk`` reset alone. A scan shift
+simulation (``make scan-shift``) shifts a pattern through every chain of each
+placed netlist and checks every bit, its inversions and each chain's exact
+length. ``make scan-clock-check`` checks that ``scan_clk`` reaches every
+register, macro and clock gate in shift mode. Each has a self-test that shows
+it failing on a broken input.
+
 Figures
 -------
 

@@ -34,6 +34,9 @@ mkdir -p build/ci
 step "model cases are up to date" cases_match_model
 step "model self-check" make -s model-check
 
+# four-state reset simulation
+step "reset outputs known" make -s reset-x reset-x-selftest
+
 # testbench, coverage and mutants at both levels
 step "tarn_eq bench, coverage, mutants" \
   signoff run signoff/tarn_eq.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_tarn_eq
