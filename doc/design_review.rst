@@ -56,7 +56,8 @@ Plan review
        1,518 pins.
      - moderate
      - SRAM inputs come from falling-edge registers beside the pins.
-     - hold at the fast corner in the top's sign-off; top cell count
+     - hold at the fast corner in the top's sign-off (not run yet); top cell
+       count at synthesis and placement
    * - A runt burst after a full one stores the previous ONU's context, since
        its end comes before its own load.
      - moderate
@@ -74,7 +75,7 @@ Plan review
      - moderate
      - Every gate stays open for 8 cycles after the reset synchronizer
        releases; the minimum reset length includes them.
-     - bench run ``gatereset``; four-state reset simulation (not built yet)
+     - bench run ``gatereset``; four-state reset simulation ``make reset-x``
    * - Report overflow. The sample port has no backpressure, so one report per
        burst cannot hold while ``m_axis_tready`` stays low.
      - moderate
@@ -85,7 +86,7 @@ Plan review
        clock gate whose test enable is held at 1.
      - moderate
      - The flow's constraints leave ``scan_en`` free.
-     - shift-mode hold at the fast corner at both levels
+     - shift-mode hold at the fast corner at both levels (not run yet)
 
 Second review
 -------------
@@ -118,8 +119,8 @@ Second review
      - serious
      - The shift constraints hold the flops' scan-enable pins at 1 and leave
        the gates' test enables free.
-     - shift-mode timing at both levels, and a check that every register's
-       clock pin has ``scan_clk`` (not built yet)
+     - ``make scan-clock-check`` on both placed levels; shift-mode timing at
+       sign-off (not run yet)
    * - A reset of ``dsp_clk`` alone cut stream packets, and the restarted
        parser read a payload beat as a header; a cut report lost its
        ``tlast``.
@@ -132,9 +133,11 @@ Second review
      - The duty cycle at the ``dsp_clk`` pin is specified as 47.5 to 52.5%,
        and the 24 ps it can cost is added to the uncertainty of rise-to-fall
        and fall-to-rise paths.
-     - constraints of the top; integration notes
+     - constraints of both levels, held by the early sign-off in CI;
+       integration notes
    * - Falling-edge flops last in a chain copy the bit of the rising-edge flop
        before them, so a mixed chain loses one bit.
      - moderate
      - Falling-edge flops come first in each chain, nearest ``scan_in``.
-     - scan shift simulation with each chain's exact length (not built yet)
+     - ``make scan-shift``, which checks each chain's exact length and fails
+       on a chain with a rising-edge flop ahead of a falling-edge one
