@@ -1,5 +1,5 @@
-Mutants, first two runs
-=======================
+Mutants
+=======
 
 ``signoff run signoff/tarn_eq.toml --only bench,coverage,mutants -j 6`` on
 the RTL of commit 952335e. Coverage passed (lines and branches over 90%).
@@ -50,3 +50,13 @@ to 1 in a copy of the RTL, every run fails, for example::
    fail run/test=workload: BENCH FAIL cycle 7557: sym_data moved between bursts
 
 With the RTL as it is, every run passes.
+
+The ``count`` run then stored one ONU 2,048 times, which sets bit 11 of its
+stored-burst count in the report. On the RTL of commit 22c9e03 with the
+cases of commit e771f87 the general draw caught 26 of 30 and the control
+draw 16 of 20, which meets both bars (414 s at 10 cores). The survivors left
+are the head ONU's reset, the engine gate's enable, the symbol valid's reset
+and the lane 5 sum bit from the table above. The last one cannot change an
+output: setting bit 2 adds 4 only when that bit was 0, and a sum whose low 14
+bits lie within 4 of the rounding point 8,192 below it always has bit 2 set,
+so the rounded value never moves.

@@ -32,7 +32,7 @@ come from the runs named in `runs/`.
 | Static IR drop | 2% top, 1% lane | not measured | |
 | Testbench | all runs pass | 11 of 11 | sign-off bench check |
 | Coverage | 90% lines and branches | passed | sign-off coverage check |
-| Mutants, top | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | runs/mutants_first.rst |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | runs/mutants_first.rst |
 | Mutants, lane | 26 of 30, 14 of 20 control | passed | sign-off mutants check |
 
 Cell counts at synthesis against the plan's estimates: the lane has 16,080
