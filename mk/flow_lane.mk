@@ -20,6 +20,11 @@ LANE_MARGIN ?= 1.08
 # repeated here with the flops that have no scan twin.
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
+# Filler alone closes the rows after routing. Decap cells carry M1 shapes,
+# which the router has not seen. The platform appends its decap cells to any
+# list that the design's settings give, so this one too goes on the command line.
+LANE_FILL := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
 LANE_ORFS = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(LANE_PROJECT)/flow/tarn_lane/config.mk \
@@ -27,6 +32,8 @@ LANE_ORFS = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(TOOL_THREADS) \
 	DONT_USE_CELLS="$(LANE_DONT_USE)" \
+	FILL_CELLS="$(LANE_FILL)" \
+	CTS_SKEW_ARGS="$(call cts_skew_bound,15)" \
 	SYNTH_NETLIST_FILES=$(LANE_NETLIST) \
 	-o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 
@@ -37,7 +44,7 @@ LANE_ORFS = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 LANE_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
 LANE_HOOKS := $(addprefix $(LANE_PROJECT)/flow/, \
   tarn_lane/config.mk tarn_lane/pins.tcl tarn_lane/pdn.tcl tarn_lane/scan_stitch.tcl \
-  common/scan_swap.tcl common/place_repair.tcl)
+  common/scan_swap.tcl common/place_repair.tcl common/clock_wires.tcl common/cts_repair.tcl tarn_lane/shift_hold.sdc)
 
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_BUILD)/outline.mk $(LANE_HOOKS)
 	mkdir -p $(dir $@)
@@ -49,7 +56,8 @@ $(LANE_RESULTS)/1_2_yosys.sdc: $(LANE_SDC)
 	rm -f $(LANE_RESULTS)/1_synth.* $(LANE_RESULTS)/2_* $(LANE_RESULTS)/3_*
 	cp $< $@
 
-.PHONY: lane-synth lane-outline lane-floorplan lane-place lane-place-def lane-timing lane-views lane-clean lane-clean-place
+.PHONY: lane-synth lane-outline lane-floorplan lane-place lane-place-def lane-timing lane-views lane-clean lane-clean-place \
+  lane-cts lane-grt lane-route lane-final lane-views-final
 
 lane-synth: $(LANE_NETLIST)
 
@@ -93,6 +101,48 @@ lane-views: lane-place
 	  VIEW=$${view%%:*} CORNER=$${view##*:} FLOW_HOME=$(FLOW_HOME) LIB_VT="LVT RVT" \
 	  taskset -c $(LANE_CPUS) $(PNR_RUN) $(LANE_PROJECT)/flow/tarn_lane/views.tcl || exit 1; \
 	done
+
+# Clock tree, routing and the final layout. Each stage's timing is reported
+# at both corners in sessions of their own, since the flow's reports read one
+# set of wires for both.
+LANE_STAGE_TIMING = for corner in SS FF; do \
+	  ODB=$(1) PARASITICS=$(2) CORNER=$$corner SDC=$(LANE_SDC) REPORT=$(LANE_BUILD)/$(3)_$$corner.txt \
+	  FLOW_HOME=$(FLOW_HOME) LIB_VT="LVT RVT" \
+	  taskset -c $(LANE_CPUS) $(PNR_RUN) $(LANE_PROJECT)/flow/common/stage_timing.tcl > $(LANE_BUILD)/$(3)_$$corner.log 2>&1 || exit 1; \
+	  head -2 $(LANE_BUILD)/$(3)_$$corner.txt; tail -1 $(LANE_BUILD)/$(3)_$$corner.txt; \
+	done
+
+lane-cts: $(LANE_INPUTS)
+	$(LANE_ORFS) cts
+	$(call LANE_STAGE_TIMING,$(LANE_RESULTS)/4_cts.odb,placement,cts_timing)
+
+# global routing alone, to judge its overflow before the detailed route
+lane-grt: $(LANE_INPUTS)
+	$(LANE_ORFS) grt
+	$(call LANE_STAGE_TIMING,$(LANE_RESULTS)/5_1_grt.odb,global_routing,grt_timing)
+
+lane-route: lane-grt
+	$(LANE_ORFS) route
+
+# the final DEF and GDS where the sign-off configuration looks for them
+LANE_FINAL_DEF := $(LANE_BUILD)/tarn_lane.final.def
+LANE_GDS := $(LANE_BUILD)/tarn_lane.gds
+
+lane-final: $(LANE_INPUTS)
+	$(LANE_ORFS) finish
+	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL_DEF)
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_GDS)
+	$(call LANE_STAGE_TIMING,$(LANE_RESULTS)/6_final.odb,extract,final_timing)
+
+# views of the routed lane, which replace those of the placed one
+lane-views-final: lane-final
+	mkdir -p $(LANE_VIEWS)
+	for view in slow:SS typical:TT fast:FF; do \
+	  ODB=$(LANE_RESULTS)/6_final.odb SDC=$(LANE_SDC) VIEWS=$(LANE_VIEWS) ROUTED=1 SPEF=$(LANE_BUILD)/tarn_lane.spef \
+	  VIEW=$${view%%:*} CORNER=$${view##*:} FLOW_HOME=$(FLOW_HOME) LIB_VT="LVT RVT" \
+	  taskset -c $(LANE_CPUS) $(PNR_RUN) $(LANE_PROJECT)/flow/tarn_lane/views.tcl || exit 1; \
+	done
+	cp $(LANE_GDS) $(LANE_VIEWS)/tarn_lane.gds
 
 lane-clean:
 	rm -rf $(LANE_BUILD)

@@ -37,3 +37,23 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_stitch.tcl
 # setup repair on the legal placement, 20 ps (2% of the period) kept for the tree and wires
 export POST_DETAIL_PLACE_TCL = $(LANE_ROOT)/flow/common/place_repair.tcl
 export PLACE_SETUP_MARGIN = 20
+
+# clock tree from the dsp_clk pin, on M5's wire values
+export PRE_CTS_TCL = $(LANE_ROOT)/flow/common/clock_wires.tcl
+
+# The spread is bounded inside the 25 ps that the lane may have. The tree
+# builder takes RVT buffers unless told, which give about a quarter more
+# insertion delay at the slow corner than LVT.
+LANE_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS) \
+  -buf_list {$(LANE_CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L
+
+# The port budgets move with the tree, so the tree step's own repair is
+# skipped and done in the hook once the constraints have been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_ROOT)/flow/common/cts_repair.tcl
+export REPAIR_SDC_FILES = $(LANE_ROOT)/constraints/tarn_lane.sdc $(LANE_FLOW)/shift_hold.sdc
+
+# repair margins after the tree, for both corners
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15

@@ -13,7 +13,10 @@ add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
 
 # straps
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+#
+# The M2 rails reach M5 through stacks of single cuts, which carry most of the
+# drop. M5 straps at half the M6 pitch halve the current through each stack.
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 
 add_pdn_connect -grid lane -layers {M1 M2}

@@ -8,6 +8,20 @@ foreach lib [asap7_libs $::env(CORNER) $::env(LIB_VT)] {
   read_liberty $lib
 }
 read_db $::env(ODB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# A routed lane is timed on its extracted wires and its built tree, a placed
+# one on estimates with ideal clocks.
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(SPEF)
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
 
 set views $::env(VIEWS)
 set text [open $::env(SDC)]
@@ -18,9 +32,9 @@ while {[gets $text line] >= 0} {
 close $text
 close $sdc
 read_sdc $views/tarn_lane.view.sdc
-
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 
 write_timing_model -library_name tarn_lane_$::env(VIEW) -cell_name tarn_lane $views/tarn_lane_$::env(VIEW).lib
 if {$::env(VIEW) eq "slow"} {
