@@ -9,13 +9,13 @@ include $(sort $(wildcard mk/*.mk))
 
 SIGNOFF ?= signoff
 
-.PHONY: help ci bench early signoff floorplan-check
+.PHONY: help ci bench signoff signoff-lane signoff-top
 
 help:
 	@echo "make model            regenerate tests/cases from the reference model"
 	@echo "make bench            run the testbench at both levels through the sign-off command"
 	@echo "make ci               what CI runs on every landing"
-	@echo "make signoff          rebuild every level and run the sign-off command and the project's checks"
+	@echo "make signoff          rebuild every level and run the sign-off command on it"
 
 bench:
 	$(SIGNOFF) run signoff/tarn_eq.toml --only lock,design,bench --out build/signoff/bench_tarn_eq
@@ -23,6 +23,17 @@ bench:
 
 ci:
 	bash scripts/ci.sh
+
+# Every level from its sources to GDS, then the sign-off command on it. The
+# top's clock tree and routing are not scripted yet, so signoff-top fails on
+# its missing layout.
+signoff: signoff-lane signoff-top
+
+signoff-lane: lane-views-final
+	$(SIGNOFF) run signoff/tarn_lane.toml -j $(TOOL_THREADS) --out build/signoff/tarn_lane
+
+signoff-top: signoff-lane
+	$(SIGNOFF) run signoff/tarn_eq.toml -j $(TOOL_THREADS) --out build/signoff/tarn_eq
 
 # the README's picture, scaled down from the placed top's
 runs/tarn_eq_place.png: build/tarn_eq/tarn_eq_place.png
