@@ -4,7 +4,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-jobs=${CI_JOBS:-12}
 passed=0
 failed=0
 failures=()
@@ -24,6 +23,36 @@ step() {
   fi
 }
 
+# A step in the background, for the simulation checks that run beside the
+# layout ones on other cores; collect() prints its log and counts it.
+background=()
+
+step_in_background() {
+  local name=$1
+  shift
+  local log="build/ci/${#background[@]}.log"
+  ("$@" > "$log" 2>&1; echo $? > "$log.status") &
+  background+=("$name|$log|$!")
+}
+
+collect() {
+  local entry name log pid
+  for entry in "${background[@]}"; do
+    IFS='|' read -r name log pid <<< "$entry"
+    wait "$pid"
+    echo "=== $name"
+    cat "$log"
+    if [[ "$(cat "$log.status")" == 0 ]]; then
+      passed=$((passed + 1))
+      echo "=== $name: passed"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "=== $name: FAILED"
+    fi
+  done
+}
+
 cases_match_model() {
   make -s model > build/ci/model.log && git diff --exit-code --stat -- tests/cases
 }
@@ -38,10 +67,16 @@ step "model self-check" make -s model-check
 step "reset outputs known" make -s reset-x reset-x-selftest
 
 # testbench, coverage and mutants at both levels
-step "tarn_eq bench, coverage, mutants" \
-  signoff run signoff/tarn_eq.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_tarn_eq
-step "tarn_lane bench, coverage, mutants" \
-  signoff run signoff/tarn_lane.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_tarn_lane
+# on cores 0 to 3 and 12 to 14, beside the layout steps on cores 4 to 11
+function_checks() {
+  local status=0
+  taskset -c 0-3,12-14 signoff run signoff/tarn_eq.toml --only lock,design,bench,coverage,mutants -j 7 \
+    --out build/signoff/ci_tarn_eq || status=1
+  taskset -c 0-3,12-14 signoff run signoff/tarn_lane.toml --only lock,design,bench,coverage,mutants -j 7 \
+    --out build/signoff/ci_tarn_lane || status=1
+  return $status
+}
+step_in_background "bench, coverage and mutants at both levels" function_checks
 
 # lane partition through global placement, its equivalence and floorplan
 step "floorplan check self-test" make -s floorplan-check-selftest
@@ -52,15 +87,17 @@ step "tarn_lane exceptions through placement" make -s lane-sdc-check
 
 # constraints of every level before routing
 step "tarn_lane early" \
-  signoff run signoff/tarn_lane.toml --early build/tarn_lane/tarn_lane.place.def --out build/signoff/ci_tarn_lane_early
+  taskset -c 4-11 signoff run signoff/tarn_lane.toml --early build/tarn_lane/tarn_lane.place.def --out build/signoff/ci_tarn_lane_early
 step "tarn_eq synthesis" make -s top-synth
 step "tarn_eq early" \
-  signoff run signoff/tarn_eq.toml --early build/tarn_eq/synth/tarn_eq.v --out build/signoff/ci_tarn_eq_early
+  taskset -c 4-11 signoff run signoff/tarn_eq.toml --early build/tarn_eq/synth/tarn_eq.v --out build/signoff/ci_tarn_eq_early
 step "tarn_eq placement and exceptions" make -s lane-views top-sdc-check
 
 # scan chains of both placed levels
 step "scan shift" make -s scan-shift scan-shift-selftest
 step "scan clocks in shift" make -s scan-clock-check scan-clock-check-selftest
+
+collect
 
 if ((failed)); then
   printf 'failed: %s\n' "${failures[@]}"
