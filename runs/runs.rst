@@ -53,3 +53,12 @@ clocks before the tree. Empty cells were not measured in that run.
      -
      -
      - 13,723
+   * - lane_signoff
+     - tarn_lane
+     - sign-off, SIGNOFF PASS
+     - +39.1
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 2,659

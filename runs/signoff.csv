@@ -1,0 +1,22 @@
+name,figure,value
+tarn_lane,bench_busy_end_ns,7099.9
+tarn_lane,bench_busy_start_ns,482.792
+tarn_lane,bench_context_load_cycles,5
+tarn_lane,bench_idle_end_ns,4706
+tarn_lane,bench_idle_start_ns,1020.1
+tarn_lane,bench_preamble_updates,16
+tarn_lane,bench_symbols_per_cycle,8
+tarn_lane,bench_update_loop_cycles,110
+tarn_lane,bench_update_margin_cycles,120
+tarn_lane,cell_area_um2,2659.06
+tarn_lane,core_area_um2,4206.45
+tarn_lane,die_area_um2,4510.64
+tarn_lane,excepted_endpoints,0
+tarn_lane,exceptions,2
+tarn_lane,hold_slack_ns,0.014453
+tarn_lane,period_ns,0.941
+tarn_lane,power_mw,11.2798
+tarn_lane,setup_slack_ns,0.039068
+tarn_lane,synth_cells,16080
+tarn_lane,timed_endpoints,8456
+tarn_lane,wire_length_um,99080.4
