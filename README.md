@@ -10,9 +10,12 @@ trunk.
 
 ![Placed top level](runs/tarn_eq_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed; clock
-trees, routing, GDS and the sign-off run are not done yet. The figures below
-come from the runs named in `runs/`.
+**Status: not signed off.** The lane partition `tarn_lane` is routed to
+GDS and gives SIGNOFF PASS in both modes (`runs/lane_signoff.rst`). The top
+is synthesized and placed with timing met at placement; its clock trunk,
+routing and sign-off are not done, so the design as a whole is not signed
+off and the trunk report, flat timing and idle-power figures do not exist
+yet. The figures below come from the runs named in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -21,15 +24,17 @@ come from the runs named in `runs/`.
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
 | Lane setup at placement, SS, 941 ps | WNS at least -47 ps | +45.3 ps, TNS 0 | runs/placement_repair.rst |
+| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS: setup +39.1 ps, hold +14.5 ps | runs/lane_signoff.rst |
 | Top setup at placement, SS, 941 ps | WNS at least -47 ps | +70.1 ps, TNS 0 | runs/placement_repair.rst |
 | Outline | 1.6:1 | 396.6 x 247.9 um, 1.600 | top floorplan |
 | Channels between lane rows | at most 12 um | 8.1 um | top floorplan |
 | Lane utilization at placement | 60% start | 63.3% | lane floorplan check |
-| SLVT share | at most 32% | 0% (lane and top synthesis) | synthesis counts |
+| SLVT share | at most 32% | 0% (lane and top synthesis; the routed lane has none) | synthesis counts |
 | Scan chain length | at most 500 flops | lane 345, top 358 | runs/placement_repair.rst |
-| Insertion delay, skew, trunk | 470 to 560 ps, 100 / 80 / 20 ps | not built | |
+| Skew inside a partition | at most 80 ps | lane 4.4 ps | runs/lane_signoff.rst |
+| Insertion delay, skew across dsp_clk, partition pins | 470 to 560 ps, 100 ps, 20 ps | top trunk not built | |
 | Idle power ratio | at most 15% | not measured | |
-| Static IR drop | 2% top, 1% lane | not measured | |
+| Static IR drop | 2% top, 1% lane | lane 0.17%, top not measured | runs/lane_signoff.rst |
 | Testbench | all runs pass | 11 of 11 | sign-off bench check |
 | Coverage | 90% lines and branches | passed | sign-off coverage check |
 | Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | runs/mutants_first.rst |
