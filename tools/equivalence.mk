@@ -63,17 +63,17 @@ define eqcheck_lane_job
 	  echo "$(notdir $(1)): eqcheck exit $$status"; exit $$status; }
 endef
 
-.PHONY: lane-eqcheck lane-eqcheck-synth lane-eqcheck-placed
+.PHONY: lane-equivalence lane-equivalence-synth lane-equivalence-placed
 
-lane-eqcheck: lane-eqcheck-synth lane-eqcheck-placed
+lane-equivalence: lane-equivalence-synth lane-equivalence-placed
 
-lane-eqcheck-synth:
+lane-equivalence-synth:
 	$(MAKE) --no-print-directory -f $(EQCHECK_PROJECT)/mk/flow_lane.mk lane-synth
 	$(call eqcheck_lane_job,$(EQCHECK_BUILD)/tarn_lane_synth,$(EQCHECK_BUILD_REAL)/tarn_lane/synth/tarn_lane.v)
 
 # The netlist after global placement holds the scan flops, the stitched
 # chains and the port buffers. Tap cells have no function and are left out.
-lane-eqcheck-placed: lane-eqcheck-synth
+lane-equivalence-placed: lane-equivalence-synth
 	$(MAKE) --no-print-directory -f $(EQCHECK_PROJECT)/mk/checks.mk lane-global-place
 	mkdir -p $(EQCHECK_BUILD)/tarn_lane_placed
 	printf '%s\n' "read_db $(EQCHECK_LANE_RESULTS)/3_3_place_gp.odb" \
