@@ -1,7 +1,7 @@
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(CHECKS_PROJECT)/tools/tools.mk
 
-EQUIVALENCE_MK ?= $(CHECKS_PROJECT)/tools/eqcheck.mk
+EQUIVALENCE_MK ?= $(CHECKS_PROJECT)/tools/equivalence.mk
 include $(EQUIVALENCE_MK)
 
 FLOW_HOME ?= /opt/orfs/flow

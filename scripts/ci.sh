@@ -81,7 +81,7 @@ step_in_background "bench, coverage and mutants at both levels" function_checks
 # lane partition through global placement, its equivalence and floorplan
 step "floorplan check self-test" make -s floorplan-check-selftest
 step "tarn_lane through global placement" make -s lane-gp-check
-step "tarn_lane equivalence" make -s lane-eqcheck
+step "tarn_lane equivalence" make -s lane-equivalence
 step "tarn_lane floorplan and scan" make -s lane-floorplan-check
 step "tarn_lane exceptions through placement" make -s lane-sdc-check
 
