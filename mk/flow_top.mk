@@ -16,6 +16,7 @@ LANE_VIEWS ?= $(TOP_PROJECT)/build/tarn_lane/views
 LANE_LEF ?= $(LANE_VIEWS)/tarn_lane.lef
 LANE_LIB_SLOW ?= $(LANE_VIEWS)/tarn_lane_slow.lib
 LANE_LIB_FAST ?= $(LANE_VIEWS)/tarn_lane_fast.lib
+LANE_GDS ?= $(LANE_VIEWS)/tarn_lane.gds
 
 # the platform's list is replaced whole on the command line, with the flops that have no scan twin
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
@@ -29,9 +30,12 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) \
+	LANE_GDS=$(LANE_GDS) \
+	CTS_SKEW_ARGS="$(call cts_skew_bound,25)" \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-report top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-report top-picture top-clean \
+  top-cts top-grt top-route top-final trunk-report
 
 top-synth: $(TOP_NETLIST)
 
@@ -75,6 +79,51 @@ top-report: top-place
 top-picture: top-report
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_EXE=$(shell command -v openroad) \
 	  run RUN_SCRIPT=$(TOP_PROJECT)/flow/tarn_eq/picture.tcl RUN_LOG_NAME_STEM=3_picture
+
+# A changed hook of the tree or of the routes builds both again on the standing placement.
+TOP_CTS_HOOKS := $(addprefix $(TOP_PROJECT)/flow/tarn_eq/, \
+  trunk.tcl clock_query.tcl balance.tcl cts_repair.tcl post_cts.tcl grt_layers.tcl)
+
+$(TOP_RESULTS)/.cts_hooks: $(TOP_CTS_HOOKS)
+	mkdir -p $(dir $@)
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	touch $@
+
+top-cts: $(TOP_INPUTS) $(TOP_RESULTS)/.cts_hooks
+	$(TOP_ORFS) cts
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+
+top-route: top-grt
+	$(TOP_ORFS) route
+
+# the layout that sign-off reads
+top-final: top-route
+	$(TOP_ORFS) finish
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/tarn_eq.final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/tarn_eq.gds
+
+# Insertion and skew of dsp_clk at the slow corner, judged against the clock plan, by
+# default on the extracted final layout. TRUNK_STAGE=4_cts TRUNK_PARASITICS=placement
+# reads the tree as the balance saw it, and TRUNK_ARGS passes other limits.
+TRUNK_STAGE ?= 6_final
+TRUNK_PARASITICS ?= extract
+TRUNK_REPORT_DIR := $(TOP_BUILD)/reports/asap7/tarn_eq/base
+TRUNK_ARGS ?=
+TRUNK_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(LANE_LIB_SLOW)
+
+trunk-report:
+	mkdir -p $(TRUNK_REPORT_DIR)
+	cd $(TOP_BUILD) && ODB=$(TOP_RESULTS)/$(TRUNK_STAGE).odb SDC=$(TOP_SDC) \
+	  PARASITICS=$(TRUNK_PARASITICS) FLOW_HOME=$(FLOW_HOME) \
+	  LIB_VT="LVT RVT" LIBS="$(TRUNK_LIBS)" LANE_MASTER=tarn_lane CLOCK_GATE_MASTERS='ICG*' \
+	  ARRIVALS=$(TRUNK_REPORT_DIR)/trunk_$(TRUNK_STAGE).csv \
+	  taskset -c $(TOP_CPUS) $(PNR_RUN) $(TOP_PROJECT)/flow/common/clock_arrivals.tcl \
+	  > $(TRUNK_REPORT_DIR)/trunk_$(TRUNK_STAGE).log 2>&1
+	python3 $(TOP_PROJECT)/scripts/trunk_report.py $(TRUNK_ARGS) \
+	  --lane-lib $(LANE_LIB_SLOW) $(TRUNK_REPORT_DIR)/trunk_$(TRUNK_STAGE).csv \
+	  --out $(TRUNK_REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt
 
 top-clean:
 	rm -rf $(addsuffix /asap7/tarn_eq,$(addprefix $(TOP_BUILD)/,results logs reports objects))

@@ -72,5 +72,45 @@ export SCAN_CHAIN_LIMIT = 500
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/place_repair.tcl
 export PLACE_SETUP_MARGIN = 20
 
+# clock trunk, trees below the regional gates, then balance and repair
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/trunk.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC_FILE = $(TOP_SDC)
+export HOLD_SLACK_MARGIN = 5
+
+# trunk cells and places
+export CLOCK_GATE_MASTERS = ICG*
+export REGION_GATE_MASTER = ICGx4_ASAP7_75t_L
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TRUNK_TRIM_STAGES ?= 0
+export TRUNK_COLUMN_OFFSET = 8
+export TRUNK_SPLIT_GAP = 2
+export GATE_PIN_OFFSET = 2.5
+
+# trees below the gates and the ungated tap
+export CLOCK_WIRE_LAYER = M5
+# the skew bound of 25 ps inside each region comes from mk/flow_top.mk
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# Balance to the plan's nominal insertion. The estimates on placement read the top's
+# trees about 36 ps, and the lane branches about 51 ps, later than extraction of the
+# routed layout does, so the balance aims that much higher.
+export CLOCK_TARGET_INSERTION = 514
+export CLOCK_OCV = 0.05
+export CLOCK_ESTIMATE_BIAS = 36
+export CLOCK_LANE_BIAS = 15
+export CLOCK_BALANCE_TOLERANCE = 6
+export TRUNK_PAD_BUFFER = BUFx4f_ASAP7_75t_L
+export TRUNK_PAD_LIMIT = 12
+
+# trunk wires on M5 and above
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
+export MIN_CLOCK_ROUTING_LAYER = M5
+
+# the lanes' own layout goes into the GDS, and the SRAM model ships none
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = $(SRAM_MASTER)
+
 # drop analysis needs resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] cts_repair.tcl]
