@@ -62,3 +62,12 @@ clocks before the tree. Empty cells were not measured in that run.
      - 0
      - 0
      - 2,659
+   * - top_first_route
+     - tarn_eq
+     - routed and extracted, trunk report failing
+     - +35.1
+     - 0
+     - +8.2 (FF)
+     - 729 tracks at global route
+     - 0
+     -
