@@ -12,10 +12,11 @@ trunk.
 
 **Status: not signed off.** The lane partition `tarn_lane` is routed to
 GDS and gives SIGNOFF PASS in both modes (`runs/lane_signoff.rst`). The top
-is synthesized and placed with timing met at placement; its clock trunk,
-routing and sign-off are not done, so the design as a whole is not signed
-off and the trunk report, flat timing and idle-power figures do not exist
-yet. The figures below come from the runs named in `runs/`.
+has its planned dsp_clk trunk and is routed with timing met, but the trunk
+report still fails by about 5 ps at both ends of the insertion window, and
+the top's sign-off, flat timing across the hierarchy and the idle-power ratio
+have not been run (`runs/top_first_route.rst`). The figures below come from
+the runs named in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -31,8 +32,11 @@ yet. The figures below come from the runs named in `runs/`.
 | Lane utilization at placement | 60% start | 63.3% | lane floorplan check |
 | SLVT share | at most 32% | 0% (lane and top synthesis; the routed lane has none) | synthesis counts |
 | Scan chain length | at most 500 flops | lane 345, top 358 | runs/placement_repair.rst |
+| Top routed, extracted | setup and hold met | setup +35.1 ps (SS), hold +8.2 ps (FF) | runs/top_first_route.rst |
+| Insertion delay with 5% OCV | 470 to 560 ps | 464.7 to 565.4 ps (fails) | runs/top_first_route.rst |
+| Skew across dsp_clk | at most 100 ps | 49.3 ps | runs/top_first_route.rst |
 | Skew inside a partition | at most 80 ps | lane 4.4 ps | runs/lane_signoff.rst |
-| Insertion delay, skew across dsp_clk, partition pins | 470 to 560 ps, 100 ps, 20 ps | top trunk not built | |
+| Partition clock pins | within 20 ps | 7.0 ps | runs/top_first_route.rst |
 | Idle power ratio | at most 15% | not measured | |
 | Static IR drop | 2% top, 1% lane | lane 0.17%, top not measured | runs/lane_signoff.rst |
 | Testbench | all runs pass | 11 of 11 | sign-off bench check |
