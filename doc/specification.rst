@@ -582,7 +582,7 @@ holding lanes 0 and 1, 2 and 3, 4 and 5, 6 and 7 from north to south, each
 with its pin edge against the spine. A lane's pins are on its west edge, so
 the east stack is placed as drawn and the west stack is mirrored about the
 vertical axis. The SRAMs stand upright in two rows of mirrored pairs, six in
-the north row and five in the south, their pins facing the shared channels.
+the north row and five in the south, their pins facing common pin channels.
 
 Insertion delay from the ``dsp_clk`` pin to every sink must lie in 470 to
 560 ps at the slow corner with 5% OCV on the whole path. The late arrival

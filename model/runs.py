@@ -342,12 +342,12 @@ def count():
     first = 300
     # a descriptor 96 cycles ahead keeps about six of the nine queued, where the usual
     # 200 would overflow the queue at one burst every 16 cycles
-    lead = 96
+    ahead = 96
 
     # windows of 7 either side stay clear of the neighbours' at 16 cycles apart
     for n in range(bursts):
         begin = first + words * n
-        sc.descriptor(max(t, begin - lead), onu, begin, margin=7)
+        sc.descriptor(max(t, begin - ahead), onu, begin, margin=7)
     for n in range(bursts):
         sc.burst(first + words * n, words, onu)
     sc.note('onu %d stored %d times in back-to-back %d-word bursts from %d to %d' % (
