@@ -24,15 +24,14 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Every level from its sources to GDS, then the sign-off command on it. The
-# top's clock tree and routing are not scripted yet, so signoff-top fails on
-# its missing layout.
-signoff: signoff-lane signoff-top
+# Every level from its sources to GDS, then the sign-off command on it and
+# the trunk report of the top.
+signoff: signoff-lane signoff-top trunk-report
 
 signoff-lane: lane-views-final
 	$(SIGNOFF) run signoff/tarn_lane.toml -j $(TOOL_THREADS) --out build/signoff/tarn_lane
 
-signoff-top: signoff-lane
+signoff-top: signoff-lane top-final
 	$(SIGNOFF) run signoff/tarn_eq.toml -j $(TOOL_THREADS) --out build/signoff/tarn_eq
 
 # the README's picture, scaled down from the placed top's
