@@ -62,3 +62,23 @@ Next: balance the falling-edge registers apart from the rising ones (a
 first try with a branch of their own made the spread worse and was taken
 out), pad the SRAM branch by about 6 ps, and move the trim after global
 routing; then the top's sign-off.
+
+Timing at sign-off, partial
+---------------------------
+
+``signoff run signoff/tarn_eq.toml --only slack,clocks,electrical,parasitics,corners``
+on this layout (copied to the paths of ``[files]``), with the lanes timed by
+their routed views. Every func-mode setup and hold item passed at SS, TT
+and FF. The misses are all in shift mode, plus one port:
+
+::
+
+   fail setup/shift/SS: -0.72288 ns (at least 0), scan_en to rebuffer37131/Y; 614 of 40023 endpoints miss
+   fail hold/shift/FF: -0.066875 ns (at least 0), u_desc_fifo.wr_gray[1]$_DFFE_PP_/QN to u_desc_fifo.u_sync_wr_gray.meta[1]$_DFF_P_/D; 136 of 38778 endpoints miss
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: dsp_rst_n
+
+The flow's constraints leave ``scan_en`` untimed at the top, so its tree was
+never sized for the 2 ns shift budget, and they cut hold on the queue
+crossings, which in shift mode run on one clock and were never repaired.
+Both need a shift-mode pass in the flow's repair. The ``clocks`` check had not
+finished when this record was written.
