@@ -1,5 +1,6 @@
 ifndef TOOLS_MK
 TOOLS_MK := 1
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
@@ -14,11 +15,11 @@ cts_skew_bound = -max_skew $(1)
 # the layout tool, which the flow runs as OPENROAD_EXE
 PNR_EXE := $(LAYPNR)
 
-# laypnr's own settings for the top's layout, as make variables of the flow: a
-# buffer on every port (without it dsp_rst_n met logic with no buffer between),
-# and none of its repairs against crosstalk, which no limit asks for and which
-# took some 12,200 buffers after global routing, among them chains on scan_en
-TOP_PNR_SETTINGS = PNR_KEEP_PORT_BUFFERS=1 PNR_AIM_PARTS="-noise_cures 0"
+# laypnr's own settings for the top's layout, which the floorplan stage sources
+# and the database keeps: a buffer on every port (without it dsp_rst_n met logic
+# with no buffer between), and none of its repairs against crosstalk, which no
+# limit asks for and which took some 12,000 buffers after global routing
+TOP_PNR_SETTINGS = PNR_SETTINGS_TCL=$(TOOLS_DIR)/pnr_settings.tcl
 PNR_RUN = $(LAYPNR) -exit -no_init -threads $(TOOL_THREADS)
 
 endif
