@@ -1,7 +1,7 @@
 # Times in ps, capacitances in fF. This is the file that the layout flow and
-# synthesis read. scan_en is left free here, unheld and untimed, so that the
-# regional gates pass the func clocks and the shift paths through the scan
-# flops get their hold repaired. The sign-off modes are tarn_eq.func.sdc and
+# synthesis read. scan_en is left free here, unheld, so that the regional gates
+# pass the func clocks and the shift paths through the scan flops get their
+# hold repaired. The sign-off modes are tarn_eq.func.sdc and
 # tarn_eq.shift.sdc.
 
 # dsp_clk
@@ -70,6 +70,14 @@ foreach {queue write read} $queues {
 set_max_delay 941 -ignore_clock_latency -from [get_ports {dsp_rst_n mac_rst_n}]
 # asynchronous resets: no hold against either clock
 set_false_path -hold -from [get_ports {dsp_rst_n mac_rst_n}]
+
+# scan_en is static in func mode, but it reaches some 17,000 scan enables and
+# the ten gates' test enables, so it is bounded like the resets. The bound has
+# the repairs build it a buffer tree of a few levels; the shift mode times it
+# on scan_clk.
+set_max_delay 941 -ignore_clock_latency -from [get_ports scan_en]
+# static scan enable: no hold against the func clocks
+set_false_path -hold -from [get_ports scan_en]
 
 # The scan ports are static in func mode and carry no clock, so they are
 # bounded like the resets. The shift mode times them on scan_clk.

@@ -30,14 +30,30 @@ set_load 5 [all_outputs]
 # scan_clk through every gate in any timer; scan-clock-check confirms it.
 set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 
+# The queues' crossings join the mac_clk and dsp_clk trees, which scan_clk runs
+# some 400 ps apart in shift mode. Their capturing registers are scan flops
+# whose scan enable is held at 1, so their D inputs take no part in the shift
+# and have no hold check here. Padding them for hold instead would cost some
+# 600 ps at the slow corner and break the crossings' func bound of 941 ps.
+# The scan inputs of the same flops shift and keep their hold checks.
+set data_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+foreach queue {u_desc_fifo u_config_fifo u_align_fifo u_report_fifo} {
+  # write pointer into the read side's synchronizer: no hold while shifting
+  set_false_path -hold -to [get_pins $queue.u_sync_wr_gray.meta*/D]
+  # read pointer into the write side's synchronizer: no hold while shifting
+  set_false_path -hold -to [get_pins $queue.u_sync_rd_gray.meta*/D]
+  # queue words into the read side: no hold while shifting
+  set_false_path -hold -from [get_cells $queue.mem*] -to $data_inputs
+}
+
 # asynchronous resets, bounded on their way to the synchronizers
 set_max_delay 941 -ignore_clock_latency -from [get_ports {dsp_rst_n mac_rst_n}]
 # asynchronous resets: no hold against scan_clk
 set_false_path -hold -from [get_ports {dsp_rst_n mac_rst_n}]
 
-# The func ports and scan_en hold still while the chains shift, so they are
-# bounded like the resets, not timed on scan_clk.
-set still_inputs [get_ports {smp_* s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready scan_en}]
+# The func ports hold still while the chains shift, so they are bounded like
+# the resets, not timed on scan_clk.
+set still_inputs [get_ports {smp_* s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready}]
 set still_outputs [get_ports {sym_* s_axis_tready m_axis_tdata* m_axis_tlast m_axis_tvalid}]
 # still inputs, bounded to their registers
 set_max_delay 941 -ignore_clock_latency -from $still_inputs
@@ -55,3 +71,9 @@ set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# scan_en turns between the shift and the capture cycles on scan_clk, so it is
+# timed on scan_clk, to the gates' test enables and the lanes' scan_en pins,
+# with the same share of the tester's period as the chain inputs.
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

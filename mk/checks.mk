@@ -12,7 +12,8 @@ CHECK_LANE_BUILD := $(CHECKS_PROJECT)/build/tarn_lane
 CHECK_LANE_RESULTS := $(CHECK_LANE_BUILD)/results/asap7/tarn_lane/base
 CHECK_LANE_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_PROJECT)/mk/flow_lane.mk
 
-.PHONY: lane-global-place lane-gp-check lane-floorplan-check floorplan-check-selftest lane-sdc-check top-sdc-check
+.PHONY: lane-global-place lane-gp-check lane-floorplan-check floorplan-check-selftest lane-sdc-check top-sdc-check \
+  shift-exception-check shift-exception-check-selftest
 
 # Global placement alone, in a make that reads the lane's flow first, so that
 # its inputs and settings are those of the full flow.
@@ -88,3 +89,26 @@ top-sdc-check:
 	$(MAKE) --no-print-directory -f $(CHECKS_PROJECT)/mk/flow_top.mk top-place
 	$(PYTHON) $(CHECKS_PROJECT)/flow/common/check_exceptions.py $(CHECK_TOP_RESULTS)/1_synth.sdc \
 	  $(CHECK_TOP_RESULTS)/2_floorplan.sdc $(CHECK_TOP_RESULTS)/3_place.sdc
+
+# The shift mode's hold exceptions on the queues' crossings stand only where
+# each endpoint is the D input of a scan flop whose enable the mode holds at 1.
+# The self-test adds a reset synchronizer's flop, which has no scan twin.
+SHIFT_CHECK = ODB=$(CHECK_TOP_RESULTS)/3_place.odb SDC=$(CHECKS_PROJECT)/constraints/tarn_eq.shift.sdc \
+  LIB_VT="LVT RVT" FLOW_HOME=$(FLOW_HOME) \
+  EXTRA_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(CHECKS_PROJECT)/build/tarn_lane/views/tarn_lane_slow.lib" \
+  QUEUES="u_desc_fifo u_config_fifo u_align_fifo u_report_fifo"
+SHIFT_CHECK_SCRIPT = $(PNR_RUN) $(CHECKS_PROJECT)/flow/common/check_shift_exceptions.tcl
+
+shift-exception-check:
+	mkdir -p $(CHECKS_BUILD)
+	$(SHIFT_CHECK) EXTRA_ENDPOINTS= $(SHIFT_CHECK_SCRIPT) > $(CHECKS_BUILD)/shift_exceptions.log 2>&1 || { cat $(CHECKS_BUILD)/shift_exceptions.log; exit 1; }
+	grep -E '^(pass|FAIL)' $(CHECKS_BUILD)/shift_exceptions.log
+
+shift-exception-check-selftest:
+	mkdir -p $(CHECKS_BUILD)
+	if $(SHIFT_CHECK) EXTRA_ENDPOINTS='u_dsp_reset_sync.meta$$_DFF_PN0_/D' $(SHIFT_CHECK_SCRIPT) \
+	  > $(CHECKS_BUILD)/shift_exceptions_bad.log 2>&1; then \
+	  echo "shift exception check passed a flop without a scan twin"; exit 1; \
+	fi
+	grep -q '^FAIL' $(CHECKS_BUILD)/shift_exceptions_bad.log && grep -q 'u_dsp_reset_sync.meta.*DFFASRHQN' $(CHECKS_BUILD)/shift_exceptions_bad.log
+	echo "shift exception check fails on a flop without a scan twin, as it must"

@@ -92,6 +92,7 @@ step "tarn_eq synthesis" make -s top-synth
 step "tarn_eq early" \
   taskset -c 4-11 signoff run signoff/tarn_eq.toml --early build/tarn_eq/synth/tarn_eq.v --out build/signoff/ci_tarn_eq_early
 step "tarn_eq placement and exceptions" make -s lane-views top-sdc-check
+step "tarn_eq shift-mode exceptions" make -s shift-exception-check shift-exception-check-selftest
 
 # scan chains of both placed levels
 step "scan shift" make -s scan-shift scan-shift-selftest
