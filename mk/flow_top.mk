@@ -27,11 +27,12 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 	WORK_HOME=$(TOP_BUILD) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(TOOL_THREADS) \
+	$(TOP_PNR_SETTINGS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) \
 	LANE_GDS=$(LANE_GDS) \
-	CTS_SKEW_ARGS="$(call cts_skew_bound,25)" \
+	CTS_SKEW_ARGS="$(call cts_skew_bound,12)" \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-report top-picture top-clean \
@@ -51,7 +52,7 @@ $(TOP_BUILD)/synth/tarn_eq.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PROJECT)/tools/synth.t
 TOP_HOOKS := $(addprefix $(TOP_PROJECT)/flow/, \
   $(addprefix tarn_eq/,config.mk outline.tcl plan.tcl macros.tcl tapcell.tcl pdn.tcl pins.tcl \
     roots.tcl scan_stitch.tcl layer_rc.tcl) \
-  common/scan_swap.tcl common/place_repair.tcl)
+  common/scan_swap.tcl common/place_repair.tcl) $(TOOLS_DIR)/pnr_settings.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_HOOKS)
 	mkdir -p $(dir $@)
@@ -80,19 +81,42 @@ top-picture: top-report
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_EXE=$(shell command -v openroad) \
 	  run RUN_SCRIPT=$(TOP_PROJECT)/flow/tarn_eq/picture.tcl RUN_LOG_NAME_STEM=3_picture
 
-# A changed hook of the tree or of the routes builds both again on the standing placement.
+# A changed hook of the tree builds it and the routes again on the standing placement,
+# and a changed hook of the global route the routes on the standing tree.
 TOP_CTS_HOOKS := $(addprefix $(TOP_PROJECT)/flow/tarn_eq/, \
-  trunk.tcl clock_query.tcl balance.tcl cts_repair.tcl post_cts.tcl grt_layers.tcl)
+  trunk.tcl clock_query.tcl balance.tcl cts_repair.tcl post_cts.tcl)
+TOP_GRT_HOOKS := $(addprefix $(TOP_PROJECT)/flow/tarn_eq/, grt_layers.tcl leaf_balance.tcl)
 
 $(TOP_RESULTS)/.cts_hooks: $(TOP_CTS_HOOKS)
 	mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	touch $@
 
+$(TOP_RESULTS)/.grt_hooks: $(TOP_GRT_HOOKS)
+	mkdir -p $(dir $@)
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	touch $@
+
+# The flow's tree stage, then hold repair with the shift constraints on the tree it
+# built (flow/tarn_eq/shift_hold.tcl), whose database the routing stages take up.
+TOP_SHIFT_SDC ?= $(TOP_PROJECT)/constraints/tarn_eq.shift.sdc
+TOP_SHIFT_HOLD_MARGIN ?= 5
+
 top-cts: $(TOP_INPUTS) $(TOP_RESULTS)/.cts_hooks
 	$(TOP_ORFS) cts
+	$(MAKE) --no-print-directory -f $(TOP_PROJECT)/mk/flow_top.mk $(TOP_RESULTS)/4_2_shift_hold.odb
 
-top-grt: top-cts
+$(TOP_RESULTS)/4_2_shift_hold.odb: $(TOP_RESULTS)/4_1_cts.odb $(TOP_SHIFT_SDC) \
+  $(TOP_PROJECT)/flow/tarn_eq/shift_hold.tcl
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/tarn_eq/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
+	  SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN)
+	test -s $@
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	cp $@ $(TOP_RESULTS)/4_cts.odb
+
+top-grt: top-cts $(TOP_RESULTS)/.grt_hooks
 	$(TOP_ORFS) grt
 
 top-route: top-grt

@@ -29,14 +29,6 @@ proc tree_nets { net } {
 
 # Late insertion at the slow corner, by region: the mean over the region's clock pins,
 # and for a lane its pin plus the lane's own tree from its Liberty.
-proc lane_tree_insertion {} {
-  set text [read [open $::env(LANE_LIB_SLOW)]]
-  set start [string first "max_clock_tree_path" $text]
-  regexp {values\("([^"]*)"\)} [string range $text $start end] -> values
-  set numbers [split $values ,]
-  return [lindex $numbers [expr { [llength $numbers] / 2 }]]
-}
-
 proc region_sinks { net } {
   set pins {}
   foreach tree_net [tree_nets $net] {
@@ -53,15 +45,21 @@ proc region_sinks { net } {
   return $pins
 }
 
-proc mean_arrival { pins } {
+# Mean late arrival of the clock edge that the pins take: a falling edge counts
+# from the source's falling edge, half a period after the rising one.
+proc mean_arrival { pins { edge rise } } {
   set total 0.0
   set count 0
+  set offset 0.0
+  if { $edge eq "fall" } {
+    set offset [expr { [get_property [get_clocks dsp_clk] period] / 2.0 }]
+  }
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_$edge]
     if { $arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" } {
       continue
     }
-    set total [expr { $total + $arrival }]
+    set total [expr { $total + $arrival - $offset }]
     incr count
   }
   if { $count == 0 } {
@@ -159,7 +157,7 @@ if { [info exists ::trunk_sram_pins] && [llength $::trunk_sram_pins] > 0 } {
 # Each region: the cell its branch enters by, its clock pins, and what is added to their
 # mean. For a lane that is its own tree, less the amount by which the estimate here reads
 # the lane branches later than the rest once routed.
-set lane_tree [expr { [lane_tree_insertion] - $::env(CLOCK_LANE_BIAS) * (1 + $::env(CLOCK_OCV)) }]
+set lane_tree [expr { [clock_lane_tree_insertion] - $::env(CLOCK_LANE_BIAS) * (1 + $::env(CLOCK_OCV)) }]
 set regions {}
 foreach gate [clock_dsp_gates] {
   set lane [clock_gated_lane $gate]
@@ -173,10 +171,18 @@ foreach gate [clock_dsp_gates] {
 }
 set tap [$block findInst [lindex [lsearch -inline -all $::trunk_cells trunk_ungated*] 0]]
 dict set regions ungated [list $tap [region_sinks [clock_output_net $tap]] 0.0]
+set falling_taps [lsearch -inline -all $::trunk_cells trunk_falling*]
+if { [llength $falling_taps] > 0 } {
+  set tap [$block findInst [lindex $falling_taps 0]]
+  dict set regions falling [list $tap [region_sinks [clock_output_net $tap]] 0.0 fall]
+}
 
 proc region_insertion { entry } {
-  lassign $entry - pins offset
-  return [expr { [mean_arrival $pins] + $offset }]
+  lassign $entry - pins offset edge
+  if { $edge eq "" } {
+    set edge rise
+  }
+  return [expr { [mean_arrival $pins $edge] + $offset }]
 }
 
 proc measure { regions } {
@@ -197,7 +203,8 @@ proc report_regions { title insertions } {
 
 # The estimates on placement read the trees later than extraction does once they are
 # routed, so the balance aims above the plan's insertion by that bias.
-set target [expr { ($::env(CLOCK_TARGET_INSERTION) + $::env(CLOCK_ESTIMATE_BIAS)) \
+set target [expr { ($::env(CLOCK_TARGET_INSERTION) - $::env(CLOCK_TREE_MARGIN) \
+  + $::env(CLOCK_ESTIMATE_BIAS)) \
   * (1 + $::env(CLOCK_OCV)) }]
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 set insertions [measure $regions]
@@ -233,9 +240,35 @@ proc remove_pad { pad } {
   odb::dbNet_destroy $output
 }
 
+# Common trim at the root first, up to the target, then pads on the regions that
+# lag. The kit's buffers pass the falling edge a few ps slower than the rising
+# one, so the root stages also move the falling-edge region, which is measured
+# on its own edge after them.
+set root [clock_root_net dsp_clk]
+set mux [[clock_driver $root] getInst]
+lassign [clock_inst_xy $mux] mux_x mux_y
+set stages 0
+while { $stages < $::env(TRUNK_PAD_LIMIT) } {
+  set latest [tcl::mathfunc::max {*}[dict values [measure $regions]]]
+  if { $latest > $target - $tolerance } {
+    break
+  }
+  set loads [clock_net_load_pins $root]
+  foreach load $loads {
+    unset_dont_touch [get_cells -of_objects $load]
+  }
+  set trim [clock_buffer $::env(TRUNK_BUFFER) $loads $mux_x [expr { $mux_y + 4 }] trunk_trim]
+  foreach load $loads {
+    set_dont_touch [get_cells -of_objects $load]
+  }
+  set_dont_touch [get_cells [$trim getName]]
+  lappend ::trunk_cells [$trim getName]
+  incr stages
+}
+
 # region pads, up to the latest region
 set pads 0
-set latest [tcl::mathfunc::max {*}[dict values $insertions]]
+set latest [tcl::mathfunc::max {*}[dict values [measure $regions]]]
 dict for {name entry} $regions {
   set entry_inst [lindex $entry 0]
   set value [region_insertion $entry]
@@ -262,29 +295,6 @@ dict for {name entry} $regions {
     incr pads
   }
   utl::info FLW 874 [format "balance: %s at %.1f ps after %d pads" $name $value $round]
-}
-
-# common trim at the root, up to the target
-set root [clock_root_net dsp_clk]
-set mux [[clock_driver $root] getInst]
-lassign [clock_inst_xy $mux] mux_x mux_y
-set stages 0
-while { $stages < $::env(TRUNK_PAD_LIMIT) } {
-  set latest [tcl::mathfunc::max {*}[dict values [measure $regions]]]
-  if { $latest > $target - $tolerance } {
-    break
-  }
-  set loads [clock_net_load_pins $root]
-  foreach load $loads {
-    unset_dont_touch [get_cells -of_objects $load]
-  }
-  set trim [clock_buffer $::env(TRUNK_BUFFER) $loads $mux_x [expr { $mux_y + 4 }] trunk_trim]
-  foreach load $loads {
-    set_dont_touch [get_cells -of_objects $load]
-  }
-  set_dont_touch [get_cells [$trim getName]]
-  lappend ::trunk_cells [$trim getName]
-  incr stages
 }
 
 clock_hold_trunk 1

@@ -61,6 +61,17 @@ proc clock_regions { net } {
   return [dict create gates [lsort -command clock_by_name $gates] sinks $sinks]
 }
 
+# a register clocked on the falling edge
+proc clock_is_falling { inst } {
+  set name [[$inst getMaster] getName]
+  foreach pattern $::env(CLOCK_FALLING_MASTERS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_by_name { one other } {
   return [string compare -nocase [$one getName] [$other getName]]
 }
@@ -100,6 +111,15 @@ proc clock_gated_lane { gate } {
     }
   }
   return NULL
+}
+
+# the lane's own tree, late, from the middle of its Liberty table
+proc clock_lane_tree_insertion {} {
+  set text [read [open $::env(LANE_LIB_SLOW)]]
+  set start [string first "max_clock_tree_path" $text]
+  regexp {values\("([^"]*)"\)} [string range $text $start end] -> values
+  set numbers [split $values ,]
+  return [lindex $numbers [expr { [llength $numbers] / 2 }]]
 }
 
 proc clock_lane_pin { lane } {

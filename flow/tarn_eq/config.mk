@@ -90,23 +90,42 @@ export GATE_PIN_OFFSET = 2.5
 
 # trees below the gates and the ungated tap
 export CLOCK_WIRE_LAYER = M5
-# the skew bound of 25 ps inside each region comes from mk/flow_top.mk
+# The skew bound of 12 ps inside each region comes from mk/flow_top.mk. The plan's
+# window of 470 to 560 ps with 5% OCV leaves some 38 ps between the earliest and
+# the latest sink, and the regions' means stand up to 12 ps apart.
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # Balance to the plan's nominal insertion. The estimates on placement read the top's
-# trees about 36 ps, and the lane branches about 51 ps, later than extraction of the
+# trees 44 to 47 ps, and the lane branches about 64 ps, later than extraction of the
 # routed layout does, so the balance aims that much higher.
 export CLOCK_TARGET_INSERTION = 514
+# the tree stage aims this much below, since the leaves are only padded later
+export CLOCK_TREE_MARGIN = 12
 export CLOCK_OCV = 0.05
-export CLOCK_ESTIMATE_BIAS = 36
-export CLOCK_LANE_BIAS = 15
+export CLOCK_ESTIMATE_BIAS = 46
+export CLOCK_LANE_BIAS = 18
 export CLOCK_BALANCE_TOLERANCE = 6
 export TRUNK_PAD_BUFFER = BUFx4f_ASAP7_75t_L
-export TRUNK_PAD_LIMIT = 12
+export TRUNK_PAD_LIMIT = 16
+
+# Falling-edge registers take a branch of their own, balanced on the falling edge,
+# which the kit's buffers pass about 20 ps slower than the rising one.
+export CLOCK_FALLING_MASTERS = SDFL* DFFL*
 
 # trunk wires on M5 and above
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
 export MIN_CLOCK_ROUTING_LAYER = M5
+
+# Leaves of the dsp_clk tree padded up to the plan's insertion on the global routes,
+# which read rising-edge registers 21 to 29 ps, falling-edge ones 13 ps and the lane
+# pins 8 to 18 ps later than extraction of the routed layout.
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/leaf_balance.tcl
+export CLOCK_ROUTE_BIAS = 24
+export CLOCK_ROUTE_FALL_BIAS = 13
+export CLOCK_ROUTE_LANE_BIAS = 12
+export CLOCK_LEAF_PAD_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_LEAF_PAD_DELAY = 18
+export CLOCK_LEAF_PASSES = 3
 
 # the lanes' own layout goes into the GDS, and the SRAM model ships none
 export ADDITIONAL_GDS = $(LANE_GDS)

@@ -144,13 +144,26 @@ foreach gate [dict get $regions gates] {
     $centre_x $centre_y trunk_${name}]
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
+# The ungated registers take two taps: the falling-edge ones a branch of their own,
+# which the balance measures on their edge.
 set ungated {}
+set falling {}
 foreach iterm [dict get $regions sinks] {
-  lappend ungated [clock_sta_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+  set pin [clock_sta_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+  if { [clock_is_falling [$iterm getInst]] } {
+    lappend falling $pin
+  } else {
+    lappend ungated $pin
+  }
 }
 set tap [clock_buffer $buffer $ungated $centre_x $centre_y trunk_ungated]
 lappend trunk_cells $tap
 lappend tree_nets [[clock_output_net $tap] getName]
+if { [llength $falling] > 0 } {
+  set falling_tap [clock_buffer $buffer $falling $centre_x $centre_y trunk_falling]
+  lappend trunk_cells $falling_tap
+  lappend tree_nets [[clock_output_net $falling_tap] getName]
+}
 
 # Common trim from the root multiplexer up the middle column. Each new stage goes in
 # between the multiplexer and the last, so the stages are placed from the centre down.
