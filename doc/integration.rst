@@ -64,4 +64,9 @@ Power
 
 The static IR-drop limit of 3% per rail is divided, 2% for the top and 1% for
 each lane partition, with 3 mW counted for each SRAM. The block's grid is fed
-from the parent's bumps on the M9 straps.
+from the parent's bumps on the M9 straps. The bumps over the block stand in
+an area array with a pitch of 50 um for each rail. The VDD bumps start 25 um
+in from the die's lower left corner and the VSS bumps 50 um in, so the rails
+alternate along each diagonal. Each bump has a 16 um pad, under which the
+grid has two M9 straps of its rail at most. The sign-off configuration feeds
+the grid at those straps.
