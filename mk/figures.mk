@@ -1,0 +1,159 @@
+FIG_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FIG_PROJECT)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+# four cores, pinned, beside the other runs on the machine
+FIG_CPUS ?= 8-11
+FIG_RUN = taskset -c $(FIG_CPUS) $(PNR_RUN)
+FIG_BUILD ?= $(FIG_PROJECT)/build/figures
+
+# the final layouts (the same defaults as the flows')
+LANE_RESULTS ?= $(FIG_PROJECT)/build/tarn_lane/results/asap7/tarn_lane/base
+TOP_RESULTS ?= $(FIG_PROJECT)/build/tarn_eq/results/asap7/tarn_eq/base
+FIG_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
+FIG_LANE_PLACE_ODB ?= $(LANE_RESULTS)/3_place.odb
+FIG_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+FIG_LANE_SPEF_SS ?= $(FIG_PROJECT)/build/tarn_lane/final_timing_SS.spef
+FIG_LANE_SPEF_FF ?= $(FIG_PROJECT)/build/tarn_lane/final_timing_FF.spef
+FIG_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+
+# the cells' flavours, the SRAMs' Liberty and the top's constraints per mode
+FIG_LIB_VT ?= LVT RVT
+FIG_SRAM_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+FIG_FUNC_SDC ?= $(FIG_PROJECT)/constraints/tarn_eq.func.sdc
+FIG_SHIFT_SDC ?= $(FIG_PROJECT)/constraints/tarn_eq.shift.sdc
+FIG_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
+
+.PHONY: flat-timing flat-timing-selftest cell-figures cell-figures-selftest
+
+# One session per corner and mode (the func and shift constraints do not mix
+# in one session, and one corner is loaded per session), after one that
+# writes the top's netlist and extracted wires from its database; that one is
+# run again only when the database changes. Each lane in FLAT_SPEF_LANES gets
+# the lane's wires. A driver with loads but no wires fails the target beyond
+# FLAT_MAX_UNANNOTATED per session: with every wire read there are none, and
+# the only drivers left bare are unconnected outputs (full adders' CON and SN).
+FLAT_SESSIONS ?= func:SS shift:SS func:FF shift:FF
+FLAT_SPEF_LANES ?= $(FIG_LANES)
+FLAT_MAX_UNANNOTATED ?= 0
+FLAT_OUT ?= $(FIG_BUILD)
+FLAT_TOP_DIR ?= $(FIG_BUILD)/flat_top
+
+flat-timing:
+	mkdir -p $(FLAT_OUT) $(FLAT_TOP_DIR)
+	rm -f $(FLAT_OUT)/flat_timing.rpt $(FLAT_OUT)/flat_*_*.txt $(FLAT_OUT)/flat_*_*.log $(FLAT_OUT)/flat_*_*.paths
+	@odb=$(abspath $(FIG_TOP_ODB)); \
+	if ! key="$$(stat -L -c '%n %s %Y' $$odb)"; then \
+	  echo "FAIL no top database $$odb" | tee $(FLAT_OUT)/flat_timing.rpt; exit 1; \
+	fi; \
+	if [ "$$(cat $(FLAT_TOP_DIR)/source 2>/dev/null)" != "$$key" ] || [ ! -s $(FLAT_TOP_DIR)/top.v ] || [ ! -s $(FLAT_TOP_DIR)/top.spef ]; then \
+	  echo "flat timing: netlist and wires of $$odb"; \
+	  rm -f $(FLAT_TOP_DIR)/source $(FLAT_TOP_DIR)/top.v $(FLAT_TOP_DIR)/top.spef; \
+	  if ! ODB=$$odb NETLIST=$(FLAT_TOP_DIR)/top.v SPEF=$(FLAT_TOP_DIR)/top.spef FLOW_HOME=$(FLOW_HOME) \
+	    $(FIG_RUN) $(FIG_PROJECT)/flow/common/flat_netlist.tcl > $(FLAT_TOP_DIR)/netlist.log 2>&1; then \
+	    echo "FAIL top netlist and wires: $$(grep -m1 -E '^(Error|\[ERROR)' $(FLAT_TOP_DIR)/netlist.log) ($(FLAT_TOP_DIR)/netlist.log)" \
+	      | tee $(FLAT_OUT)/flat_timing.rpt; exit 1; \
+	  fi; \
+	  echo "$$key" > $(FLAT_TOP_DIR)/source; \
+	fi
+	@for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%%:*}; corner=$${session##*:}; \
+	  case $$mode in func) sdc=$(abspath $(FIG_FUNC_SDC));; shift) sdc=$(abspath $(FIG_SHIFT_SDC));; \
+	    *) echo "flat timing: no mode $$mode"; exit 1;; esac; \
+	  case $$corner in SS) check=max; spef=$(abspath $(FIG_LANE_SPEF_SS));; FF) check=min; spef=$(abspath $(FIG_LANE_SPEF_FF));; \
+	    *) echo "flat timing: no corner $$corner"; exit 1;; esac; \
+	  base=$(FLAT_OUT)/flat_$${mode}_$${corner}; \
+	  CORNER=$$corner LIB_VT="$(FIG_LIB_VT)" EXTRA_LIBS="$(FIG_SRAM_LIBS)" \
+	    LANE_NETLIST=$(abspath $(FIG_LANE_NETLIST)) TOP_NETLIST=$(FLAT_TOP_DIR)/top.v TOP=tarn_eq LANE_MODULE=tarn_lane \
+	    TOP_SPEF=$(FLAT_TOP_DIR)/top.spef LANE_SPEF=$$spef LANE_INSTS="$(FLAT_SPEF_LANES)" LANE_ALL="$(FIG_LANES)" \
+	    SDC=$$sdc CHECK=$$check FIGURES=$$base.txt DETAIL=$$base.paths FLOW_HOME=$(FLOW_HOME) \
+	    $(FIG_RUN) $(FIG_PROJECT)/flow/common/flat_timing.tcl > $$base.log 2>&1; \
+	  echo "flat timing: $$mode $$corner: exit $$?, $$(grep -E '^(wns|seconds) ' $$base.txt 2>/dev/null | tr '\n' ' ')"; \
+	done
+	$(PYTHON) $(FIG_PROJECT)/scripts/flat_timing.py --lanes $(words $(FIG_LANES)) \
+	  --max-unannotated $(FLAT_MAX_UNANNOTATED) \
+	  --title "flat timing of $(abspath $(FIG_TOP_ODB)) with $(words $(FLAT_SPEF_LANES)) routed lanes" \
+	  $(foreach s,$(FLAT_SESSIONS),--session $(subst :, ,$(s)) $(FLAT_OUT)/flat_$(subst :,_,$(s)).txt) \
+	  --alone SS $(FIG_PROJECT)/build/tarn_lane/final_timing_SS.txt \
+	  --alone FF $(FIG_PROJECT)/build/tarn_lane/final_timing_FF.txt \
+	  --out $(FLAT_OUT)/flat_timing.rpt
+
+# Three bad inputs, each of which must fail flat-timing with its own reason:
+# the func constraints with dsp_clk cut to 500 ps, the last lane left without
+# its wires, and the SRAMs left without a model.
+FLAT_SELFTEST := $(FIG_BUILD)/selftest/flat
+FIG_SUB_MAKE = $(MAKE) --no-print-directory -f $(FIG_PROJECT)/mk/figures.mk
+
+flat-timing-selftest:
+	rm -rf $(FLAT_SELFTEST)
+	mkdir -p $(FLAT_SELFTEST)/sdc
+	sed 's/-period 941 \[get_ports dsp_clk\]/-period 500 [get_ports dsp_clk]/' \
+	  $(FIG_PROJECT)/constraints/tarn_eq.sdc > $(FLAT_SELFTEST)/sdc/tarn_eq.sdc
+	grep -q -- '-period 500 \[get_ports dsp_clk\]' $(FLAT_SELFTEST)/sdc/tarn_eq.sdc
+	cp $(abspath $(FIG_FUNC_SDC)) $(FLAT_SELFTEST)/sdc/tarn_eq.func.sdc
+	@status=0; \
+	expect() { \
+	  name=$$1; reason=$$2; shift 2; \
+	  if $(FIG_SUB_MAKE) flat-timing FLAT_OUT=$(FLAT_SELFTEST)/$$name "$$@" > $(FLAT_SELFTEST)/$$name.log 2>&1; then \
+	    echo "selftest $$name: FAIL: flat-timing passed"; status=1; \
+	  elif ! tail -1 $(FLAT_SELFTEST)/$$name/flat_timing.rpt | grep -q "^FAIL.*$$reason"; then \
+	    echo "selftest $$name: FAIL: flat-timing failed without '$$reason': $$(tail -1 $(FLAT_SELFTEST)/$$name/flat_timing.rpt)"; status=1; \
+	  else \
+	    echo "selftest $$name: pass: $$(tail -1 $(FLAT_SELFTEST)/$$name/flat_timing.rpt | cut -c1-200)"; \
+	  fi; \
+	}; \
+	expect period_500 "setup WNS" FLAT_SESSIONS=func:SS FIG_FUNC_SDC=$(FLAT_SELFTEST)/sdc/tarn_eq.func.sdc; \
+	expect lane_wires "annotation" FLAT_SESSIONS=shift:FF FLAT_SPEF_LANES="$(filter-out $(lastword $(FIG_LANES)),$(FIG_LANES))"; \
+	expect no_sram_model "did not finish" FLAT_SESSIONS=func:FF FIG_SRAM_LIBS=; \
+	exit $$status
+
+# One session per database: the lane's final and placed ones and the top's
+# final one; scripts/cell_figures.py counts the whole from the top's lane
+# instances and judges the SLVT share.
+SLVT_LIMIT ?= 32
+LANE_PLAN_UTILIZATION ?= 60
+CELLS_OUT ?= $(FIG_BUILD)
+
+cell-figures:
+	mkdir -p $(CELLS_OUT)
+	rm -f $(CELLS_OUT)/cell_figures.rpt $(CELLS_OUT)/cells_*.txt $(CELLS_OUT)/cells_*.log
+	@for level in lane:$(abspath $(FIG_LANE_ODB)) lane_place:$(abspath $(FIG_LANE_PLACE_ODB)) top:$(abspath $(FIG_TOP_ODB)); do \
+	  name=$${level%%:*}; \
+	  ODB=$${level#*:} LEVEL=$$name FIGURES=$(CELLS_OUT)/cells_$$name.txt \
+	    $(FIG_RUN) $(FIG_PROJECT)/flow/common/cell_figures.tcl > $(CELLS_OUT)/cells_$$name.log 2>&1; \
+	  echo "cell figures: $$name: exit $$?"; \
+	done
+	$(PYTHON) $(FIG_PROJECT)/scripts/cell_figures.py \
+	  --lane $(CELLS_OUT)/cells_lane.txt --lane-place $(CELLS_OUT)/cells_lane_place.txt \
+	  --top $(CELLS_OUT)/cells_top.txt --lane-master tarn_lane \
+	  --slvt-limit $(SLVT_LIMIT) --plan-utilization $(LANE_PLAN_UTILIZATION) \
+	  --out $(CELLS_OUT)/cell_figures.rpt
+
+# Three bad inputs, each of which must fail cell-figures with its own reason:
+# the SLVT limit at -1, a scratch copy of the lane with every other RVT and
+# LVT cell swapped to its SLVT twin, and a lane database that is not there.
+CELLS_SELFTEST := $(FIG_BUILD)/selftest/cells
+
+cell-figures-selftest:
+	rm -rf $(CELLS_SELFTEST)
+	mkdir -p $(CELLS_SELFTEST)
+	ODB=$(abspath $(FIG_LANE_ODB)) OUT_ODB=$(CELLS_SELFTEST)/lane_slvt.odb STEP=2 \
+	  SLVT_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(FIG_RUN) $(FIG_PROJECT)/flow/common/slvt_swap.tcl > $(CELLS_SELFTEST)/lane_slvt.log 2>&1
+	@status=0; \
+	expect() { \
+	  name=$$1; reason=$$2; shift 2; \
+	  if $(FIG_SUB_MAKE) cell-figures CELLS_OUT=$(CELLS_SELFTEST)/$$name "$$@" > $(CELLS_SELFTEST)/$$name.log 2>&1; then \
+	    echo "selftest $$name: FAIL: cell-figures passed"; status=1; \
+	  elif ! tail -1 $(CELLS_SELFTEST)/$$name/cell_figures.rpt | grep -q "^FAIL.*$$reason"; then \
+	    echo "selftest $$name: FAIL: cell-figures failed without '$$reason': $$(tail -1 $(CELLS_SELFTEST)/$$name/cell_figures.rpt)"; status=1; \
+	  else \
+	    echo "selftest $$name: pass: $$(tail -1 $(CELLS_SELFTEST)/$$name/cell_figures.rpt | cut -c1-200)"; \
+	  fi; \
+	}; \
+	expect limit_minus_1 "SLVT share" SLVT_LIMIT=-1; \
+	expect lane_slvt "tarn_lane: SLVT share" FIG_LANE_ODB=$(CELLS_SELFTEST)/lane_slvt.odb; \
+	expect no_lane_db "lane: database not read" FIG_LANE_ODB=$(CELLS_SELFTEST)/missing.odb; \
+	exit $$status
