@@ -2,6 +2,7 @@
 
 module tarn_broadcast (
   input  wire            clk,
+  input  wire            taps_clk,
   input  wire            rst_n,
   input  wire            load_context,
   input  wire [383:0]    context_taps,
@@ -23,7 +24,9 @@ module tarn_broadcast (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The tap words run on the engine's gated clock, which is open in every cycle
+  // that a load or commit comes and in the cycle after, and rest between bursts.
+  always_ff @(posedge taps_clk) begin
     if (load_context) begin
       stage1_taps <= context_taps;
     end else if (load_update) begin
@@ -31,9 +34,9 @@ module tarn_broadcast (
     end
   end
 
-  // stage 2, one copy per lane in the side columns. The taps are copied every
-  // cycle, so that stage1_load drives no enables here; the lanes take them only
-  // with tap_load.
+  // stage 2, one copy per lane in the side columns. The taps are copied in every
+  // cycle of their clock, so that stage1_load drives no enables here; the lanes
+  // take them only with tap_load.
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -43,7 +46,7 @@ module tarn_broadcast (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge taps_clk) begin
       tap_data[384*lane +: 384] <= stage1_taps;
     end
   end

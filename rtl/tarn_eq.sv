@@ -689,6 +689,7 @@ module tarn_eq (
 
   tarn_broadcast u_broadcast (
     .clk          (dsp_root),
+    .taps_clk     (engine_clk),
     .rst_n        (core_rst_n),
     .load_context (engine_load),
     .context_taps (context_taps),
