@@ -474,7 +474,10 @@ Regional gates
 ^^^^^^^^^^^^^^
 
 Ten regional gates (``tarn_clock_gate``, the kit's integrated clock gate)
-drive the eight lanes, the update engine and the context SRAMs. Each enable
+drive the eight lanes, the update engine and the context SRAMs. The engine's
+gate also clocks the broadcast's tap words, which change only on a context
+load or a commit, both inside the engine's open edges; the broadcast's load
+strobes stay on the ungated clock. Each enable
 comes from a flop beside its gate, set one cycle ahead of the first edge that
 it must pass. The gate's test enable is ``scan_en``.
 
