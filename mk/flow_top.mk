@@ -36,7 +36,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-report top-picture top-clean \
-  top-cts top-grt top-route top-final trunk-report
+  top-cts top-grt top-route top-final top-final-picture trunk-report
 
 top-synth: $(TOP_NETLIST)
 
@@ -79,7 +79,14 @@ top-report: top-place
 # OpenROAD draws the picture from the DEF
 top-picture: top-report
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_EXE=$(shell command -v openroad) \
-	  run RUN_SCRIPT=$(TOP_PROJECT)/flow/tarn_eq/picture.tcl RUN_LOG_NAME_STEM=3_picture
+	  run RUN_SCRIPT=$(TOP_PROJECT)/flow/tarn_eq/picture.tcl RUN_LOG_NAME_STEM=3_picture \
+	  PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(TOP_BUILD)/tarn_eq_place.png
+
+# the routed top
+top-final-picture:
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_EXE=$(shell command -v openroad) \
+	  run RUN_SCRIPT=$(TOP_PROJECT)/flow/tarn_eq/picture.tcl RUN_LOG_NAME_STEM=6_picture \
+	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(TOP_BUILD)/tarn_eq_final.png
 
 # A changed hook of the tree builds it and the routes again on the standing placement,
 # and a changed hook of the global route the routes on the standing tree.
@@ -100,7 +107,7 @@ $(TOP_RESULTS)/.grt_hooks: $(TOP_GRT_HOOKS)
 # The flow's tree stage, then hold repair with the shift constraints on the tree it
 # built (flow/tarn_eq/shift_hold.tcl), whose database the routing stages take up.
 TOP_SHIFT_SDC ?= $(TOP_PROJECT)/constraints/tarn_eq.shift.sdc
-TOP_SHIFT_HOLD_MARGIN ?= 5
+TOP_SHIFT_HOLD_MARGIN ?= 15
 
 top-cts: $(TOP_INPUTS) $(TOP_RESULTS)/.cts_hooks
 	$(TOP_ORFS) cts

@@ -285,7 +285,8 @@ dict for {name entry} $regions {
     set_dont_touch [get_cells [$pad getName]]
     estimate_parasitics -placement
     set padded [region_insertion $entry]
-    if { $padded > $latest + $tolerance } {
+    # no region passes the latest, since the leaves are only padded up later
+    if { $padded > $latest } {
       remove_pad $pad
       estimate_parasitics -placement
       break

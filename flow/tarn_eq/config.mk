@@ -67,6 +67,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 48
 export SCAN_CHAINS = 48
 export SCAN_CHAIN_LIMIT = 500
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # setup repair on the legal placement, 20 ps (2% of the period) kept for the tree and wires
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/place_repair.tcl
@@ -117,12 +118,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
 export MIN_CLOCK_ROUTING_LAYER = M5
 
 # Leaves of the dsp_clk tree padded up to the plan's insertion on the global routes,
-# which read rising-edge registers 21 to 29 ps, falling-edge ones 13 ps and the lane
-# pins 8 to 18 ps later than extraction of the routed layout.
+# which read the ungated rising-edge registers about 29 ps, those behind the engine
+# gate 21 ps and the SRAM gate 24 ps, the falling-edge registers and the lane pins
+# 14 ps later than extraction of the routed layout (the means of two routed tops).
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/leaf_balance.tcl
-export CLOCK_ROUTE_BIAS = 24
-export CLOCK_ROUTE_FALL_BIAS = 13
-export CLOCK_ROUTE_LANE_BIAS = 12
+export CLOCK_ROUTE_BIAS = 29
+export CLOCK_ROUTE_GATE_BIAS = u_engine_gate.u_icg 21 u_sram_gate.u_icg 24
+export CLOCK_ROUTE_FALL_BIAS = 14
+export CLOCK_ROUTE_LANE_BIAS = 14
+# the plan's window with 5% OCV, and what the last resizing keeps from its edges
+export CLOCK_WINDOW_EARLY = 470
+export CLOCK_WINDOW_LATE = 560
+export CLOCK_LEAF_GUARD = 4
+export CLOCK_LEAF_SIZES = $(CTS_BUF_LIST)
 export CLOCK_LEAF_PAD_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_LEAF_PAD_DELAY = 18
 export CLOCK_LEAF_PASSES = 3

@@ -209,10 +209,22 @@ for {set port $::env(SCAN_FIRST_CHAIN)} {$port < $::env(SCAN_FIRST_CHAIN) + $cha
 set ports [lsort -integer -index 1 $ports]
 
 set longest 0
+set dbu [$block getDbUnitsPerMicron]
 foreach piece [lsort -integer -index 0 $pieces] port [lsort -integer -index 1 $ports] {
   lassign $piece - head order
   set port [lindex $port 0]
   set previous [port_net "scan_in\[$port\]"]
+
+  # The chain inputs are wired after the flow buffered its ports, so each gets a
+  # buffer of its own ahead of its first flop.
+  set first [lindex $order 0 0]
+  [$first findITerm SI] connect $previous
+  lassign [$first getLocation] x y
+  set buffer [insert_buffer -buffer_cell $::env(SCAN_PORT_BUFFER) \
+    -load_pins [list [sta::db_to_sta_pin [$first findITerm SI]]] \
+    -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+    -buffer_name scan_in_buffer$port -net_name scan_in_buffer${port}_net]
+  set previous [[$first findITerm SI] getNet]
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
