@@ -1,4 +1,5 @@
 # Sign-off func mode: the flow's constraints with scan_en held low.
+set signoff_mode func
 source [file join [file dirname [info script]] tarn_eq.sdc]
 
 # scan_en is low in func mode, and so is the gates' test enable

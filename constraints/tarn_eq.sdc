@@ -72,12 +72,16 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports {dsp_rst_n mac_rst_n}]
 set_false_path -hold -from [get_ports {dsp_rst_n mac_rst_n}]
 
 # scan_en is static in func mode, but it reaches some 17,000 scan enables and
-# the ten gates' test enables, so it is bounded like the resets. The bound has
-# the repairs build it a buffer tree of a few levels; the shift mode times it
-# on scan_clk.
-set_max_delay 941 -ignore_clock_latency -from [get_ports scan_en]
-# static scan enable: no hold against the func clocks
-set_false_path -hold -from [get_ports scan_en]
+# the ten gates' test enables, so the flow bounds it like the resets, and the
+# repairs build it a buffer tree of a few levels. Sign-off's func mode holds it
+# low, where the bound would match no path, and the shift mode times it on
+# scan_clk.
+if { ![info exists signoff_mode] } {
+  # static scan enable, bounded like the resets
+  set_max_delay 941 -ignore_clock_latency -from [get_ports scan_en]
+  # static scan enable: no hold against the func clocks
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # The scan ports are static in func mode and carry no clock, so they are
 # bounded like the resets. The shift mode times them on scan_clk.
