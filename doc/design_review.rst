@@ -47,17 +47,18 @@ Plan review
      - serious
      - Target 514 ps nominal, partition pins within 5 ps, lane tree spread at
        most 25 ps, top branches trimmed to the same latency.
-     - trunk report on the routed design (not built yet)
+     - trunk report on the routed design (``make trunk-report``); the first
+       full pass holds every sink but the SRAM region's latest, 3.4 ps over
    * - Partition-pin matching lost to OCV on 130 ps of unshared branch.
      - moderate
      - Symmetric branches of equal length, latency moved into the common trim.
-     - trunk report (not built yet)
+     - trunk report; partition pins within 9.6 ps in the first full pass
    * - SRAM input hold. Same-edge inputs need about 7,600 hold buffers on
        1,518 pins.
      - moderate
      - SRAM inputs come from falling-edge registers beside the pins.
-     - hold at the fast corner in the top's sign-off (not run yet); top cell
-       count at synthesis and placement
+     - hold at the fast corner in the top's sign-off, which passes in func
+       mode; top cell count at synthesis and placement
    * - A runt burst after a full one stores the previous ONU's context, since
        its end comes before its own load.
      - moderate

@@ -116,9 +116,27 @@ register unknown and checks that ``sym_valid``, ``sym_burst_start``,
 are known through both resets and a ``dsp_clk`` reset alone. A scan shift
 simulation (``make scan-shift``) shifts a pattern through every chain of each
 placed netlist and checks every bit, its inversions and each chain's exact
-length. ``make scan-clock-check`` checks that ``scan_clk`` reaches every
-register, macro and clock gate in shift mode. Each has a self-test that shows
-it failing on a broken input.
+length. ``make scan-shift-final`` does the same on the final netlists.
+``make scan-clock-check`` checks that ``scan_clk`` reaches every register,
+macro and clock gate in shift mode. Each has a self-test that shows it
+failing on a broken input.
+
+Idle-power ratio
+----------------
+
+``make power-ratio`` runs the ``workload`` and ``idle`` runs on the final
+netlists of the top and the eight lanes, with the kit's cell models and an
+SRAM model that replaces the written word, from an unknown start state. Each
+run must pass, and gives its window: from ``busy_start_ns`` to
+``busy_end_ns`` at full load, from ``idle_start_ns`` to ``idle_end_ns``
+between bursts. A second run of each records the switching of every net in
+its window, and every pin of a net takes the net's activity. The power of
+the standard cells is summed at TT with the extracted parasitics of the final
+layouts, with the clocks' activity taken from the simulation, so that a
+closed gate stops its region. The SRAMs are reported apart. The ratio of idle
+to full-load power must be at most 15%. The simulation has no delays, so
+glitch power is left out, and time that a net spends unknown counts as no
+switching.
 
 Figures
 -------

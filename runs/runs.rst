@@ -2,8 +2,10 @@ Run table
 =========
 
 Stage reached, slow-corner setup and hold, global-route overflow, router DRC
-count and cell area of each run that decided something. Hold is with ideal
-clocks before the tree. Empty cells were not measured in that run.
+count and cell area of each run that decided something. Hold is at the fast
+corner once the tree is built, and with ideal clocks before it. The routed
+rows give the flow's final report, and their cell area counts logic cells
+only. Empty cells were not measured in that run.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +73,21 @@ clocks before the tree. Empty cells were not measured in that run.
      - 729 tracks at global route
      - 0
      -
+   * - top_full_pass, first sign-off
+     - tarn_eq
+     - routed (flow 89a3fe6, RTL 22c9e03), sign-off stopped at DRC
+     - +42.2
+     - 0
+     - +7.2 (FF)
+     - 
+     - 0
+     - 12,128
+   * - top_full_pass, signed layout
+     - tarn_eq
+     - routed (flow 85cc815, RTL bf37766), full sign-off
+     - +44.3
+     - 0
+     - +7.0 (FF)
+     - 292 edges, all with free tracks
+     - 0
+     - 12,155

@@ -8,15 +8,17 @@ cycle with 3-tap complex filters, slice it and form the error. The top level
 ports on `mac_clk`, eleven 256x128 context SRAMs and the gated `dsp_clk`
 trunk.
 
-![Placed top level](runs/tarn_eq_place.png)
+![Routed top level](runs/tarn_eq_final.png)
 
-**Status: not signed off.** The lane partition `tarn_lane` is routed to
-GDS and gives SIGNOFF PASS in both modes (`runs/lane_signoff.rst`). The top
-has its planned dsp_clk trunk and is routed with timing met, but the trunk
-report still fails by about 5 ps at both ends of the insertion window, and
-the top's sign-off, flat timing across the hierarchy and the idle-power ratio
-have not been run (`runs/top_first_route.rst`). The figures below come from
-the runs named in `runs/`.
+**Status: not signed off.** The lane partition `tarn_lane` is routed to GDS
+and gives SIGNOFF PASS in both modes (`runs/lane_signoff.rst`). The top is
+routed to GDS and has been through the whole sign-off command in both modes
+(`runs/top_full_pass.rst`). Its open items stand in `signoff/pending`: the
+synthesized top is 4% over the cell ceiling, the trunk report misses its
+insertion window by 3.4 ps in the SRAM region, and flat timing finds three
+shift-mode hold misses on chain outputs. The figures below come from the runs
+named in `runs/`, on the RTL of commit bf37766 and the flow of commit 85cc815
+unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -24,32 +26,63 @@ the runs named in `runs/`.
 | Update loop | at most 128 cycles | 110 | bench, RTL |
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
-| Lane setup at placement, SS, 941 ps | WNS at least -47 ps | +45.3 ps, TNS 0 | runs/placement_repair.rst |
 | Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS: setup +39.1 ps, hold +14.5 ps | runs/lane_signoff.rst |
-| Top setup at placement, SS, 941 ps | WNS at least -47 ps | +70.1 ps, TNS 0 | runs/placement_repair.rst |
-| Outline | 1.6:1 | 396.6 x 247.9 um, 1.600 | top floorplan |
+| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | not passed: size over by 4.3%, one shift-mode hold endpoint at -3.0 ps (FF); func setup and hold met at every corner | runs/top_full_pass.rst |
+| Top routed, extracted (flow report) | setup and hold met | setup +44.3 ps (SS), hold +7.0 ps (FF) | runs/top_full_pass.rst |
+| Flat timing, both modes | setup and hold met | func: setup +31.5 ps, hold +7.8 ps; shift: hold -17.0 ps at 3 chain outputs | make flat-timing |
+| Synthesized top cells, buffers and ties aside | at most 60,000 | 62,602 | sign-off size check |
+| Outline | 1.6:1 | 396.63 x 247.86 um, 1.600 | top floorplan |
 | Channels between lane rows | at most 12 um | 8.1 um | top floorplan |
-| Lane utilization at placement | 60% start | 63.3% | lane floorplan check |
-| SLVT share | at most 32% | 0% (lane and top synthesis; the routed lane has none) | synthesis counts |
-| Scan chain length | at most 500 flops | lane 345, top 358 | runs/placement_repair.rst |
-| Top routed, extracted | setup and hold met | setup +35.1 ps (SS), hold +8.2 ps (FF) | runs/top_first_route.rst |
-| Insertion delay with 5% OCV | 470 to 560 ps | 464.7 to 565.4 ps (fails) | runs/top_first_route.rst |
-| Skew across dsp_clk | at most 100 ps | 49.3 ps | runs/top_first_route.rst |
+| Lane utilization | 60% start | 63.4% placed, 63.2% routed | make cell-figures |
+| Top utilization, own cells over free core | | 27.6% (85.1% with taps and decaps) | make cell-figures |
+| SLVT share | at most 32% | 0% at both levels and in all | make cell-figures |
+| Scan chain length | at most 500 flops | lane 345, top 358 | scan stitch |
+| Scan shift through every chain of the final netlists | every bit | 96 of 96 top chains, 6 of 6 lane chains | make scan-shift-final |
+| Insertion delay with 5% OCV | 470 to 560 ps | 470.5 to 563.5 ps (fails) | make trunk-report |
+| Skew across dsp_clk | at most 100 ps | 41.4 ps | make trunk-report |
 | Skew inside a partition | at most 80 ps | lane 4.4 ps | runs/lane_signoff.rst |
-| Partition clock pins | within 20 ps | 7.0 ps | runs/top_first_route.rst |
-| Idle power ratio | at most 15% | not measured | |
-| Static IR drop | 2% top, 1% lane | lane 0.17%, top not measured | runs/lane_signoff.rst |
-| Testbench | all runs pass | 11 of 11 | sign-off bench check |
+| Partition clock pins | within 20 ps | 9.6 ps | make trunk-report |
+| Idle power ratio, standard cells | at most 15% | 13.05% (18.71 of 143.38 mW, TT) | make power-ratio |
+| Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 1.26%, VSS 1.94% | sign-off ir check |
+| Control outputs after reset | none unknown | none unknown | make reset-x |
+| Testbench | all runs pass | 12 of 12 | sign-off bench check |
 | Coverage | 90% lines and branches | passed | sign-off coverage check |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | runs/mutants_first.rst |
-| Mutants, lane | 26 of 30, 14 of 20 control | passed | sign-off mutants check |
+| Mutants, top and lane | 85% of 30, 70% of 20 control | passed | sign-off mutants check |
 
-Cell counts at synthesis against the plan's estimates: the lane has 16,080
-cells (estimate 26,000), the top 62,596 of its own (estimate 20,000), of
-which the update engine is about 34,000. After placement the lane holds
-17,412 cells and the top 96,576, so the design holds 235,872 placed cells
-(taps aside), near the planned 228,000. Taps per filter stay at 3, the planned
-and largest accepted value, since the count is already at the plan.
+Cell counts: the lane has 16,080 cells at synthesis and 17,485 logic cells
+routed; the top 62,756 of its own at synthesis (16,061 of them inverters
+behind the scan flops) and 78,481 routed; the design holds 218,361 logic
+cells in all, near the planned 228,000. Taps per filter stay at 3, the
+planned and largest accepted value.
+
+## RTL freeze
+
+The RTL is frozen at commit bf37766. The die outline is 396.63 by 247.86 um
+(98,309 um2, 1.600:1), the lane outline 96.0 by 47.0 um. At the freeze the
+routed lane fills 63.2% of its core with logic cells, and the top's own cells
+fill 27.6% of the core left free by the lanes and SRAMs (85.1% with taps and
+decaps). From here on an RTL change needs a reason from a report, a review or
+a failing test, stated in its commit.
+
+## Sign-off
+
+`make signoff` rebuilds both levels from their sources to GDS, runs the
+`signoff` command on each, and then the project's own checks on the final
+layouts. Every step runs, and make fails at the end if one did.
+
+| Step | What it checks |
+|---|---|
+| `signoff-lane`, `signoff-top` | the sign-off command on `signoff/tarn_lane.toml` and `signoff/tarn_eq.toml` |
+| `trunk-report` | insertion and skew of the dsp_clk trunk against the clock plan |
+| `flat-timing` | the whole chip timed flat, both modes, SS and FF, with each lane's routed netlist and wires |
+| `cell-figures` | utilization, cell counts and SLVT share of each level and in all |
+| `power-ratio` | idle against full-load standard-cell power from the bench's runs on the final netlists |
+| `scan-shift-final` | a pattern shifted through every chain of the final netlists |
+| `reset-x` | a four-state simulation in which no control output is unknown after reset |
+
+Each own check has a self-test target (`NAME-selftest`) that feeds it a bad
+input and passes only if the check fails. Items not yet met stand in
+`signoff/pending` with their figures.
 
 ## Layout of the repository
 
@@ -61,10 +94,12 @@ and largest accepted value, since the count is already at the plan.
 | `tests/cases/` | bench stimulus and expected outputs, generated by the model |
 | `tb/` | self-checking testbench of `tarn_eq` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, power grid, scan and placement scripts for the flow |
+| `flow/` | floorplan, pins, power grid, scan, clock trunk and routing scripts for the flow, and the own checks' scripts |
+| `mk/` | make includes by level and by check |
+| `scripts/` | the CI script and the own checks' judges |
 | `signoff/` | sign-off configurations and the locked limits |
 | `tools/` | the synthesis, layout and equivalence tools' scripts and notes |
-| `runs/` | run records and the layout picture |
+| `runs/` | run records, the sign-off record and the layout pictures |
 
 ## Tools
 
@@ -77,15 +112,19 @@ equivalence tools and the steps they run are listed in `tools/README.rst`.
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make ci`: the model's cases,
-the testbench with coverage and mutants at both levels, the lane through
-global placement with its stage checks, its equivalence and floorplan checks,
-and the early sign-off of both levels.
+the four-state reset simulation, the testbench with coverage and mutants at
+both levels, the lane through global placement with its stage checks, its
+equivalence and floorplan checks, the early sign-off of both levels, the top
+through placement with its exception checks, and the scan shift and scan
+clock checks of both placed levels.
 
 | Command | What it does |
 |---|---|
 | `make model` | regenerate `tests/cases` from the model |
 | `make bench` | testbench at both levels through the sign-off command |
 | `make lane-place`, `make top-place` | synthesis, floorplan and placement of a level |
+| `make lane-views-final`, `make top-final` | a level routed to GDS, and the lane's views |
 | `make ci` | the CI checks |
+| `make signoff` | both levels rebuilt to GDS and signed off, and the own checks |
 
 Results go to `build/`, which may be a link to a cache folder.
