@@ -27,7 +27,7 @@ ci:
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts. Every step runs, and make fails
 # at the end if one did.
-SIGNOFF_STEPS := signoff-lane signoff-top trunk-report flat-timing cell-figures power-ratio \
+SIGNOFF_STEPS := signoff-lane signoff-top flat-timing trunk-report cell-figures power-ratio \
   scan-shift-final reset-x
 
 signoff:

@@ -43,7 +43,8 @@ FLAT_TOP_DIR ?= $(FIG_BUILD)/flat_top
 
 flat-timing:
 	mkdir -p $(FLAT_OUT) $(FLAT_TOP_DIR)
-	rm -f $(FLAT_OUT)/flat_timing.rpt $(FLAT_OUT)/flat_*_*.txt $(FLAT_OUT)/flat_*_*.log $(FLAT_OUT)/flat_*_*.paths
+	rm -f $(FLAT_OUT)/flat_timing.rpt $(FLAT_OUT)/flat_*_*.txt $(FLAT_OUT)/flat_*_*.log $(FLAT_OUT)/flat_*_*.paths \
+	  $(FLAT_OUT)/flat_*_*.lane_arrivals.csv
 	@odb=$(abspath $(FIG_TOP_ODB)); \
 	if ! key="$$(stat -L -c '%n %s %Y' $$odb)"; then \
 	  echo "FAIL no top database $$odb" | tee $(FLAT_OUT)/flat_timing.rpt; exit 1; \
@@ -69,6 +70,7 @@ flat-timing:
 	    LANE_NETLIST=$(abspath $(FIG_LANE_NETLIST)) TOP_NETLIST=$(FLAT_TOP_DIR)/top.v TOP=tarn_eq LANE_MODULE=tarn_lane \
 	    TOP_SPEF=$(FLAT_TOP_DIR)/top.spef LANE_SPEF=$$spef LANE_INSTS="$(FLAT_SPEF_LANES)" LANE_ALL="$(FIG_LANES)" \
 	    SDC=$$sdc CHECK=$$check FIGURES=$$base.txt DETAIL=$$base.paths FLOW_HOME=$(FLOW_HOME) \
+	    LANE_ARRIVALS=$$base.lane_arrivals.csv \
 	    $(FIG_RUN) $(FIG_PROJECT)/flow/common/flat_timing.tcl > $$base.log 2>&1; \
 	  echo "flat timing: $$mode $$corner: exit $$?, $$(grep -E '^(wns|seconds) ' $$base.txt 2>/dev/null | tr '\n' ' ')"; \
 	done

@@ -136,12 +136,15 @@ top-final: top-route
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/tarn_eq.gds
 
 # Insertion and skew of dsp_clk at the slow corner, judged against the clock plan, by
-# default on the extracted final layout. TRUNK_STAGE=4_cts TRUNK_PARASITICS=placement
-# reads the tree as the balance saw it, and TRUNK_ARGS passes other limits.
+# default on the extracted final layout, with every lane register's arrival from flat
+# timing (make flat-timing). TRUNK_STAGE=4_cts TRUNK_PARASITICS=placement
+# TRUNK_LANE_SINKS= reads the tree as the balance saw it, with the lanes' Liberty
+# inside, and TRUNK_ARGS passes other limits.
 TRUNK_STAGE ?= 6_final
 TRUNK_PARASITICS ?= extract
 TRUNK_REPORT_DIR := $(TOP_BUILD)/reports/asap7/tarn_eq/base
 TRUNK_ARGS ?=
+TRUNK_LANE_SINKS ?= $(TOP_PROJECT)/build/figures/flat_func_SS.lane_arrivals.csv
 TRUNK_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(LANE_LIB_SLOW)
 
 trunk-report:
@@ -153,6 +156,7 @@ trunk-report:
 	  taskset -c $(TOP_CPUS) $(PNR_RUN) $(TOP_PROJECT)/flow/common/clock_arrivals.tcl \
 	  > $(TRUNK_REPORT_DIR)/trunk_$(TRUNK_STAGE).log 2>&1
 	python3 $(TOP_PROJECT)/scripts/trunk_report.py $(TRUNK_ARGS) \
+	  $(if $(TRUNK_LANE_SINKS),--lane-sinks $(TRUNK_LANE_SINKS)) \
 	  --lane-lib $(LANE_LIB_SLOW) $(TRUNK_REPORT_DIR)/trunk_$(TRUNK_STAGE).csv \
 	  --out $(TRUNK_REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt
 

@@ -67,6 +67,10 @@ def main():
                         help="limit between the partition clock pins, ps")
     parser.add_argument("--partition-plan", type=float, default=5.0,
                         help="planned spread of the partition clock pins, ps")
+    parser.add_argument("--lane-sinks", help="CSV of the lanes' register clock arrivals from flat "
+                        "timing, which then stand in for the lane's Liberty inside each lane")
+    parser.add_argument("--partition-spread", type=float, default=80.0,
+                        help="limit on the spread inside a partition, ps")
     parser.add_argument("--falling", default=r"^(SDFL|DFFL)",
                         help="masters whose clock pin takes the falling edge")
     parser.add_argument("--out", help="also write the report here")
@@ -78,6 +82,13 @@ def main():
 
     with open(args.arrivals) as text:
         rows = list(csv.DictReader(text))
+    flat_lanes = args.lane_sinks is not None
+    if flat_lanes:
+        with open(args.lane_sinks) as text:
+            lane_rows = list(csv.DictReader(text))
+        if not lane_rows:
+            raise SystemExit(f"{args.lane_sinks}: no lane registers")
+        rows += lane_rows
 
     lines = []
     failures = []
@@ -105,16 +116,17 @@ def main():
             early = (1 - args.ocv) * rise + early_inside
             partitions.append(dict(name=row["name"], region=row["region"], pin=rise, slew=slew,
                                    late_inside=late_inside, early_inside=early_inside))
-            sinks.append(dict(name=row["name"], region=row["region"], nominal=rise + inside,
-                              late=late, early=early))
+            if not flat_lanes:
+                sinks.append(dict(name=row["name"], region=row["region"], nominal=rise + inside,
+                                  late=late, early=early))
         elif row["kind"] == "sink":
             if falling.search(row["master"]):
                 if fall is None:
-                    continue
+                    raise SystemExit(f"no falling arrival at {row['name']}")
                 nominal = fall - args.period / 2
             else:
                 if rise is None:
-                    continue
+                    raise SystemExit(f"no rising arrival at {row['name']}")
                 nominal = rise
             sinks.append(dict(name=row["name"], region=row["region"], nominal=nominal,
                               late=(1 + args.ocv) * nominal, early=(1 - args.ocv) * nominal))
@@ -122,8 +134,9 @@ def main():
     if not sinks:
         raise SystemExit(f"{args.arrivals}: no clock sinks")
 
+    inside = "the lanes' registers from flat timing" if flat_lanes else "the lanes' Liberty inside"
     say(f"dsp_clk insertion at the slow corner, {len(sinks)} sinks, OCV {args.ocv:.0%}, "
-        f"window {early_limit:.0f} to {late_limit:.0f} ps")
+        f"window {early_limit:.0f} to {late_limit:.0f} ps, {inside}")
     if root is not None:
         say(f"arrival at the root multiplexer input {root:.1f} ps")
     say()
@@ -146,6 +159,10 @@ def main():
             verdict = "  FAIL"
             failures.append(f"{region}: insertion {early:.1f} to {late:.1f} ps with OCV, "
                             f"outside {early_limit:.0f} to {late_limit:.0f}")
+        if region.startswith("u_lane") and max(nominal) - min(nominal) > args.partition_spread:
+            verdict = "  FAIL"
+            failures.append(f"{region}: spread {max(nominal) - min(nominal):.1f} ps, "
+                            f"limit {args.partition_spread:.0f}")
         say(f"{region:<28} {gate_text} {len(members):6d} {min(nominal):7.1f} "
             f"{sum(nominal) / len(nominal):7.1f} {max(nominal):7.1f} {max(nominal) - min(nominal):7.1f} "
             f"{late:7.1f} {early:7.1f}{verdict}")

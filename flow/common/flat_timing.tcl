@@ -252,6 +252,22 @@ figure insertion_nominal [arrival_span $lane_clock_pins arrival_min_rise arrival
 foreach inst $::env(LANE_ALL) {
   figure insertion_nominal_lane $inst [arrival_span $pins($inst) arrival_min_rise arrival_max_rise]
 }
+
+# every lane register's nominal clock arrival, for the trunk report
+if { [info exists ::env(LANE_ARRIVALS)] && $::env(LANE_ARRIVALS) ne "" } {
+  set out [open $::env(LANE_ARRIVALS) w]
+  puts $out "kind,name,master,region,rise,fall,slew"
+  foreach inst $::env(LANE_ALL) {
+    foreach pin $pins($inst) {
+      set rise [get_property $pin arrival_max_rise]
+      set fall [get_property $pin arrival_max_fall]
+      set cell [get_cells -of_objects $pin]
+      puts $out [format "sink,%s,%s,%s,%s,%s," [get_full_name $pin] [get_property $cell ref_name] $inst \
+        [slack_text $rise] [slack_text $fall]]
+    }
+  }
+  close $out
+}
 figure seconds [seconds]
 figure done
 close $figures
