@@ -124,12 +124,15 @@ ungated registers on the spine come up to 13 ps later than their bias says.
 With a pad of 18 ps and that scatter, the 38.6 ps window holds only when the
 tree stage leaves every region under its target. In run G the SRAM region came
 out of the tree stage at the top of its range and could not be padded down.
-The report of the layout that was signed off::
+The report of the layout that was signed off, with every lane register's
+arrival taken from flat timing (the runs above used the lane's Liberty inside
+the lanes)::
 
-   u_sram_gate.u_icg   283.4  1403  509.6  524.2  536.7  27.1  563.5  484.1  FAIL
+   u_lane1                350.6  2069  494.6  497.0  498.5   3.9  523.4  469.8  FAIL
+   u_sram_gate.u_icg      283.4  1403  509.6  524.2  536.7  27.1  563.5  484.1  FAIL
    pass  partition pins within 9.6 ps, limit 20 (over the planned 5 ps)
-   pass  skew across dsp_clk 41.4 ps (nominal 495.3 to 536.7), limit 100
-   FAIL  latest 563.5 ps at u_context.p[1005]$_DFFE_PP_/CLK, earliest 470.5 ps at u_rls.p_new_re[5][2]$_DFFE_PP_/CLK
+   pass  skew across dsp_clk 42.1 ps (nominal 494.6 to 536.7), limit 100
+   FAIL  latest 563.5 ps at u_context.p[1005]$_DFFE_PP_/CLK, earliest 469.8 ps at u_lane1/product_ii[1][0][12]$_DFF_P_/CLK
 
 Next: an ECO on the routed database that pads or unpads single leaves on
 extracted timing, which takes the global routes' scatter out, and a region

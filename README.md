@@ -14,8 +14,9 @@ trunk.
 and gives SIGNOFF PASS in both modes (`runs/lane_signoff.rst`). The top is
 routed to GDS and has been through the whole sign-off command in both modes
 (`runs/top_full_pass.rst`). Its open items stand in `signoff/pending`: the
-synthesized top is 4% over the cell ceiling, the trunk report misses its
-insertion window by 3.4 ps in the SRAM region, and flat timing finds three
+synthesized top is 4% over the cell ceiling, one shift-mode hold endpoint
+misses by 3.0 ps, the trunk report misses its insertion window by 3.5 ps in
+the SRAM region and 0.2 ps in one lane, and flat timing finds three
 shift-mode hold misses on chain outputs. The figures below come from the runs
 named in `runs/`, on the RTL of commit bf37766 and the flow of commit 85cc815
 unless the source says otherwise.
@@ -38,9 +39,9 @@ unless the source says otherwise.
 | SLVT share | at most 32% | 0% at both levels and in all | make cell-figures |
 | Scan chain length | at most 500 flops | lane 345, top 358 | scan stitch |
 | Scan shift through every chain of the final netlists | every bit | 96 of 96 top chains, 6 of 6 lane chains | make scan-shift-final |
-| Insertion delay with 5% OCV | 470 to 560 ps | 470.5 to 563.5 ps (fails) | make trunk-report |
-| Skew across dsp_clk | at most 100 ps | 41.4 ps | make trunk-report |
-| Skew inside a partition | at most 80 ps | lane 4.4 ps | runs/lane_signoff.rst |
+| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 469.8 to 563.5 ps (fails) | make trunk-report |
+| Skew across dsp_clk | at most 100 ps | 42.1 ps | make trunk-report |
+| Skew inside a partition | at most 80 ps | 3.9 to 4.0 ps in each lane | make trunk-report |
 | Partition clock pins | within 20 ps | 9.6 ps | make trunk-report |
 | Idle power ratio, standard cells | at most 15% | 13.05% (18.71 of 143.38 mW, TT) | make power-ratio |
 | Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 1.26%, VSS 1.94% | sign-off ir check |
