@@ -36,7 +36,8 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-report top-picture top-clean \
-  top-cts top-grt top-route top-final top-final-picture trunk-report
+  top-cts top-grt top-route top-final top-final-picture trunk-report \
+  trunk-report-selftest
 
 top-synth: $(TOP_NETLIST)
 
@@ -162,3 +163,27 @@ trunk-report:
 
 top-clean:
 	rm -rf $(addsuffix /asap7/tarn_eq,$(addprefix $(TOP_BUILD)/,results logs reports objects))
+
+# The judge must fail on a window that the tree cannot meet, on a spread inside the
+# lanes that it cannot meet, and on lane arrivals that are not there.
+TRUNK_SELFTEST := $(TOP_BUILD)/selftest/trunk
+
+trunk-report-selftest:
+	mkdir -p $(TRUNK_SELFTEST)
+	test -s $(TRUNK_REPORT_DIR)/trunk_$(TRUNK_STAGE).csv
+	@status=0; \
+	expect() { \
+	  name=$$1; reason=$$2; shift 2; \
+	  if python3 $(TOP_PROJECT)/scripts/trunk_report.py --lane-lib $(LANE_LIB_SLOW) "$$@" \
+	    $(TRUNK_REPORT_DIR)/trunk_$(TRUNK_STAGE).csv > $(TRUNK_SELFTEST)/$$name.log 2>&1; then \
+	    echo "selftest $$name: FAIL: the trunk report passed"; status=1; \
+	  elif ! grep -q "$$reason" $(TRUNK_SELFTEST)/$$name.log; then \
+	    echo "selftest $$name: FAIL: the trunk report failed without '$$reason'"; status=1; \
+	  else \
+	    echo "selftest $$name: pass"; \
+	  fi; \
+	}; \
+	expect window "outside 500 to 520" --window 500 520 --lane-sinks $(TRUNK_LANE_SINKS); \
+	expect lane_spread "spread .* limit 1" --partition-spread 1 --lane-sinks $(TRUNK_LANE_SINKS); \
+	expect no_lane_sinks "No such file" --lane-sinks $(TRUNK_SELFTEST)/missing.csv; \
+	exit $$status
