@@ -48,7 +48,7 @@ unless the source says otherwise.
 | Control outputs after reset | none unknown | none unknown | make reset-x |
 | Testbench | all runs pass | 12 of 12 | sign-off bench check |
 | Coverage | 90% lines and branches | passed | sign-off coverage check |
-| Mutants, top and lane | 85% of 30, 70% of 20 control | passed | sign-off mutants check |
+| Mutants, top and lane | 85% of 30, 70% of 20 control | passed (top on RTL bf37766) | sign-off mutants check |
 
 Cell counts: the lane has 16,080 cells at synthesis and 17,485 logic cells
 routed; the top 62,756 of its own at synthesis (16,061 of them inverters
@@ -74,8 +74,8 @@ layouts. Every step runs, and make fails at the end if one did.
 | Step | What it checks |
 |---|---|
 | `signoff-lane`, `signoff-top` | the sign-off command on `signoff/tarn_lane.toml` and `signoff/tarn_eq.toml` |
-| `trunk-report` | insertion and skew of the dsp_clk trunk against the clock plan |
 | `flat-timing` | the whole chip timed flat, both modes, SS and FF, with each lane's routed netlist and wires |
+| `trunk-report` | insertion and skew of the dsp_clk trunk against the clock plan, with the lanes' register arrivals from flat timing |
 | `cell-figures` | utilization, cell counts and SLVT share of each level and in all |
 | `power-ratio` | idle against full-load standard-cell power from the bench's runs on the final netlists |
 | `scan-shift-final` | a pattern shifted through every chain of the final netlists |
