@@ -52,3 +52,12 @@ own drop estimate read 1.5%; the sign-off's drop on the workload is 0.17%.
 The figures are recorded in runs/signoff.csv. The top's sign-off was not run.
 
 .. image:: tarn_lane_final.png
+
+Run again on the RTL of commit bf37766
+--------------------------------------
+
+The lane's bench is the top's, so the RTL change of commit bf37766 (the
+broadcast's tap words on the engine's clock) changed files that the lane's
+sign-off reads, and the top's levels check refused the old record. The same
+command on the same lane layout gave SIGNOFF PASS again, with the figures
+above (setup +39.1 ps, hold +14.5 ps, 11.28 mW).

@@ -167,9 +167,21 @@ SS, TT and FF with extracted parasitics.
    PASS  sdc          24 of 24 items passed
    PASS  constrained  19 of 19 items passed
    PASS  gatesim      24 of 24 items passed
-   DRC_AND_VERDICT_LINES
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+          note: the deck ran on 200 of the die's 1000 windows; --seed draws others
+          note: 251442 markers lie in 17 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 1 items passed
+          fail tarn_lane: build/signoff/tarn_lane/report.json says PASS, but changed since: rtl/tarn_broadcast.sv, rtl/tarn_eq.sv
+   PASS  goals        4 of 4 items passed
+   SIGNOFF FAIL tarn_eq (not signed off): 26 passed; failed: size, slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every func-mode setup and hold item and every shift-mode setup item passed.
+The run took 2 hours 3 minutes on 8 cores (-j 4) and at most 14 GB, two of
+them in DRC. Every func-mode setup and hold item and every shift-mode setup
+item passed. The levels check failed because the lane's sign-off record
+predated the RTL change, whose files the lane's bench also reads; the lane's
+sign-off was run again on the same lane layout (SIGNOFF PASS, figures as in
+the lane's record), and ``--only levels`` then passed.
 The shift-mode hold repair runs on placement estimates after the tree, and
 left one chain input 3.0 ps short at FF. The exceptions check notes that the
 three shift-mode false paths inside scan_clk need the project's proof:
@@ -194,7 +206,7 @@ random cycles for 1,404 of its 56,165 compare points.
    * - Static IR drop (limit 2%)
      - VDD 1.26%, VSS 1.94% (at 75 and 48 bump feed points)
    * - Power on the workload (sign-off power check, TT)
-     - POWER_FIGURE
+     - 168.04 mW, eight lanes at 11.28 mW each included
 
 ``make power-ratio`` failed twice on this layout before it passed: once in
 the workload activity run, and once reading the per-pin activity files. The

@@ -28,7 +28,7 @@ unless the source says otherwise.
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
 | Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS: setup +39.1 ps, hold +14.5 ps | runs/lane_signoff.rst |
-| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | not passed: size over by 4.3%, one shift-mode hold endpoint at -3.0 ps (FF); func setup and hold met at every corner | runs/top_full_pass.rst |
+| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF FAIL on size (4.3% over) and one shift-mode hold endpoint (-3.0 ps, FF); 26 checks passed, func setup (+51.7 ps) and hold met at every corner, DRC on 200 of 1000 windows | runs/top_full_pass.rst |
 | Top routed, extracted (flow report) | setup and hold met | setup +44.3 ps (SS), hold +7.0 ps (FF) | runs/top_full_pass.rst |
 | Flat timing, both modes | setup and hold met | func: setup +31.5 ps, hold +7.8 ps; shift: hold -17.0 ps at 3 chain outputs | make flat-timing |
 | Synthesized top cells, buffers and ties aside | at most 60,000 | 62,602 | sign-off size check |
