@@ -570,6 +570,12 @@ first stage.
 Floorplan and clock plan
 ------------------------
 
+The plan estimated a lane of about 26,000 cells and a top of about 20,000 of
+its own. The first synthesis with three taps corrected these sizes to 16,000
+cells a lane and 63,000 for the top's own logic, each with a ceiling of twice
+that (32,000 and 126,000). The design then holds about 218,000 routed logic
+cells, near the planned 228,000.
+
 The plan estimated a lane of about 110 by 52 um and a die of about 424 by
 265 um. The first synthesis replaced those figures. The lane holds 2,524 um2
 of cells with its scan flops, so at 60% utilization its core is 93.9 by
@@ -578,7 +584,9 @@ make a stack 4 x 47.0 + 3 x 8.1 = 212.2 um high. The spine holds two side
 columns of 25 um and three SRAM pairs, each two SRAMs of 16.72 um and a
 16 um pin channel, 200.5 um in all. The core is therefore 2 x 96.0 + 200.5 =
 392.5 um wide, and the 1.6:1 outline gives a die of 396.6 by 247.9 um. The
-floorplan scripts derive these sizes again from each synthesis.
+floorplan scripts derive these sizes again from each synthesis. The outlines
+are frozen with the RTL at 396.63 by 247.86 um for the top (at most
+98,310 um2) and 96.0 by 47.0 um for the lane (at most 4,512 um2).
 
 The lanes stand in two stacks of four on either side of the spine, rows
 holding lanes 0 and 1, 2 and 3, 4 and 5, 6 and 7 from north to south, each
