@@ -474,32 +474,68 @@ Regional gates
 ^^^^^^^^^^^^^^
 
 Ten regional gates (``tarn_clock_gate``, the kit's integrated clock gate)
-drive the eight lanes, the update engine and the context SRAMs. The engine's
-gate also clocks the broadcast's tap words, which change only on a context
-load or a commit, both inside the engine's open edges; the broadcast's load
-strobes stay on the ungated clock. Each enable
-comes from a flop beside its gate, set one cycle ahead of the first edge that
-it must pass. The gate's test enable is ``scan_en``.
+drive the eight lanes, the update engine and the context SRAMs. Each enable
+comes from a flop beside its gate, clocked by the ungated ``dsp_clk``. The
+gate latches the enable while the clock is low, so an enable that is high in
+cycle k passes the rising edge that ends cycle k. The gate's test enable is
+``scan_en``.
+
+Cycles are counted as in the load and store table: the burst-start word is at
+the sample port in cycle 0 and the burst-end word in cycle e. An enable rises
+or falls at the edge named in the table and is high in the cycles between, so
+a gate passes the edges that end cycles 2 to e + 10 for a lane, 2 to e + 2
+(but at least 2 to 4) for the engine, and 1, 2 and e + 1 for the SRAMs.
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
-     - Passes the edges
-   * - Lane i
-     - from the edge that ends cycle 2 of a burst (first window) to the edge
-       that ends cycle e + 10 (last symbol and error leave the lane)
-   * - Engine
-     - from the edge that ends cycle 2 of a burst to the edge that ends
-       cycle e + 2
-   * - Context SRAMs
-     - the rising and falling edges of cycles 1 and 2 of a burst (read) and
-       of cycle e + 1 (store)
+     - Region
+     - Enable rises at the edge that ends cycle
+     - Enable falls at the edge that ends cycle
+     - Held
+   * - ``u_lane_gate0`` to ``u_lane_gate7``
+     - lane partition ``u_lane0`` to ``u_lane7``
+     - 1 (first window at the lane's pins in cycle 2)
+     - e + 10 (last symbol and error leave the lane)
+     - open through the burst
+   * - ``u_engine_gate``
+     - update engine ``u_rls`` and the broadcast's tap words
+     - 1
+     - e + 2, or 4 for a burst of one or two words
+     - open through the burst, between updates too
+   * - ``u_sram_gate``
+     - the eleven SRAMs and the context register
+     - 0 (read at the edge that ends cycle 1)
+     - 2 (read data taken into the context register)
+     - closed inside the burst
+   * -
+     -
+     - e (burst end)
+     - e + 1 (store)
+     -
+
+The enables of all eight lanes are one register bit each, driven alike. The
+SRAM gate passes the edge that ends cycle e + 1 at every burst end, also for
+runts and unannounced bursts, which write nothing there. For bursts of one
+or two words the SRAM gate's windows join and pass the edges that end cycles
+1 and 2 only. When the next burst starts in cycle e + 1 the engine's gate
+stays open, and a lane gate stays open while the next burst starts by cycle
+e + 9. A start while a burst is open changes no enable.
+
+The broadcast's two stages of tap words run on the engine's gated clock and
+the load strobes on the ungated one. A context load passes the stages at the
+edges that end cycles 3 and 4, and a commit in cycle f_j at the edges that
+end cycles f_j and f_j + 1. The engine's gate therefore stays open to the
+edge that ends cycle 4 even for a burst of one or two words, or the lanes
+would take the previous broadcast's taps with ``tap_load`` in cycle 5.
 
 Between bursts every gate is closed. While ``dsp_rst_n`` is low, and for 8
 cycles after its synchronizer releases, every enable flop holds its gate open,
 so that every reset stage inside a gated region sees the reset and its
-release.
+release. With ``dsp_rst_n`` low at the pin from cycle a and high again from
+cycle c, every enable is high from cycle a + 1 to cycle c + 10, and the first
+burst may start in cycle c + 10.
 
 Resets
 ^^^^^^

@@ -132,6 +132,19 @@ def runt():
     end = sc.burst(2800, 300, 32)
     sc.burst(end, 12, 33)
     sc.note('twelve-word unannounced runt right after an unannounced burst')
+
+    # A burst of one or two words loads its context like any other, and the
+    # load must reach the lanes although the burst ends before the load does.
+    # Each follows a stored burst of another context, whose taps the lanes
+    # still hold.
+    announced(sc, 3150, 1, 3300, 300)
+    sc.burst(3800, 1, 40)
+    sc.burst(4000, 60, 41)
+    announced(sc, 4000, 3, 4200, 300)
+    sc.burst(4700, 2, 42)
+    sc.burst(4900, 60, 43)
+    sc.note('unannounced one-word burst at 3800 and two-word burst at 4700, each after '
+            'a stored burst and followed by a 60-word burst 200 cycles later')
     return sc
 
 

@@ -287,8 +287,9 @@ module tarn_ctrl (
   end
 
   assign lane_gate_next = in_burst | (lane_tail != 4'd0);
-  // a one-word burst still needs the edge that takes its load in cycle 3
-  assign engine_gate_next = in_burst | start_cycle2;
+  // A burst of one or two words still needs the edges that take its load
+  // through both tap stages of the broadcast, in cycles 3 and 4.
+  assign engine_gate_next = in_burst | start_cycle2 | start_cycle3;
   assign sram_gate_next = pin_start | start | (smp_burst_end & (pin_start | live));
 
   // update schedule
