@@ -22,4 +22,11 @@ PNR_EXE := $(LAYPNR)
 TOP_PNR_SETTINGS = PNR_SETTINGS_TCL=$(TOOLS_DIR)/pnr_settings.tcl
 PNR_RUN = $(LAYPNR) -exit -no_init -threads $(TOOL_THREADS)
 
+# What the content stamps of synthesis and layout take from here: the synthesis
+# script, and the command lines as written (the thread count stays unexpanded,
+# since it does not change a result).
+SYNTH_STAMP_FILES := $(TOOLS_DIR)/synth.tcl
+SYNTH_STAMP_SETTING = $(GATESYN) $(value synthesize)
+PNR_STAMP_SETTING = $(PNR_EXE) $(value cts_skew_bound)
+
 endif
