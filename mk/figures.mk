@@ -17,7 +17,7 @@ FIG_LANE_PLACE_ODB ?= $(LANE_RESULTS)/3_place.odb
 FIG_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 FIG_LANE_SPEF_SS ?= $(FIG_PROJECT)/build/tarn_lane/final_timing_SS.spef
 FIG_LANE_SPEF_FF ?= $(FIG_PROJECT)/build/tarn_lane/final_timing_FF.spef
-FIG_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+FIG_TOP_ODB ?= $(FIG_PROJECT)/build/tarn_eq/results/asap7/tarn_eq/final/6_final.odb
 
 # the cells' flavours, the SRAMs' Liberty and the top's constraints per mode
 FIG_LIB_VT ?= LVT RVT
@@ -31,7 +31,8 @@ FIG_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
 # One session per corner and mode (the func and shift constraints do not mix
 # in one session, and one corner is loaded per session), after one that
 # writes the top's netlist and extracted wires from its database; that one is
-# run again only when the database changes. Each lane in FLAT_SPEF_LANES gets
+# run again only when the content of the database or of its script changes,
+# and its stamp is written once both files are. Each lane in FLAT_SPEF_LANES gets
 # the lane's wires. A driver with loads but no wires fails the target beyond
 # FLAT_MAX_UNANNOTATED per session: with every wire read there are none, and
 # the only drivers left bare are unconnected outputs (full adders' CON and SN).
@@ -40,16 +41,19 @@ FLAT_SPEF_LANES ?= $(FIG_LANES)
 FLAT_MAX_UNANNOTATED ?= 0
 FLAT_OUT ?= $(FIG_BUILD)
 FLAT_TOP_DIR ?= $(FIG_BUILD)/flat_top
+CONTENT_STAMP ?= $(PYTHON) $(FIG_PROJECT)/scripts/content_stamp.py --root $(FIG_PROJECT)
+FLAT_SOURCE_STAMP = $(CONTENT_STAMP) $(FLAT_TOP_DIR)/source $(abspath $(FIG_TOP_ODB)) \
+  $(FIG_PROJECT)/flow/common/flat_netlist.tcl
 
 flat-timing:
 	mkdir -p $(FLAT_OUT) $(FLAT_TOP_DIR)
 	rm -f $(FLAT_OUT)/flat_timing.rpt $(FLAT_OUT)/flat_*_*.txt $(FLAT_OUT)/flat_*_*.log $(FLAT_OUT)/flat_*_*.paths \
 	  $(FLAT_OUT)/flat_*_*.lane_arrivals.csv
 	@odb=$(abspath $(FIG_TOP_ODB)); \
-	if ! key="$$(stat -L -c '%n %s %Y' $$odb)"; then \
+	if [ ! -f $$odb ]; then \
 	  echo "FAIL no top database $$odb" | tee $(FLAT_OUT)/flat_timing.rpt; exit 1; \
 	fi; \
-	if [ "$$(cat $(FLAT_TOP_DIR)/source 2>/dev/null)" != "$$key" ] || [ ! -s $(FLAT_TOP_DIR)/top.v ] || [ ! -s $(FLAT_TOP_DIR)/top.spef ]; then \
+	if ! $(FLAT_SOURCE_STAMP) --check || [ ! -s $(FLAT_TOP_DIR)/top.v ] || [ ! -s $(FLAT_TOP_DIR)/top.spef ]; then \
 	  echo "flat timing: netlist and wires of $$odb"; \
 	  rm -f $(FLAT_TOP_DIR)/source $(FLAT_TOP_DIR)/top.v $(FLAT_TOP_DIR)/top.spef; \
 	  if ! ODB=$$odb NETLIST=$(FLAT_TOP_DIR)/top.v SPEF=$(FLAT_TOP_DIR)/top.spef FLOW_HOME=$(FLOW_HOME) \
@@ -57,7 +61,7 @@ flat-timing:
 	    echo "FAIL top netlist and wires: $$(grep -m1 -E '^(Error|\[ERROR)' $(FLAT_TOP_DIR)/netlist.log) ($(FLAT_TOP_DIR)/netlist.log)" \
 	      | tee $(FLAT_OUT)/flat_timing.rpt; exit 1; \
 	  fi; \
-	  echo "$$key" > $(FLAT_TOP_DIR)/source; \
+	  $(FLAT_SOURCE_STAMP) || { echo "FAIL no stamp of $$odb" | tee $(FLAT_OUT)/flat_timing.rpt; exit 1; }; \
 	fi
 	@for session in $(FLAT_SESSIONS); do \
 	  mode=$${session%%:*}; corner=$${session##*:}; \

@@ -10,6 +10,7 @@ SCAN_SCRIPTS := $(SCAN_PROJECT)/scripts/scan_shift
 SCAN_TB := $(SCAN_PROJECT)/tb/scan
 SCAN_LANE_ODB ?= $(SCAN_PROJECT)/build/tarn_lane/results/asap7/tarn_lane/base/3_place.odb
 SCAN_TOP_ODB ?= $(SCAN_PROJECT)/build/tarn_eq/results/asap7/tarn_eq/base/3_place.odb
+CONTENT_STAMP ?= $(PYTHON) $(SCAN_PROJECT)/scripts/content_stamp.py --root $(SCAN_PROJECT)
 
 .PHONY: scan-netlists scan-shift scan-shift-selftest scan-clock-check scan-clock-check-selftest
 
@@ -18,24 +19,36 @@ SCAN_TOP_ODB ?= $(SCAN_PROJECT)/build/tarn_eq/results/asap7/tarn_eq/base/3_place
 $(SCAN_LANE_ODB) $(SCAN_TOP_ODB):
 	@echo "no placed database at $@: run the level's place target first"; exit 1
 
-# placed netlists and chain traces
+# Placed netlists and chain traces, written again when the content of the
+# database, the script or the lane's chains changes.
 SCAN_LANE_CHAINS := $(SCAN_BUILD)/tarn_lane.chains
 SCAN_TOP_CHAINS := $(SCAN_BUILD)/tarn_eq.chains
+SCAN_LANE_TRACE_FILES = $(SCAN_LANE_ODB) $(SCAN_SCRIPTS)/write_netlist.tcl
+SCAN_TOP_TRACE_FILES = $(SCAN_TOP_ODB) $(SCAN_LANE_CHAINS) $(SCAN_SCRIPTS)/write_netlist.tcl
 
 scan-netlists: $(SCAN_LANE_CHAINS) $(SCAN_TOP_CHAINS)
 
-$(SCAN_LANE_CHAINS): $(SCAN_LANE_ODB) $(SCAN_SCRIPTS)/write_netlist.tcl
+.PHONY: FORCE
+FORCE:
+
+$(SCAN_BUILD)/stamps/tarn_lane: $(SCAN_LANE_TRACE_FILES) FORCE
+	+@$(CONTENT_STAMP) $@ $(SCAN_LANE_TRACE_FILES)
+
+$(SCAN_BUILD)/stamps/tarn_eq: $(SCAN_TOP_TRACE_FILES) FORCE
+	+@$(CONTENT_STAMP) $@ $(SCAN_TOP_TRACE_FILES)
+
+$(SCAN_LANE_CHAINS): $(SCAN_BUILD)/stamps/tarn_lane
 	mkdir -p $(SCAN_BUILD)
-	ODB=$< NETLIST=$(SCAN_BUILD)/tarn_lane.v CHAINS=$@.new ORDER=$(SCAN_BUILD)/tarn_lane.order \
+	ODB=$(SCAN_LANE_ODB) NETLIST=$(SCAN_BUILD)/tarn_lane.v CHAINS=$@.new ORDER=$(SCAN_BUILD)/tarn_lane.order \
 	  $(PNR_RUN) $(SCAN_SCRIPTS)/write_netlist.tcl > $(SCAN_BUILD)/tarn_lane.trace.log 2>&1 \
 	  || { grep -E 'scan trace|Error' $(SCAN_BUILD)/tarn_lane.trace.log; exit 1; }
 	grep 'scan trace' $(SCAN_BUILD)/tarn_lane.trace.log
 	mv $@.new $@
 
 # a lane block on a top chain counts with the length of its own chain
-$(SCAN_TOP_CHAINS): $(SCAN_TOP_ODB) $(SCAN_LANE_CHAINS) $(SCAN_SCRIPTS)/write_netlist.tcl
+$(SCAN_TOP_CHAINS): $(SCAN_BUILD)/stamps/tarn_eq
 	mkdir -p $(SCAN_BUILD)
-	ODB=$< NETLIST=$(SCAN_BUILD)/tarn_eq.v CHAINS=$@.new ORDER=$(SCAN_BUILD)/tarn_eq.order \
+	ODB=$(SCAN_TOP_ODB) NETLIST=$(SCAN_BUILD)/tarn_eq.v CHAINS=$@.new ORDER=$(SCAN_BUILD)/tarn_eq.order \
 	  LANE_CHAINS=$(SCAN_LANE_CHAINS) \
 	  $(PNR_RUN) $(SCAN_SCRIPTS)/write_netlist.tcl > $(SCAN_BUILD)/tarn_eq.trace.log 2>&1 \
 	  || { grep -E 'scan trace|Error' $(SCAN_BUILD)/tarn_eq.trace.log; exit 1; }
