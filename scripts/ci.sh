@@ -94,6 +94,12 @@ step "tarn_eq early" \
 step "tarn_eq placement and exceptions" make -s lane-views top-sdc-check
 step "tarn_eq shift-mode exceptions" make -s shift-exception-check shift-exception-check-selftest
 
+# content stamps that decide the stages' reruns
+step "content stamps" make -s content-stamp-selftest
+
+# regional gate enables against the gate table, in every case
+step "regional gate enables" make -s gate-check gate-check-selftest
+
 # scan chains of both placed levels
 step "scan shift" make -s scan-shift scan-shift-selftest
 step "scan clocks in shift" make -s scan-clock-check scan-clock-check-selftest
