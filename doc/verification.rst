@@ -103,9 +103,26 @@ its cycle begins, and held until it is taken, later beats waiting in order.
 
 The bench checks that ``sym_valid`` is high in exactly the listed cycles, with
 the listed data and markers, that ``sym_data`` holds still between bursts while
-the lanes are gated, and that the report beats arrive in the listed order. Cases keep every event that crosses between clocks far enough from the
+the lanes are gated (from cycle e + 13 after a burst's end word to cycle
+s + 4 of the next burst), and that the report beats arrive in the listed
+order. Cases keep every event that crosses between clocks far enough from the
 next event that depends on it, so that the outcome does not depend on where
 ``mac_clk`` edges fall.
+
+The bench sees only the ports, because the sign-off command also runs it on
+flat netlists and on mutated copies of the design, where the gate instances
+no longer exist. The regional clock gates are checked by a second top,
+``tarn_eq_gates_tb`` (``tb/tarn_eq_gates_tb.sv``), which holds the bench as
+it is and reads the ``enable``, ``clk`` and ``gclk`` ports of every
+``u_*_gate`` wrapper. From each run's stimulus it works out, for every cycle,
+which gates the gate table of the specification (Clocks, gating and resets)
+opens: the bursts that the pins start and end, and the hold through each
+``dsp_clk`` reset. In every cycle from the one after ``dsp_rst_n`` first falls
+it compares each enable with that rule, and at every edge it checks that the
+gated clock rises exactly when the enable was high. A mismatch is counted as
+a bench failure, with the gate and the cycle::
+
+   BENCH FAIL cycle 2000: u_engine_gate enable is 1, so the gate is open while its region must idle
 
 Other simulations
 -----------------
@@ -118,8 +135,13 @@ simulation (``make scan-shift``) shifts a pattern through every chain of each
 placed netlist and checks every bit, its inversions and each chain's exact
 length. ``make scan-shift-final`` does the same on the final netlists.
 ``make scan-clock-check`` checks that ``scan_clk`` reaches every register,
-macro and clock gate in shift mode. Each has a self-test that shows it
-failing on a broken input.
+macro and clock gate in shift mode. ``make gate-check`` runs
+``tarn_eq_gates_tb`` on each of the twelve cases in four states, with the
+kit's cell models and the SRAM model that replaces the written word. Each has a self-test that shows it failing on a broken
+input. The gate check's self-test (``make gate-check-selftest``) holds one
+enable flop at 0 or 1 from a chosen cycle of the ``idle`` run
+(``+gate_selftest=NAME +gate_selftest_from=CYCLE``, which only the self-test
+gives) and expects that run to fail on that gate in that cycle.
 
 Idle-power ratio
 ----------------
@@ -131,12 +153,15 @@ run must pass, and gives its window: from ``busy_start_ns`` to
 ``busy_end_ns`` at full load, from ``idle_start_ns`` to ``idle_end_ns``
 between bursts. A second run of each records the switching of every net in
 its window, and every pin of a net takes the net's activity. The power of
-the standard cells is summed at TT with the extracted parasitics of the final
+the standard cells is summed with the extracted parasitics of the final
 layouts, with the clocks' activity taken from the simulation, so that a
-closed gate stops its region. The SRAMs are reported apart. The ratio of idle
-to full-load power must be at most 15%. The simulation has no delays, so
-glitch power is left out, and time that a net spends unknown counts as no
-switching.
+closed gate stops its region. The same activity is priced at SS (0.63 V,
+100 C), where the ratio of idle to full-load power must be at most 15%, and
+at TT (0.7 V, 25 C), which the report shows beside it. Every library read at
+SS, the lane's slow view included, must state that supply and temperature.
+The SRAMs, whose only model is at TT, are reported apart. The simulation has
+no delays, so glitch power is left out, and time that a net spends unknown
+counts as no switching.
 
 Figures
 -------
@@ -167,3 +192,14 @@ The ``workload`` run prints these figures, measured at the ports.
    * - ``update_margin_cycles``
      - ``PREAMBLE_LEN`` - (f_15 + 8) in the first burst
      - not negative
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic and runs the bench on each. It counts only the bench, which sees the
+ports, so a mutant that keeps a regional gate open where nothing reads the
+extra edges (the engine's and the SRAMs' gates between bursts) survives its
+draw. The gate check catches those in its own runs on edited copies of the
+RTL. The draws and their survivors are in the run records (Mutants, and
+Mutants of the regional gates).

@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import filecmp
+import gzip
 import json
+import os
 import re
+import shutil
 import sys
+import time
 from pathlib import Path
 
 WINDOW_FIGURES = {
@@ -264,13 +269,94 @@ def minus(a, b):
     return [x - y for x, y in zip(a, b)]
 
 
+def read_supply(path):
+    opener = gzip.open if path.suffix == ".gz" else open
+    found = {}
+    try:
+        with opener(path, "rt", errors="replace") as handle:
+            for number, line in enumerate(handle):
+                for key in ("nom_voltage", "nom_temperature"):
+                    match = re.match(rf"\s*{key}\s*:\s*([-0-9.eE+]+)\s*;", line)
+                    if match and key not in found:
+                        found[key] = float(match.group(1))
+                if len(found) == 2 or number > 2000:
+                    break
+    except OSError as error:
+        raise Fault(f"{path.name}: {error}")
+    if len(found) < 2:
+        raise Fault(f"{path.name} states no nom_voltage or nom_temperature in its header")
+    return found["nom_voltage"], found["nom_temperature"]
+
+
+def read_libraries(path):
+    if not path.is_file():
+        raise Fault(f"no library list {path}")
+    names = [Path(line.strip()) for line in path.read_text().splitlines() if line.strip()]
+    if not names:
+        raise Fault(f"{path.name} lists no library")
+    return names
+
+
+def pvt(supply):
+    return f"{supply[0]:g} V and {supply[1]:g} C"
+
+
+def check_libraries(args, build, corner, tests, scopes):
+    """Supply and temperature of every library that the corner's sessions read."""
+    libraries = {}
+    for test in tests:
+        for scope in scopes:
+            for path in read_libraries(build / "power" / corner / f"{test}.{scope}.libraries.txt"):
+                if path not in libraries:
+                    libraries[path] = read_supply(path)
+    sram = Path(args.sram_lib).name if args.sram_lib else None
+    cells = {supply for path, supply in libraries.items() if path.name.startswith("asap7sc7p5t_")}
+    if len(cells) != 1:
+        raise Fault(f"{corner}: the cell libraries state {len(cells)} supplies and temperatures, not one")
+    supply = cells.pop()
+    faults = []
+    for path, stated in sorted(libraries.items()):
+        if path.name != sram and stated != supply:
+            faults.append(f"{corner}: {path.name} states {pvt(stated)}, the corner's cells {pvt(supply)}")
+    if corner == args.corners[0] and supply != (args.judged_voltage, args.judged_temperature):
+        faults.append(f"{corner}: the cell libraries state {pvt(supply)}, "
+                      f"not the judged {args.judged_voltage:g} V and {args.judged_temperature:g} C")
+    srams = {stated for path, stated in libraries.items() if path.name == sram}
+    return supply, srams, len(libraries), faults
+
+
+def check_unchanged(paths):
+    faults = []
+    for listing in paths:
+        listing = Path(listing)
+        if not listing.is_file():
+            faults.append(f"inputs: no list {listing}")
+            continue
+        for line in listing.read_text().splitlines():
+            fields = line.rsplit(" ", 2)
+            if len(fields) != 3 or fields[2] == "missing":
+                faults.append(f"inputs: {listing.name} names no layout file: {line[:80]}")
+                continue
+            path, size, date = fields
+            try:
+                info = os.stat(path)
+            except OSError:
+                faults.append(f"inputs: {path} is gone")
+                continue
+            if (str(info.st_size), str(int(info.st_mtime))) != (size, date):
+                faults.append(f"inputs: {path} changed since {listing.name} was written")
+    return faults
+
+
 def evaluate(args, lines):
     build = Path(args.dir)
     tests = ("workload", "idle")
     lanes = [f"u_lane{index}" for index in range(args.lanes)]
-    figures = {}
+    scopes = [args.design] + lanes
+    windows = {}
     faults = []
 
+    # windows and activity
     for test in tests:
         start, end = read_window(build / f"check_{test}.log", test)
         activity = build / f"activity_{test}.log"
@@ -291,61 +377,78 @@ def evaluate(args, lines):
             raise Fault(f"{test}: window {start} to {end} ns is not a whole number of {args.period_ns} ns cycles")
         cycles = round(cycles)
         duration = round(end * 1000) - round(start * 1000)
-
-        scopes = {}
-        for scope in [args.design] + lanes:
-            stats = read_stats(build / "pins" / f"{test}.{scope}.txt")
-            if stats["duration_ps"] != duration:
-                raise Fault(f"{test}: the {scope} activity lasts {stats['duration_ps']:.0f} ps, the window {duration} ps")
-            annotation = read_annotation(build / "power" / f"{test}.{scope}.annotation.txt")
-            pins = sum(annotation.values())
-            share = 100.0 * annotation["saif"] / pins if pins else 0.0
-            if share < args.min_annotated:
-                faults.append(f"{WINDOW_NAMES[test]} {scope}: {share:.2f}% of pins annotated, below {args.min_annotated:g}%")
-            groups = read_groups(build / "power" / f"{test}.{scope}.groups.json")
-            scopes[scope] = {"stats": stats, "annotated": share, "pins": pins, "groups": groups}
-
-        top = scopes[args.design]
-        if top["stats"]["clock_toggles"] != 2 * cycles:
-            raise Fault(f"{test}: {args.clock} toggles {top['stats']['clock_toggles']:.0f} times in the window, "
+        stats = {}
+        for scope in scopes:
+            stats[scope] = read_stats(build / "pins" / f"{test}.{scope}.txt")
+            if stats[scope]["duration_ps"] != duration:
+                raise Fault(f"{test}: the {scope} activity lasts {stats[scope]['duration_ps']:.0f} ps, the window {duration} ps")
+        if stats[args.design]["clock_toggles"] != 2 * cycles:
+            raise Fault(f"{test}: {args.clock} toggles {stats[args.design]['clock_toggles']:.0f} times in the window, "
                         f"not {2 * cycles}")
-        srams = read_instances(build / "power" / f"{test}.{args.design}.{args.sram}.json", args.srams)
-        lane_ports = read_instances(build / "power" / f"{test}.{args.design}.{args.lane}.json", args.lanes)
-        macro = top["groups"]["Macro"]
-        if abs(macro[3] - srams[3] - lane_ports[3]) > 1e-6 + 1e-3 * abs(macro[3]):
-            raise Fault(f"{test}: the top's macros draw {macro[3]:.6g} W, its SRAMs and lanes "
-                        f"{srams[3] + lane_ports[3]:.6g} W")
-        top_cells = minus(top["groups"]["Total"], macro)
-        for lane in lanes:
-            if scopes[lane]["groups"]["Macro"][3] != 0:
-                raise Fault(f"{test}: {lane} holds a macro")
-        lane_cells = add(*(scopes[lane]["groups"]["Total"] for lane in lanes))
-        figures[test] = {
-            "start": start, "end": end, "cycles": cycles,
-            "top": top_cells, "ports": lane_ports, "lanes": lane_cells,
-            "cells": add(top_cells, lane_ports, lane_cells), "srams": srams,
-            "scopes": scopes,
-        }
+        windows[test] = {"start": start, "end": end, "cycles": cycles, "stats": stats}
 
-    busy = figures["workload"]
-    idle = figures["idle"]
-    if busy["cells"][3] <= 0:
-        raise Fault("the full-load standard-cell power is not positive")
-    ratio = 100.0 * idle["cells"][3] / busy["cells"][3]
+    # power at each corner
+    corners = {}
+    for corner in args.corners:
+        supply, srams_supply, count, library_faults = check_libraries(args, build, corner, tests, scopes)
+        faults.extend(library_faults)
+        figures = {}
+        for test in tests:
+            parts = {}
+            for scope in scopes:
+                annotation = read_annotation(build / "power" / corner / f"{test}.{scope}.annotation.txt")
+                pins = sum(annotation.values())
+                share = 100.0 * annotation["saif"] / pins if pins else 0.0
+                if share < args.min_annotated:
+                    faults.append(f"{WINDOW_NAMES[test]} {scope}: {share:.2f}% of pins annotated at {corner}, "
+                                  f"below {args.min_annotated:g}%")
+                groups = read_groups(build / "power" / corner / f"{test}.{scope}.groups.json")
+                parts[scope] = {"annotated": share, "pins": pins, "groups": groups}
+            top = parts[args.design]
+            srams = read_instances(build / "power" / corner / f"{test}.{args.design}.{args.sram}.json", args.srams)
+            lane_ports = read_instances(build / "power" / corner / f"{test}.{args.design}.{args.lane}.json", args.lanes)
+            macro = top["groups"]["Macro"]
+            if abs(macro[3] - srams[3] - lane_ports[3]) > 1e-6 + 1e-3 * abs(macro[3]):
+                raise Fault(f"{corner} {test}: the top's macros draw {macro[3]:.6g} W, its SRAMs and lanes "
+                            f"{srams[3] + lane_ports[3]:.6g} W")
+            for lane in lanes:
+                if parts[lane]["groups"]["Macro"][3] != 0:
+                    raise Fault(f"{corner} {test}: {lane} holds a macro")
+            top_cells = minus(top["groups"]["Total"], macro)
+            lane_cells = add(*(parts[lane]["groups"]["Total"] for lane in lanes))
+            figures[test] = {
+                "top": top_cells, "ports": lane_ports, "lanes": lane_cells,
+                "cells": add(top_cells, lane_ports, lane_cells), "srams": srams, "parts": parts,
+                "top_groups": {group: top["groups"][group] for group in ("Sequential", "Combinational")},
+                "lane_groups": {group: add(*(parts[lane]["groups"][group] for lane in lanes))
+                                for group in ("Sequential", "Combinational")},
+            }
+        if figures["workload"]["cells"][3] <= 0:
+            raise Fault(f"{corner}: the full-load standard-cell power is not positive")
+        ratio = 100.0 * figures["idle"]["cells"][3] / figures["workload"]["cells"][3]
+        corners[corner] = {"supply": supply, "srams_supply": srams_supply, "libraries": count,
+                           "figures": figures, "ratio": ratio}
 
+    judged = args.corners[0]
+
+    lines.append("Corners")
+    lines.append("")
+    lines.append(f"{'corner':<7} {'role':<7} {'supply':>7} {'temp':>6} {'libraries':>10}")
+    for corner in args.corners:
+        data = corners[corner]
+        role = "judged" if corner == judged else "shown"
+        lines.append(f"{corner:<7} {role:<7} {data['supply'][0]:>5g} V {data['supply'][1]:>4g} C {data['libraries']:>10}")
+    sram_states = sorted(set().union(*(corners[corner]["srams_supply"] for corner in args.corners)))
+    if sram_states:
+        lines.append(f"The SRAM model {Path(args.sram_lib).name} ({', '.join(pvt(state) for state in sram_states)}) "
+                     f"is read at every corner.")
+    lines.append("")
     lines.append("Windows")
     lines.append("")
     lines.append(f"{'window':<10} {'run':<9} {'from ns':>9} {'to ns':>9} {'cycles':>7}")
     for test in tests:
-        figure = figures[test]
-        lines.append(f"{WINDOW_NAMES[test]:<10} {test:<9} {figure['start']:>9.3f} {figure['end']:>9.3f} {figure['cycles']:>7}")
-    lines.append("")
-    lines.append(f"Power (mW) at corner {args.corner} ({args.vt}), with the parasitics of the final layouts")
-    lines.append("")
-    header = f"{'part':<22}"
-    for test in tests:
-        header += f" | {WINDOW_NAMES[test] + ' int':>13} {'switch':>8} {'leak':>7} {'total':>8}"
-    lines.append(header)
+        window = windows[test]
+        lines.append(f"{WINDOW_NAMES[test]:<10} {test:<9} {window['start']:>9.3f} {window['end']:>9.3f} {window['cycles']:>7}")
     rows = (
         ("top cells", "top"),
         ("lane ports at the top", "ports"),
@@ -353,32 +456,66 @@ def evaluate(args, lines):
         ("standard cells", "cells"),
         ("SRAMs, left out", "srams"),
     )
-    for label, key in rows:
-        row = f"{label:<22}"
+    for corner in args.corners:
+        data = corners[corner]
+        lines.append("")
+        lines.append(f"Power (mW) at {corner}, {pvt(data['supply'])} ({args.vt}), "
+                     f"with the parasitics of the final layouts")
+        lines.append("")
+        header = f"{'part':<22}"
         for test in tests:
-            values = [1000.0 * value for value in figures[test][key]]
-            row += f" | {values[0]:>13.4f} {values[1]:>8.4f} {values[2]:>7.4f} {values[3]:>8.4f}"
-        lines.append(row)
+            header += f" | {WINDOW_NAMES[test] + ' int':>13} {'switch':>8} {'leak':>7} {'total':>8}"
+        lines.append(header)
+        for label, key in rows:
+            row = f"{label:<22}"
+            for test in tests:
+                values = [1000.0 * value for value in data["figures"][test][key]]
+                row += f" | {values[0]:>13.4f} {values[1]:>8.4f} {values[2]:>7.4f} {values[3]:>8.4f}"
+            lines.append(row)
+    lines.append("")
+    lines.append("Idle power of the standard cells by group (mW)")
+    lines.append("")
+    lines.append(f"{'corner':<7} {'part':<6} {'group':<14} {'int':>8} {'switch':>8} {'leak':>8} {'total':>8}")
+    for corner in args.corners:
+        idle = corners[corner]["figures"]["idle"]
+        for part, key in (("top", "top_groups"), ("lanes", "lane_groups")):
+            for group, values in idle[key].items():
+                values = [1000.0 * value for value in values]
+                lines.append(f"{corner:<7} {part:<6} {group:<14} {values[0]:>8.4f} {values[1]:>8.4f} "
+                             f"{values[2]:>8.4f} {values[3]:>8.4f}")
     lines.append("")
     lines.append("Activity")
     lines.append("")
     lines.append(f"{'window':<10} {'scope':<8} {'pins':>7} {'annotated':>10} {'nets':>7} {'nets with X':>12} {'X time':>7}")
     for test in tests:
-        for scope, data in figures[test]["scopes"].items():
-            stats = data["stats"]
-            lines.append(f"{WINDOW_NAMES[test]:<10} {scope:<8} {data['pins']:>7} {data['annotated']:>9.2f}% "
+        for scope in scopes:
+            stats = windows[test]["stats"][scope]
+            share = min(corners[corner]["figures"][test]["parts"][scope]["annotated"] for corner in args.corners)
+            pins = corners[judged]["figures"][test]["parts"][scope]["pins"]
+            lines.append(f"{WINDOW_NAMES[test]:<10} {scope:<8} {pins:>7} {share:>9.2f}% "
                          f"{stats['nets']:>7.0f} {stats['unknown_nets']:>12.0f} {100 * stats['unknown_share']:>6.2f}%")
     lines.append("")
-    lines.append(f"idle / full load, standard cells: {ratio:.2f}% (limit {args.limit:g}%)")
+    for corner in args.corners:
+        data = corners[corner]
+        figures = data["figures"]
+        verdict = f"limit {args.limit:g}%" if corner == judged else "shown beside the judged corner"
+        lines.append(f"idle / full load, standard cells, {corner} ({pvt(data['supply'])}): {data['ratio']:.2f}% "
+                     f"({1000 * figures['idle']['cells'][3]:.2f} of {1000 * figures['workload']['cells'][3]:.2f} mW, {verdict})")
     lines.append("Activity comes from a zero-delay run, so glitch power is left out. Time that a net")
-    lines.append("spends unknown (X) counts as time without switching.")
-    if ratio > args.limit:
-        faults.append(f"idle power is {ratio:.2f}% of full load, over {args.limit:g}%")
+    lines.append("spends unknown (X) counts as time without switching. The same two activity runs")
+    lines.append("are priced at every corner.")
+    if corners[judged]["ratio"] > args.limit:
+        faults.append(f"idle power is {corners[judged]['ratio']:.2f}% of full load at {judged}, over {args.limit:g}%")
     return faults
 
 
 def report_command(args):
-    lines = [f"Idle-power ratio of {args.design}, final netlists", ""]
+    args.corners = args.corners.split()
+    if not args.corners:
+        print("report: no corner given", file=sys.stderr)
+        return 1
+    lines = [f"Idle-power ratio of {args.design}, final netlists",
+             f"Generated by scripts/power_ratio.py (make power-ratio).", ""]
     for what, path in args.input:
         lines.append(f"{what + ':':<17} {path}")
     if args.input:
@@ -393,12 +530,79 @@ def report_command(args):
             faults = [str(fault)]
         except Exception as error:
             faults = [f"report: {type(error).__name__}: {error}"]
+    faults.extend(check_unchanged(args.unchanged))
     lines.append("")
     lines.append("pass" if not faults else "FAIL " + "; ".join(faults))
     text = "\n".join(lines) + "\n"
     Path(args.out).write_text(text)
     print(text, end="")
     return 0 if not faults else 1
+
+
+# copy of the bench and its cases
+
+def steady_copy(source, target, settle_s=2.0, tries=10):
+    """Copies a file that has been left alone for a while and did not change during the copy."""
+    for _ in range(tries):
+        before = source.stat()
+        if time.time() - before.st_mtime < settle_s:
+            time.sleep(settle_s)
+            continue
+        shutil.copyfile(source, target)
+        after = source.stat()
+        if (before.st_size, before.st_mtime_ns) == (after.st_size, after.st_mtime_ns) \
+                and filecmp.cmp(source, target, shallow=False):
+            return
+    raise Fault(f"{source} kept changing while it was copied")
+
+
+def tree_files(root):
+    return sorted(path.relative_to(root) for path in root.rglob("*") if path.is_file() and path.name != "stamp")
+
+
+def same_tree(first, second):
+    if not first.is_dir() or not second.is_dir():
+        return False
+    files = tree_files(first)
+    if files != tree_files(second):
+        return False
+    return all(filecmp.cmp(first / name, second / name, shallow=False) for name in files)
+
+
+def snapshot_command(args):
+    out = Path(args.out)
+    stamp = Path(args.stamp)
+    staging = out.with_name(out.name + ".new")
+    try:
+        shutil.rmtree(staging, ignore_errors=True)
+        staging.mkdir(parents=True)
+        for name in args.file:
+            source = Path(name)
+            if not source.is_file():
+                raise Fault(f"no bench file {source}")
+            steady_copy(source, staging / source.name)
+        for name in args.case:
+            source = Path(name)
+            files = sorted(path for path in source.glob("*") if path.is_file()) if source.is_dir() else []
+            if not files:
+                raise Fault(f"no case files in {source}")
+            target = staging / "tests" / "cases" / source.name
+            target.mkdir(parents=True)
+            for path in files:
+                steady_copy(path, target / path.name)
+    except (Fault, OSError) as fault:
+        shutil.rmtree(staging, ignore_errors=True)
+        print(f"snapshot: {fault}", file=sys.stderr)
+        return 1
+    if stamp.is_file() and same_tree(staging, out):
+        shutil.rmtree(staging)
+        print(f"snapshot: {out} holds the bench and cases as they are")
+        return 0
+    shutil.rmtree(out, ignore_errors=True)
+    staging.rename(out)
+    stamp.write_text("".join(f"{path}\n" for path in tree_files(out)))
+    print(f"snapshot: {out} taken again")
+    return 0
 
 
 def main():
@@ -430,10 +634,21 @@ def main():
     report.add_argument("--period-ns", type=float, default=0.941)
     report.add_argument("--limit", type=float, default=15.0)
     report.add_argument("--min-annotated", type=float, default=100.0)
-    report.add_argument("--corner", default="TT")
+    report.add_argument("--corners", default="SS TT")
+    report.add_argument("--judged-voltage", type=float, default=0.63)
+    report.add_argument("--judged-temperature", type=float, default=100.0)
+    report.add_argument("--sram-lib", default="")
     report.add_argument("--vt", default="LVT RVT")
     report.add_argument("--input", nargs=2, action="append", default=[], metavar=("WHAT", "PATH"))
+    report.add_argument("--unchanged", action="append", default=[], metavar="LIST")
     report.set_defaults(run=report_command)
+
+    snapshot = commands.add_parser("snapshot")
+    snapshot.add_argument("--out", required=True)
+    snapshot.add_argument("--stamp", required=True)
+    snapshot.add_argument("--file", action="append", default=[])
+    snapshot.add_argument("--case", action="append", default=[])
+    snapshot.set_defaults(run=snapshot_command)
 
     args = parser.parse_args()
     return args.run(args)

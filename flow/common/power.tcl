@@ -1,10 +1,15 @@
 source [file join [file dirname [info script]] asap7_libs.tcl]
-foreach lib [asap7_libs $::env(CORNER) $::env(LIB_VT)] {
+set out $::env(OUT)
+
+# libraries of the corner, listed for the report, which reads their supply
+# and temperature
+set libraries [concat [asap7_libs $::env(CORNER) $::env(LIB_VT)] $::env(MACRO_LIBS)]
+set listing [open $out.libraries.txt w]
+foreach lib $libraries {
   read_liberty $lib
+  puts $listing $lib
 }
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
-}
+close $listing
 read_db $::env(ODB)
 
 # port drive and loads of func mode
@@ -63,7 +68,6 @@ if {[llength $faults] > 0} {
 
 # activity and power
 read_saif -scope $::env(SCOPE) $::env(SAIF)
-set out $::env(OUT)
 report_activity_annotation > $out.annotation.txt
 report_power -digits 6 -format json > $out.groups.json
 
