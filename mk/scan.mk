@@ -15,8 +15,9 @@ CONTENT_STAMP ?= $(PYTHON) $(SCAN_PROJECT)/scripts/content_stamp.py --root $(SCA
 .PHONY: scan-netlists scan-shift scan-shift-selftest scan-clock-check scan-clock-check-selftest
 
 # The placed databases come from lane-place and top-place, which these
-# targets leave alone, because a rebuild would restart the layout.
-$(SCAN_LANE_ODB) $(SCAN_TOP_ODB):
+# targets leave alone, because a rebuild would restart the layout. The final
+# databases already have such a rule in mk/power.mk.
+$(filter-out $(POWER_LANE_ODB) $(POWER_TOP_ODB),$(SCAN_LANE_ODB) $(SCAN_TOP_ODB)):
 	@echo "no placed database at $@: run the level's place target first"; exit 1
 
 # Placed netlists and chain traces, written again when the content of the

@@ -21,7 +21,7 @@ ECO_SETTINGS = ECO_SDC=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
 
 .PHONY: top-eco top-final
 
-top-eco: $(TOP_FINAL)/6_final.odb
+top-eco: $(TOP_FINAL)/.final
 
 # the layout that sign-off reads
 top-final:
@@ -37,9 +37,9 @@ ECO_FILES := $(TOP_SDC) $(TOP_SHIFT_SDC) \
 $(ECO_STAMP): $(ECO_FILES) FORCE
 	+@$(CONTENT_STAMP) $@ $(ECO_FILES) --setting 'eco=$(ECO_SETTINGS)'
 
-# $(call eco_pass,VARIANT,INPUT RESULTS)
+# $(call eco_pass,VARIANT,INPUT RESULTS,INPUT MARK)
 define eco_pass
-$(TOP_BUILD)/results/asap7/tarn_eq/$(1)/6_eco_clock.odb: $(2)/6_final.odb $(ECO_STAMP)
+$(TOP_BUILD)/results/asap7/tarn_eq/$(1)/6_eco_clock.odb: $(3) $(ECO_STAMP)
 	mkdir -p $$(dir $$@)
 	rm -f $$(dir $$@)6_*
 	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_PROJECT)/flow/tarn_eq/eco_clock.tcl \
@@ -68,11 +68,15 @@ $(TOP_BUILD)/results/asap7/tarn_eq/$(1)/6_1_fill.odb: \
 	cp $(TOP_RESULTS)/6_1_fill.sdc $$(dir $$@)6_1_fill.sdc
 	mv $$@.new $$@
 
-# extraction, the final DEF and netlist, and the GDS, by the flow's own steps
-$(TOP_BUILD)/results/asap7/tarn_eq/$(1)/6_final.odb: $(TOP_BUILD)/results/asap7/tarn_eq/$(1)/6_1_fill.odb
+# Extraction, the final DEF and netlist, and the GDS, by the flow's own steps.
+# A mark stands for them, since the own checks name 6_final.odb as a file that
+# they must find and never build.
+$(TOP_BUILD)/results/asap7/tarn_eq/$(1)/.final: $(TOP_BUILD)/results/asap7/tarn_eq/$(1)/6_1_fill.odb
+	rm -f $$@
 	$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
-	test -s $$@ && test -s $$(dir $$@)6_final.spef && test -s $$(dir $$@)6_final.gds
+	test -s $$(dir $$@)6_final.odb && test -s $$(dir $$@)6_final.spef && test -s $$(dir $$@)6_final.gds
+	touch $$@
 endef
 
-$(eval $(call eco_pass,eco1,$(TOP_RESULTS)))
-$(eval $(call eco_pass,final,$(TOP_BUILD)/results/asap7/tarn_eq/eco1))
+$(eval $(call eco_pass,eco1,$(TOP_RESULTS),$(TOP_RESULTS)/6_final.odb))
+$(eval $(call eco_pass,final,$(TOP_BUILD)/results/asap7/tarn_eq/eco1,$(TOP_BUILD)/results/asap7/tarn_eq/eco1/.final))
