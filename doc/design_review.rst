@@ -87,7 +87,8 @@ Plan review
        clock gate whose test enable is held at 1.
      - moderate
      - The flow's constraints leave ``scan_en`` free.
-     - shift-mode hold at the fast corner at both levels (not run yet)
+     - shift-mode hold at the fast corner at both levels, in the sign-off
+       command's slack check and in flat timing
 
 Second review
 -------------
@@ -120,8 +121,8 @@ Second review
      - serious
      - The shift constraints hold the flops' scan-enable pins at 1 and leave
        the gates' test enables free.
-     - ``make scan-clock-check`` on both placed levels; shift-mode timing at
-       sign-off (not run yet)
+     - ``make scan-clock-check`` on both placed levels; shift-mode timing in
+       the sign-off command's slack check at both levels
    * - A reset of ``dsp_clk`` alone cut stream packets, and the restarted
        parser read a payload beat as a header; a cut report lost its
        ``tlast``.
@@ -142,3 +143,28 @@ Second review
      - Falling-edge flops come first in each chain, nearest ``scan_in``.
      - ``make scan-shift``, which checks each chain's exact length and fails
        on a chain with a rising-edge flop ahead of a falling-edge one
+
+After the freeze
+----------------
+
+Cases found while the design was closed, each with the reason that allowed a
+change to the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With the broadcast's tap words on the engine's gated clock, a burst
+       of one or two words closed the engine's gate before its loaded taps
+       passed the second tap stage, so the lanes filtered words 0 to 2 of the
+       next burst with the previous broadcast's taps. Found while deriving
+       each regional gate's enable cycles.
+     - serious
+     - The engine's gate stays open to the edge that ends cycle 4 of every
+       burst (RTL of commit ef65888).
+     - bench run ``runt``, which fails on the RTL before the fix; the gate
+       check (``make gate-check``) in every run

@@ -1,72 +1,820 @@
 Tarn-EQ integration notes
 =========================
 
-These notes are for the owner of the OLT DSP top level, which holds four
-Tarn-EQ blocks, one per PON port. Ports and protocols are in the interface
-description (Tarn-EQ interface), timing rules in the specification.
+``tarn_eq`` is delivered as a hard block of 396.63 by 247.86 um in ASAP7, and
+the OLT DSP's top level places four of them, one per PON port. Each block holds
+eight instances (``u_lane0`` to ``u_lane7``) of the hardened lane ``tarn_lane``
+and eleven ``fakeram_256x128`` SRAMs. Its function is given in the Tarn-EQ
+specification and its ports, packets and registers in the Tarn-EQ interface.
+
+The block and its lane each give SIGNOFF PASS in the sign-off command, in
+both modes at SS, TT and FF. Release 1.0 is not cut, and the items that stay
+open are listed under Open items. Each figure below is given with the run
+that produced it. Unless stated otherwise, the layout is the one routed from
+the flow of commit c375327 on the RTL of commit ef65888, with the ECO on the
+routed top (run record Top level, closure). The lane inside it is the one
+routed from the flow of commit 1e08daa (run record Lane partition,
+sign-off). The figures will change when either layout is replaced.
+
+Views
+-----
+
+``make handoff`` writes the views to ``build/handoff/`` from the final
+databases of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``tarn_eq.gds``
+     - the top's layout merged with the lane's GDS and the platform's SRAM
+       layout as the platform provides it
+   * - Abstract
+     - ``tarn_eq.lef``
+     - outline, signal pins on their edges and layers, ``VDD`` and ``VSS`` on
+       M8 and M9, obstructions on M1 to M7
+   * - Timing models
+     - ``tarn_eq_slow.lib``, ``tarn_eq_typical.lib``, ``tarn_eq_fast.lib``
+     - one model a corner, with the clock latencies to the port registers
+   * - Netlist
+     - ``tarn_eq.v``
+     - hierarchical netlist with the module ``tarn_lane`` and its eight
+       instances
+   * - Parasitics
+     - SPEF of the top and SPEF of the lane, one of each per corner
+     - the lane's SPEF is read once per lane instance
+   * - Constraints
+     - ``tarn_eq.func.sdc``, ``tarn_eq.shift.sdc``
+     - the two sign-off modes, each standing alone
+
+The platform provides no layout for ``fakeram_256x128``. In the flow's final
+GDS the eleven SRAM places refer to a cell of that name that the file does not
+define, so the parent's merge must supply the SRAM's layout.
+
+Corners
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Timing model
+     - Kit libraries
+     - SRAM
+   * - SS
+     - ``tarn_eq_slow.lib``
+     - ASAP7 SS
+     - typical view, derated
+   * - TT
+     - ``tarn_eq_typical.lib``
+     - ASAP7 TT
+     - typical view, derated
+   * - FF
+     - ``tarn_eq_fast.lib``
+     - ASAP7 FF
+     - typical view, derated
+
+Each model is written in a timing session that loads that corner alone,
+because a model written with several corners loaded takes the slow corner's
+clock-to-output. The SRAM derating is described under Estimates.
+
+Flat analysis
+^^^^^^^^^^^^^
+
+For flat timing at the parent, the netlist is linked with the kit's libraries
+and the SRAM model of the corner, and the parasitics are read per level::
+
+   read_verilog tarn_eq.v
+   link_design tarn_eq
+   read_spef tarn_eq_SS.spef
+   foreach lane {0 1 2 3 4 5 6 7} {
+     read_spef -path u_lane$lane tarn_lane_SS.spef
+   }
+   set ::tarn_eq_corner SS
+   read_sdc tarn_eq.func.sdc
+
+At the parent each block instance is read with its name in the path::
+
+   read_spef -path u_eq0 tarn_eq_SS.spef
+   foreach lane {0 1 2 3 4 5 6 7} {
+     read_spef -path u_eq0/u_lane$lane tarn_lane_SS.spef
+   }
+
+The kit has one set of extraction rules, so the three corners' SPEF files
+hold the same wires. They come from the layout tool's extraction, which leaves
+out the via resistances that the sign-off extraction adds.
+
+Constraints
+^^^^^^^^^^^
+
+The delivered constraints stand alone. The project's constraints take the
+reference of each port budget (the mean clock arrival at the port registers)
+from the layout when they are read. In the delivered files that reference is
+written as a number, the early and late arrival at the port register nearest
+the mean, one pair for each corner, with the register, the mean and the corner
+in a comment beside it. The reader sets ``::tarn_eq_corner`` to ``SS``,
+``TT`` or ``FF`` before reading a file, which stops with an error otherwise.
+The budgets are under Port budgets.
+
+A budget written as a number loses the credit for the clock path that the
+launching register shares with the reference register, which a timer that
+removes common path pessimism gives the project's constraints. The delivered
+files are therefore stricter on outputs: by up to 23.9 ps in func mode and
+73.9 ps on ``scan_out`` in shift mode at SS, on the layout of the views
+check. Inputs and every clock's worst slack agree.
+
+The timing models carry the 5% OCV derates in their setup and hold checks,
+and nominal delays in their other arcs, so the parent's own cell derates
+apply once.
+
+View checks
+^^^^^^^^^^^
+
+``make handoff`` checks each view against the layout it came from:
+
+* Each corner's timing model against flat timing of the layout at that corner,
+  at the ``smp_*`` and ``s_axis_*`` inputs, at the ``sym_*`` and ``m_axis_*``
+  outputs, and in the clock latencies to the port registers, at 20 ps input
+  slew and 5 fF load.
+* The LEF, read back, against the final DEF.
+* Each mode's SDC, read on the delivered netlist, which must match all the
+  objects it names and give the slacks of the sign-off constraints with the
+  common path credit off (see Constraints).
+
+The tolerances of the model check are 2 ps either way for setup, hold and the
+clock latencies, a quarter of the smallest clock uncertainty (8 ps). The
+layout tool writes clock-to-output arcs up to some 20 ps wider than flat
+timing, always on the safe side (latest later, earliest earlier), so those
+arcs may be up to 25 ps pessimistic, under 3% of the ``dsp_clk`` period, and
+at most 2 ps optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model minus flat timing (ps)
+     - SS
+     - TT
+     - FF
+     - Allowed
+   * - setup
+     - +0.01 to +1.86
+     - +0.01 to +1.86
+     - +0.01 to +1.86
+     - -2 to +2
+   * - hold
+     - -0.01 to +0.01
+     - -0.01 to +0.01
+     - -0.01 to +0.01
+     - -2 to +2
+   * - latest clock-to-output
+     - -0.77 to +17.10
+     - -0.42 to +9.96
+     - -0.23 to +7.90
+     - -2 to +25
+   * - earliest clock-to-output
+     - -20.15 to -0.06
+     - -13.94 to 0.00
+     - -10.58 to 0.00
+     - -25 to +2
+   * - clock latencies
+     - 0.00
+     - 0.00
+     - 0.00
+     - -2 to +2
+
+Source: ``make handoff-check`` on the final layout of the RTL of commit
+ef65888 and the flow of commit c375327, over 294 budgeted ports. The largest
+setup difference, 1.86 ps on the optimistic side at ``smp_data[219]`` at
+every corner, is not explained. The models hold func mode only, with no ``scan_clk`` arcs.
 
 Clocks
 ------
 
-``dsp_clk`` comes from the receiver's clock-recovery PLL at 1,062.5 MHz
-(symbol rate / 8) and is synchronous with both data path neighbours. Its high
-time at the pin must lie between 47.5% and 52.5% of the period, because the
-SRAM input registers work on the falling edge. Both neighbours clock their
-port flops near 515 ps of insertion, and the block's own insertion delay from
-the pin to every sink is held to 470 to 560 ps at the slow corner with OCV.
+.. list-table::
+   :header-rows: 1
 
-``mac_clk`` (388.8 MHz) comes from the MAC and is asynchronous to
-``dsp_clk``. ``scan_clk`` (100 MHz) is used in shift mode only.
+   * - Clock
+     - Pin
+     - Period
+     - Setup / hold uncertainty
+     - Relation
+   * - ``dsp_clk``
+     - south edge, middle
+     - 941 ps (1,062.5 MHz)
+     - 28 / 8 ps
+     - synchronous with the DSP on both sides
+   * - ``mac_clk``
+     - north edge
+     - 2,572 ps (388.8 MHz)
+     - 77 / 8 ps
+     - asynchronous to ``dsp_clk``
+   * - ``scan_clk``
+     - south edge
+     - 10 ns (100 MHz)
+     - 100 / 8 ps
+     - shift and capture only
+
+A multiplexer at each clock root selects ``scan_clk`` in place of ``dsp_clk``
+and ``mac_clk`` while ``scan_mode`` is high.
+
+dsp_clk
+^^^^^^^
+
+The high time of ``dsp_clk`` at the pin must lie between 47.5% and 52.5% of
+the period. The SRAM input registers work on the falling edge, and the 24 ps
+that the duty cycle can cost a half-cycle path is part of the block's
+constraints (52 ps setup and 32 ps hold uncertainty between the edges).
+
+The clock plan puts all sinks of ``dsp_clk`` at 514 ps of insertion from the
+pin at SS, in a window of 470 to 560 ps with 5% OCV on the whole path. The
+block's port registers are therefore clocked near 515 ps after the edge at
+the pin, and the parent clocks its registers at the ``smp_*`` and ``sym_*``
+ports at the same time. The timing models carry the latency of each corner.
+The mean arrivals measured at the port registers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Mean arrival, SS / TT / FF
+     - Largest offset from the mean (SS)
+   * - ``dsp_clk``
+     - 496
+     - 505.7 / 379.0 / 309.5 ps
+     - 13.2 ps late (``u_front.port_data[148]``, 518.9 ps)
+   * - ``mac_clk``
+     - 200
+     - 210.9 / 150.2 / 116.8 ps
+     - 3.2 ps late
+   * - ``scan_clk``, shift mode
+     - 96
+     - 544.5 / 401.0 / 322.3 ps
+     - 158.3 ps early (``u_axis_tx.report[6]``, 386.2 ps)
+
+Source: the clocks check of the top's sign-off run (run record Top level,
+closure). The whole trunk, measured by ``make trunk-report`` on the same
+layout with every lane register's arrival from flat timing, spans 501.4 to
+528.8 ps nominal, 476.3 to 555.2 ps with 5% OCV, inside the window, with a
+skew of 27.4 ps and the eight lane clock pins within 8.4 ps.
+
+Neighbours
+^^^^^^^^^^
+
+The samples come from the parent's DSP into the west edge and the symbols
+leave the east edge into the parent's DSP. Two blocks placed side by side in
+the same orientation therefore face each other's ``sym_*`` and ``smp_*`` pins
+across the parent's channel. No path runs from one block to the other without
+a register of the parent's between them, and each block meets the parent only
+through its port budgets. The budgets are counted from the mean clock arrival
+at the block's port registers (the reference). With d the time by which the
+parent's port register is clocked after that reference, the parent's share of
+each path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Parent's share, late
+     - Parent's share, early
+   * - parent's register to ``smp_*`` (clock-to-output and wire)
+     - at most 425 - d ps
+     - at least 60 - d ps
+   * - ``sym_*`` to parent's register (wire and setup)
+     - at most 380 + d ps
+     - wire at least the register's hold + d
+
+With the parent's registers at 515 ps and the block's reference at 505.7 ps
+(SS, above), d is 9.3 ps. That leaves 415.7 ps for the launch into
+``smp_*``, which must also take at least 50.7 ps, and 389.3 ps for the
+capture from ``sym_*``, whose wire must cover the register's hold and
+9.3 ps more. The block keeps 941 - 425 = 516 ps from an ``smp_*`` pin to its
+register and 941 - 380 = 561 ps from its register to a ``sym_*`` pin, its
+uncertainty included.
+
+mac_clk
+^^^^^^^
+
+``mac_clk`` has no phase or frequency relation to ``dsp_clk``. Each transfer
+between the two goes through one of four queues (descriptors, configuration,
+alignment and reports). Each queue's pointers cross in Gray code through a
+two-stage synchronizer, and its words are read only once the write pointer
+has crossed. In the constraints each such path is bounded to 941 ps from its
+launching register, with no hold check between the clocks. The parent has no
+timing to close between the clocks.
+
+scan_clk
+^^^^^^^^
+
+``scan_clk`` runs all flops in test through the root multiplexers, and the
+ten regional gates pass it through their test enable. At the chain ports the
+chains of the ``mac_clk`` region see ``scan_clk`` up to 163.1 ps before the
+mean (table above), which is where flat timing finds the shift-mode hold
+misses of Open items.
 
 Port budgets
 ------------
+
+Delays are counted from the reference of the port's clock (the mean clock
+arrival at its port registers). The inputs are driven by a BUFx4_ASAP7_75t_R
+equivalent and all ports are loaded with 5 fF, so the parent must drive at
+least that strongly and buffer each output near its pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Mode
+     - Clock
      - Input delay, min / max
      - Output delay, min / max
    * - ``smp_*``
      - func
+     - ``dsp_clk``
      - 60 / 425 ps
      -
    * - ``sym_*``
      - func
+     - ``dsp_clk``
      -
      - 0 / 380 ps
-   * - ``s_axis_*``, ``m_axis_*``
+   * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``m_axis_tready``
      - func
+     - ``mac_clk``
      - 0 / 1,290 ps
+     -
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tlast``,
+       ``m_axis_tvalid``
+     - func
+     - ``mac_clk``
+     -
      - 0 / 1,160 ps
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``
      - shift
-     - 0 / 2.0 ns
-     - 0 / 2.0 ns
+     - ``scan_clk``
+     - 0 / 2,000 ps
+     -
+   * - ``scan_out``
+     - shift
+     - ``scan_clk``
+     -
+     - 0 / 2,000 ps
+   * - ``scan_en``
+     - shift
+     - ``scan_clk``
+     - 0 / 2,000 ps
+     -
 
-Delays count from the mean clock arrival at the block's port registers. Every
-port is driven by a BUFx4_ASAP7_75t_R equivalent and loaded with 5 fF.
+Ports that hold still in a mode are bounded instead of timed. Each such path
+has a maximum delay of 941 ps between the pin and its first or last register
+and no hold check.
 
-Resets and start-up
--------------------
+.. list-table::
+   :header-rows: 1
 
-Hold ``dsp_rst_n`` low for at least 16 ``dsp_clk`` cycles and ``mac_rst_n``
-for at least 8 ``mac_clk`` cycles, with both clocks running. After a reset
-of ``dsp_clk`` the burst-time counter is 0 and every stored context is gone:
-the MAC must send an alignment packet, then the descriptors. Descriptors
-must be accepted at least 16 ``mac_clk`` cycles before their window opens, and
-windows must be wider than the alignment uncertainty of 3 cycles on either
-side.
+   * - Ports
+     - func
+     - shift
+   * - ``dsp_rst_n``, ``mac_rst_n``
+     - bounded
+     - bounded
+   * - ``scan_in``, ``scan_out``
+     - bounded
+     - timed
+   * - ``smp_*``, ``sym_*``, ``s_axis_*``, ``m_axis_*``
+     - timed
+     - bounded
+   * - ``scan_en``
+     - held low
+     - timed
+   * - ``scan_mode``
+     - held low
+     - held high
+
+In the sign-off configuration ``scan_en`` has a port entry for the shift
+mode, with the same input window of 0 to 2.0 ns, the same driver and 5 fF.
+
+Pin map
+-------
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. The lanes stand in rows at y = 17.856 to 64.856, 72.960 to
+119.960, 128.064 to 175.064 and 183.168 to 230.168 um on both sides, and no
+pin stands in front of a lane. The ``smp_*`` and ``sym_*`` pins therefore
+lie in the strips above and below the rows and in the channels between them.
+The MAC ports, ``mac_clk`` and ``mac_rst_n`` lie on the north edge within the
+spine, and the scan ports and ``dsp_rst_n`` on the south edge within the
+spine. ``dsp_clk`` is alone at the middle of the south edge, with no other
+pin within 4 um. The pin placer sets the bits of a bus in no particular order
+inside these runs, so the parent connects each bit from the LEF.
+
+The table below is generated by ``scripts/pin_map.py`` from
+``build/tarn_eq/tarn_eq.final.def`` (RTL of commit ef65888, flow of commit c375327). Positions are
+pin centres in um from the lower left corner of the die. A run is a group of
+pins with no gap wider than 6 um, and the count of its pins follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Pins
+     - Edge
+     - Layer
+     - Position in um (pins)
+   * - ``smp_data``
+     - input
+     - 224
+     - west
+     - M4
+     - y: 4.044 to 17.772 (85), 72.396 to 72.876 (6), 120.012 to 120.492 (6), 127.788 to 127.980 (3), 182.700 to 183.084 (5), 230.316 to 245.484 (119)
+   * - ``smp_burst_end``
+     - input
+     - 1
+     - west
+     - M4
+     - y: 230.220
+   * - ``smp_valid``
+     - input
+     - 1
+     - west
+     - M4
+     - y: 240.972
+   * - ``smp_burst_start``
+     - input
+     - 1
+     - west
+     - M4
+     - y: 241.548
+   * - ``s_axis_tkeep``
+     - input
+     - 8
+     - north
+     - M5
+     - x: 98.124 to 98.796 (8)
+   * - ``m_axis_tdata``
+     - output
+     - 32
+     - north
+     - M5
+     - x: 113.004 to 118.572 (32)
+   * - ``m_axis_tready``
+     - input
+     - 1
+     - north
+     - M5
+     - x: 115.020
+   * - ``m_axis_tvalid``
+     - output
+     - 1
+     - north
+     - M5
+     - x: 115.116
+   * - ``m_axis_tlast``
+     - output
+     - 1
+     - north
+     - M5
+     - x: 115.980
+   * - ``mac_rst_n``
+     - input
+     - 1
+     - north
+     - M5
+     - x: 119.052
+   * - ``s_axis_tvalid``
+     - input
+     - 1
+     - north
+     - M5
+     - x: 130.476
+   * - ``s_axis_tready``
+     - output
+     - 1
+     - north
+     - M5
+     - x: 130.572
+   * - ``s_axis_tlast``
+     - input
+     - 1
+     - north
+     - M5
+     - x: 130.668
+   * - ``s_axis_tdata``
+     - input
+     - 64
+     - north
+     - M5
+     - x: 130.764 to 162.156 (64)
+   * - ``mac_clk``
+     - input
+     - 1
+     - north
+     - M5
+     - x: 163.308
+   * - ``sym_data``
+     - output
+     - 256
+     - east
+     - M4
+     - y: 0.780 to 17.772 (120), 64.908 to 65.580 (8), 177.420 to 183.084 (31), 230.220 to 247.020 (97)
+   * - ``sym_valid``
+     - output
+     - 1
+     - east
+     - M4
+     - y: 240.012
+   * - ``sym_burst_start``
+     - output
+     - 1
+     - east
+     - M4
+     - y: 241.548
+   * - ``sym_burst_end``
+     - output
+     - 1
+     - east
+     - M4
+     - y: 242.412
+   * - ``scan_in``
+     - input
+     - 96
+     - south
+     - M5
+     - x: 98.124 to 100.332 (24), 282.444 to 286.956 (48), 296.268 to 298.476 (24)
+   * - ``scan_out``
+     - output
+     - 96
+     - south
+     - M5
+     - x: 100.428 to 102.636 (24), 202.860 to 215.916 (48), 293.964 to 296.172 (24)
+   * - ``dsp_rst_n``
+     - input
+     - 1
+     - south
+     - M5
+     - x: 119.340
+   * - ``scan_clk``
+     - input
+     - 1
+     - south
+     - M5
+     - x: 163.404
+   * - ``scan_mode``
+     - input
+     - 1
+     - south
+     - M5
+     - x: 183.948
+   * - ``scan_en``
+     - input
+     - 1
+     - south
+     - M5
+     - x: 194.220
+   * - ``dsp_clk``
+     - input
+     - 1
+     - south
+     - M5
+     - x: 198.300
+
+Resets
+------
+
+``dsp_rst_n`` and ``mac_rst_n`` are active low and asynchronous at the pins.
+Each enters a two-stage synchronizer on its own clock whose flops are reset
+asynchronously, so assertion takes effect at once and release is taken at a
+clock edge. The kit's scan flops have no reset pin, so all other registers
+take a synchronous reset from the synchronizer through two pipeline stages
+(the lanes register it once more). A second pair of synchronizers, one on each
+clock, takes the two pins together, so the four queues are reset on both
+sides by either pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect after assertion in cycle a
+     - After release
+   * - ``dsp_rst_n``
+     - 16 ``dsp_clk`` cycles
+     - top registers reset from a + 3, lane registers from a + 4, regional
+       gates held open
+     - gates held open 8 more cycles after the synchronizer releases, counter
+       at 0 in cycle c + 4, burst starts taken from c + 10, where c is the
+       first cycle with the pin high
+   * - ``mac_rst_n``
+     - 8 ``mac_clk`` cycles
+     - stream receiver and transmitter reset, ``m_axis_tvalid`` low
+     - ``s_axis_tready`` rises at most 5 ``mac_clk`` edges after the later
+       of the two releases
+
+Both clocks must run, with ``scan_mode`` low, for the whole minimum time. The
+two resets need no order. At power-up they are asserted together and may be
+released in either order. Either one can be applied alone during operation,
+with the outcomes given in the specification, Clocks, gating and resets.
+After a ``dsp_rst_n`` the burst-time counter restarts at 0, so the MAC must
+send an alignment packet before new descriptors.
+
+The bench run ``minreset`` applies both resets at their minimum lengths, alone
+and together, and passes (12 of 12 runs in the top's sign-off run's bench
+check).
+
+Scan
+----
+
+The block has 96 chains, brought out one to one on ``scan_in[95:0]`` and
+``scan_out[95:0]``. Bits 6i to 6i+5 run through the six chains of lane i
+with no top flop on them, and bits 48 to 95 are the top's own chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Flops a chain
+   * - 6 in each lane, 48 in all
+     - 0 to 47
+     - 344 to 345
+   * - 48 of the top
+     - 48 to 95
+     - 325 to 354
+
+Source: the chain trace of ``make scan-shift-final`` on the final netlists,
+which shifts a pattern through all 96 top chains and the 6 lane chains and
+passes on all bits. A chain stays within one clock region and holds at most
+500 flops. The eight flops of the four reset synchronizers have an
+asynchronous reset, no scan input, and are on no chain.
+
+Modes
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clock of the flops
+   * - func
+     - 0
+     - 0
+     - ``dsp_clk`` or ``mac_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``
+   * - capture
+     - 1
+     - 0
+     - ``scan_clk``
+
+``scan_mode`` is static for the whole test. It selects ``scan_clk`` at each
+root and holds the SRAM chip enables low, so the SRAMs are not exercised and
+the pattern tool must take their read data as unknown. ``scan_en`` is the
+shift enable of the scan flops and the test enable of the ten regional gates.
+It changes between shift and capture cycles and is timed on ``scan_clk`` with
+the input budget above. In capture each regional gate passes ``scan_clk``
+only when its enable flop is set. Capture has no sign-off mode of its own.
+Both resets should be held high through shift and capture, so that the reset
+synchronizers, which no chain reaches, hold 1 from the second ``scan_clk``
+edge on.
+
+Chain order and inversion
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Falling-edge flops come first in a chain, nearest ``scan_in``. A rising-edge
+flop ahead of a falling-edge one would pass its bit on in the same shift
+cycle. In the final netlist 1,518 falling-edge flops (the SRAM input
+registers) head 11 of the top's chains, and each chain still moves one bit
+per ``scan_clk`` cycle.
+
+The kit's scan flops (SDFH and SDFL) have only an inverted output, QN. Each
+flop inverts the bit that it passes on, and the chain runs through a varying
+number of inverters as well, so the polarity of a bit changes along a chain
+in no regular way. 65 of the 96 chains invert from ``scan_in`` to
+``scan_out`` and 31 do not. The parent's pattern tool must therefore trace
+each chain in ``tarn_eq.v`` through each flop's QN and each inverter, into
+the ``tarn_lane`` module for bits 0 to 47, and set the load and unload values
+of each flop from the parity of the stages between it and the chain's ports.
+It must not assume that a chain passes its bits unchanged. The chain and
+order files written by ``make scan-shift-final`` give each chain's length,
+its count of inverting stages and its flops from ``scan_in`` on.
 
 Power
 -----
 
-The static IR-drop limit of 3% per rail is divided, 2% for the top and 1% for
-each lane partition, with 3 mW counted for each SRAM. The block's grid is fed
-from the parent's bumps on the M9 straps. The bumps over the block stand in
-an area array with a pitch of 50 um for each rail. The VDD bumps start 25 um
-in from the die's lower left corner and the VSS bumps 50 um in, so the rails
-alternate along each diagonal. Each bump has a 16 um pad, under which the
-grid has two M9 straps of its rail at most. The sign-off configuration feeds
-the grid at those straps.
+The grid is fed from the parent's bumps through the block's M9 straps. The
+bumps over the block stand in an area array with a pitch of 50 um for each
+rail and a 16 um pad. The ``VDD`` bumps start 25 um from the die's lower left
+corner in both directions and the ``VSS`` bumps 50 um, so the rails alternate
+along each diagonal. Under each pad the grid has at most two M9 straps of the
+pad's rail, and the sign-off's drop analysis feeds the grid at those straps.
+The feed points are derived from the final DEF by
+``scripts/power_sources.py``, and the parent's bump plan must match them for
+the drop figures below to hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps over the block
+     - Feed points
+   * - ``VDD``
+     - 40, from (25, 25) um
+     - 75
+   * - ``VSS``
+     - 28, from (50, 50) um
+     - 48
+
+The static drop limit of 3% per rail is split 2% for the top and 1% for each
+lane. The top's analysis counts 3 mW for each SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Static drop, top
+     - ``VDD`` 1.27%, ``VSS`` 1.95% (13.7 mV)
+     - top's sign-off run, ir check
+   * - Static drop, lane
+     - 0.17%
+     - lane's sign-off run, ir check
+   * - Power on the workload, TT
+     - 169.29 mW, with the eight lanes at 11.28 mW each
+     - top's and lane's sign-off runs, power checks
+   * - Idle to full-load ratio, standard cells
+     - 14.88% at SS (17.31 of 116.36 mW), 13.77% at TT
+     - ``make power-ratio`` on the same layout
+
+Estimates
+---------
+
+Some results rest on models or samples, not on full analysis:
+
+* The SRAM model has a typical view only. Its cell delays are derated by 10%
+  early and late (0.90 and 1.10) at each corner and in both modes, in place
+  of the 5% OCV that the rest of the block takes.
+* DRC in the sign-off command runs on a sample of windows, 200 of the die's
+  1,000, with no violation in them. A further 252,729 markers lie in 17 rules
+  that the kit's stock blocks break too, and are not judged.
+* The idle-power ratio counts the standard cells only, and the SRAMs are
+  left apart. Its activity comes from simulation without delays, so glitch
+  power is left out.
+* The drop analysis assumes the bump array above, which is the parent's to
+  confirm.
+* The sign-off's rtl check of the top rests on 20,000 random cycles for some
+  1,400 of its 56,165 compare points.
+* The three corners' SPEF files hold the same wires, since the kit has one
+  set of extraction rules.
+
+Open items
+----------
+
+Nothing stands in the sign-off's pending list. These items stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - Release 1.0
+     - no ``--release`` run, and no single ``make signoff`` from an empty
+       build folder; a clean checkout rebuilt both layouts byte for byte and
+       passed every own check
+     - run record Top level, closure
+   * - Lane clock pins
+     - within 8.4 ps, against the plan's 5 ps (limit 20 ps)
+     - ``make trunk-report``
+   * - Static drop on VSS
+     - 1.95% against 2%, worst near the die's lower left corner
+     - top's sign-off run, ir check
+   * - Idle-power ratio
+     - 14.88% at SS against 15%
+     - ``make power-ratio``
+   * - Delivered constraints
+     - stricter than the sign-off ones on outputs by the common clock path
+       credit, up to 23.9 ps in func mode and 73.9 ps on ``scan_out``
+     - ``make handoff-check``
+   * - Timing models
+     - func mode only, no ``scan_clk`` arcs; ``smp_data[219]`` setup 1.86 ps
+       optimistic at every corner
+     - ``make handoff-check``
+   * - SRAM layout
+     - the platform ships none, so the merged GDS has empty SRAM cells
+     - ``make handoff``
+
+Func-mode setup and hold pass at all three corners in the top's sign-off run
+(setup +31.0 ps at SS, hold +5.8 ps at FF), shift mode too (setup +320.9 ps,
+hold +15.3 ps at FF), and flat timing of the whole block gives setup +24.0 ps
+at SS and hold +7.1 ps at FF in func mode, and +313.6 and +14.7 ps in shift
+mode.

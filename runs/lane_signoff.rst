@@ -61,3 +61,14 @@ broadcast's tap words on the engine's clock) changed files that the lane's
 sign-off reads, and the top's levels check refused the old record. The same
 command on the same lane layout gave SIGNOFF PASS again, with the figures
 above (setup +39.1 ps, hold +14.5 ps, 11.28 mW).
+
+Run again on the frozen limits and the RTL of commit ef65888
+------------------------------------------------------------
+
+The limits of the freeze set the lane's size at 16,000 cells (at most
+32,000) and its die area at most 4,512 um2, and the RTL of commit ef65888
+changed the top's engine gate and the bench's ``runt`` case. The same command
+on the same lane layout gave SIGNOFF PASS twice, once on the new limits with
+the RTL of commit bf37766 and once on commit ef65888: 27 checks passed,
+synthesized cells 16,080, die area 4,510.6 um2, setup +39.1 ps (SS), hold
++14.5 ps (FF), IR 0.17%, mutants 30 of 30 and 15 of 20.

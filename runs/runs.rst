@@ -91,3 +91,21 @@ only. Empty cells were not measured in that run.
      - 292 edges, all with free tracks
      - 0
      - 12,155
+   * - top_closure, before the ECO
+     - tarn_eq
+     - routed (flow c375327, RTL ef65888), trunk report failing
+     - +19.6
+     - 0
+     - +5.8 (FF)
+     -
+     - 0
+     -
+   * - top_closure, signed layout
+     - tarn_eq
+     - routed and two ECO passes (flow c375327, RTL ef65888), full sign-off
+     - +19.6
+     - 0
+     - +5.8 (FF)
+     -
+     - 0
+     - 12,223
