@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-HELPER = re.compile(r"^\s*source\s+/\S+/sdc\.tcl\s*$")
+ARRIVAL_PROCS = re.compile(r"^\s*source\s+/\S+/sdc\.tcl\s*$")
 INLINE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]\s*$")
 MEASURE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.+)$")
@@ -121,10 +121,10 @@ def main():
     lines = expand(args.sdc, [])
     variables = {}
     body = []
-    helper_seen = False
+    procs_sourced = False
     for number, line in enumerate(lines, 1):
-        if HELPER.match(line):
-            helper_seen = True
+        if ARRIVAL_PROCS.match(line):
+            procs_sourced = True
             continue
         match = MEASURE.match(line)
         if match:
@@ -151,8 +151,8 @@ def main():
         if re.search(r"at_mean_arrival|mean_clock_arrival|\{\*\}\$|^\s*source\b", line):
             fail(f"line {number} is not handled: {line}")
         body.append(line)
-    if variables and not helper_seen:
-        fail("the budgets use the helper, but no line sources it")
+    if variables and not procs_sourced:
+        fail("the budgets use the arrival procedures, but no line sources them")
 
     sources = [os.path.relpath(args.sdc)]
     with open(args.out, "w") as out:

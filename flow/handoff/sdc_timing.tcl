@@ -70,9 +70,9 @@ set sta_crpr_enabled 0
 record plain
 set sta_crpr_enabled 1
 
-# The register each budget counts from, as the constraints' own helper picks
+# The register each budget counts from, as the constraints' own procedures pick
 # it, and its early and late arrival of the rising edge with the derates on.
-# The mean is the helper's, over the clock's registers outside the macros.
+# The mean is the procedures', over the clock's registers outside the macros.
 if { [info exists ::env(CLOCKS)] } {
   foreach clock $::env(CLOCKS) {
     set words [at_mean_arrival $clock]
