@@ -72,3 +72,21 @@ on the same lane layout gave SIGNOFF PASS twice, once on the new limits with
 the RTL of commit bf37766 and once on commit ef65888: 27 checks passed,
 synthesized cells 16,080, die area 4,510.6 um2, setup +39.1 ps (SS), hold
 +14.5 ps (FF), IR 0.17%, mutants 30 of 30 and 15 of 20.
+
+Release run
+-----------
+
+``signoff run signoff/tarn_lane.toml --release -j 4`` in a clean clone of
+commit 95d27f2, whose build folder the clone's own ``make lane-views-final``
+had filled (byte for byte the layout above), with the locked limits beside it
+(20 min)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 359 s
+   PASS  drc          3 of 3 items passed, 1188 s
+   PASS  mutants      2 of 2 items passed, 1223 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS tarn_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The release run also compares the recorded figures (runs/signoff.csv) with its
+own, and all 23 agree. The top's release run has not been made.

@@ -17,8 +17,9 @@ ef65888 and the flow of commit c375327 (`runs/top_closure.rst`,
 `runs/lane_signoff.rst`), and every own check of `make signoff` passes on
 those layouts. `signoff/pending` is empty. A clean checkout rebuilt both
 layouts byte for byte and passed the own checks, but `make signoff` has not
-been run as one call from an empty build folder, and no `--release` run has
-been made, so release 1.0 is not signed off. The figures below come from those
+been run as one call from an empty build folder, and the release run
+(`signoff run --release`) has been made at the lane only (SIGNOFF PASS,
+`runs/lane_signoff.rst`), so release 1.0 is not signed off. The figures below come from those
 runs unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
@@ -60,10 +61,18 @@ routed; the top 62,722 of its own at synthesis and 79,470 routed; the design
 holds 219,350 logic cells in all, near the planned 228,000. Taps per filter
 stay at 3, the planned and largest accepted value.
 
-The release criteria stand as follows. SIGNOFF PASS at both levels in both
-modes: met. Trunk report, flat timing and every own check passing: met.
-`make signoff` and `signoff run --release` at both levels from a clean
-checkout: not met, since neither was run as such (see above).
+The three exit criteria stand as follows.
+
+| Exit criterion | State |
+|---|---|
+| Partition and top sign off in both modes | met: SIGNOFF PASS at `tarn_lane` and `tarn_eq`, func and shift, SS/TT/FF |
+| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 476.3 to 555.2 ps with OCV against 470 to 560 ps, pins within 8.4 ps, lanes 4.0 ps inside |
+| The idle-power ratio is measured from the testbench's idle and sustained runs | met: 14.88% at SS, 13.77% at TT, against 15% |
+
+Release 1.0 asks besides for `make signoff` and `signoff run --release` at
+both levels from a clean checkout, then `make handoff`. `make signoff` has
+not been run as one call, and the release run has passed at the lane only
+(see above), so the release is not cut.
 
 Open and weak, none of them a sign-off item: the lane clock pins stand 8.4 ps
 apart against the plan's 5 ps; the idle-power ratio passes at SS by 0.12
