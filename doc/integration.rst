@@ -8,9 +8,12 @@ and eleven ``fakeram_256x128`` SRAMs. Its function is given in the Tarn-EQ
 specification and its ports, packets and registers in the Tarn-EQ interface.
 
 The block and its lane each give SIGNOFF PASS in the sign-off command, in
-both modes at SS, TT and FF. Release 1.0 is not cut, and the items that stay
-open are listed under Open items. Each figure below is given with the run
-that produced it. Unless stated otherwise, the layout is the one routed from
+both modes at SS, TT and FF. This is release 1.0, cut from commit 7d11c1b:
+``make signoff`` from a clean checkout, then the sign-off command's release
+run at both levels, then ``make handoff`` (run record Release 1.0). That
+clean checkout rebuilt the layouts described here byte for byte. The items
+that stay open are listed under Open items. Each figure below is given with
+the run that produced it. Unless stated otherwise, the layout is the one routed from
 the flow of commit c375327 on the RTL of commit ef65888, with the ECO on the
 routed top (run record Top level, closure). The lane inside it is the one
 routed from the flow of commit 1e08daa (run record Lane partition,
@@ -787,11 +790,6 @@ Nothing stands in the sign-off's pending list. These items stay open:
    * - Item
      - Figure
      - Source
-   * - Release 1.0
-     - no ``--release`` run, and no single ``make signoff`` from an empty
-       build folder; a clean checkout rebuilt both layouts byte for byte and
-       passed every own check
-     - run record Top level, closure
    * - Lane clock pins
      - within 8.4 ps, against the plan's 5 ps (limit 20 ps)
      - ``make trunk-report``

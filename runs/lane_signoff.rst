@@ -89,4 +89,5 @@ had filled (byte for byte the layout above), with the locked limits beside it
    SIGNOFF PASS tarn_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The release run also compares the recorded figures (runs/signoff.csv) with its
-own, and all 23 agree. The top's release run has not been made.
+own, and all 23 agree. The release run of both levels on commit 7d11c1b is
+recorded in Release 1.0.

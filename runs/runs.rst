@@ -109,3 +109,12 @@ only. Empty cells were not measured in that run.
      -
      - 0
      - 12,223
+   * - release
+     - tarn_eq
+     - routed anew with both ECO passes in a clean checkout of 7d11c1b (flow c375327, RTL ef65888), ``make signoff`` and release runs
+     - +19.6
+     - 0
+     - +5.9 (FF)
+     -
+     - 0
+     - 12,223

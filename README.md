@@ -10,17 +10,15 @@ trunk.
 
 ![Routed top level](runs/tarn_eq_final.png)
 
-**Status: both levels signed off; release 1.0 not cut.** The lane partition
-`tarn_lane` and the top `tarn_eq` each give SIGNOFF PASS from the `signoff`
-command in both modes (func and shift) at SS, TT and FF, on the RTL of commit
-ef65888 and the flow of commit c375327 (`runs/top_closure.rst`,
-`runs/lane_signoff.rst`), and every own check of `make signoff` passes on
-those layouts. `signoff/pending` is empty. A clean checkout rebuilt both
-layouts byte for byte and passed the own checks, but `make signoff` has not
-been run as one call from an empty build folder, and the release run
-(`signoff run --release`) has been made at the lane only (SIGNOFF PASS,
-`runs/lane_signoff.rst`), so release 1.0 is not signed off. The figures below come from those
-runs unless the source says otherwise.
+**Status: release 1.0, signed off at both levels.** The release run
+(`runs/release.rst`) was made on commit 7d11c1b (RTL of commit ef65888, flow
+of commit c375327): `make signoff` as one call from a clean checkout with an
+empty build folder (2 h 34 min, every stage rebuilt, the top's ECO included),
+then `signoff run --release` at `tarn_lane` and at `tarn_eq`, then
+`make handoff`. The lane and the top each give SIGNOFF PASS in both modes
+(func and shift) at SS, TT and FF, in `make signoff` and in the release run,
+and every own check of `make signoff` passes. `signoff/pending` is empty. The
+figures below come from that run unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -28,8 +26,8 @@ runs unless the source says otherwise.
 | Update loop | at most 128 cycles | 110 | bench, RTL |
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
-| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 27 checks: setup +39.1 ps, hold +14.5 ps | runs/lane_signoff.rst |
-| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks: func setup +31.0 ps (SS), hold +5.8 ps (FF); shift setup +320.9 ps, hold +15.3 ps | runs/top_closure.rst |
+| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks, in `make signoff` and in the release run: setup +39.1 ps (SS), hold +14.5 ps (FF) | runs/release.rst |
+| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 30 checks, in `make signoff` and in the release run: func setup +31.0 ps (SS), hold +5.8 ps (FF); shift setup +320.9 ps, hold +15.3 ps | runs/release.rst |
 | Flat timing, both modes | setup and hold met | func: setup +24.0 ps, hold +7.1 ps; shift: setup +313.6 ps, hold +14.7 ps | make flat-timing |
 | Synthesized cells, buffers and ties aside | lane at most 32,000, top at most 126,000 | lane 16,080, top 62,722 | sign-off size checks |
 | Die area | lane at most 4,512 um2, top at most 98,310 um2 | lane 4,510.6 um2 (96.0 x 47.0 um), top 98,308.7 um2 (396.63 x 247.86 um, 1.600:1) | sign-off goals |
@@ -69,18 +67,28 @@ The three exit criteria stand as follows.
 | A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 476.3 to 555.2 ps with OCV against 470 to 560 ps, pins within 8.4 ps, lanes 4.0 ps inside |
 | The idle-power ratio is measured from the testbench's idle and sustained runs | met: 14.88% at SS, 13.77% at TT, against 15% |
 
-Release 1.0 asks besides for `make signoff` and `signoff run --release` at
-both levels from a clean checkout, then `make handoff`. `make signoff` has
-not been run as one call, and the release run has passed at the lane only
-(see above), so the release is not cut.
+Release 1.0 was cut from commit 7d11c1b as the release procedure asks: in a
+clean checkout with an empty build folder, `make signoff` (exit 0, 2 h 34
+min), then `signoff run signoff/tarn_lane.toml --release` and
+`signoff run signoff/tarn_eq.toml --release` (SIGNOFF PASS, 28 and 30
+checks, every recorded figure in agreement: 23 of 23 and 24 of 24), then
+`make handoff` (all six kinds of view). The lane's release run started once
+`make signoff` had finished the lane, and ran beside the top's layout stages
+and the start of the top's sign-off; the top's started after `make signoff`
+had ended. `runs/release.rst` gives the commands, times and verdict lines.
 
-Open and weak, none of them a sign-off item: the lane clock pins stand 8.4 ps
-apart against the plan's 5 ps; the idle-power ratio passes at SS by 0.12
-points; the hand-off constraints are stricter than the sign-off ones on
+Open and weak, none of them a sign-off item (the integration notes list each
+with its figure): the lane clock pins stand 8.4 ps apart against the plan's
+5 ps; the idle-power ratio passes at SS by 0.12 points, and the top's static
+drop on VSS by 0.05 points (1.95% against 2%); the hand-off constraints are stricter than the sign-off ones on
 outputs, by the common clock path credit they cannot carry; the gate check
 does not count in the sign-off command, which still leaves mutants 14 and 103
-(regional gates held open) as survivors; the 2-tap variant is specified but
-not built.
+(regional gates held open) as survivors; the timing models hold func mode
+only, and `smp_data[219]`'s setup in them is 1.86 ps optimistic; the platform
+has no SRAM layout, so the merged GDS holds empty SRAM cells.
+
+Specified but not built: the 2-tap variant of the lane's filters. Everything
+above is for 3 taps, the planned and largest accepted value.
 
 ## Sign-off
 
