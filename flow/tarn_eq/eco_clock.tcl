@@ -3,10 +3,11 @@
 # read from extraction, and the regions and leaves that stand off the plan's
 # insertion are moved toward it: each lane by a pad ahead of its gate, every
 # other leaf by the size of its driver or a pad at its input. The cells go in
-# here, the router joins them in the routing stage of the ECO.
+# here, and the router joins them in the routing step that follows.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] clock_query.tcl]
+source [file join [file dirname [info script]] parasitics_check.tcl]
 read_db $::env(ECO_INPUT_ODB)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
@@ -14,6 +15,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+require_parasitics "clock"
 set block [ord::get_db_block]
 
 # nominal insertion: the constraints derate every cell and wire late by the OCV
@@ -134,26 +136,6 @@ proc leaf_table { label leaves } {
   close $out
   utl::info FLW 901 [format "clock ECO %s: %d leaves, nominal insertion %.1f to %.1f ps, window %.1f to %.1f" \
     $label [dict size $leaves] $all_low $all_high $::early_edge $::late_edge]
-}
-
-# every cell's master, and the cells that are new or resized since
-proc cell_masters {} {
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-proc changed_cells { before } {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] } {
-      lappend names $name
-    }
-  }
-  return $names
 }
 
 # the clock input of a leaf's driver
@@ -382,16 +364,8 @@ dict for {name sinks} $leaves {
 leaf_table after $leaves
 utl::info FLW 903 "clock ECO: $moved leaves moved, $pads pads"
 
-# The moved clocks are repaired for func hold where they fall short of the
-# flow's margin. The repair also pads and resizes endpoints that meet hold
-# narrowly, so it runs only on a miss.
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-if { [worst_slack -min -corner fast] < $::env(HOLD_SLACK_MARGIN) } {
-  set before [cell_masters]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  lappend ::changed {*}[changed_cells $before]
-}
+# Func hold is repaired in the hold steps, once the moved clocks have been
+# routed and extracted.
 utl::info FLW 905 [format "clock ECO: setup WNS %.1f (slow), hold WNS %.1f (fast)" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 

@@ -1,6 +1,7 @@
-# Routing of the ECO: the new and resized cells are legalized with every other
-# cell held in place, the nets on them lose their old wires, and the router
-# takes only those up again.
+# Routing of one step of the ECO: the new and resized cells are legalized with
+# every other cell held in place, the nets on them lose their old wires, and the
+# router takes only those up again. Between steps the result is extracted, so
+# that the next step times every net on its own wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_ODB)
@@ -27,6 +28,21 @@ foreach name [split [read $text] \n] {
 }
 close $text
 utl::info FLW 921 "ECO route: [dict size $changed] new or changed cells"
+
+proc write_result {} {
+  write_db $::env(ECO_OUTPUT_ODB)
+  if { [info exists ::env(ECO_OUTPUT_SPEF)] } {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_OUTPUT_SPEF)
+  }
+}
+
+# a step that changed nothing leaves the wires as they are
+if { [dict size $changed] == 0 } {
+  write_result
+  exit
+}
 
 remove_fillers
 global_route -start_incremental
@@ -92,4 +108,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(ECO_OUTPUT_ODB)
+write_result
