@@ -40,11 +40,16 @@ signoff:
 	done; \
 	exit $$status
 
+# The command's parallel jobs leave its results as they are: in release 1.0 the
+# top's run gave the same recorded figures at four jobs (1 h 54 min) and at
+# eight (57 min).
+SIGNOFF_JOBS ?= 8
+
 signoff-lane: lane-views-final
-	$(SIGNOFF) run signoff/tarn_lane.toml -j $(TOOL_THREADS) --out build/signoff/tarn_lane
+	$(SIGNOFF) run signoff/tarn_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/tarn_lane
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/tarn_eq.toml -j $(TOOL_THREADS) --out build/signoff/tarn_eq
+	$(SIGNOFF) run signoff/tarn_eq.toml -j $(SIGNOFF_JOBS) --out build/signoff/tarn_eq
 
 # the scan shift through every chain of the final netlists
 scan-shift-final:
