@@ -39,9 +39,14 @@ databases of both levels.
      - ``tarn_eq.lef``
      - outline, signal pins on their edges and layers, ``VDD`` and ``VSS`` on
        M8 and M9, obstructions on M1 to M7
-   * - Timing models
+   * - Timing models, func mode
      - ``tarn_eq_slow.lib``, ``tarn_eq_typical.lib``, ``tarn_eq_fast.lib``
      - one model a corner, with the clock latencies to the port registers
+   * - Timing models, shift mode
+     - ``tarn_eq_shift_slow.lib``, ``tarn_eq_shift_typical.lib``,
+       ``tarn_eq_shift_fast.lib``
+     - one model a corner, with the ``scan_clk`` arcs of the chains and
+       ``scan_en`` and the ``scan_clk`` latency to the chain ends (see Scan)
    * - Netlist
      - ``tarn_eq.v``
      - hierarchical netlist with the module ``tarn_lane`` and its eight
@@ -64,25 +69,33 @@ Corners
    :header-rows: 1
 
    * - Corner
-     - Timing model
+     - Timing model, func
+     - Timing model, shift
      - Kit libraries
      - SRAM
    * - SS
      - ``tarn_eq_slow.lib``
+     - ``tarn_eq_shift_slow.lib``
      - ASAP7 SS
      - typical view, derated
    * - TT
      - ``tarn_eq_typical.lib``
+     - ``tarn_eq_shift_typical.lib``
      - ASAP7 TT
      - typical view, derated
    * - FF
      - ``tarn_eq_fast.lib``
+     - ``tarn_eq_shift_fast.lib``
      - ASAP7 FF
      - typical view, derated
 
 Each model is written in a timing session that loads that corner alone,
 because a model written with several corners loaded takes the slow corner's
-clock-to-output. The SRAM derating is described under Estimates.
+clock-to-output. The func models are written from ``tarn_eq.func.sdc`` and
+the shift models from ``tarn_eq.shift.sdc``, both as delivered. Each model's
+library carries the name of its file, ``tarn_eq_slow`` for func mode at SS and
+``tarn_eq_shift_slow`` for shift mode at SS, and a comment at the head of the
+file names its mode. The SRAM derating is described under Estimates.
 
 Flat analysis
 ^^^^^^^^^^^^^
@@ -138,26 +151,30 @@ View checks
 
 ``make handoff`` checks each view against the layout it came from:
 
-* Each corner's timing model against flat timing of the layout at that corner,
-  at the ``smp_*`` and ``s_axis_*`` inputs, at the ``sym_*`` and ``m_axis_*``
-  outputs, and in the clock latencies to the port registers, at 20 ps input
-  slew and 5 fF load.
+* Each corner's func model against flat timing of the layout at that corner
+  in func mode, at the ``smp_*`` and ``s_axis_*`` inputs, at the ``sym_*`` and
+  ``m_axis_*`` outputs, and in the clock latencies to the port registers, at
+  20 ps input slew and 5 fF load.
+* Each corner's shift model the same way in shift mode, at the ``scan_in`` and
+  ``scan_en`` inputs, at the ``scan_out`` outputs, and in the ``scan_clk``
+  latency to the 192 chain ends, which flat timing traces into the lanes.
+* The name of each model's library, which must be that of its file.
 * The LEF, read back, against the final DEF.
 * Each mode's SDC, read on the delivered netlist, which must match all the
   objects it names and give the slacks of the sign-off constraints with the
   common path credit off (see Constraints).
 
-The tolerances of the model check are 2 ps either way for setup, hold and the
-clock latencies, a quarter of the smallest clock uncertainty (8 ps). The
-layout tool writes clock-to-output arcs up to some 20 ps wider than flat
-timing, always on the safe side (latest later, earliest earlier), so those
-arcs may be up to 25 ps pessimistic, under 3% of the ``dsp_clk`` period, and
-at most 2 ps optimistic.
+The tolerances of the model check, the same in both modes, are 2 ps either
+way for setup, hold and the clock latencies, a quarter of the smallest clock
+uncertainty (8 ps). The layout tool writes clock-to-output arcs up to some
+20 ps wider than flat timing, always on the safe side (latest later, earliest
+earlier), so those arcs may be up to 25 ps pessimistic, under 3% of the
+``dsp_clk`` period, and at most 2 ps optimistic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Model minus flat timing (ps)
+   * - Func model minus flat timing (ps)
      - SS
      - TT
      - FF
@@ -191,7 +208,46 @@ at most 2 ps optimistic.
 Source: ``make handoff-check`` on the final layout of the RTL of commit
 ef65888 and the flow of commit c375327, over 294 budgeted ports. The largest
 setup difference, 1.86 ps on the optimistic side at ``smp_data[219]`` at
-every corner, is not explained. The models hold func mode only, with no ``scan_clk`` arcs.
+every corner, is not explained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift model minus flat timing (ps)
+     - SS
+     - TT
+     - FF
+     - Allowed
+   * - setup
+     - +0.01 to +1.98
+     - +0.01 to +1.98
+     - +0.01 to +1.97
+     - -2 to +2
+   * - hold
+     - -0.01 to +0.01
+     - -0.01 to +0.01
+     - -0.01 to +0.01
+     - -2 to +2
+   * - latest clock-to-output
+     - -0.84 to +0.82
+     - -0.58 to +0.56
+     - -0.23 to +0.57
+     - -2 to +25
+   * - earliest clock-to-output
+     - -1.01 to -0.06
+     - -1.04 to -0.37
+     - -0.54 to 0.00
+     - -25 to +2
+   * - ``scan_clk`` latency
+     - 0.00
+     - 0.00
+     - 0.00
+     - -2 to +2
+
+Source: ``make handoff-check`` on the same layout, over the 96 ``scan_in``
+ports and ``scan_en`` (setup and hold) and the 96 ``scan_out`` ports. The
+largest setup difference, 1.98 ps on the optimistic side at ``scan_in[61]``
+(SS and TT), lies 0.02 ps inside the tolerance.
 
 Clocks
 ------
@@ -695,8 +751,8 @@ Chain order and inversion
 Falling-edge flops come first in a chain, nearest ``scan_in``. A rising-edge
 flop ahead of a falling-edge one would pass its bit on in the same shift
 cycle. In the final netlist 1,518 falling-edge flops (the SRAM input
-registers) head 11 of the top's chains, and each chain still moves one bit
-per ``scan_clk`` cycle.
+registers) head 12 of the top's chains (``scan_in[48]``, 50 to 54, 57 to 59,
+62, 63 and 93), and each chain still moves one bit per ``scan_clk`` cycle.
 
 The kit's scan flops (SDFH and SDFL) have only an inverted output, QN. Each
 flop inverts the bit that it passes on, and the chain runs through a varying
@@ -709,6 +765,86 @@ of each flop from the parity of the stages between it and the chain's ports.
 It must not assume that a chain passes its bits unchanged. The chain and
 order files written by ``make scan-shift-final`` give each chain's length,
 its count of inverting stages and its flops from ``scan_in`` on.
+
+Shift-mode timing models
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tarn_eq_shift_slow.lib``, ``tarn_eq_shift_typical.lib`` and
+``tarn_eq_shift_fast.lib`` model the block in shift mode. They are written
+from ``tarn_eq.shift.sdc`` as delivered, with ``scan_mode`` high and the
+flops' scan enables held at 1, and time at the pins what the Port budgets
+table times on ``scan_clk``: the setup and hold of ``scan_in`` at the chains'
+first flops, ``scan_clk`` to ``scan_out`` from their last flops, and the setup
+and hold of ``scan_en`` at the regional gates' test enables. The first flops
+of the 12 chains named above work on the falling edge, so their ``scan_in``
+checks are against the falling edge of ``scan_clk``. As in the func models,
+the setup and hold checks carry the 5% OCV derates and the other arcs are
+nominal.
+
+The clock tree paths of ``scan_clk`` hold the nominal latency to the 192
+chain ends, the first and last flop of each of the 96 chains, 96 of them in
+the lanes. The mean arrivals of ``scan_clk`` in the table under dsp_clk come
+from the sign-off's clocks check over 96 port registers, not these 192.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift model, at 20 ps input slew and 5 fF (ps)
+     - SS
+     - TT
+     - FF
+   * - ``scan_clk`` latency to the chain ends, rising edge
+     - 326.2 to 504.7
+     - 232.0 to 381.9
+     - 178.9 to 312.1
+   * - ``scan_clk`` latency to the chain ends, falling edge
+     - 308.9 to 534.8
+     - 226.9 to 395.5
+     - 177.2 to 322.0
+   * - ``scan_in`` setup, 84 chains on the rising edge
+     - -269.6 to +151.4
+     - -203.2 to +93.6
+     - -173.2 to +64.8
+   * - ``scan_in`` hold, 84 chains on the rising edge
+     - -42.7 to +397.2
+     - -17.8 to +292.3
+     - -4.6 to +238.0
+   * - ``scan_in`` setup, 12 chains on the falling edge
+     - -406.0 to -78.4
+     - -293.7 to -73.4
+     - -235.4 to -71.2
+   * - ``scan_in`` hold, 12 chains on the falling edge
+     - +207.2 to +500.2
+     - +163.6 to +365.5
+     - +142.9 to +293.2
+   * - ``scan_en`` setup
+     - +312.0 to +328.3
+     - +215.4 to +221.1
+     - +158.6 to +160.5
+   * - ``scan_en`` hold
+     - +208.9 to +213.4
+     - +162.7 to +166.5
+     - +137.3 to +141.7
+   * - ``scan_clk`` to ``scan_out``, earliest to latest
+     - 556.0 to 974.5
+     - 391.0 to 668.7
+     - 297.7 to 510.5
+   * - minimum period of ``scan_clk``
+     - 1,290.5
+     - 882.7
+     - 669.1
+
+Source: the models of ``make handoff-lib-shift`` on the final layout of the
+RTL of commit ef65888 and the flow of commit c375327, read from their tables;
+each range runs over the ports and both data edges. ``make handoff-check``
+finds them within its tolerances of flat timing in shift mode (View checks).
+
+The func ports, which hold still while the chains shift, keep arcs on
+``scan_clk`` in these models: the setup and clock-to-output of their
+registers, with no hold. The func models likewise keep arcs of the scan
+ports on ``dsp_clk``. Neither mode times those ports (Port budgets), the
+model check leaves them out, and the parent's constraints for a mode should
+leave them untimed as the block's own do.
 
 Power
 -----

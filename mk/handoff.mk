@@ -50,9 +50,15 @@ HANDOFF_PLAN := --plan dsp_clk 515
 # registers, and it is judged on them
 HANDOFF_INPUTS := dsp_clk smp_* mac_clk {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready}
 HANDOFF_OUTPUTS := dsp_clk sym_* mac_clk {s_axis_tready m_axis_tdata* m_axis_tlast m_axis_tvalid}
+# In shift mode the chains and their enable are timed on scan_clk. The shift
+# models' clock tree paths count to the chain ends, traced into the lanes, and
+# not to the regional gates that scan_en reaches.
+HANDOFF_SHIFT_INPUTS := scan_clk {scan_in* scan_en}
+HANDOFF_SHIFT_OUTPUTS := scan_clk scan_out*
+HANDOFF_SHIFT_CHAINS := LATENCY_INPUTS="scan_clk scan_in*" LATENCY_OUTPUTS="scan_clk scan_out*"
 
-.PHONY: handoff handoff-netlist handoff-spef handoff-sdc handoff-lib handoff-lef handoff-gds \
-  handoff-check handoff-check-lib handoff-check-lef handoff-check-sdc handoff-selftest
+.PHONY: handoff handoff-netlist handoff-spef handoff-sdc handoff-lib handoff-lib-func handoff-lib-shift \
+  handoff-lef handoff-gds handoff-check handoff-check-lib handoff-check-lef handoff-check-sdc handoff-selftest
 
 handoff: handoff-netlist handoff-spef handoff-sdc handoff-lib handoff-lef handoff-gds
 	ls -l $(HANDOFF)
@@ -95,22 +101,46 @@ handoff-sdc: handoff-spef
 # the model times the paths through the lanes' own cells and wires, as flat
 # timing does. Through the lanes' models it would take their derated checks as
 # delays and miss the port registers inside the lanes.
-# $(1): corner, $(2): netlists, $(3): the top's wires
+# $(1): corner, $(2): netlists, $(3): the top's wires, $(4): the constraints,
+# the delivered func ones if left out
 handoff_flat = CORNER=$(1) LIB_VT="$(HANDOFF_LIB_VT)" FLOW_HOME=$(FLOW_HOME) EXTRA_LIBS="$(HANDOFF_SRAM_LIB)" \
 	  NETLISTS="$(2)" TOP=tarn_eq TOP_SPEF=$(3) \
 	  LANE_SPEF=$(HANDOFF)/tarn_lane_$(1).spef LANE_INSTS="$(HANDOFF_LANES)" \
-	  SDC=$(HANDOFF)/tarn_eq.func.sdc
+	  SDC=$(if $(4),$(4),$(HANDOFF)/tarn_eq.func.sdc)
 
+# The models of each mode, written from that mode's delivered constraints: the
+# func models as tarn_eq_slow ... tarn_eq_fast, the shift models as
+# tarn_eq_shift_slow ... tarn_eq_shift_fast, each file's library of its name.
+# $(1): mode, $(2): corner
+handoff_lib_name = tarn_eq_$(if $(filter shift,$(1)),shift_)$(call handoff_view,$(2))
+handoff_lib_tag = $(if $(filter shift,$(1)),shift_)$(2)
+HANDOFF_LIB_PORTS_func = INPUT_PORTS="$(HANDOFF_INPUTS)" OUTPUT_PORTS="$(HANDOFF_OUTPUTS)"
+HANDOFF_LIB_PORTS_shift = INPUT_PORTS="$(HANDOFF_SHIFT_INPUTS)" OUTPUT_PORTS="$(HANDOFF_SHIFT_OUTPUTS)" $(HANDOFF_SHIFT_CHAINS)
+HANDOFF_LIB_REGISTERS_func := port registers
+HANDOFF_LIB_REGISTERS_shift := chain ends
+HANDOFF_LIB_CORNERS ?= $(HANDOFF_CORNERS)
+
+# handoff-lib remakes the views that the models come from, then writes the
+# models of both modes; handoff-lib-func and handoff-lib-shift write one mode's
+# models from the views as they stand in $(HANDOFF).
 handoff-lib: handoff-netlist handoff-spef handoff-sdc
+	$(HANDOFF_SUB_MAKE) handoff-lib-func handoff-lib-shift
+
+handoff-lib-func handoff-lib-shift: handoff-lib-%:
 	mkdir -p $(HANDOFF_WORK)/lib
-	$(foreach c,$(HANDOFF_CORNERS), \
-	  $(call handoff_flat,$(c),$(HANDOFF)/tarn_eq.v,$(HANDOFF)/tarn_eq_$(c).spef) WORK_SDC=$(HANDOFF_WORK)/lib/model_$(c).sdc VIEW=$(call handoff_view,$(c)) \
-	  LIB=$(HANDOFF)/tarn_eq_$(call handoff_view,$(c)).lib LATENCY=$(HANDOFF_WORK)/lib/latency_$(c).txt \
-	  INPUT_PORTS="$(HANDOFF_INPUTS)" OUTPUT_PORTS="$(HANDOFF_OUTPUTS)" \
-	  $(HANDOFF_RUN) $(HANDOFF_PROJECT)/flow/handoff/timing_model.tcl > $(HANDOFF_WORK)/lib/model_$(c).log 2>&1 \
-	  || { echo "handoff: $(c) model failed: $$(grep -m1 -E '^(Error|\[ERROR)' $(HANDOFF_WORK)/lib/model_$(c).log)"; exit 1; }; \
-	  $(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_lib.py --lib $(HANDOFF)/tarn_eq_$(call handoff_view,$(c)).lib \
-	    --latency $(HANDOFF_WORK)/lib/latency_$(c).txt || exit 1;)
+	@for view in tarn_eq.v tarn_eq.$*.sdc $(foreach c,$(HANDOFF_LIB_CORNERS),tarn_eq_$(c).spef tarn_lane_$(c).spef); do \
+	  test -s $(HANDOFF)/$$view || { echo "handoff: no $(HANDOFF)/$$view, which make handoff-lib writes first"; exit 1; }; \
+	done
+	$(foreach c,$(HANDOFF_LIB_CORNERS), \
+	  $(call handoff_flat,$(c),$(HANDOFF)/tarn_eq.v,$(HANDOFF)/tarn_eq_$(c).spef,$(HANDOFF)/tarn_eq.$*.sdc) \
+	  WORK_SDC=$(HANDOFF_WORK)/lib/model_$(call handoff_lib_tag,$*,$(c)).sdc VIEW=$(patsubst tarn_eq_%,%,$(call handoff_lib_name,$*,$(c))) \
+	  LIB=$(HANDOFF)/$(call handoff_lib_name,$*,$(c)).lib LATENCY=$(HANDOFF_WORK)/lib/latency_$(call handoff_lib_tag,$*,$(c)).txt \
+	  $(HANDOFF_LIB_PORTS_$*) \
+	  $(HANDOFF_RUN) $(HANDOFF_PROJECT)/flow/handoff/timing_model.tcl > $(HANDOFF_WORK)/lib/model_$(call handoff_lib_tag,$*,$(c)).log 2>&1 \
+	  || { echo "handoff: $* $(c) model failed: $$(grep -m1 -E '^(Error|\[ERROR)' $(HANDOFF_WORK)/lib/model_$(call handoff_lib_tag,$*,$(c)).log)"; exit 1; }; \
+	  $(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_lib.py --lib $(HANDOFF)/$(call handoff_lib_name,$*,$(c)).lib \
+	    --latency $(HANDOFF_WORK)/lib/latency_$(call handoff_lib_tag,$*,$(c)).txt --library $(call handoff_lib_name,$*,$(c)) \
+	    --mode $* --registers "$(HANDOFF_LIB_REGISTERS_$*)" || exit 1;)
 
 handoff-lef:
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/lef
@@ -129,26 +159,33 @@ handoff-gds:
 # Checks of the views. Each one runs in full and writes its report, and the
 # target fails at the end if one did.
 HANDOFF_CHECK_CORNERS ?= SS TT FF
+HANDOFF_CHECK_LIB_MODES ?= func shift
 HANDOFF_CHECK_LIB_SS ?= $(HANDOFF)/tarn_eq_slow.lib
 HANDOFF_CHECK_LIB_TT ?= $(HANDOFF)/tarn_eq_typical.lib
 HANDOFF_CHECK_LIB_FF ?= $(HANDOFF)/tarn_eq_fast.lib
+HANDOFF_CHECK_SHIFT_LIB_SS ?= $(HANDOFF)/tarn_eq_shift_slow.lib
+HANDOFF_CHECK_SHIFT_LIB_TT ?= $(HANDOFF)/tarn_eq_shift_typical.lib
+HANDOFF_CHECK_SHIFT_LIB_FF ?= $(HANDOFF)/tarn_eq_shift_fast.lib
 HANDOFF_CHECK_LEF ?= $(HANDOFF)/tarn_eq.lef
 HANDOFF_CHECK_SDC_func ?= $(HANDOFF)/tarn_eq.func.sdc
 HANDOFF_CHECK_SDC_shift ?= $(HANDOFF)/tarn_eq.shift.sdc
 HANDOFF_CHECK_SDC_SESSIONS ?= func:SS func:FF shift:SS shift:FF
 
-# The model is compared at one input slew and the constraints' output load.
-# Its checks and clock latencies must lie within 2 ps of flat timing, which is
-# a fifth of the smallest clock uncertainty (8 ps of hold) and well above the
-# rounding of its tables. The layout tool writes clock-to-output arcs up to
-# 20 ps wider than flat timing (SS, 11 ps at FF), on the safe side. That is let
-# pass up to 25 ps, under 3% of the dsp_clk period, and never the other way.
+# The model is compared at one input slew and the constraints' output load,
+# with the same tolerances in both modes. Its checks and clock latencies must
+# lie within 2 ps of flat timing, which is a quarter of the smallest clock
+# uncertainty (8 ps of hold) and well above the rounding of its tables. The
+# layout tool writes clock-to-output arcs up to 20 ps wider than flat timing
+# (SS, 11 ps at FF), on the safe side. That is let pass up to 25 ps, under 3%
+# of the dsp_clk period, and on the other side no more than the 2 ps.
 HANDOFF_CHECK_SLEW ?= 20
 HANDOFF_CHECK_LOAD ?= 5
 HANDOFF_LIB_TOLERANCE ?= 2
 HANDOFF_LIB_PESSIMISM ?= 25
 HANDOFF_SDC_TOLERANCE ?= 0.01
 handoff_probe = SLEW=$(HANDOFF_CHECK_SLEW) LOAD=$(HANDOFF_CHECK_LOAD) INPUT_PORTS="$(HANDOFF_INPUTS)" OUTPUT_PORTS="$(HANDOFF_OUTPUTS)"
+handoff_probe_shift = SLEW=$(HANDOFF_CHECK_SLEW) LOAD=$(HANDOFF_CHECK_LOAD) \
+	  INPUT_PORTS="$(HANDOFF_SHIFT_INPUTS)" OUTPUT_PORTS="$(HANDOFF_SHIFT_OUTPUTS)"
 
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECK); status=0; \
@@ -161,7 +198,42 @@ handoff-check:
 	exit $$status
 
 # The flat side reads the top's netlist and wires as the project's flat timing
-# writes them from the database, not the hand-off's own files.
+# writes them from the database, not the hand-off's own files. Each model is
+# judged against flat timing in its own mode, from the delivered constraints of
+# that mode: the func models at the func ports, the shift models at the scan
+# ports and in the insertion to the chain ends, which
+# flow/handoff/liberty_check_chains.tcl measures into the lanes.
+# $(1): mode, $(2): corner
+handoff_check_model = $(if $(filter shift,$(1)),$(HANDOFF_CHECK_SHIFT_LIB_$(2)),$(HANDOFF_CHECK_LIB_$(2)))
+handoff_check_label = $(if $(filter shift,$(1)),shift )$(2)
+handoff_check_lib = \
+	  $(call handoff_flat,$(2),$(HANDOFF_LANE_NETLIST) $(HANDOFF_CHECK)/flat_top/top.v,$(HANDOFF_CHECK)/flat_top/top.spef,$(HANDOFF)/tarn_eq.$(1).sdc) \
+	    LEVEL=flat WORK_SDC=$(HANDOFF_CHECK)/flat_$(call handoff_lib_tag,$(1),$(2)).sdc \
+	    FIGURES=$(HANDOFF_CHECK)/lib_flat_$(call handoff_lib_tag,$(1),$(2)).txt \
+	    $(if $(filter shift,$(1)),$(handoff_probe_shift) $(HANDOFF_SHIFT_CHAINS) \
+	      LATENCY_FIGURES=$(HANDOFF_CHECK)/lib_chains_$(call handoff_lib_tag,$(1),$(2)).txt,$(handoff_probe)) \
+	    $(HANDOFF_RUN) $(HANDOFF_PROJECT)/flow/handoff/$(if $(filter shift,$(1)),liberty_check_chains.tcl,liberty_check.tcl) \
+	    > $(HANDOFF_CHECK)/lib_flat_$(call handoff_lib_tag,$(1),$(2)).log 2>&1; \
+	  LEVEL=model CORNER=$(2) MODEL=$(call handoff_check_model,$(1),$(2)) WRAPPER=$(HANDOFF_CHECK)/wrapper.v WRAPPER_TOP=tarn_eq_probe \
+	    SDC=$(HANDOFF)/tarn_eq.$(1).sdc FIGURES=$(HANDOFF_CHECK)/lib_model_$(call handoff_lib_tag,$(1),$(2)).txt \
+	    $(if $(filter shift,$(1)),$(handoff_probe_shift),$(handoff_probe)) \
+	    $(HANDOFF_RUN) $(HANDOFF_PROJECT)/flow/handoff/liberty_check.tcl > $(HANDOFF_CHECK)/lib_model_$(call handoff_lib_tag,$(1),$(2)).log 2>&1; \
+	  if ! $(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_liberty_check.py compare \
+	    --flat $(HANDOFF_CHECK)/lib_flat_$(call handoff_lib_tag,$(1),$(2)).txt \
+	    --model $(HANDOFF_CHECK)/lib_model_$(call handoff_lib_tag,$(1),$(2)).txt --lib $(call handoff_check_model,$(1),$(2)) \
+	    --corner $(2) --slew $(HANDOFF_CHECK_SLEW) --tolerance $(HANDOFF_LIB_TOLERANCE) --pessimism $(HANDOFF_LIB_PESSIMISM) \
+	    --library $(call handoff_lib_name,$(1),$(2)) \
+	    $(if $(filter shift,$(1)),--label "$(call handoff_check_label,$(1),$(2))" \
+	      --latency $(HANDOFF_CHECK)/lib_chains_$(call handoff_lib_tag,$(1),$(2)).txt --registers "chain ends") \
+	    --out $(HANDOFF_CHECK)/lib_$(call handoff_lib_tag,$(1),$(2)).rpt > /dev/null 2>&1; then \
+	    status=1; \
+	    [ -s $(HANDOFF_CHECK)/lib_$(call handoff_lib_tag,$(1),$(2)).rpt ] \
+	    || echo "FAIL $(call handoff_check_label,$(1),$(2)): no comparison ($$(grep -h -m1 -E '^(Error|\[ERROR)' \
+	      $(HANDOFF_CHECK)/lib_flat_$(call handoff_lib_tag,$(1),$(2)).log $(HANDOFF_CHECK)/lib_model_$(call handoff_lib_tag,$(1),$(2)).log))" \
+	      > $(HANDOFF_CHECK)/lib_$(call handoff_lib_tag,$(1),$(2)).rpt; \
+	  fi; \
+	  tail -1 $(HANDOFF_CHECK)/lib_$(call handoff_lib_tag,$(1),$(2)).rpt;
+
 handoff-check-lib:
 	mkdir -p $(HANDOFF_CHECK)/flat_top
 	rm -f $(HANDOFF_CHECK)/lib_*.rpt
@@ -171,23 +243,7 @@ handoff-check-lib:
 	$(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_liberty_check.py wrapper --netlist $(HANDOFF_TOP_NETLIST) \
 	  --cell tarn_eq --top tarn_eq_probe --out $(HANDOFF_CHECK)/wrapper.v
 	@status=0; \
-	for corner in $(HANDOFF_CHECK_CORNERS); do \
-	  case $$corner in SS) lib=$(HANDOFF_CHECK_LIB_SS);; TT) lib=$(HANDOFF_CHECK_LIB_TT);; FF) lib=$(HANDOFF_CHECK_LIB_FF);; esac; \
-	  $(call handoff_flat,$$corner,$(HANDOFF_LANE_NETLIST) $(HANDOFF_CHECK)/flat_top/top.v,$(HANDOFF_CHECK)/flat_top/top.spef) \
-	    LEVEL=flat WORK_SDC=$(HANDOFF_CHECK)/flat_$$corner.sdc FIGURES=$(HANDOFF_CHECK)/lib_flat_$$corner.txt $(handoff_probe) \
-	    $(HANDOFF_RUN) $(HANDOFF_PROJECT)/flow/handoff/liberty_check.tcl > $(HANDOFF_CHECK)/lib_flat_$$corner.log 2>&1; \
-	  LEVEL=model CORNER=$$corner MODEL=$$lib WRAPPER=$(HANDOFF_CHECK)/wrapper.v WRAPPER_TOP=tarn_eq_probe \
-	    SDC=$(HANDOFF)/tarn_eq.func.sdc FIGURES=$(HANDOFF_CHECK)/lib_model_$$corner.txt $(handoff_probe) \
-	    $(HANDOFF_RUN) $(HANDOFF_PROJECT)/flow/handoff/liberty_check.tcl > $(HANDOFF_CHECK)/lib_model_$$corner.log 2>&1; \
-	  if ! $(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_liberty_check.py compare \
-	    --flat $(HANDOFF_CHECK)/lib_flat_$$corner.txt --model $(HANDOFF_CHECK)/lib_model_$$corner.txt --lib $$lib \
-	    --corner $$corner --slew $(HANDOFF_CHECK_SLEW) --tolerance $(HANDOFF_LIB_TOLERANCE) --pessimism $(HANDOFF_LIB_PESSIMISM) \
-	    --out $(HANDOFF_CHECK)/lib_$$corner.rpt > /dev/null 2>&1; then \
-	    status=1; \
-	    [ -s $(HANDOFF_CHECK)/lib_$$corner.rpt ] || echo "FAIL $$corner: no comparison ($$(grep -h -m1 -E '^(Error|\[ERROR)' $(HANDOFF_CHECK)/lib_*_$$corner.log))" > $(HANDOFF_CHECK)/lib_$$corner.rpt; \
-	  fi; \
-	  tail -1 $(HANDOFF_CHECK)/lib_$$corner.rpt; \
-	done; \
+	$(foreach m,$(HANDOFF_CHECK_LIB_MODES),$(foreach c,$(HANDOFF_CHECK_CORNERS),$(call handoff_check_lib,$(m),$(c)))) \
 	exit $$status
 
 handoff-check-lef:
@@ -235,11 +291,14 @@ handoff-check-sdc:
 	exit $$status
 
 # Bad inputs, each of which must fail its check with its own reason: the
-# typical model offered as the slow one, a signal pin moved to another layer in
-# the abstract, the func constraints with the slow dsp_clk latency 30 ps late
-# and with a port pattern that matches nothing, the lane's netlist given twice,
-# and a lane count that the GDS does not hold.
+# typical model offered as the slow one, the slow shift model with its scan_clk
+# latency to the chain ends written 5 ps late, a signal pin moved to another
+# layer in the abstract, the func constraints with the slow dsp_clk latency
+# 30 ps late and with a port pattern that matches nothing, the lane's netlist
+# given twice, and a lane count that the GDS does not hold. HANDOFF_SELFTEST_CASES
+# picks some of them.
 HANDOFF_SELFTEST ?= $(HANDOFF_PROJECT)/build/handoff_selftest
+HANDOFF_SELFTEST_CASES ?= lib_corner lib_shift_latency lef_pin_layer sdc_late sdc_unmatched netlist_twice gds_lanes
 HANDOFF_SUB_MAKE = $(MAKE) --no-print-directory -f $(HANDOFF_PROJECT)/mk/handoff.mk
 
 handoff-selftest:
@@ -251,9 +310,16 @@ handoff-selftest:
 	grep -q 'dsp_clk_late + 30' $(HANDOFF_SELFTEST)/views/late.sdc
 	sed '0,/get_ports smp_\*/s//get_ports smpl_*/' $(HANDOFF)/tarn_eq.func.sdc > $(HANDOFF_SELFTEST)/views/unmatched.sdc
 	grep -q 'get_ports smpl_\*' $(HANDOFF_SELFTEST)/views/unmatched.sdc
+	awk '/timing_type : (min|max)_clock_tree_path;/ { tree = 1 } /timing\(\)|pin\(/ { tree = 0 } \
+	  tree && /^ *values\("/ { match($$0, /"[^"]*"/); n = split(substr($$0, RSTART + 1, RLENGTH - 2), v, ","); \
+	    s = sprintf("%.3f", v[1] + 5); for (i = 2; i <= n; i++) s = s sprintf(",%.3f", v[i] + 5); \
+	    $$0 = substr($$0, 1, RSTART) s substr($$0, RSTART + RLENGTH - 1) } 1' \
+	  $(HANDOFF)/tarn_eq_shift_slow.lib > $(HANDOFF_SELFTEST)/views/shift_latency.lib
+	test $$(diff $(HANDOFF)/tarn_eq_shift_slow.lib $(HANDOFF_SELFTEST)/views/shift_latency.lib | grep -c '^>') -eq 4
 	@status=0; \
 	expect() { \
 	  name=$$1; report=$$2; reason=$$3; shift 3; \
+	  case " $(HANDOFF_SELFTEST_CASES) " in *" $$name "*) ;; *) return;; esac; \
 	  if "$$@" > $(HANDOFF_SELFTEST)/$$name.log 2>&1; then \
 	    echo "selftest $$name: FAIL: the check passed"; status=1; \
 	  elif ! tail -1 $$report 2>/dev/null | grep -q "^FAIL.*$$reason"; then \
@@ -264,7 +330,10 @@ handoff-selftest:
 	}; \
 	expect lib_corner $(HANDOFF_SELFTEST)/lib_corner/lib_SS.rpt "differ" \
 	  $(HANDOFF_SUB_MAKE) handoff-check-lib HANDOFF_CHECK=$(HANDOFF_SELFTEST)/lib_corner HANDOFF_CHECK_CORNERS=SS \
-	  HANDOFF_CHECK_LIB_SS=$(HANDOFF)/tarn_eq_typical.lib; \
+	  HANDOFF_CHECK_LIB_MODES=func HANDOFF_CHECK_LIB_SS=$(HANDOFF)/tarn_eq_typical.lib; \
+	expect lib_shift_latency $(HANDOFF_SELFTEST)/lib_shift_latency/lib_shift_SS.rpt "clock latency scan_clk" \
+	  $(HANDOFF_SUB_MAKE) handoff-check-lib HANDOFF_CHECK=$(HANDOFF_SELFTEST)/lib_shift_latency HANDOFF_CHECK_CORNERS=SS \
+	  HANDOFF_CHECK_LIB_MODES=shift HANDOFF_CHECK_SHIFT_LIB_SS=$(HANDOFF_SELFTEST)/views/shift_latency.lib; \
 	expect lef_pin_layer $(HANDOFF_SELFTEST)/lef_pin_layer/lef.rpt "sym_valid" \
 	  $(HANDOFF_SUB_MAKE) handoff-check-lef HANDOFF_CHECK=$(HANDOFF_SELFTEST)/lef_pin_layer \
 	  HANDOFF_CHECK_LEF=$(HANDOFF_SELFTEST)/views/pin_layer.lef; \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Write the measured insertion to the port registers into the clock tree
-paths of a Liberty model, in place."""
+paths of a Liberty model, in place, and name the model's mode in it."""
 
 import argparse
 import re
@@ -29,6 +29,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", required=True)
     parser.add_argument("--latency", required=True, help="the session's measured insertion")
+    parser.add_argument("--library", help="the name the model's library must have")
+    parser.add_argument("--mode", help="the mode of the constraints the model was written from")
+    parser.add_argument("--registers", default="port registers", help="what the measured registers are")
     args = parser.parse_args()
 
     measured = {}
@@ -48,6 +51,10 @@ def main():
         fail(f"{args.latency} did not finish")
 
     text = open(args.lib).read()
+    if args.library:
+        named = re.search(r"^\s*library\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
+        if not named or named.group(1) != args.library:
+            fail(f"{args.lib} names its library {named.group(1) if named else 'nothing'}, not {args.library}")
     written = 0
     parts = []
     cursor = 0
@@ -86,11 +93,12 @@ def main():
     if written == 0:
         fail("no clock tree path in the model")
     clocks = ", ".join(f"{clock} ({count} registers)" for clock, count in sorted(registers.items()))
-    text = text.replace("\n", "\n/* Written by flow/handoff/timing_model.tcl. The clock tree paths hold the nominal "
-                        f"insertion to the port registers of {clocks}, set by scripts/handoff_lib.py. */\n", 1)
+    mode = f" {args.mode.capitalize()} mode." if args.mode else ""
+    text = text.replace("\n", f"\n/* Written by flow/handoff/timing_model.tcl.{mode} The clock tree paths hold the nominal "
+                        f"insertion to the {args.registers} of {clocks}, set by scripts/handoff_lib.py. */\n", 1)
     with open(args.lib, "w") as out:
         out.write(text)
-    print(f"handoff_lib: {args.lib}: {written} clock tree tables set, {clocks}")
+    print(f"handoff_lib: {args.lib}: {written} clock tree tables set, {args.registers} of {clocks}")
     return 0
 
 

@@ -153,7 +153,9 @@ def compare(args):
                     failures.append(f"{name} of {port} differs by {difference:+.2f} ps "
                                     f"(flat {value:.2f}, model {other:.2f}), outside {low:+g} to {high:+g} ps")
 
-    latencies = [row for row in flat if row[0] == "latency"]
+    # The shift models count their clock tree paths to the chain ends, which a
+    # figures file of their own measures (flow/handoff/liberty_check_chains.tcl).
+    latencies = [row for row in (figures(args.latency) if args.latency else flat) if row[0] == "latency"]
     if not latencies:
         failures.append("flat timing has no clock latency")
     for row in latencies:
@@ -170,13 +172,24 @@ def compare(args):
             if measured[edge] == "none":
                 continue
             difference = values[edge] - float(measured[edge])
-            lines.append(f"clock latency {clock} {edge}: flat {float(measured[edge]):.2f} at {registers} port registers, "
+            lines.append(f"clock latency {clock} {edge}: flat {float(measured[edge]):.2f} at {registers} {args.registers}, "
                          f"model {values[edge]:.2f}, difference {difference:+.2f} ps")
             if abs(difference) > args.tolerance:
                 failures.append(f"clock latency {clock} {edge} differs by {difference:+.2f} ps, over {args.tolerance} ps")
 
+    # the mode and corner in the model's own name, after the figures so that a
+    # model of another corner fails first on its figures
+    if args.library:
+        named = re.search(r"^\s*library\s*\(\s*\"?(\w+)\"?\s*\)", open(args.lib).read(), re.M)
+        name = named.group(1) if named else None
+        lines.append(f"library name {name}, expected {args.library}")
+        if name != args.library:
+            failures.append(f"library named {name}, not {args.library}")
+
+    label = args.label or args.corner
     with open(args.out, "w") as out:
-        out.write(f"Liberty model {args.lib} against flat timing at {args.corner}, "
+        out.write(f"Liberty model {args.lib} against flat timing at {args.corner}"
+                  f"{f' ({args.label})' if args.label else ''}, "
                   f"input slew {args.slew} ps, tolerance {args.tolerance} ps, "
                   f"clock-to-output pessimism up to {args.pessimism} ps\n")
         for line in lines:
@@ -184,9 +197,9 @@ def compare(args):
         for failure in failures[:40]:
             out.write(f"FAIL {failure}\n")
         if failures:
-            out.write(f"FAIL {args.corner}: {len(failures)} differences or gaps, first: {failures[0]}\n")
+            out.write(f"FAIL {label}: {len(failures)} differences or gaps, first: {failures[0]}\n")
         else:
-            out.write(f"PASS {args.corner}: checks and latencies within {args.tolerance} ps of flat timing, "
+            out.write(f"PASS {label}: checks and latencies within {args.tolerance} ps of flat timing, "
                       f"clock-to-output no narrower\n")
     print(open(args.out).read(), end="")
     return 1 if failures else 0
@@ -209,6 +222,10 @@ def main():
     check.add_argument("--tolerance", type=float, required=True)
     check.add_argument("--pessimism", type=float, required=True, help="how much wider clock-to-output may be")
     check.add_argument("--out", required=True)
+    check.add_argument("--label", help="the verdict's name for the model, the corner by default")
+    check.add_argument("--latency", help="clock latency figures in place of the flat ones")
+    check.add_argument("--registers", default="port registers", help="what the latency figures' registers are")
+    check.add_argument("--library", help="the name the model's library must have")
     args = parser.parse_args()
     return wrapper(args) if args.command == "wrapper" else compare(args)
 

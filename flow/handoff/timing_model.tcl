@@ -1,5 +1,7 @@
-# One corner's Liberty model of the top, in a session of its own: with several
-# corners loaded the model takes the slow delays at every corner.
+# One corner's Liberty model of the top in one mode, in a session of its own:
+# with several corners loaded the model takes the slow delays at every corner.
+# The mode is the one of the constraints read (SDC); VIEW names the library,
+# slow, typical or fast for func mode and shift_slow ... shift_fast for shift.
 
 source [file join [file dirname [info script]] flat_design.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
@@ -8,7 +10,11 @@ write_timing_model -library_name tarn_eq_$::env(VIEW) -cell_name tarn_eq $::env(
 # The model's clock tree paths span every register of the clock. The parent
 # wants the insertion to the port registers, so it is measured here at each
 # slew of the model's table, without derates like the model's other delays,
-# and scripts/handoff_lib.py writes it in.
+# and scripts/handoff_lib.py writes it in. The port registers are those of
+# INPUT_PORTS and OUTPUT_PORTS (func mode), or where LATENCY_INPUTS or
+# LATENCY_OUTPUTS are given, those of their ports traced into the lanes: in
+# shift mode the 192 chain ends of scan_in and scan_out, and not the regional
+# gates that scan_en reaches.
 set text [read [set file [open $::env(LIB)]]]
 close $file
 proc tree_slews { clock } {
@@ -27,19 +33,27 @@ proc tree_slews { clock } {
 
 unset_timing_derate
 set out [open $::env(LATENCY) w]
-set clocks {}
-foreach {clock patterns} $::env(INPUT_PORTS) {
-  dict set clocks $clock inputs $patterns
-}
-foreach {clock patterns} $::env(OUTPUT_PORTS) {
-  dict set clocks $clock outputs $patterns
+if { [info exists ::env(LATENCY_INPUTS)] || [info exists ::env(LATENCY_OUTPUTS)] } {
+  source [file join [file dirname [info script]] chain_ends.tcl]
+  set trace chain_end_clock_pins
+  set clocks [clock_ports [expr { [info exists ::env(LATENCY_INPUTS)] ? $::env(LATENCY_INPUTS) : "" }] \
+                [expr { [info exists ::env(LATENCY_OUTPUTS)] ? $::env(LATENCY_OUTPUTS) : "" }]]
+} else {
+  set trace port_clock_pins
+  set clocks {}
+  foreach {clock patterns} $::env(INPUT_PORTS) {
+    dict set clocks $clock inputs $patterns
+  }
+  foreach {clock patterns} $::env(OUTPUT_PORTS) {
+    dict set clocks $clock outputs $patterns
+  }
 }
 dict for {clock ports} $clocks {
   set slews [tree_slews $clock]
   if { $slews eq "" } {
     error "timing model: no clock tree path of $clock in the model"
   }
-  set clock_pins [port_clock_pins [dict get $ports inputs] [dict get $ports outputs]]
+  set clock_pins [$trace [dict get $ports inputs] [dict get $ports outputs]]
   set fall_edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
   puts $out "registers $clock [llength $clock_pins]"
   set rows {}

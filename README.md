@@ -126,7 +126,7 @@ its corners and how the parent reads it.
 |---|---|
 | Layout, merged with the lanes' (the platform has no SRAM layout, so the SRAM cells are empty) | `tarn_eq.gds` |
 | Abstract: outline, signal pins, VDD and VSS on M8 and M9, obstructions on M1 to M7 | `tarn_eq.lef` |
-| Timing models at SS, TT and FF, each written in its own session | `tarn_eq_slow.lib`, `tarn_eq_typical.lib`, `tarn_eq_fast.lib` |
+| Timing models of func and shift mode at SS, TT and FF, each written in its own session | func: `tarn_eq_slow.lib`, `tarn_eq_typical.lib`, `tarn_eq_fast.lib`; shift: `tarn_eq_shift_slow.lib`, `tarn_eq_shift_typical.lib`, `tarn_eq_shift_fast.lib` |
 | Hierarchical netlist with the lane module | `tarn_eq.v` |
 | Parasitics per corner, of the top and of the lane | `tarn_eq_SS.spef` ... `tarn_lane_FF.spef` |
 | Constraints of both modes that stand alone | `tarn_eq.func.sdc`, `tarn_eq.shift.sdc` |
