@@ -146,6 +146,23 @@ The timing models carry the 5% OCV derates in their setup and hold checks,
 and nominal delays in their other arcs, so the parent's own cell derates
 apply once.
 
+Flat timing lets the late delay of an input wire grow with the input slew,
+from ln 2 times its Elmore delay for a step to the full Elmore delay for a
+slow edge. The layout tool's model writer keeps the step value at every slew
+of its setup tables, which left the uncorrected models optimistic in setup by
+up to 2.54 ps at ``smp_data[219]`` (about 970 ohm and 13.4 fF of wire to its
+first cell) in func mode and 6.44 ps at ``scan_in[94]`` in shift mode, at
+input slews of 80 ps and more. Each model session therefore measures this
+growth, with the constraints' derates, at the data slews of every budgeted
+input's setup tables, and ``scripts/handoff_wire_growth.py`` adds it to that
+input's rise and fall setup tables. Hold tables stay as written, because the
+early delay of a wire takes the step value in flat timing as in the model.
+Between the tables' index points the linear interpolation still leaves up to
+about 1 ps either way (0.95 ps of setup and 0.72 ps of hold at 60 ps of input
+slew, in a run at that slew alone). Setup tables of inputs without a budget
+(``dsp_rst_n``, ``mac_rst_n`` and, in the func models, ``scan_in``) are left
+as written.
+
 View checks
 ^^^^^^^^^^^
 

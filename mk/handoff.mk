@@ -135,12 +135,15 @@ handoff-lib-func handoff-lib-shift: handoff-lib-%:
 	  $(call handoff_flat,$(c),$(HANDOFF)/tarn_eq.v,$(HANDOFF)/tarn_eq_$(c).spef,$(HANDOFF)/tarn_eq.$*.sdc) \
 	  WORK_SDC=$(HANDOFF_WORK)/lib/model_$(call handoff_lib_tag,$*,$(c)).sdc VIEW=$(patsubst tarn_eq_%,%,$(call handoff_lib_name,$*,$(c))) \
 	  LIB=$(HANDOFF)/$(call handoff_lib_name,$*,$(c)).lib LATENCY=$(HANDOFF_WORK)/lib/latency_$(call handoff_lib_tag,$*,$(c)).txt \
+	  WIRE_GROWTH=$(HANDOFF_WORK)/lib/wire_growth_$(call handoff_lib_tag,$*,$(c)).txt \
 	  $(HANDOFF_LIB_PORTS_$*) \
 	  $(HANDOFF_RUN) $(HANDOFF_PROJECT)/flow/handoff/timing_model.tcl > $(HANDOFF_WORK)/lib/model_$(call handoff_lib_tag,$*,$(c)).log 2>&1 \
 	  || { echo "handoff: $* $(c) model failed: $$(grep -m1 -E '^(Error|\[ERROR)' $(HANDOFF_WORK)/lib/model_$(call handoff_lib_tag,$*,$(c)).log)"; exit 1; }; \
 	  $(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_lib.py --lib $(HANDOFF)/$(call handoff_lib_name,$*,$(c)).lib \
 	    --latency $(HANDOFF_WORK)/lib/latency_$(call handoff_lib_tag,$*,$(c)).txt --library $(call handoff_lib_name,$*,$(c)) \
-	    --mode $* --registers "$(HANDOFF_LIB_REGISTERS_$*)" || exit 1;)
+	    --mode $* --registers "$(HANDOFF_LIB_REGISTERS_$*)" || exit 1; \
+	  $(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_wire_growth.py --lib $(HANDOFF)/$(call handoff_lib_name,$*,$(c)).lib \
+	    --growth $(HANDOFF_WORK)/lib/wire_growth_$(call handoff_lib_tag,$*,$(c)).txt || exit 1;)
 
 handoff-lef:
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/lef
@@ -187,13 +190,21 @@ handoff_probe = SLEW=$(HANDOFF_CHECK_SLEW) LOAD=$(HANDOFF_CHECK_LOAD) INPUT_PORT
 handoff_probe_shift = SLEW=$(HANDOFF_CHECK_SLEW) LOAD=$(HANDOFF_CHECK_LOAD) \
 	  INPUT_PORTS="$(HANDOFF_SHIFT_INPUTS)" OUTPUT_PORTS="$(HANDOFF_SHIFT_OUTPUTS)"
 
+# The models are judged a second time at a slow input edge, where the late
+# delay of a long input wire has grown to its full value.
+HANDOFF_CHECK_SLOW_SLEW ?= 80
+
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECK); status=0; \
 	for check in lib lef sdc; do \
 	  echo "== make handoff-check-$$check"; \
 	  $(MAKE) --no-print-directory -f $(HANDOFF_PROJECT)/mk/handoff.mk handoff-check-$$check || status=1; \
 	done; \
-	tail -q -n1 $(HANDOFF_CHECK)/lib_*.rpt $(HANDOFF_CHECK)/lef.rpt $(HANDOFF_CHECK)/sdc_*.rpt > $(HANDOFF_CHECK)/handoff_check.rpt 2>&1 || status=1; \
+	echo "== make handoff-check-lib at $(HANDOFF_CHECK_SLOW_SLEW) ps"; \
+	$(MAKE) --no-print-directory -f $(HANDOFF_PROJECT)/mk/handoff.mk handoff-check-lib \
+	  HANDOFF_CHECK=$(HANDOFF_CHECK)/slew_$(HANDOFF_CHECK_SLOW_SLEW) HANDOFF_CHECK_SLEW=$(HANDOFF_CHECK_SLOW_SLEW) || status=1; \
+	tail -q -n1 $(HANDOFF_CHECK)/lib_*.rpt $(HANDOFF_CHECK)/slew_$(HANDOFF_CHECK_SLOW_SLEW)/lib_*.rpt \
+	  $(HANDOFF_CHECK)/lef.rpt $(HANDOFF_CHECK)/sdc_*.rpt > $(HANDOFF_CHECK)/handoff_check.rpt 2>&1 || status=1; \
 	cat $(HANDOFF_CHECK)/handoff_check.rpt; \
 	exit $$status
 
@@ -205,7 +216,7 @@ handoff-check:
 # flow/handoff/liberty_check_chains.tcl measures into the lanes.
 # $(1): mode, $(2): corner
 handoff_check_model = $(if $(filter shift,$(1)),$(HANDOFF_CHECK_SHIFT_LIB_$(2)),$(HANDOFF_CHECK_LIB_$(2)))
-handoff_check_label = $(if $(filter shift,$(1)),shift )$(2)
+handoff_check_label = $(if $(filter shift,$(1)),shift )$(2) at $(HANDOFF_CHECK_SLEW) ps
 handoff_check_lib = \
 	  $(call handoff_flat,$(2),$(HANDOFF_LANE_NETLIST) $(HANDOFF_CHECK)/flat_top/top.v,$(HANDOFF_CHECK)/flat_top/top.spef,$(HANDOFF)/tarn_eq.$(1).sdc) \
 	    LEVEL=flat WORK_SDC=$(HANDOFF_CHECK)/flat_$(call handoff_lib_tag,$(1),$(2)).sdc \
@@ -223,8 +234,8 @@ handoff_check_lib = \
 	    --model $(HANDOFF_CHECK)/lib_model_$(call handoff_lib_tag,$(1),$(2)).txt --lib $(call handoff_check_model,$(1),$(2)) \
 	    --corner $(2) --slew $(HANDOFF_CHECK_SLEW) --tolerance $(HANDOFF_LIB_TOLERANCE) --pessimism $(HANDOFF_LIB_PESSIMISM) \
 	    --library $(call handoff_lib_name,$(1),$(2)) \
-	    $(if $(filter shift,$(1)),--label "$(call handoff_check_label,$(1),$(2))" \
-	      --latency $(HANDOFF_CHECK)/lib_chains_$(call handoff_lib_tag,$(1),$(2)).txt --registers "chain ends") \
+	    --label "$(call handoff_check_label,$(1),$(2))" \
+	    $(if $(filter shift,$(1)),--latency $(HANDOFF_CHECK)/lib_chains_$(call handoff_lib_tag,$(1),$(2)).txt --registers "chain ends") \
 	    --out $(HANDOFF_CHECK)/lib_$(call handoff_lib_tag,$(1),$(2)).rpt > /dev/null 2>&1; then \
 	    status=1; \
 	    [ -s $(HANDOFF_CHECK)/lib_$(call handoff_lib_tag,$(1),$(2)).rpt ] \
@@ -292,13 +303,14 @@ handoff-check-sdc:
 
 # Bad inputs, each of which must fail its check with its own reason: the
 # typical model offered as the slow one, the slow shift model with its scan_clk
-# latency to the chain ends written 5 ps late, a signal pin moved to another
+# latency to the chain ends written 5 ps late, the slow model given its input
+# wires' growth a second time, a signal pin moved to another
 # layer in the abstract, the func constraints with the slow dsp_clk latency
 # 30 ps late and with a port pattern that matches nothing, the lane's netlist
 # given twice, and a lane count that the GDS does not hold. HANDOFF_SELFTEST_CASES
 # picks some of them.
 HANDOFF_SELFTEST ?= $(HANDOFF_PROJECT)/build/handoff_selftest
-HANDOFF_SELFTEST_CASES ?= lib_corner lib_shift_latency lef_pin_layer sdc_late sdc_unmatched netlist_twice gds_lanes
+HANDOFF_SELFTEST_CASES ?= lib_corner lib_shift_latency wire_growth_twice lef_pin_layer sdc_late sdc_unmatched netlist_twice gds_lanes
 HANDOFF_SUB_MAKE = $(MAKE) --no-print-directory -f $(HANDOFF_PROJECT)/mk/handoff.mk
 
 handoff-selftest:
@@ -346,6 +358,10 @@ handoff-selftest:
 	expect netlist_twice $(HANDOFF_SELFTEST)/netlist_twice.log "defined in" \
 	  $(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_verilog.py --top $(HANDOFF_LANE_NETLIST) --lane $(HANDOFF_LANE_NETLIST) \
 	  --lef $(HANDOFF_CELL_LEFS) --out $(HANDOFF_SELFTEST)/netlist_twice.v; \
+	cp $(HANDOFF)/tarn_eq_slow.lib $(HANDOFF_SELFTEST)/views/corrected.lib; \
+	expect wire_growth_twice $(HANDOFF_SELFTEST)/wire_growth_twice.log "holds the growth already" \
+	  $(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_wire_growth.py --lib $(HANDOFF_SELFTEST)/views/corrected.lib \
+	  --growth $(HANDOFF_WORK)/lib/wire_growth_SS.txt; \
 	expect gds_lanes $(HANDOFF_SELFTEST)/gds_lanes.rpt "instances of tarn_lane" \
 	  taskset -c $(HANDOFF_CPUS) $(PYTHON_EXE) $(HANDOFF_PROJECT)/scripts/handoff_gds.py --top $(HANDOFF_TOP_GDS) \
 	  --lane $(HANDOFF_LANE_GDS) --lanes 7 --srams $(HANDOFF_SRAMS) --platform $(HANDOFF_PLATFORM) \

@@ -69,3 +69,5 @@ dict for {clock ports} $clocks {
 }
 puts $out done
 close $out
+
+source [file join [file dirname [info script]] input_wire_growth.tcl]
