@@ -78,6 +78,10 @@ function_checks() {
 }
 step_in_background "bench, coverage and mutants at both levels" function_checks
 
+# proofs that no port sees the surviving mutants, and their bad inputs
+step_in_background "mutant proofs at both levels" \
+  taskset -c 12-14 make -s mutant-lane-proofs mutant-lane-proofs-selftest mutant-top-proofs mutant-top-proofs-selftest
+
 # lane partition through global placement, its equivalence and floorplan
 step "floorplan check self-test" make -s floorplan-check-selftest
 step "tarn_lane through global placement" make -s lane-gp-check
