@@ -18,8 +18,8 @@ mutant-top-proofs:
 # $(1): the proof's command line
 define mutant_top_disproof
 	! $(1) > $(word 2,$(1)).log 2>&1
-	grep -q -E 'DONE \(FAIL|unproven \$$equiv cells' $(word 2,$(1)).log
-	@echo "$(notdir $(word 1,$(1))) $(word 3,$(1)): $$(grep -m1 -o -E 'DONE \(FAIL[^)]*\)|[0-9]+ unproven \$$equiv cells' $(word 2,$(1)).log)"
+	grep -q -E 'DONE \(FAIL|ERROR: Found [0-9]+ unproven \$$equiv cells in .equiv_status -assert.' $(word 2,$(1)).log
+	@echo "$(notdir $(word 1,$(1))) $(word 3,$(1)): $$(grep -m1 -o -E 'DONE \(FAIL[^)]*\)|ERROR: Found [0-9]+ unproven \$$equiv cells' $(word 2,$(1)).log)"
 endef
 
 # Each proof is given an input under which its property is false: bit 13 of
