@@ -118,3 +118,21 @@ only. Empty cells were not measured in that run.
      -
      - 0
      - 12,223
+   * - top_closure, wires for every repair
+     - tarn_eq
+     - ECO of flow decafc0 on the release 1.0 layout, each step routed and extracted before the next
+     - +19.6
+     - 0
+     - +5.9 (FF)
+     -
+     - 0
+     - 12,226
+   * - release_1_1
+     - tarn_eq
+     - routed anew in a clean checkout of bd8c988 (RTL ef65888), ``make signoff`` and release runs
+     - +19.6
+     - 0
+     - +5.9 (FF)
+     -
+     - 0
+     - 12,226

@@ -239,3 +239,74 @@ shift-exception-check, gate-check, handoff, handoff-check and (on commit
 be7e82d) power-ratio at 14.88% (SS). The two sign-off runs were not repeated
 in the clone, since their inputs were the same files; ``make signoff`` as one
 call from an empty build folder was not run.
+
+Wires for every repair
+----------------------
+
+In release 1.0 each pass of the ECO ran the clock step, the shift-mode hold
+step and the routing of both, in that order. The hold step read the clock
+step's database with the extraction of the pass before, so the nets that the
+clock step had split carried no wires while hold was repaired. The log of the
+release build shows it on the four lane-gate pads of lanes 1, 3, 5 and 7::
+
+   [WARNING STA-1647] .../base/6_final.spef: net trunk_leaf_net20442 has no pin u_lane_gate1\.u_icg:CLK.
+   [WARNING STA-3366] 4 nets have no parasitics. See report_parasitic_annotation -report_unannotated.
+
+Counted by driver, eight were bare: the four pads' outputs had no wires, and
+the four leaf nets that now end on a pad had only part of theirs. The clock
+step's own func hold repair, which did not trigger in that build, would have
+timed the same nets.
+
+Each pass now routes and extracts the clock step's changes, repairs func
+hold (taken out of the clock step), routes and extracts its changes, and then
+repairs shift hold, which the last routing step joins. Every step that reads
+timing first requires wires on each driver that has a load, and stops with
+FLW-0934 otherwise. Drivers with no load (unused lane outputs and open carry
+outputs, 110 of them) have nothing to extract and are counted in the log.
+``make eco-parasitics-selftest`` gives the hold step the old pairing and
+passes only if it stops on the missing wires::
+
+   selftest eco_parasitics: pass: FLW-0934] parasitics shift hold: no extracted wires on eco_clock_pad22459/Y (eco_clock_pad_net22074), ...
+
+The layout changes, since the shift hold repair now sees the pads' wires and
+the router takes the two kinds of change in separate runs. The figures below
+come from ``make top-final`` with the flow of commit decafc0 on a copy of the
+release 1.0 build, then ``signoff run ... --only slack,electrical``,
+``make flat-timing`` and ``make trunk-report`` on that layout. The release 1.1
+run (run record Release 1.1) rebuilt the same layout from a clean checkout,
+with the same MD5 sums of the final DEF and netlist, and its ``make signoff``
+gave the same sign-off, flat-timing and trunk figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Wires for every repair
+   * - bare drivers with loads at the first pass's hold step
+     - 8
+     - 0
+   * - first pass, shift hold before repair, FF
+     - -15.2 ps
+     - -15.8 ps
+   * - first pass, shift hold repair
+     - 890 buffers, 103 resized
+     - 922 buffers, 118 resized
+   * - second pass, leaves moved by the clock step
+     - 9
+     - 9
+   * - sign-off, func setup (SS) / hold (FF)
+     - +31.0 / +5.8 ps
+     - +31.0 / +5.7 ps
+   * - flat timing, func setup / hold
+     - +24.0 / +7.1 ps
+     - +24.0 / +7.1 ps
+   * - flat timing, shift setup / hold
+     - +313.6 / +14.7 ps
+     - +313.6 / +14.7 ps
+   * - trunk, insertion with 5% OCV
+     - 476.3 to 555.2 ps
+     - 476.3 to 555.8 ps
+   * - trunk, skew / lane clock pins
+     - 27.4 / 8.4 ps
+     - 27.9 / 8.9 ps
