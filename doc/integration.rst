@@ -8,14 +8,16 @@ and eleven ``fakeram_256x128`` SRAMs. Its function is given in the Tarn-EQ
 specification and its ports, packets and registers in the Tarn-EQ interface.
 
 The block and its lane each give SIGNOFF PASS in the sign-off command, in
-both modes at SS, TT and FF. This is release 1.0, cut from commit 7d11c1b:
+both modes at SS, TT and FF. This is release 1.1, cut from commit bd8c988:
 ``make signoff`` from a clean checkout, then the sign-off command's release
-run at both levels, then ``make handoff`` (run record Release 1.0). That
-clean checkout rebuilt the layouts described here byte for byte. The items
-that stay open are listed under Open items. Each figure below is given with
-the run that produced it. Unless stated otherwise, the layout is the one routed from
-the flow of commit c375327 on the RTL of commit ef65888, with the ECO on the
-routed top (run record Top level, closure). The lane inside it is the one
+run at both levels, then ``make handoff`` (run record Release 1.1). It adds
+the shift-mode timing models, corrects the models' setup for slow-edged
+input wires, and routes and extracts each step of the top's ECO before the
+next one times it. The items that stay open are listed under Open items.
+Each figure below is given with the run that produced it. Unless stated
+otherwise, the layout is the one routed from the flow of commit bd8c988 on
+the RTL of commit ef65888, with the ECO on the routed top (run record Top
+level, closure). The lane inside it is the one
 routed from the flow of commit 1e08daa (run record Lane partition,
 sign-off). The figures will change when either layout is replaced.
 
@@ -139,8 +141,8 @@ A budget written as a number loses the credit for the clock path that the
 launching register shares with the reference register, which a timer that
 removes common path pessimism gives the project's constraints. The delivered
 files are therefore stricter on outputs: by up to 23.9 ps in func mode and
-73.9 ps on ``scan_out`` in shift mode at SS, on the layout of the views
-check. Inputs and every clock's worst slack agree.
+60.8 ps on ``scan_out`` in shift mode at SS, in the views check of the
+release 1.1 run. Inputs and every clock's worst slack agree.
 
 The timing models carry the 5% OCV derates in their setup and hold checks,
 and nominal delays in their other arcs, so the parent's own cell derates
@@ -151,27 +153,31 @@ from ln 2 times its Elmore delay for a step to the full Elmore delay for a
 slow edge. The layout tool's model writer keeps the step value at every slew
 of its setup tables, which left the uncorrected models optimistic in setup by
 up to 2.54 ps at ``smp_data[219]`` (about 970 ohm and 13.4 fF of wire to its
-first cell) in func mode and 6.44 ps at ``scan_in[94]`` in shift mode, at
-input slews of 80 ps and more. Each model session therefore measures this
+first cell) in func mode and 6.49 ps at ``scan_in[94]`` in shift mode, at
+input slews of 80 ps and more (the largest corrections of the release 1.1
+models). Each model session therefore measures this
 growth, with the constraints' derates, at the data slews of every budgeted
 input's setup tables, and ``scripts/handoff_wire_growth.py`` adds it to that
 input's rise and fall setup tables. Hold tables stay as written, because the
 early delay of a wire takes the step value in flat timing as in the model.
 Between the tables' index points the linear interpolation still leaves up to
-about 1 ps either way (0.95 ps of setup and 0.72 ps of hold at 60 ps of input
-slew, in a run at that slew alone). Setup tables of inputs without a budget
+about 1 ps either way: at 60 ps of input slew, which lies between two index
+points, the models' setup slack is up to 0.95 ps above flat timing and their
+hold slack up to 0.68 ps below it (``make -f mk/handoff.mk handoff-check-lib
+HANDOFF_CHECK_SLEW=60`` on the release 1.1 layout, all six models passing). Setup tables of inputs without a budget
 (``dsp_rst_n``, ``mac_rst_n`` and, in the func models, ``scan_in``) are left
 as written.
 
 View checks
 ^^^^^^^^^^^
 
-``make handoff`` checks each view against the layout it came from:
+``make handoff-check`` checks each view against the layout it came from:
 
 * Each corner's func model against flat timing of the layout at that corner
   in func mode, at the ``smp_*`` and ``s_axis_*`` inputs, at the ``sym_*`` and
   ``m_axis_*`` outputs, and in the clock latencies to the port registers, at
-  20 ps input slew and 5 fF load.
+  20 ps input slew and 5 fF load, and again at 80 ps input slew, where the
+  late delay of a long input wire has grown to its full value.
 * Each corner's shift model the same way in shift mode, at the ``scan_in`` and
   ``scan_en`` inputs, at the ``scan_out`` outputs, and in the ``scan_clk``
   latency to the 192 chain ends, which flat timing traces into the lanes.
@@ -191,80 +197,78 @@ earlier), so those arcs may be up to 25 ps pessimistic, under 3% of the
 .. list-table::
    :header-rows: 1
 
-   * - Func model minus flat timing (ps)
+   * - Func model minus flat timing (ps), input slew 20 / 80 ps
      - SS
      - TT
      - FF
      - Allowed
    * - setup
-     - +0.01 to +1.86
-     - +0.01 to +1.86
-     - +0.01 to +1.86
+     - -0.01 to +0.01 / -0.01 to +0.01
+     - -0.01 to +0.01 / -0.01 to +0.01
+     - -0.01 to +0.01 / -0.01 to +0.01
      - -2 to +2
    * - hold
-     - -0.01 to +0.01
-     - -0.01 to +0.01
-     - -0.01 to +0.01
+     - -0.01 to +0.01 / -0.01 to +0.01
+     - -0.01 to +0.01 / -0.01 to +0.01
+     - -0.01 to +0.01 / -0.01 to +0.01
      - -2 to +2
    * - latest clock-to-output
-     - -0.77 to +17.10
-     - -0.42 to +9.96
-     - -0.23 to +7.90
+     - -0.77 to +17.10 / -0.76 to +17.18
+     - -0.43 to +9.96 / -0.09 to +10.33
+     - -0.23 to +7.89 / -0.23 to +7.90
      - -2 to +25
    * - earliest clock-to-output
-     - -20.15 to -0.06
-     - -13.94 to 0.00
-     - -10.58 to 0.00
+     - -20.15 to -0.06 / -20.09 to -0.02
+     - -13.94 to 0.00 / -13.94 to 0.00
+     - -10.58 to 0.00 / -10.58 to 0.00
      - -25 to +2
    * - clock latencies
-     - 0.00
-     - 0.00
-     - 0.00
+     - 0.00 / 0.00
+     - 0.00 / 0.00
+     - 0.00 / 0.00
      - -2 to +2
-
-Source: ``make handoff-check`` on the final layout of the RTL of commit
-ef65888 and the flow of commit c375327, over 294 budgeted ports. The largest
-setup difference, 1.86 ps on the optimistic side at ``smp_data[219]`` at
-every corner, is not explained.
 
 .. list-table::
    :header-rows: 1
 
-   * - Shift model minus flat timing (ps)
+   * - Shift model minus flat timing (ps), input slew 20 / 80 ps
      - SS
      - TT
      - FF
      - Allowed
    * - setup
-     - +0.01 to +1.98
-     - +0.01 to +1.98
-     - +0.01 to +1.97
+     - -0.01 to +0.01 / -0.01 to +0.01
+     - -0.01 to +0.01 / -0.01 to +0.01
+     - 0.00 to 0.00 / -0.01 to +0.01
      - -2 to +2
    * - hold
-     - -0.01 to +0.01
-     - -0.01 to +0.01
-     - -0.01 to +0.01
+     - 0.00 to 0.00 / -0.01 to 0.00
+     - -0.01 to +0.01 / 0.00 to +0.01
+     - -0.01 to +0.01 / -0.01 to +0.01
      - -2 to +2
    * - latest clock-to-output
-     - -0.84 to +0.82
-     - -0.58 to +0.56
-     - -0.23 to +0.57
+     - -0.84 to +0.83 / -0.90 to +0.77
+     - -0.58 to +0.48 / -0.17 to +0.89
+     - -0.23 to +0.57 / -0.23 to +0.57
      - -2 to +25
    * - earliest clock-to-output
-     - -1.01 to -0.06
-     - -1.04 to -0.37
-     - -0.54 to 0.00
+     - -1.33 to -0.06 / -1.02 to -0.12
+     - -1.03 to -0.37 / -0.66 to 0.00
+     - -0.64 to 0.00 / -0.54 to 0.00
      - -25 to +2
    * - ``scan_clk`` latency
-     - 0.00
-     - 0.00
-     - 0.00
+     - 0.00 / 0.00
+     - 0.00 / 0.00
+     - 0.00 / 0.00
      - -2 to +2
 
-Source: ``make handoff-check`` on the same layout, over the 96 ``scan_in``
-ports and ``scan_en`` (setup and hold) and the 96 ``scan_out`` ports. The
-largest setup difference, 1.98 ps on the optimistic side at ``scan_in[61]``
-(SS and TT), lies 0.02 ps inside the tolerance.
+Source: ``make handoff-check`` in the release 1.1 run of ``make signoff``
+(commit bd8c988), over 294 budgeted func ports, and over the 96 ``scan_in``
+ports and ``scan_en`` (setup and hold) and the 96 ``scan_out`` ports in shift
+mode. Before the input wires' growth was added to the setup tables, the same
+check gave up to +1.86 ps of setup at ``smp_data[219]`` and +1.98 ps at
+``scan_in[61]`` at 20 ps, and the uncorrected slow func model failed at 80 ps
+by +2.51 ps at ``smp_data[219]``.
 
 Clocks
 ------
@@ -320,22 +324,22 @@ The mean arrivals measured at the port registers are:
      - Largest offset from the mean (SS)
    * - ``dsp_clk``
      - 496
-     - 505.7 / 379.0 / 309.5 ps
-     - 13.2 ps late (``u_front.port_data[148]``, 518.9 ps)
+     - 505.8 / 379.2 / 309.6 ps
+     - 14.3 ps late (``u_front.port_data[148]``, 520.1 ps)
    * - ``mac_clk``
      - 200
-     - 210.9 / 150.2 / 116.8 ps
+     - 210.8 / 150.2 / 116.8 ps
      - 3.2 ps late
    * - ``scan_clk``, shift mode
      - 96
-     - 544.5 / 401.0 / 322.3 ps
-     - 158.3 ps early (``u_axis_tx.report[6]``, 386.2 ps)
+     - 544.6 / 401.1 / 322.5 ps
+     - 158.4 ps early (``u_axis_tx.report[6]``, 386.1 ps)
 
-Source: the clocks check of the top's sign-off run (run record Top level,
-closure). The whole trunk, measured by ``make trunk-report`` on the same
+Source: the clocks check of the top's sign-off run in the release 1.1 run of
+``make signoff``. The whole trunk, measured by ``make trunk-report`` on the same
 layout with every lane register's arrival from flat timing, spans 501.4 to
-528.8 ps nominal, 476.3 to 555.2 ps with 5% OCV, inside the window, with a
-skew of 27.4 ps and the eight lane clock pins within 8.4 ps.
+529.3 ps nominal, 476.3 to 555.8 ps with 5% OCV, inside the window, with a
+skew of 27.9 ps and the eight lane clock pins within 8.9 ps.
 
 Neighbours
 ^^^^^^^^^^
@@ -489,7 +493,7 @@ pin within 4 um. The pin placer sets the bits of a bus in no particular order
 inside these runs, so the parent connects each bit from the LEF.
 
 The table below is generated by ``scripts/pin_map.py`` from
-``build/tarn_eq/tarn_eq.final.def`` (RTL of commit ef65888, flow of commit c375327). Positions are
+``build/tarn_eq/tarn_eq.final.def`` (RTL of commit ef65888, flow of commit c375327; the later ECO moves no pin). Positions are
 pin centres in um from the lower left corner of the die. A run is a group of
 pins with no gap wider than 6 um, and the count of its pins follows it.
 
@@ -811,48 +815,49 @@ from the sign-off's clocks check over 96 port registers, not these 192.
      - TT
      - FF
    * - ``scan_clk`` latency to the chain ends, rising edge
-     - 326.2 to 504.7
-     - 232.0 to 381.9
-     - 178.9 to 312.1
+     - 326.2 to 504.6
+     - 232.0 to 381.8
+     - 178.9 to 312.0
    * - ``scan_clk`` latency to the chain ends, falling edge
-     - 308.9 to 534.8
-     - 226.9 to 395.5
+     - 308.9 to 534.6
+     - 226.9 to 395.8
      - 177.2 to 322.0
    * - ``scan_in`` setup, 84 chains on the rising edge
-     - -269.6 to +151.4
-     - -203.2 to +93.6
-     - -173.2 to +64.8
+     - -267.2 to +153.0
+     - -202.0 to +95.2
+     - -171.5 to +66.4
    * - ``scan_in`` hold, 84 chains on the rising edge
-     - -42.7 to +397.2
-     - -17.8 to +292.3
-     - -4.6 to +238.0
+     - -42.6 to +396.6
+     - -17.8 to +291.8
+     - -4.6 to +237.6
    * - ``scan_in`` setup, 12 chains on the falling edge
-     - -406.0 to -78.4
-     - -293.7 to -73.4
-     - -235.4 to -71.2
+     - -404.2 to -80.0
+     - -291.9 to -74.0
+     - -233.5 to -72.2
    * - ``scan_in`` hold, 12 chains on the falling edge
-     - +207.2 to +500.2
-     - +163.6 to +365.5
-     - +142.9 to +293.2
+     - +209.3 to +500.5
+     - +165.1 to +365.6
+     - +144.9 to +293.4
    * - ``scan_en`` setup
-     - +312.0 to +328.3
-     - +215.4 to +221.1
-     - +158.6 to +160.5
+     - +312.3 to +328.6
+     - +215.6 to +221.3
+     - +158.8 to +160.8
    * - ``scan_en`` hold
-     - +208.9 to +213.4
-     - +162.7 to +166.5
-     - +137.3 to +141.7
+     - +208.9 to +213.3
+     - +162.7 to +166.4
+     - +137.4 to +141.8
    * - ``scan_clk`` to ``scan_out``, earliest to latest
-     - 556.0 to 974.5
-     - 391.0 to 668.7
-     - 297.7 to 510.5
+     - 555.7 to 925.7
+     - 390.8 to 658.4
+     - 297.5 to 510.3
    * - minimum period of ``scan_clk``
      - 1,290.5
      - 882.7
      - 669.1
 
-Source: the models of ``make handoff-lib-shift`` on the final layout of the
-RTL of commit ef65888 and the flow of commit c375327, read from their tables;
+Source: the shift models of the release 1.1 run of ``make signoff`` (commit
+bd8c988), read from their tables at 20 ps and 5 fF, setup with the input
+wires' growth added;
 each range runs over the ports and both data edges. ``make handoff-check``
 finds them within its tolerances of flat timing in shift mode (View checks).
 
@@ -920,7 +925,7 @@ Some results rest on models or samples, not on full analysis:
   early and late (0.90 and 1.10) at each corner and in both modes, in place
   of the 5% OCV that the rest of the block takes.
 * DRC in the sign-off command runs on a sample of windows, 200 of the die's
-  1,000, with no violation in them. A further 252,729 markers lie in 17 rules
+  1,000, with no violation in them. A further 252,764 markers lie in 17 rules
   that the kit's stock blocks break too, and are not judged.
 * The idle-power ratio counts the standard cells only, and the SRAMs are
   left apart. Its activity comes from simulation without delays, so glitch
@@ -944,7 +949,7 @@ Nothing stands in the sign-off's pending list. These items stay open:
      - Figure
      - Source
    * - Lane clock pins
-     - within 8.4 ps, against the plan's 5 ps (limit 20 ps)
+     - within 8.9 ps, against the plan's 5 ps (limit 20 ps)
      - ``make trunk-report``
    * - Static drop on VSS
      - 1.95% against 2%, worst near the die's lower left corner
@@ -954,18 +959,19 @@ Nothing stands in the sign-off's pending list. These items stay open:
      - ``make power-ratio``
    * - Delivered constraints
      - stricter than the sign-off ones on outputs by the common clock path
-       credit, up to 23.9 ps in func mode and 73.9 ps on ``scan_out``
+       credit, up to 23.9 ps in func mode and 60.8 ps on ``scan_out``
      - ``make handoff-check``
    * - Timing models
-     - func mode only, no ``scan_clk`` arcs; ``smp_data[219]`` setup 1.86 ps
-       optimistic at every corner
-     - ``make handoff-check``
+     - between the tables' index points up to about 1 ps from flat timing
+       (0.95 ps of setup and 0.68 ps of hold at 60 ps of input slew); setup of
+       inputs without a budget as the model writer gives it
+     - ``make handoff-check``, and its model check at 60 ps
    * - SRAM layout
      - the platform ships none, so the merged GDS has empty SRAM cells
      - ``make handoff``
 
 Func-mode setup and hold pass at all three corners in the top's sign-off run
-(setup +31.0 ps at SS, hold +5.8 ps at FF), shift mode too (setup +320.9 ps,
+(setup +31.0 ps at SS, hold +5.7 ps at FF), shift mode too (setup +320.9 ps,
 hold +15.3 ps at FF), and flat timing of the whole block gives setup +24.0 ps
 at SS and hold +7.1 ps at FF in func mode, and +313.6 and +14.7 ps in shift
 mode.

@@ -82,7 +82,7 @@ and a drain of 3 edges. ``make mutant-top-proofs-selftest`` now passes a bad
 input only where its proof ends on a counterexample or on unproven
 equivalences, not on an error or a time-out, and printed::
 
-   mutant_top_lane_sum.sh 13: 13 unproven $equiv cells
+   mutant_top_lane_sum.sh 13: ERROR: Found 13 unproven $equiv cells
    mutant_top_mac_valid.sh always: DONE (FAIL, rc=2)
    mutant_top_head_onu.sh always: DONE (FAIL, rc=2)
    mutant_top_back_valid.sh 2: DONE (FAIL, rc=2)

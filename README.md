@@ -10,15 +10,19 @@ trunk.
 
 ![Routed top level](runs/tarn_eq_final.png)
 
-**Status: release 1.0, signed off at both levels.** The release run
-(`runs/release.rst`) was made on commit 7d11c1b (RTL of commit ef65888, flow
-of commit c375327): `make signoff` as one call from a clean checkout with an
-empty build folder (2 h 34 min, every stage rebuilt, the top's ECO included),
-then `signoff run --release` at `tarn_lane` and at `tarn_eq`, then
-`make handoff`. The lane and the top each give SIGNOFF PASS in both modes
-(func and shift) at SS, TT and FF, in `make signoff` and in the release run,
-and every own check of `make signoff` passes. `signoff/pending` is empty. The
-figures below come from that run unless the source says otherwise.
+**Status: release 1.1, signed off at both levels.** The release run
+(`runs/release_1_1.rst`) was made on commit bd8c988 (RTL of commit ef65888):
+`make signoff` as one call from a clean checkout with an empty build folder
+(1 h 38 min, every stage rebuilt, the top's ECO included), then
+`signoff run --release` at `tarn_lane` and at `tarn_eq`, then `make handoff`
+and `make handoff-check`. The lane and the top each give SIGNOFF PASS in both
+modes (func and shift) at SS, TT and FF, in `make signoff` and in the release
+run, and every own check of `make signoff` passes. `signoff/pending` is
+empty. Release 1.1 adds shift-mode timing models, corrects the models' setup
+for slow-edged input wires, routes and extracts each step of the top's ECO
+before the next one times it, and decides every surviving mutant of both
+levels by a proof or names what is still argued. The figures below come from
+that run unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -26,8 +30,8 @@ figures below come from that run unless the source says otherwise.
 | Update loop | at most 128 cycles | 110 | bench, RTL |
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
-| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks, in `make signoff` and in the release run: setup +39.1 ps (SS), hold +14.5 ps (FF) | runs/release.rst |
-| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 30 checks, in `make signoff` and in the release run: func setup +31.0 ps (SS), hold +5.8 ps (FF); shift setup +320.9 ps, hold +15.3 ps | runs/release.rst |
+| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks, in `make signoff` and in the release run: setup +39.1 ps (SS), hold +14.5 ps (FF) | runs/release_1_1.rst |
+| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 30 checks, in `make signoff` and in the release run: func setup +31.0 ps (SS), hold +5.7 ps (FF); shift setup +320.9 ps, hold +15.3 ps | runs/release_1_1.rst |
 | Flat timing, both modes | setup and hold met | func: setup +24.0 ps, hold +7.1 ps; shift: setup +313.6 ps, hold +14.7 ps | make flat-timing |
 | Synthesized cells, buffers and ties aside | lane at most 32,000, top at most 126,000 | lane 16,080, top 62,722 | sign-off size checks |
 | Die area | lane at most 4,512 um2, top at most 98,310 um2 | lane 4,510.6 um2 (96.0 x 47.0 um), top 98,308.7 um2 (396.63 x 247.86 um, 1.600:1) | sign-off goals |
@@ -37,11 +41,11 @@ figures below come from that run unless the source says otherwise.
 | SLVT share | at most 32% | 0% at both levels and in all | make cell-figures |
 | Scan chain length | at most 500 flops | lane 345, top 354 | make scan-shift-final |
 | Scan shift through every chain of the final netlists | every bit | 96 of 96 top chains, 6 of 6 lane chains | make scan-shift-final |
-| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 476.3 to 555.2 ps (501.4 to 528.8 ps nominal) | make trunk-report |
-| Skew across dsp_clk | at most 100 ps | 27.4 ps | make trunk-report |
+| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 476.3 to 555.8 ps (501.4 to 529.3 ps nominal) | make trunk-report |
+| Skew across dsp_clk | at most 100 ps | 27.9 ps | make trunk-report |
 | Skew inside a partition | at most 80 ps | 3.9 to 4.0 ps in each lane | make trunk-report |
-| Partition clock pins | within 20 ps (plan 5 ps) | 8.4 ps | make trunk-report |
-| Idle power ratio, standard cells | at most 15% at SS | SS 14.88% (17.31 of 116.36 mW); TT 13.77% (19.93 of 144.74 mW) | make power-ratio |
+| Partition clock pins | within 20 ps (plan 5 ps) | 8.9 ps | make trunk-report |
+| Idle power ratio, standard cells | at most 15% at SS | SS 14.88% (17.31 of 116.36 mW); TT 13.77% (19.94 of 144.74 mW) | make power-ratio |
 | Power on the workload, TT | | top 169.29 mW, lane 11.28 mW | sign-off power checks |
 | Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 1.27%, VSS 1.95% | sign-off ir checks |
 | Control outputs after reset | none unknown | none unknown | make reset-x |
@@ -49,14 +53,14 @@ figures below come from that run unless the source says otherwise.
 | Testbench | all runs pass | 12 of 12 | sign-off bench check |
 | Coverage, top | 90% lines and branches | 100% lines, 98.6% branches | sign-off coverage check |
 | Coverage, lane | 90% lines and branches | 100% lines, 100% branches | sign-off coverage check |
-| Mutants, top | 85% of 30, 70% of 20 control | 26 of 30, 17 of 20 | sign-off mutants check |
-| Mutants, lane | 85% of 30, 70% of 20 control | 30 of 30, 15 of 20 | sign-off mutants check |
+| Mutants, top | 85% of 30, 70% of 20 control | caught of drawn: 26 of 30, 17 of 20 (one more set aside); no port sees the 7 survivors by proofs of their modules, with the steps to the ports argued | sign-off mutants check; make mutant-top-proofs |
+| Mutants, lane | 85% of 30, 70% of 20 control | caught of drawn: 30 of 30, 15 of 20; no port of the top sees the 5 survivors (proved) | sign-off mutants check; make mutant-lane-proofs |
 | DRC | no violation | 0 in 200 of 1000 windows at the top; 0 at the lane | sign-off drc checks |
-| Hand-off views and their checks | every view, every check | 6 kinds of view; model, LEF and SDC checks pass | make handoff handoff-check |
+| Hand-off views and their checks | every view, every check | 6 kinds of view, models of both modes; model checks at 20 and 80 ps, LEF and SDC checks pass | make handoff handoff-check |
 
 Cell counts: the lane has 16,080 cells at synthesis and 17,485 logic cells
-routed; the top 62,722 of its own at synthesis and 79,470 routed; the design
-holds 219,350 logic cells in all, near the planned 228,000. Taps per filter
+routed; the top 62,722 of its own at synthesis and 79,502 routed; the design
+holds 219,382 logic cells in all, near the planned 228,000. Taps per filter
 stay at 3, the planned and largest accepted value.
 
 The three exit criteria stand as follows.
@@ -64,28 +68,34 @@ The three exit criteria stand as follows.
 | Exit criterion | State |
 |---|---|
 | Partition and top sign off in both modes | met: SIGNOFF PASS at `tarn_lane` and `tarn_eq`, func and shift, SS/TT/FF |
-| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 476.3 to 555.2 ps with OCV against 470 to 560 ps, pins within 8.4 ps, lanes 4.0 ps inside |
+| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 476.3 to 555.8 ps with OCV against 470 to 560 ps, pins within 8.9 ps, lanes 4.0 ps inside |
 | The idle-power ratio is measured from the testbench's idle and sustained runs | met: 14.88% at SS, 13.77% at TT, against 15% |
 
-Release 1.0 was cut from commit 7d11c1b as the release procedure asks: in a
-clean checkout with an empty build folder, `make signoff` (exit 0, 2 h 34
+Release 1.1 was cut from commit bd8c988 as the release procedure asks: in a
+clean checkout with an empty build folder, `make signoff` (exit 0, 1 h 38
 min), then `signoff run signoff/tarn_lane.toml --release` and
 `signoff run signoff/tarn_eq.toml --release` (SIGNOFF PASS, 28 and 30
 checks, every recorded figure in agreement: 23 of 23 and 24 of 24), then
-`make handoff` (all six kinds of view). The lane's release run started once
+`make handoff` and `make handoff-check`. The lane's release run started once
 `make signoff` had finished the lane, and ran beside the top's layout stages
 and the start of the top's sign-off; the top's started after `make signoff`
-had ended. `runs/release.rst` gives the commands, times and verdict lines.
+had ended. `runs/release_1_1.rst` gives the commands, times and verdict
+lines, and `runs/release.rst` those of release 1.0.
 
 Open and weak, none of them a sign-off item (the integration notes list each
-with its figure): the lane clock pins stand 8.4 ps apart against the plan's
+with its figure): the lane clock pins stand 8.9 ps apart against the plan's
 5 ps; the idle-power ratio passes at SS by 0.12 points, and the top's static
-drop on VSS by 0.05 points (1.95% against 2%); the hand-off constraints are stricter than the sign-off ones on
-outputs, by the common clock path credit they cannot carry; the gate check
-does not count in the sign-off command, which still leaves mutants 14 and 103
-(regional gates held open) as survivors; the timing models hold func mode
-only, and `smp_data[219]`'s setup in them is 1.86 ps optimistic; the platform
-has no SRAM layout, so the merged GDS holds empty SRAM cells.
+drop on VSS by 0.05 points (1.95% against 2%); the hand-off constraints are
+stricter than the sign-off ones on outputs, by the common clock path credit
+they cannot carry; between their tables' index points the timing models can
+still differ from flat timing by up to about 1 ps; the platform has no SRAM
+layout, so the merged GDS holds empty SRAM cells. Of the top's seven
+surviving mutants, the proofs cover the module each one lives in, and the
+steps from there to the ports (for mutants 5, 14, 95, 103 and 107) rest on
+reasoning written in the verification plan; the sign-off command counts
+neither those proofs nor the gate check. The lanes' `upd_valid` output and
+the flags of lanes 1 to 7 reach no output of the top (verification plan,
+Findings).
 
 Specified but not built: the 2-tap variant of the lane's filters. Everything
 above is for 3 taps, the planned and largest accepted value.
@@ -153,14 +163,15 @@ its corners and how the parent reads it.
 The project needs the `signoff` command, which is the sign-off of this
 design: only its SIGNOFF PASS signs a level off. It also needs
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Verilator, Yosys
-and Python 3 with NumPy. The synthesis, place-and-route, simulation and
+with SBY and Z3, and Python 3 with NumPy. The synthesis, place-and-route, simulation and
 equivalence tools and the steps they run are listed in `tools/README.rst`.
 
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make ci`: the model's cases,
 the four-state reset simulation, the testbench with coverage and mutants at
-both levels, the lane through global placement with its stage checks, its
+both levels, the proofs that no port sees the mutants that the bench leaves
+(with their self-tests), the lane through global placement with its stage checks, its
 equivalence and floorplan checks, the early sign-off of both levels, the top
 through placement with its exception checks, the self-tests of the content
 stamps and the gate check with the gate check itself, and the scan shift and
@@ -173,6 +184,8 @@ scan clock checks of both placed levels.
 | `make lane-place`, `make top-place` | synthesis, floorplan and placement of a level |
 | `make lane-views-final`, `make top-final` | a level routed to GDS, the lane's views, and the top's ECO |
 | `make handoff` | the hand-off views of `tarn_eq` |
+| `make mutant-top-proofs`, `make mutant-lane-proofs` | proofs that no port sees the surviving mutants of each level's draw |
+| `make eco-parasitics-selftest` | the ECO's hold step given a database with unextracted nets, which it must refuse |
 | `make ci` | the CI checks |
 | `make signoff` | both levels rebuilt to GDS and signed off, and the own checks |
 
