@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from mutant_top_port_controller import controller  # noqa: E402
 
 # schedule of tarn_rls, in steps after the capture cycle
 N = 6
@@ -156,127 +160,12 @@ def gated_engine(project):
 
 # commit protocol, on the controller and the engine's gate
 
-def top_logic(project):
-    top = open(f"{project}/rtl/tarn_eq.sv").read()
-    blocks = []
-    for first, last in (("  always_ff @(posedge dsp_root) begin\n    dsp_rst_stage", "  end\n"),
-                        ("  logic [3:0] hold_count;", "wire hold_open = ~dsp_sync_n | (hold_count != 4'd8);\n"),
-                        ("  always_ff @(posedge dsp_root) begin\n    lane_enable", "  end\n")):
-        start = top.index(once(top, first, "tarn_eq.sv"))
-        blocks.append(top[start:top.index(last, start) + len(last)].replace("dsp_root", "clk"))
-    logic = "\n".join(blocks)
-    if "engine_enable <= engine_gate_next | hold_open;" not in logic:
-        fail("the engine's enable flop has changed")
-    for gate in (".enable      (engine_enable),\n    .test_enable (scan_en),\n    .gclk        (engine_clk)",
-                 ".clk         (engine_clk),", ".taps_clk     (engine_clk),",
-                 ".rst_n       (engine_rst_n),", ".load_update  (engine_commit),"):
-        once(top, gate, "tarn_eq.sv")
-    return logic
-
-
 def protocol(project, capture_phase):
     ctrl = open(f"{project}/rtl/tarn_ctrl.sv").read()
     if capture_phase is not None:
         phase = "  localparam int CAPTURE_PHASE = 20;\n"
         ctrl = ctrl.replace(once(ctrl, phase, "tarn_ctrl.sv"), f"  localparam int CAPTURE_PHASE = {capture_phase};\n")
-    wrapper = f"""module port_engine_protocol (
-  input wire              clk,
-  input wire              dsp_sync_n,
-  input wire              dsp_queue_sync_n,
-  input wire              scan_en,
-  input wire              smp_valid,
-  input wire              smp_burst_start,
-  input wire              smp_burst_end,
-  input wire              port_end,
-  input wire              desc_empty,
-  input wire  [55:0]      desc_data,
-  input wire              config_empty,
-  input wire  [25:0]      config_data,
-  input wire              align_empty,
-  input wire  [31:0]      align_data,
-  input wire              report_ready,
-  input wire              report_full,
-  input wire  [15:0]      read_count,
-  input wire  [8*84-1:0]  win_data,
-  input wire  [8*48-1:0]  lane_error,
-  input wire  [1007:0]    context_p,
-  input wire  [383:0]     context_taps
-);
-
-  // dsp_sync_n and the controller's inputs are free, which covers every value
-  // that the synchronizer and the rest of tarn_eq can drive
-  logic       dsp_rst_stage;
-  logic       core_rst_n;
-  logic       engine_rst_n;
-  logic [7:0] lane_rst_n;
-  logic       dsp_queue_rst_stage;
-  logic       dsp_queue_rst_n;
-  wire        lane_gate_next;
-  wire        engine_gate_next;
-  wire        sram_gate_next;
-  logic [7:0] lane_enable;
-  logic       engine_enable;
-  logic       sram_enable;
-
-{top_logic(project)}
-  wire          engine_load;
-  wire          engine_capture;
-  wire [83:0]   engine_window;
-  wire          engine_error_valid;
-  wire [47:0]   engine_error;
-  wire          engine_commit;
-  wire          engine_abort;
-  wire [15:0]   lambda;
-  wire [17:0]   lambda_inv;
-
-  tarn_ctrl u_ctrl (
-    .clk                (clk),
-    .rst_n              (core_rst_n),
-    .smp_valid          (smp_valid),
-    .smp_burst_start    (smp_burst_start),
-    .smp_burst_end      (smp_burst_end),
-    .port_end           (port_end),
-    .word_in_burst      (),
-    .word_first         (),
-    .word_last          (),
-    .word_preamble      (),
-    .lane_gate_next     (lane_gate_next),
-    .engine_gate_next   (engine_gate_next),
-    .sram_gate_next     (sram_gate_next),
-    .desc_empty         (desc_empty),
-    .desc_data          (desc_data),
-    .desc_read          (),
-    .config_empty       (config_empty),
-    .config_data        (config_data),
-    .config_read        (),
-    .align_empty        (align_empty),
-    .align_data         (align_data),
-    .align_read         (),
-    .report_ready       (report_ready),
-    .report_full        (report_full),
-    .report_write       (),
-    .report_data        (),
-    .sram_access        (),
-    .sram_write         (),
-    .sram_address       (),
-    .store_count        (),
-    .context_capture    (),
-    .context_use_stored (),
-    .read_count         (read_count),
-    .delta              (),
-    .win_data           (win_data),
-    .lane_error         (lane_error),
-    .engine_load        (engine_load),
-    .engine_capture     (engine_capture),
-    .engine_window      (engine_window),
-    .engine_error_valid (engine_error_valid),
-    .engine_error       (engine_error),
-    .engine_commit      (engine_commit),
-    .engine_abort       (engine_abort),
-    .lambda             (lambda),
-    .lambda_inv         (lambda_inv)
-  );
-
+    wrapper = f"""{controller(project, "port_engine_protocol")}
   // The latch of the ICG is open while the root clock is low, so the edge that
   // ends a cycle reaches engine_clk exactly when engine_enable | scan_en was
   // high in that cycle. Each engine flop is therefore a root clock flop with
