@@ -108,6 +108,11 @@ step "regional gate enables" make -s gate-check gate-check-selftest
 step "scan shift" make -s scan-shift scan-shift-selftest
 step "scan clocks in shift" make -s scan-clock-check scan-clock-check-selftest
 
+# proofs that no port of the top sees its surviving mutants, and their bad
+# inputs, once the layout steps have left cores 4 to 11
+step "mutant proofs at the top's ports" \
+  taskset -c 4-11 make -s -k -j4 mutant-port-proofs mutant-port-proofs-selftest
+
 collect
 
 if ((failed)); then
