@@ -208,182 +208,145 @@ Survivors of the top's draw
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The release draw of the top left seven survivors. None of them changes a port
-under the stimulus that the specification allows, so each is decided by a
-proof, by the gate check or by the reasoning given here, and no bench run was
-added for them.
+under the stimulus that the specification allows, so no bench case was added
+for them. Each is decided by a proof at the ports of ``tarn_eq``
+(``make mutant-port-proofs``), mutant 24 by an equivalence proof of the lane.
+The gate check also catches mutants 14 and 103.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Verdict
-     - Decided by
+     - Proof
+     - Region
    * - 5: head ONU register (``u_ctrl.u_desc.head_onu``) loses its reset
      - no port sees it
-     - ``make mutant-top-proofs``, unbounded proof on ``tarn_ctrl``, with the
-       path from the SRAM read to the context register read from the RTL
+     - ``mutant_top_port_context.sh head_onu``
+     - ``tarn_ctrl``, ``tarn_context`` with its SRAMs, the SRAM gate and its
+       enable flop
    * - 14: ``engine_enable`` stuck at 1
-     - caught by the gate check, no port sees it
-     - ``make gate-check`` on an edited copy, every run fails in cycle 51;
-       ``make mutant-top-proofs``, four proofs on ``tarn_ctrl``,
-       ``tarn_rls`` and the reciprocal, with their composition argued
+     - no port sees it; caught by the gate check
+     - ``mutant_top_port_gate.sh``
+     - ``tarn_rls`` and the broadcast's tap words, beside one copy of
+       ``tarn_ctrl``, the reset pipeline, the hold counter and the enable
+       flops
    * - 17: symbol valid register of ``u_back`` loses its reset
-     - no port sees it with a reset of 16 cycles or more
-     - ``make mutant-top-proofs``, unbounded proof on ``tarn_back`` under two
-       assumptions
+     - no port sees it with every reset of 16 cycles or more
+     - ``mutant_top_port_back.sh``
+     - ``tarn_back``, inside the whole of ``tarn_eq``
    * - 24: bit 2 of lane 5's pair sum (``g_component[1].acc``) stuck at 1
      - equivalent
-     - ``make mutant-top-proofs``, unbounded proof
+     - ``mutant_top_lane_sum.sh``
+     - ``tarn_lane``
    * - 95: ``result_valid`` of MAC 1 stuck at 1
-     - no port sees it outside the engine's reset
-     - ``make mutant-top-proofs``, unbounded proof of the invariant, with the
-       reset window argued
+     - no port sees it
+     - ``mutant_top_port_engine.sh valid``
+     - ``tarn_rls`` and the broadcast's tap words
    * - 103: ``pin_start | start`` stuck at 1 in the SRAM gate's next enable
-     - caught by the gate check, no port sees it
-     - ``make gate-check`` on an edited copy, every run fails in cycle 51;
-       ``make mutant-top-proofs``, unbounded proof of the gate's timing on
-       ``tarn_ctrl``, with the SRAM model read
+     - no port sees it; caught by the gate check
+     - ``mutant_top_port_context.sh sram_gate``
+     - as for mutant 5
    * - 107: ``capture`` stuck at 1 in the engine's ``busy_next``
      - no port sees it
-     - ``make mutant-top-proofs``, unbounded proof of the sequencer on
-       ``tarn_rls``, with the working registers argued
+     - ``mutant_top_port_engine.sh busy``
+     - as for mutant 95
 
-``make mutant-top-proofs`` runs seven proof scripts and takes about three
-minutes. ``make mutant-top-proofs-selftest`` gives each a bad input and
-passes only where the proof ends on a counterexample or on unproven
-equivalences, never on an error or a time-out. The proofs for mutants 5, 17 and 107 run the mutated copy beside the
-RTL. They start both copies from zeros, as the sign-off command's own proofs
-do, and leave every later reset to the free inputs. The proofs for mutants 95
-and 103 run on one copy, start from any state and hold once a reset has been
-taken.
+Proofs at the ports
+"""""""""""""""""""
 
-The lane proof copies ``tarn_lane``, forces bit 2 of
-``partial[c][0] + partial[c][1]`` to 1 in component 1, and proves the copy
-equal to the RTL by induction, with every register and output matched and
-only ``acc`` itself left unmatched. Bit 2 cannot reach the output because the
-rounding constant 2^13 has no bits below 13, so no carry leaves bits 0 to 12
-and the shift by 14 drops them. Its self-test forces bit 13 instead, and the
-proof fails on ``scaled``.
+Each proof builds two copies of a region of ``tarn_eq`` that holds the
+mutated logic, the RTL's and the mutant's, and feeds both the same inputs. An
+input of the region is either a free value, the same in both copies, or
+driven by one shared copy of the RTL around it. If every output of the region
+that has a load in ``tarn_eq`` is equal in both copies in every cycle, the
+rest of ``tarn_eq`` sees the same values in both designs, and by induction
+over time so does every port. Each script checks with a query of the top's
+RTL that the outputs it leaves out (``engine_ready``, and the nets that stay
+inside the region) have no other load, and fails otherwise.
 
-The MAC proof runs on a copy of ``tarn_rls`` with free inputs (the
-controller's protocol is not assumed) and asserts for both MACs that
-``result_valid`` is high exactly when the op field of ``result_tag`` is
-nonzero. It is an unbounded proof (PDR) and holds once the engine has taken
-one reset and ``rst_n`` has been high at the last four edges. Every reader of
-``result_valid`` also decodes one of ``OP_PU``, ``OP_K``, ``OP_TAP`` and
-``OP_L``, so in those cycles the stuck bit changes no write. The tag pipeline
-has no reset, so within four edges of a reset that cuts an update the mutant
-can write stale values into the working registers (Pu, k, the new taps and
-the new P entries). Every update writes all of them again before its commit,
-which was checked by reading the schedule and not by a run. The self-test
-asserts the invariant in every cycle and must fail there.
+Both copies start from zeros, and every later reset comes from the free
+inputs. In the proof of mutant 5 the mutated register starts from any value.
+The proof of mutant 17 starts from any state and compares the outputs from
+the fourth ``dsp_clk`` edge of the first reset. Only the specification's
+rules are assumed. ``scan_mode`` is low in func mode, in the proofs of
+mutants 5, 103 and 17, since with it high every SRAM read returns X, and
+``scan_en`` is low in the proof of mutant 17. That proof also takes a reset at
+power-up and every low period of ``dsp_rst_n`` lasting 16 cycles or more
+(Resets).
+Every other fact that a proof needs is proved in the same script and fails it
+if it fails. These are the commit protocol (every commit finds the RTL's
+engine ready, the RTL's own assertion) for mutants 14, 95 and 107, and for
+mutant 14 the gate and controller facts and which schedule step writes and
+reads each working register.
 
-Mutant 5 leaves a stale ONU in the head register after a reset. Its proof
-runs on two copies of ``tarn_ctrl`` with free inputs, the mutated one built on
-a copy of ``tarn_ctrl_desc``. Every output but ``sram_address`` matches in
-every cycle. ``sram_address`` matches at every store, and at every read whose
-word is taken, which is the read in the cycle before a capture with
-``context_use_stored`` set. The proof also shows that this cycle holds a read
-access and no write. It is a k-induction of depth 4 with smtbmc and z3, and
-asserts, to be inductive, that every register of the two copies matches except
-the head ONU and ``sram_address``, and that the head ONUs match while the head
-is valid. ``tarn_context`` takes the SRAM's read word only at a capture with
-``use_stored`` set, and ``tarn_ctrl`` reads ``read_count`` only in the same
-cycle, which was read from the RTL and not run. A stale ONU thus addresses
-only reads that no output uses, the class that the sign-off command sets aside
-when its analysis finishes. The self-test asks ``sram_address`` to match in
-every cycle and fails.
+These abstractions are used, and each admits every behaviour of the design:
 
-Mutant 17 lets the symbol valid register of ``u_back`` copy lane 0's valid
-flag during a reset. Its proof runs on two copies of ``tarn_back`` with PDR
-and matches all four outputs in every cycle under two assumptions, both
-written in the script. A core reset lasts 16 edges or more, since a pin reset
-lasts 16 cycles at least (specification, Resets) and the synchronizer and the
-two-stage pipeline keep ``core_rst_n`` low as long. Lane 0's ``sym_valid`` is
-low after every edge that follows an edge at which ``rst_n`` was low, because
-the lane registers its ``rst_n`` once more. The gates hold the lanes' clock
-open through a reset. The self-test allows core resets of two edges and fails.
+* The SRAM arrays are not kept (5, 103). A read word is free, and is shared by
+  the copies only where both read one address at one edge. Every write is
+  asserted equal in both copies, which keeps the two arrays equal.
+* The multipliers' products are free (14, 95, 107). The mutant's product
+  equals the RTL's where both copies took equal operands at their own last
+  two edges.
+* Every X of the RTL or of the SRAM model becomes a free value, separate in
+  each copy.
+* Logic outside the region is cut to free inputs that both copies share. For
+  mutant 17 these are the lanes' symbol words and the SRAMs' read words.
 
-The SRAM gate of mutant 103 is open in every cycle. Its proof runs on one copy
-of ``tarn_ctrl`` with the top's enable flop modeled without ``hold_open``,
-which only adds edges. Every cycle with ``sram_access`` or
-``context_capture`` set ends with an edge that the RTL's gate passes, and
-every capture follows a read access in the cycle before, by a k-induction of
-depth 16. The SRAM model
-changes its array only at an edge with its chip enable and write enable set,
-and with the chip enable low it sets ``rd_out`` to X. The mutant's extra edges
-therefore come only in cycles without an access or a capture, and the X they
-leave on ``rd_out`` is replaced by the next read before any capture takes it.
-The context register changes only at a capture. The SRAM model's behaviour
-was read and not run. The self-test delays the modeled enable by one edge and
-fails at the first read.
-
-Mutant 107 sets the engine's ``busy`` in every cycle without a commit or an
-abort, so between updates the engine runs its schedule on the last window.
-Its proof runs on two copies of ``tarn_rls`` and assumes, as the RTL's own
-assertion states, that a commit comes only while the RTL's engine is ready.
-Whenever the RTL's engine is busy, the mutant's is busy at the same step and
-issues the same words to both MACs, by a k-induction of depth 4. The working
-registers (Pu, k, the new
-taps and the new P entries), the reciprocal and the accumulators may differ
-when a capture comes, and each is written again by the update at a fixed step
-before the commit. A proof of that part, with one invariant per register
-over both copies' datapaths, was tried by k-induction and ended undecided, so
-it is argued and not proved. The engine's ``ready`` output, which the mutant
-also changes, drives no logic of the top.
-
-Mutant 14 keeps the engine's regional gate open, so the engine region takes
-the edges that the RTL's gate stops. Its proofs run the region on the root
-clock, as the mutant does, beside ``tarn_ctrl`` and the top's reset pipeline,
-hold counter and enable flops, with the reset synchronizer's output free.
+The proofs of mutants 5, 103 and 17 step at half a ``dsp_clk`` period and
+keep the kit's latch-based clock gate and the falling-edge registers as they
+are. The proofs of mutants 14, 95 and 107 step once a cycle (95 and 107 once
+an engine edge) and give every gated register the enable that the gate
+latches, ``enable`` or ``test_enable`` during the cycle.
 
 .. list-table::
    :header-rows: 1
 
-   * - Proof
-     - Property
-     - Method
-   * - gate
-     - In every cycle after the first with ``engine_enable`` low, the engine's
-       reset is high, load, capture, error and commit are low, the sequencer
-       is idle at step 0 with both issue words zero, and the edge changes
-       neither ``busy``, ``step``, ``ready``, the issue words, the window and
-       error registers, ``p_out``, ``taps_out``, the broadcast's stage 1 taps
-       nor any lane's tap words
-     - k-induction of depth 4 from zeros, MACs and reciprocal cut to free
-       outputs
-   * - count
-     - Every capture comes at least 4 open edges after the last closed cycle,
-       and every reciprocal start at least 31
-     - PDR from zeros, same cut
-   * - drain
-     - From any state with the sequencer idle, the issue words zero and every
-       other input of ``tarn_rls`` free, both MACs take zero operands, and
-       after 4 edges no register of either MAC and no working register (Pu,
-       k, the new taps, the new P entries) changes
-     - check of depth 6, asserted only at edge 5 from a free state
-   * - recip
-     - From any state without a start, the reciprocal's count is zero after
-       31 edges
-     - check of depth 32, asserted only at edge 31 from a free state
+   * - Mutant
+     - Engine
+     - Bad inputs, each ending on a counterexample
+   * - 5
+     - ABC: register correspondence, then a bounded check of 4 steps and
+       k-induction of depth 2
+     - read words asked to match while the RTL's last SRAM edge was a read;
+       ``config_read`` stuck at 0 added to the mutant
+   * - 103
+     - as for mutant 5
+     - read words asked to match in the start cycle; ``config_read`` stuck at
+       0 added to the mutant
+   * - 17
+     - PDR
+     - the lost reset moved to ``sym_valid``
+   * - 95
+     - PDR for the protocol, then a 1-step induction split over four runs
+     - a Pu row asked to match through a reset; a controller that commits
+       before the engine is done
+   * - 107
+     - as for mutant 95, with each working register matched once the RTL's
+       step has passed the step that writes it
+     - operands asked to match one step early; a controller that commits
+       before the engine is done
+   * - 14
+     - PDR for the control facts, k-induction of depth 1 (yices) for the
+       schedule and the pair
+     - the gate facts asked in the first cycle; accumulators taken as set
+       one step early; ``p_out`` and ``taps_out`` asked in the second cycle
 
-The drain and reciprocal checks are bounded in depth, but each asks its
-property only at one edge counted from an unconstrained state, so the depth
-covers every case. The first cycle from zeros has ``engine_enable`` low with
-the engine's reset low. The gate proof shows the enable high and the reset
-still low in the second cycle, so both copies take that reset edge.
+Read and not run: the clock gate modeled as an enable in the proofs of
+mutants 14, 95 and 107, which follows the cell's function; and, for mutant
+14, the second cycle from zeros. In that cycle the mutant's engine has taken
+a reset edge that the RTL's has not, so ``p_out`` and ``taps_out`` differ.
+They load only the SRAMs' falling-edge data registers (query), the control
+run proves that no SRAM access comes in that cycle, and the SRAM model
+ignores its write data while its chip enable is low (read from the model).
+Synchronizer metastability and reset edges finer than half a period are not
+covered.
 
-The composition is argued. The stopped edges change only the MACs, the
-working registers and the reciprocal, and with zero operands and no start
-these read only each other (read from the RTL). The mutant therefore drains
-an aborted update's pipeline earlier than the RTL, starting from the same
-state, and both reach the same drained state before the next capture and
-before the next reciprocal start, which are the first edges that read it.
-The reciprocal is read only by ``OP_K``, after its start. The first edge from
-zeros writes zero into every register without a reset, which was also read
-from the RTL. ``scan_en`` only adds edges to the RTL's gate. Which registers
-move while the gate is closed was read from the RTL and the drain self-test,
-not from a counterexample reached from a reset.
+``make mutant-top-proofs`` keeps the earlier proofs on the modules alone, with
+free inputs, which the port proofs replace as the verdict. They are weaker:
+the steps from each module to the ports were argued, the head ONU proof sets
+the RTL's X bits to zero in both copies, and arrays that the reader turns
+into memories start from any value where no script maps them.
 
 Survivors of the lane's draw
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -452,8 +415,9 @@ it is.
   for all eight lanes.
 * The reset of the lane's ``start_stage`` matters only for resets shorter than
   the 16-cycle minimum: without it the pipeline is flushed within five cycles.
+* In the SRAM gate's next enable, the ``pin_start`` inside
+  ``smp_burst_end & (pin_start | live)`` adds nothing, since ``pin_start`` is
+  a term of the same OR.
 
-The proofs for mutants 5, 14, 17, 103 and 107 cover the module named in
-each, under the assumptions stated. The steps from those modules to the
-ports, the working registers of mutant 107 and the composition of mutant 14's
-proofs rest on the reasoning above.
+Every survivor of both draws is decided at the ports of ``tarn_eq`` by a run.
+What those runs read and did not run is listed under Proofs at the ports.

@@ -9,8 +9,9 @@ gave the same figures and survivors. Seven survived: 5, 14, 17
 and 24 in the general draw, and 95, 103 and 107 in the control draw. None of
 them changes a port under the stimulus that the specification allows, so no
 case and no bench check was added, and the bench and the RTL are those of the
-release. Each survivor is decided instead by proofs, by the gate check or by
-reasoning written out in the verification plan (Mutants).
+release. Each survivor is decided instead by a proof at the ports of
+``tarn_eq`` (Proofs at the ports, below), and mutants 14 and 103 also by the
+gate check.
 
 Mutant 24 is equivalent. The rounding constant of the lane's final sum is
 2^13, so bit 2 of the pair sum cannot carry into bits 14 and up.
@@ -121,18 +122,18 @@ aside by the command's rule for an SRAM chip enable.
      - survived
      - survived
      - no port sees it
-     - ``make mutant-top-proofs`` on ``tarn_ctrl``, SRAM read path argued
+     - ``make mutant-port-proofs`` (context, head_onu)
    * - 14: ``engine_enable`` stuck at 1
      - survived
      - survived
      - caught by the gate check, no port sees it
-     - ``make gate-check``, 12 of 12 runs fail; ``make mutant-top-proofs``,
-       four proofs, composition argued
+     - ``make gate-check``, 12 of 12 runs fail; ``make mutant-port-proofs``
+       (gate)
    * - 17: symbol valid register of ``u_back`` loses its reset
      - survived
      - survived
      - no port sees it with a reset of 16 cycles or more
-     - ``make mutant-top-proofs`` on ``tarn_back``, two assumptions
+     - ``make mutant-port-proofs`` (back)
    * - 24: bit 2 of lane 5's pair sum stuck at 1
      - survived
      - survived
@@ -141,19 +142,19 @@ aside by the command's rule for an SRAM chip enable.
    * - 95: MAC 1 ``result_valid`` stuck at 1
      - survived
      - survived
-     - no port sees it outside four edges after a reset
-     - ``make mutant-top-proofs``, reset window argued
+     - no port sees it
+     - ``make mutant-port-proofs`` (engine, valid)
    * - 103: ``pin_start | start`` stuck at 1 in the SRAM gate's enable
      - survived
      - survived
      - caught by the gate check, no port sees it
-     - ``make gate-check``, 12 of 12 runs fail; ``make mutant-top-proofs``
-       on ``tarn_ctrl``, SRAM model argued
+     - ``make gate-check``, 12 of 12 runs fail; ``make mutant-port-proofs``
+       (context, sram_gate)
    * - 107: ``capture`` stuck at 1 in the engine's ``busy_next``
      - survived
      - survived
      - no port sees it
-     - ``make mutant-top-proofs``, sequencer proved, working registers argued
+     - ``make mutant-port-proofs`` (engine, busy)
 
 The survivors point at logic that no port needs: ``result_valid`` of the MACs
 repeats the tag's op, the engine's ``ready`` reaches only an assertion, the low
@@ -161,11 +162,97 @@ bits of each lane component's sum are shifted away, and two resets (the head
 ONU and ``u_back``'s symbol valid) are not needed by any defined behaviour.
 The RTL is unchanged.
 
-Not checked: the working registers of mutant 107 and the composition of
-mutant 14's proofs rest on reasoning, as do the steps from each proved module
-to the ports.
 The gate check and the proofs do not count in the sign-off command. The run record Mutants gave a rate for mutant 24 (one symbol
 in about 8,000), which the lane proof shows to be wrong.
+
+Proofs at the ports
+-------------------
+
+The module proofs above left the step from each module to the ports of
+``tarn_eq`` argued. ``make mutant-port-proofs`` replaces that step with a run
+for all six survivors that the lane proof does not settle. Each proof holds
+two copies of a region of ``tarn_eq``, the RTL's and the mutant's, fed the
+same inputs, and shows that every output of the region with a load in
+``tarn_eq`` is equal in both in every cycle, so that no port can differ. The
+method, its abstractions and what it reads instead of running are in the
+verification plan (Mutants, Proofs at the ports).
+
+The whole set ran on commit 5f060a9 (RTL of the release) with
+``taskset -c 4-11 make -k -j4 mutant-port-proofs mutant-port-proofs-selftest``
+in 7 min 54 s::
+
+   mutant_top_port_context: with the head ONU out of its reset, every output of the region with a load in tarn_eq matches the RTL
+   mutant_top_port_context: with the sram gate open in every cycle, every output of the region with a load in tarn_eq matches the RTL
+   mutant_top_port_gate: every output of the engine region with a load matches the RTL's in every cycle, p_out and taps_out from the third, with no SRAM access in the second
+   mutant_top_port_back: with every reset of 16 cycles or more, the copy of tarn_back without the reset of symbol_valid drives all four outputs as u_back does inside tarn_eq
+   mutant_top_port_engine: p_out, taps_out and the tap words match the RTL's at every engine edge, so no port of tarn_eq sees mutant 95
+   mutant_top_port_engine: p_out, taps_out and the tap words match the RTL's at every engine edge, so no port of tarn_eq sees mutant 107
+   mutant-port-proofs: no port of tarn_eq sees any of the 6 survivors
+
+Every bad input ended on a counterexample::
+
+   mutant_top_port_context.sh head_onu held: was asserted in frame 15
+   mutant_top_port_context.sh head_onu visible: was asserted in frame 0
+   mutant_top_port_context.sh sram_gate early: was asserted in frame 13
+   mutant_top_port_context.sh sram_gate visible: was asserted in frame 0
+   mutant_top_port_back.sh output: DONE (FAIL, rc=2)
+   mutant_top_port_engine.sh valid always: DONE (FAIL, rc=2)
+   mutant_top_port_engine.sh valid phase: DONE (FAIL, rc=2)
+   mutant_top_port_engine.sh busy early: DONE (FAIL, rc=2)
+   mutant_top_port_engine.sh busy phase: DONE (FAIL, rc=2)
+   mutant_top_port_gate.sh early: DONE (FAIL, rc=2)
+   mutant_top_port_gate.sh closed: DONE (FAIL, rc=2)
+   mutant_top_port_gate.sh acc: DONE (FAIL, rc=2)
+   mutant-port-proofs-selftest: every proof failed on its bad input
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Engine
+     - Time alone
+   * - 5
+     - ABC: register correspondence, 4-step bounded check, k-induction of
+       depth 2
+     - 172 s on four cores
+   * - 103
+     - as for mutant 5
+     - 187 s on four cores
+   * - 17
+     - PDR
+     - 22 s
+   * - 95
+     - PDR for the commit protocol, 1-step induction in four runs
+     - 4 min 50 s on four cores
+   * - 107
+     - as for mutant 95
+     - 5 min 11 s on four cores
+   * - 14
+     - PDR for the control facts, k-induction (yices) for the schedule and
+       the pair
+     - 4 min 52 s on four cores
+
+Three results change what the module proofs said. The bad input of mutant 95
+reaches what was argued before: a capture, an abort at step 6 and a reset at
+steps 9 to 11 let a stale tag write MAC 1's first Pu row in the mutant only,
+and the port proof shows that the update writes it again before any read. For
+mutant 14, a reset while the gate is closed can leave the accumulators, the
+working registers and the reciprocal different in the two copies for good,
+so the argument that both drain to the same state was wrong as written. They
+stop mattering only because every update writes each of them before reading
+it, which the schedule run proves. The first cycle from zeros, which the
+module proofs left out, shows at ``p_out`` and ``taps_out`` for mutant 14, and
+the port proof covers it (verification plan, Proofs at the ports).
+
+A first version of the proof of mutant 14 passed in 122 s on a wrong model.
+It folded the RTL's X values before making them free, which turned every cut
+multiplier product into 0 in both copies. The script now frees X and undriven
+nets straight after reading the RTL, and counts the 16 free products that
+feed the accumulators. The module proofs are not free of such choices either.
+The head ONU proof sets X bits to zero in both copies. Arrays that the reader
+turns into memories start from any value where a script does not map them,
+which is more general than the zeros that their description gave.
+``mutant_top_port_back.sh`` also passed, by hand, with resets of two cycles.
 
 Lane
 ----

@@ -53,7 +53,7 @@ that run unless the source says otherwise.
 | Testbench | all runs pass | 12 of 12 | sign-off bench check |
 | Coverage, top | 90% lines and branches | 100% lines, 98.6% branches | sign-off coverage check |
 | Coverage, lane | 90% lines and branches | 100% lines, 100% branches | sign-off coverage check |
-| Mutants, top | 85% of 30, 70% of 20 control | caught of drawn: 26 of 30, 17 of 20 (one more set aside); no port sees the 7 survivors by proofs of their modules, with the steps to the ports argued | sign-off mutants check; make mutant-top-proofs |
+| Mutants, top | 85% of 30, 70% of 20 control | caught of drawn: 26 of 30, 17 of 20 (one more set aside); no port sees the 7 survivors: 6 proved at the ports of `tarn_eq` (commit 5f060a9), mutant 24 proved equivalent on the lane | sign-off mutants check; make mutant-port-proofs, make mutant-top-proofs |
 | Mutants, lane | 85% of 30, 70% of 20 control | caught of drawn: 30 of 30, 15 of 20; no port of the top sees the 5 survivors (proved) | sign-off mutants check; make mutant-lane-proofs |
 | DRC | no violation | 0 in 200 of 1000 windows at the top; 0 at the lane | sign-off drc checks |
 | Hand-off views and their checks | every view, every check | 6 kinds of view, models of both modes; model checks at 20 and 80 ps, LEF and SDC checks pass | make handoff handoff-check |
@@ -89,13 +89,14 @@ drop on VSS by 0.05 points (1.95% against 2%); the hand-off constraints are
 stricter than the sign-off ones on outputs, by the common clock path credit
 they cannot carry; between their tables' index points the timing models can
 still differ from flat timing by up to about 1 ps; the platform has no SRAM
-layout, so the merged GDS holds empty SRAM cells. Of the top's seven
-surviving mutants, the proofs cover the module each one lives in, and the
-steps from there to the ports (for mutants 5, 14, 95, 103 and 107) rest on
-reasoning written in the verification plan; the sign-off command counts
-neither those proofs nor the gate check. The lanes' `upd_valid` output and
-the flags of lanes 1 to 7 reach no output of the top (verification plan,
-Findings).
+layout, so the merged GDS holds empty SRAM cells. Six of the top's seven
+surviving mutants are proved unseen at the ports of `tarn_eq` by runs made
+after the release on the same RTL (`make mutant-port-proofs`, run
+record Survivors of the mutant draws), and the seventh is proved equivalent on the lane;
+those proofs still read two facts from the models rather than running them
+(verification plan, Proofs at the ports), and the sign-off command counts
+neither them nor the gate check. The lanes' `upd_valid` output and the flags
+of lanes 1 to 7 reach no output of the top (verification plan, Findings).
 
 Specified but not built: the 2-tap variant of the lane's filters. Everything
 above is for 3 taps, the planned and largest accepted value.
@@ -184,7 +185,8 @@ scan clock checks of both placed levels.
 | `make lane-place`, `make top-place` | synthesis, floorplan and placement of a level |
 | `make lane-views-final`, `make top-final` | a level routed to GDS, the lane's views, and the top's ECO |
 | `make handoff` | the hand-off views of `tarn_eq` |
-| `make mutant-top-proofs`, `make mutant-lane-proofs` | proofs that no port sees the surviving mutants of each level's draw |
+| `make mutant-port-proofs`, `make mutant-lane-proofs` | proofs that no port of the top sees the surviving mutants of each level's draw |
+| `make mutant-top-proofs` | the earlier proofs of the top's survivors on their modules alone |
 | `make eco-parasitics-selftest` | the ECO's hold step given a database with unextracted nets, which it must refuse |
 | `make ci` | the CI checks |
 | `make signoff` | both levels rebuilt to GDS and signed off, and the own checks |
