@@ -298,6 +298,9 @@ keep the kit's latch-based clock gate and the falling-edge registers as they
 are. The proofs of mutants 14, 95 and 107 step once a cycle (95 and 107 once
 an engine edge) and give every gated register the enable that the gate
 latches, ``enable`` or ``test_enable`` during the cycle.
+``mutant_top_port_icg.sh`` proves that model exact on the kit cell's
+function, with the enable from a root-clock flop and the test enable moving
+only after a rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -331,14 +334,16 @@ latches, ``enable`` or ``test_enable`` during the cycle.
        schedule and the pair
      - the gate facts asked in the first cycle; accumulators taken as set
        one step early; ``p_out`` and ``taps_out`` asked in the second cycle
+   * - clock gate as an enable (14, 95, 107)
+     - PDR, a step a half period
+     - a register enabled by the cycle before's enable
 
-Read and not run: the clock gate modeled as an enable in the proofs of
-mutants 14, 95 and 107, which follows the cell's function; and, for mutant
-14, the second cycle from zeros. In that cycle the mutant's engine has taken
-a reset edge that the RTL's has not, so ``p_out`` and ``taps_out`` differ.
-They load only the SRAMs' falling-edge data registers (query), the control
-run proves that no SRAM access comes in that cycle, and the SRAM model
-ignores its write data while its chip enable is low (read from the model).
+Read and not run: for mutant 14, the second cycle from zeros. In that cycle
+the mutant's engine has taken a reset edge that the RTL's has not, so
+``p_out`` and ``taps_out`` differ. They load only the SRAMs' falling-edge
+data registers (query), the control run proves that no SRAM access comes in
+that cycle, and the SRAM model ignores its write data while its chip enable
+is low (read from the model).
 Synchronizer metastability and reset edges finer than half a period are not
 covered.
 

@@ -254,6 +254,14 @@ turns into memories start from any value where a script does not map them,
 which is more general than the zeros that their description gave.
 ``mutant_top_port_back.sh`` also passed, by hand, with resets of two cycles.
 
+The proofs of mutants 14, 95 and 107 give every gated register the enable
+that its gate latches. ``mutant_top_port_icg.sh``, added to the same targets
+on commit 2dd9b09, proves that model on the kit cell's function (PDR, under
+a second), and fails with the enable of the cycle before::
+
+   mutant_top_port_icg: behind the clock gate a register takes the edge that ends every cycle with enable | test_enable high, and no other
+   mutant_top_port_icg.sh late: DONE (FAIL, rc=2)
+
 Lane
 ----
 

@@ -93,7 +93,7 @@ layout, so the merged GDS holds empty SRAM cells. Six of the top's seven
 surviving mutants are proved unseen at the ports of `tarn_eq` by runs made
 after the release on the same RTL (`make mutant-port-proofs`, run
 record Survivors of the mutant draws), and the seventh is proved equivalent on the lane;
-those proofs still read two facts from the models rather than running them
+those proofs still read one fact from the SRAM model rather than running it
 (verification plan, Proofs at the ports), and the sign-off command counts
 neither them nor the gate check. The lanes' `upd_valid` output and the flags
 of lanes 1 to 7 reach no output of the top (verification plan, Findings).
