@@ -303,3 +303,33 @@ power-ratio-selftest-run: $(POWER_EVALUATE_DEPS)
 	  --limit $(POWER_LIMIT_PCT) --corners "$(POWER_CORNERS)" --sram-lib $(POWER_SRAM_LIB) \
 	  > $(POWER_SELFTEST)/no_group.log 2>&1 || status=$$?; \
 	$(call power_expect,no_group,idle.u_lane3.groups.json has no Sequential group)
+
+# The top's own cells in both windows at one corner, by kind, clock, module
+# and register, with the logic that switches by what it feeds, from the
+# activity of the last power-ratio run in the same folder.
+POWER_BREAKDOWN_CORNER ?= SS
+POWER_BREAKDOWN := $(POWER_BUILD)/breakdown
+POWER_ROOTS := dsp=u_dsp_clock_mux.u_mux mac=u_mac_clock_mux.u_mux
+
+.PHONY: power-breakdown power-breakdown-run
+
+power-breakdown:
+	@$(call power_locked,$(POWER_BUILD)) $(MAKE) --no-print-directory -f $(POWER_MK) power-breakdown-run
+
+power-breakdown-run:
+	mkdir -p $(POWER_BREAKDOWN)
+	for test in $(POWER_TESTS); do \
+	  test -s $(POWER_BUILD)/pins/$$test.tarn_eq.saif \
+	    || { echo "power-breakdown: no $$test activity in $(POWER_BUILD)/pins: run make power-ratio first"; exit 1; }; \
+	  CORNER=$(POWER_BREAKDOWN_CORNER) SAIF=$(POWER_BUILD)/pins/$$test.tarn_eq.saif SCOPE=tarn_eq \
+	    ODB=$(POWER_TOP_ODB) SPEF=$(POWER_TOP_SPEF) SDC=$(POWER_PROJECT)/constraints/tarn_eq.func.sdc \
+	    MACRO_LIBS="$(POWER_SRAM_LIB) $(POWER_LANE_LIB_$(POWER_BREAKDOWN_CORNER))" ROOTS="$(POWER_ROOTS)" \
+	    OUT=$(POWER_BREAKDOWN)/$$test.$(POWER_BREAKDOWN_CORNER).csv FLOW_HOME=$(FLOW_HOME) LIB_VT="$(POWER_LIB_VT)" \
+	    $(PNR_RUN) $(POWER_PROJECT)/flow/common/power_breakdown.tcl > $(POWER_BREAKDOWN)/$$test.$(POWER_BREAKDOWN_CORNER).log 2>&1 \
+	    || { tail -5 $(POWER_BREAKDOWN)/$$test.$(POWER_BREAKDOWN_CORNER).log; exit 1; }; \
+	done
+	$(PYTHON) $(POWER_PROJECT)/scripts/power_breakdown.py --corner $(POWER_BREAKDOWN_CORNER) \
+	  --idle $(POWER_BREAKDOWN)/idle.$(POWER_BREAKDOWN_CORNER).csv \
+	  --workload $(POWER_BREAKDOWN)/workload.$(POWER_BREAKDOWN_CORNER).csv \
+	  --out $(POWER_BREAKDOWN)/breakdown_$(POWER_BREAKDOWN_CORNER).rpt
+	cat $(POWER_BREAKDOWN)/breakdown_$(POWER_BREAKDOWN_CORNER).rpt
