@@ -37,6 +37,8 @@ POWER_LANE_LIBS = $(foreach corner,$(POWER_CORNERS),$(POWER_LANE_LIB_$(corner)))
 
 POWER_LIB_VT ?= LVT RVT
 POWER_LIMIT_PCT ?= 15
+# release 1.2's own target, below the limit
+POWER_TARGET_PCT ?= 12
 POWER_SIM_SECONDS ?= 1800
 POWER_LANES := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
 
@@ -197,7 +199,7 @@ define power_evaluate
 	  done; \
 	fi
 	$(PYTHON) $(POWER_RATIO) report --dir $(1) --out $(1)/power_ratio.rpt --faults $(1)/faults.txt \
-	  --limit $(POWER_LIMIT_PCT) --min-annotated $(POWER_MIN_ANNOTATED_PCT) --corners "$(POWER_CORNERS)" \
+	  --limit $(POWER_LIMIT_PCT) --target $(POWER_TARGET_PCT) --min-annotated $(POWER_MIN_ANNOTATED_PCT) --corners "$(POWER_CORNERS)" \
 	  --judged-voltage $(POWER_JUDGED_VOLTAGE) --judged-temperature $(POWER_JUDGED_TEMPERATURE) --sram-lib $(POWER_SRAM_LIB) \
 	  --vt "$(POWER_LIB_VT)" --input "top database" $(POWER_TOP_ODB) --input "top parasitics" $(POWER_TOP_SPEF) \
 	  --input "lane database" $(POWER_LANE_ODB) --input "lane parasitics" $(POWER_LANE_SPEF) \
@@ -228,7 +230,7 @@ power-evaluate:
 # that covers half the top, a lane SPEF cut short, a lane view of another
 # corner read at the judged one, a top database that is no longer the one
 # the netlists came from, an idle window that is in fact the full-load one,
-# and a power report that lacks a group.
+# a power report that lacks a group, and a ratio over the release target.
 POWER_SELFTEST := $(POWER_BUILD)/selftest
 POWER_CASE_MAKE = $(MAKE) --no-print-directory -f $(POWER_MK) power-evaluate
 
@@ -296,6 +298,10 @@ power-ratio-selftest-run: $(POWER_EVALUATE_DEPS)
 	  sed 's/^case workload: /case idle: /' activity_workload.log > activity_idle.log
 	status=0; $(POWER_CASE_MAKE) POWER_CASE=$(POWER_SELFTEST)/idle_busy > $(POWER_SELFTEST)/idle_busy.log 2>&1 || status=$$?; \
 	$(call power_expect,idle_busy,idle power is 100.00% of full load at SS)
+	$(call power_case,over_target)
+	status=0; $(POWER_CASE_MAKE) POWER_CASE=$(POWER_SELFTEST)/over_target POWER_CORNERS=SS POWER_TARGET_PCT=1 \
+	  > $(POWER_SELFTEST)/over_target.log 2>&1 || status=$$?; \
+	$(call power_expect,over_target,over the target of 1%)
 	rm -rf $(POWER_SELFTEST)/no_group && cp -r $(POWER_SELFTEST)/idle_busy $(POWER_SELFTEST)/no_group
 	$(PYTHON) -c 'import json, sys; path = sys.argv[1]; data = json.load(open(path)); del data["Sequential"]; json.dump(data, open(path, "w"))' \
 	  $(POWER_SELFTEST)/no_group/power/SS/idle.u_lane3.groups.json

@@ -499,6 +499,8 @@ def evaluate(args, lines):
         data = corners[corner]
         figures = data["figures"]
         verdict = f"limit {args.limit:g}%" if corner == judged else "shown beside the judged corner"
+        if corner == judged and args.target is not None:
+            verdict += f", target {args.target:g}%"
         lines.append(f"idle / full load, standard cells, {corner} ({pvt(data['supply'])}): {data['ratio']:.2f}% "
                      f"({1000 * figures['idle']['cells'][3]:.2f} of {1000 * figures['workload']['cells'][3]:.2f} mW, {verdict})")
     lines.append("Activity comes from a zero-delay run, so glitch power is left out. Time that a net")
@@ -506,6 +508,9 @@ def evaluate(args, lines):
     lines.append("are priced at every corner.")
     if corners[judged]["ratio"] > args.limit:
         faults.append(f"idle power is {corners[judged]['ratio']:.2f}% of full load at {judged}, over {args.limit:g}%")
+    elif args.target is not None and corners[judged]["ratio"] > args.target:
+        faults.append(f"idle power is {corners[judged]['ratio']:.2f}% of full load at {judged}, "
+                      f"over the target of {args.target:g}%")
     return faults
 
 
@@ -633,6 +638,7 @@ def main():
     report.add_argument("--clock", default="dsp_clk")
     report.add_argument("--period-ns", type=float, default=0.941)
     report.add_argument("--limit", type=float, default=15.0)
+    report.add_argument("--target", type=float, default=None)
     report.add_argument("--min-annotated", type=float, default=100.0)
     report.add_argument("--corners", default="SS TT")
     report.add_argument("--judged-voltage", type=float, default=0.63)
