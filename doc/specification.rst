@@ -537,6 +537,66 @@ release. With ``dsp_rst_n`` low at the pin from cycle a and high again from
 cycle c, every enable is high from cycle a + 1 to cycle c + 10, and the first
 burst may start in cycle c + 10.
 
+Leaf gates
+^^^^^^^^^^
+
+Three more gates of the same wrapper clock the top's own registers that
+would otherwise take the ungated clock between bursts while holding their
+value, or a value that no output uses. Each passes every edge at which its
+registers could take a value that an output uses, so they hold the same
+values there as ungated registers would. Like the regional gates, each
+enable is a flop on the ungated ``dsp_clk``, latched while the clock is low,
+and each test enable is ``scan_en``. None of the registers behind them has a
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable flop, set from
+     - Passes the edge that ends cycle t when
+   * - ``u_window_gate``
+     - windows, pilots and pilot history of ``u_front``
+     - ``window_enable``: ``smp_valid`` at the sample pins, or the word in
+       the port register in a burst
+     - the word at the sample pins in cycle t - 1 was valid or the word in
+       the port register was in a burst
+   * - ``u_symbol_gate``
+     - every register of ``u_back``
+     - ``symbol_enable``: the lane enable of the cycle before and of the
+       cycle before that
+     - the lane gates passed the edge that ends cycle t - 1 or t - 2
+   * - ``u_store_gate``
+     - the falling-edge write-data registers at the SRAMs, but for the store
+       count
+     - ``store_enable``: the engine gate's own input
+     - the engine gate passes the same edge; the falling edge in cycle t + 1
+       follows
+
+The reasons, in order. A burst word's window is formed at the edge after the
+word enters the port register, and the word there is in a burst only when it
+was valid at the pins or a burst was open. Lane outputs change only at the
+lane gates' edges, and ``u_back`` copies them one and two edges later. The
+engine changes its P and taps only at the engine gate's edges, and the write
+registers copy them on the next falling edge. ``store_enable`` equals the
+engine gate's enable flop, held open through each reset, so the write
+registers follow the engine then too. ``symbol_enable`` follows the lane
+enables, which are held open through each reset, one and two cycles later.
+
+The sample port register takes the whole word only when ``smp_valid`` is high
+at the pins or the word in the port register is in a burst, since both can
+start or continue a burst. That is a data enable on its ungated clock,
+because the word's valid bit arrives with it. Bits 223:168 (lanes 6 and 7)
+take every word, because lanes 0 and 1 of the next word take their missing
+samples from the word before, whatever it carried.
+
+Between bursts the windows therefore hold the last burst word's window
+instead of following the sample port. The lanes still run for 8 cycles after
+a burst end on those held windows, so the undefined value of ``sym_data``
+between bursts (interface, symbol port timing) changes, and still holds from
+cycle e + 13. No other port changes in any cycle.
+
 Resets
 ^^^^^^
 
@@ -597,7 +657,7 @@ Each lane has 6 scan chains and the top 48, brought out one to one on
 ``scan_in`` and ``scan_out`` (96 of each). The top's own flops (about 16,000
 at the first synthesis) need at least 32 chains of 500, and each clock region
 rounds its share up. A chain holds at most 500 flops and
-stays within one clock region (one regional gate, the ungated ``dsp_clk``
+stays within one clock region (one regional or leaf gate, the ungated ``dsp_clk``
 logic, or the ``mac_clk`` logic). Falling-edge flops come first in a chain,
 nearest ``scan_in``, because a rising-edge flop that feeds a falling-edge one
 would copy its bit in the same shift cycle. No chain ends on a synchronizer's
