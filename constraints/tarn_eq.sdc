@@ -72,7 +72,7 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports {dsp_rst_n mac_rst_n}]
 set_false_path -hold -from [get_ports {dsp_rst_n mac_rst_n}]
 
 # scan_en is static in func mode, but it reaches some 17,000 scan enables and
-# the ten gates' test enables, so the flow bounds it like the resets, and the
+# the thirteen gates' test enables, so the flow bounds it like the resets, and the
 # repairs build it a buffer tree of a few levels. Sign-off's func mode holds it
 # low, where the bound would match no path, and the shift mode times it on
 # scan_clk.

@@ -24,7 +24,7 @@ set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
 # Shift holds the scan enables of the flops at 1, not the scan_en port. That
-# port is also the test enable of the ten regional gates, and some timers pass
+# port is also the test enable of the thirteen clock gates, and some timers pass
 # no edge through a gate whose test enable is held, which would leave every
 # flop behind a gate without scan_clk. Left free, the test enables let
 # scan_clk through every gate in any timer; scan-clock-check confirms it.

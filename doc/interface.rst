@@ -160,7 +160,7 @@ Top-level ports
      - 1
      - ``scan_clk``
      - south
-     - shift enable, and test enable of the regional gates
+     - shift enable, and test enable of the regional and leaf gates
    * - ``scan_in``
      - in
      - 96

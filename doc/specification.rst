@@ -546,8 +546,7 @@ value, or a value that no output uses. Each passes every edge at which its
 registers could take a value that an output uses, so they hold the same
 values there as ungated registers would. Like the regional gates, each
 enable is a flop on the ungated ``dsp_clk``, latched while the clock is low,
-and each test enable is ``scan_en``. None of the registers behind them has a
-reset.
+and each test enable is ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -558,44 +557,57 @@ reset.
      - Passes the edge that ends cycle t when
    * - ``u_window_gate``
      - windows, pilots and pilot history of ``u_front``
-     - ``window_enable``: ``smp_valid`` at the sample pins, or the word in
-       the port register in a burst
-     - the word at the sample pins in cycle t - 1 was valid or the word in
-       the port register was in a burst
-   * - ``u_symbol_gate``
-     - every register of ``u_back``
-     - ``symbol_enable``: the lane enable of the cycle before and of the
-       cycle before that
-     - the lane gates passed the edge that ends cycle t - 1 or t - 2
+     - ``window_enable``: a start word at the sample pins (``smp_valid`` and
+       ``smp_burst_start`` high), the word in the port register in a burst,
+       or a reset holding the gates open (``hold_open``)
+     - in cycle t - 1 the word at the sample pins was a start word, the word
+       in the port register was in a burst, or ``hold_open`` was high
    * - ``u_store_gate``
      - the falling-edge write-data registers at the SRAMs, but for the store
        count
      - ``store_enable``: the engine gate's own input
      - the engine gate passes the same edge; the falling edge in cycle t + 1
        follows
+   * - ``u_report_gate``
+     - the words of the report FIFO, on ``dsp_clk`` (its pointers stay on the
+       ungated clock)
+     - ``report_enable``: the burst-end word in the port register
+       (``word_last``)
+     - the word in the port register in cycle t - 1 ended a burst
 
-The reasons, in order. A burst word's window is formed at the edge after the
-word enters the port register, and the word there is in a burst only when it
-was valid at the pins or a burst was open. Lane outputs change only at the
-lane gates' edges, and ``u_back`` copies them one and two edges later. The
+A word is in a burst in the port register only when it was a start word at
+the pins or a burst was open, and its window is formed at the next edge. The
 engine changes its P and taps only at the engine gate's edges, and the write
-registers copy them on the next falling edge. ``store_enable`` equals the
+registers copy them at the next falling edge. ``store_enable`` equals the
 engine gate's enable flop, held open through each reset, so the write
-registers follow the engine then too. ``symbol_enable`` follows the lane
-enables, which are held open through each reset, one and two cycles later.
+registers follow the engine then too. A report is written in cycle e + 2 of
+a burst whose end word is in the port register in cycle e + 1, and in no
+other cycle. No register behind a leaf gate has a reset.
 
-The sample port register takes the whole word only when ``smp_valid`` is high
-at the pins or the word in the port register is in a burst, since both can
-start or continue a burst. That is a data enable on its ungated clock,
-because the word's valid bit arrives with it. Bits 223:168 (lanes 6 and 7)
-take every word, because lanes 0 and 1 of the next word take their missing
-samples from the word before, whatever it carried.
+The symbol registers of ``u_back`` stay on the ungated clock. Behind a gate
+of their own, spread from the lanes' pins on both sides of the spine to the
+symbol pins, their tree came out later than every other region in the trial
+layouts (run record Release 1.2), and since the symbol registers are port
+registers, that moved the mean arrival against which the sample port's input
+budget counts.
 
-Between bursts the windows therefore hold the last burst word's window
-instead of following the sample port. The lanes still run for 8 cycles after
-a burst end on those held windows, so the undefined value of ``sym_data``
-between bursts (interface, symbol port timing) changes, and still holds from
-cycle e + 13. No other port changes in any cycle.
+The sample port register takes the whole word under the same condition, as
+a data enable on its ungated clock, because a start word's marker arrives
+with it. The lanes run through each reset and 8 cycles after it, and with
+``hold_open`` in the condition they run on windows of known samples then, so
+that ``sym_data`` is known from the reset on, as before.
+Bits 223:168 (lanes 6 and 7) take every word, because lanes 0 and 1 of the
+next word take their missing samples from the word before, whatever it
+carried.
+
+The windows therefore stop following the sample port two edges after a
+burst's last word and resume with the next start word. The lanes still run
+for 8 cycles after a burst end on windows that no longer change. Those
+windows reach ``sym_data`` only while ``sym_valid`` is low, in cycles s + 5
+to s + 11 of the next burst, and from cycle e + 13 on when the next burst
+starts by cycle e + 9. ``sym_data`` still holds from cycle e + 13 to s + 4.
+Its value outside valid words (interface, symbol port timing) is undefined,
+and no other port changes in any cycle.
 
 Resets
 ^^^^^^
@@ -648,8 +660,8 @@ Modes and scan
 
 There are two modes. In ``func`` mode ``scan_mode`` and ``scan_en`` are low.
 In ``shift`` mode both are high, ``scan_clk`` clocks every flop through the
-root multiplexers, and the regional gates pass the clock through their test
-enable. The shift-mode constraints hold the flops' scan-enable pins at 1 and
+root multiplexers, and the regional and leaf gates pass the clock through
+their test enable. The shift-mode constraints hold the flops' scan-enable pins at 1 and
 leave the gates' test enables free, so that the timer propagates
 ``scan_clk`` through every gate.
 

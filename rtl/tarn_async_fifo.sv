@@ -5,6 +5,7 @@ module tarn_async_fifo #(
   parameter int DEPTH_LOG2 = 2
 ) (
   input  wire              wr_clk,
+  input  wire              wr_mem_clk,
   input  wire              wr_rst_n,
   input  wire              wr_en,
   input  wire [WIDTH-1:0]  wr_data,
@@ -40,11 +41,11 @@ module tarn_async_fifo #(
     return bin;
   endfunction
 
-  // write side
+  // write side, the words on a clock that may stop while nothing is written
   wire wr_take = wr_en & ~wr_full;
   wire [PW-1:0] wr_bin_next = wr_bin + PW'(1);
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_mem_clk) begin
     if (wr_take) begin
       mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
     end

@@ -2,6 +2,7 @@
 
 module tarn_context (
   input  wire            clk,
+  input  wire            store_clk,
   input  wire            sram_clk,
   input  wire            scan_mode,
 
@@ -23,20 +24,48 @@ module tarn_context (
   wire [SRAMS*128-1:0] read_word;
 
   // falling-edge registers at the sram pins. They copy flops with no logic
-  // between, to leave the long wires half a cycle, and run on the ungated clock
-  // because the read command is needed at the falling edge of cycle 1, before
-  // the sram gate can be opened.
+  // between, to leave the long wires half a cycle. The command runs on the
+  // ungated clock because the read command is needed at the falling edge of
+  // cycle 1, before the sram gate can be opened. The engine changes its part
+  // of the write word only at the edges that its gate passes, so that part is
+  // copied at the falling edges of a gate with the engine's enable. The store
+  // count, bits 1023:1008 at the top of sram 7, is copied at every one.
+  localparam int COUNT_SRAM = 7;
+  localparam int COUNT_BIT = 112;
+
   for (genvar s = 0; s < SRAMS; s++) begin : g_sram
     logic         ce_fall;
     logic         we_fall;
     logic [7:0]   addr_fall;
-    logic [127:0] data_fall;
+    wire  [127:0] data_fall;
 
     always_ff @(negedge clk) begin
       ce_fall <= access;
       we_fall <= write;
       addr_fall <= address;
-      data_fall <= write_word[128*s +: 128];
+    end
+
+    if (s == COUNT_SRAM) begin : g_count
+      logic [COUNT_BIT-1:0]   engine_fall;
+      logic [127:COUNT_BIT]   count_fall;
+
+      always_ff @(negedge store_clk) begin
+        engine_fall <= write_word[128*s +: COUNT_BIT];
+      end
+
+      always_ff @(negedge clk) begin
+        count_fall <= write_word[128*s+COUNT_BIT +: 128-COUNT_BIT];
+      end
+
+      assign data_fall = {count_fall, engine_fall};
+    end else begin : g_engine
+      logic [127:0] engine_fall;
+
+      always_ff @(negedge store_clk) begin
+        engine_fall <= write_word[128*s +: 128];
+      end
+
+      assign data_fall = engine_fall;
     end
 
     tarn_sram u_sram (

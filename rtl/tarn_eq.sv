@@ -212,6 +212,36 @@ module tarn_eq (
     .gclk        (sram_clk)
   );
 
+  // Leaf gates of the top's own registers. Each passes every edge at which
+  // the registers behind it could take a value that an output uses: the
+  // windows after a word that can start a burst or is inside one, or while a
+  // reset holds the gates open, and the store data registers at the falling
+  // edge after each engine edge.
+  wire  word_taken;
+  logic window_enable;
+  logic store_enable;
+  wire  window_clk;
+  wire  store_clk;
+
+  always_ff @(posedge dsp_root) begin
+    window_enable <= word_taken;
+    store_enable <= engine_gate_next | hold_open;
+  end
+
+  tarn_clock_gate u_window_gate (
+    .clk         (dsp_root),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  tarn_clock_gate u_store_gate (
+    .clk         (dsp_root),
+    .enable      (store_enable),
+    .test_enable (scan_en),
+    .gclk        (store_clk)
+  );
+
   // sample side
   wire           port_valid;
   wire           port_start;
@@ -229,6 +259,7 @@ module tarn_eq (
 
   tarn_front u_front (
     .clk             (dsp_root),
+    .window_clk      (window_clk),
     .rst_n           (core_rst_n),
     .smp_data        (smp_data),
     .smp_valid       (smp_valid),
@@ -241,6 +272,8 @@ module tarn_eq (
     .word_first      (word_first),
     .word_last       (word_last),
     .word_preamble   (word_preamble),
+    .hold_open       (hold_open),
+    .word_taken      (word_taken),
     .win_data        (win_data),
     .win_pilot       (win_pilot),
     .win_valid       (win_valid),
@@ -505,59 +538,79 @@ module tarn_eq (
   wire [2:0]   report_count;
 
   tarn_async_fifo #(.WIDTH(56), .DEPTH_LOG2(3)) u_desc_fifo (
-    .wr_clk   (mac_root),
-    .wr_rst_n (mac_queue_rst_n),
-    .wr_en    (desc_write),
-    .wr_data  (desc_in),
-    .wr_full  (desc_full),
-    .wr_count (desc_count),
-    .rd_clk   (dsp_root),
-    .rd_rst_n (dsp_queue_rst_n),
-    .rd_en    (desc_read),
-    .rd_data  (desc_out),
-    .rd_empty (desc_empty)
+    .wr_clk     (mac_root),
+    .wr_mem_clk (mac_root),
+    .wr_rst_n   (mac_queue_rst_n),
+    .wr_en      (desc_write),
+    .wr_data    (desc_in),
+    .wr_full    (desc_full),
+    .wr_count   (desc_count),
+    .rd_clk     (dsp_root),
+    .rd_rst_n   (dsp_queue_rst_n),
+    .rd_en      (desc_read),
+    .rd_data    (desc_out),
+    .rd_empty   (desc_empty)
   );
 
   tarn_async_fifo #(.WIDTH(26), .DEPTH_LOG2(2)) u_config_fifo (
-    .wr_clk   (mac_root),
-    .wr_rst_n (mac_queue_rst_n),
-    .wr_en    (config_write),
-    .wr_data  (config_in),
-    .wr_full  (config_full),
-    .wr_count (config_count),
-    .rd_clk   (dsp_root),
-    .rd_rst_n (dsp_queue_rst_n),
-    .rd_en    (config_read),
-    .rd_data  (config_out),
-    .rd_empty (config_empty)
+    .wr_clk     (mac_root),
+    .wr_mem_clk (mac_root),
+    .wr_rst_n   (mac_queue_rst_n),
+    .wr_en      (config_write),
+    .wr_data    (config_in),
+    .wr_full    (config_full),
+    .wr_count   (config_count),
+    .rd_clk     (dsp_root),
+    .rd_rst_n   (dsp_queue_rst_n),
+    .rd_en      (config_read),
+    .rd_data    (config_out),
+    .rd_empty   (config_empty)
   );
 
   tarn_async_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) u_align_fifo (
-    .wr_clk   (mac_root),
-    .wr_rst_n (mac_queue_rst_n),
-    .wr_en    (align_write),
-    .wr_data  (align_in),
-    .wr_full  (align_full),
-    .wr_count (align_count),
-    .rd_clk   (dsp_root),
-    .rd_rst_n (dsp_queue_rst_n),
-    .rd_en    (align_read),
-    .rd_data  (align_out),
-    .rd_empty (align_empty)
+    .wr_clk     (mac_root),
+    .wr_mem_clk (mac_root),
+    .wr_rst_n   (mac_queue_rst_n),
+    .wr_en      (align_write),
+    .wr_data    (align_in),
+    .wr_full    (align_full),
+    .wr_count   (align_count),
+    .rd_clk     (dsp_root),
+    .rd_rst_n   (dsp_queue_rst_n),
+    .rd_en      (align_read),
+    .rd_data    (align_out),
+    .rd_empty   (align_empty)
+  );
+
+  // The report words are written only in the cycle after a burst's last word,
+  // so their leaf gate opens then, one cycle after word_last.
+  logic report_enable;
+  wire  report_clk;
+
+  always_ff @(posedge dsp_root) begin
+    report_enable <= word_last;
+  end
+
+  tarn_clock_gate u_report_gate (
+    .clk         (dsp_root),
+    .enable      (report_enable),
+    .test_enable (scan_en),
+    .gclk        (report_clk)
   );
 
   tarn_async_fifo #(.WIDTH(112), .DEPTH_LOG2(2)) u_report_fifo (
-    .wr_clk   (dsp_root),
-    .wr_rst_n (dsp_queue_rst_n),
-    .wr_en    (report_write),
-    .wr_data  (report_in),
-    .wr_full  (report_full),
-    .wr_count (report_count),
-    .rd_clk   (mac_root),
-    .rd_rst_n (mac_queue_rst_n),
-    .rd_en    (report_read),
-    .rd_data  (report_out),
-    .rd_empty (report_empty)
+    .wr_clk     (dsp_root),
+    .wr_mem_clk (report_clk),
+    .wr_rst_n   (dsp_queue_rst_n),
+    .wr_en      (report_write),
+    .wr_data    (report_in),
+    .wr_full    (report_full),
+    .wr_count   (report_count),
+    .rd_clk     (mac_root),
+    .rd_rst_n   (mac_queue_rst_n),
+    .rd_en      (report_read),
+    .rd_data    (report_out),
+    .rd_empty   (report_empty)
   );
 
   tarn_axis_tx u_axis_tx (
@@ -652,6 +705,7 @@ module tarn_eq (
 
   tarn_context u_context (
     .clk        (dsp_root),
+    .store_clk  (store_clk),
     .sram_clk   (sram_clk),
     .scan_mode  (scan_mode),
     .access     (sram_access),

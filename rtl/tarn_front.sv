@@ -2,6 +2,7 @@
 
 module tarn_front (
   input  wire            clk,
+  input  wire            window_clk,
   input  wire            rst_n,
   input  wire  [223:0]   smp_data,
   input  wire            smp_valid,
@@ -14,6 +15,8 @@ module tarn_front (
   input  wire            word_first,
   input  wire            word_last,
   input  wire            word_preamble,
+  input  wire            hold_open,
+  output wire            word_taken,
   output logic [8*84-1:0] win_data,
   output logic [8*4-1:0]  win_pilot,
   output logic [7:0]     win_valid,
@@ -26,11 +29,21 @@ module tarn_front (
   localparam logic [31:0] FIRST_PILOT = 32'h7fff_ffff;
 
   // sample port register
+  //
+  // Only a word that can start a burst or is inside one is taken whole, and
+  // every word while the reset holds the gates open, so that the lanes run on
+  // known windows then. Lanes 6 and 7 take every word, because lanes 0 and 1
+  // of the next word need it.
   logic [223:0] port_data;
   logic [55:0]  previous_data;
 
+  assign word_taken = (smp_valid & smp_burst_start) | word_in_burst | hold_open;
+
   always_ff @(posedge clk) begin
-    port_data <= smp_data;
+    if (word_taken) begin
+      port_data[167:0] <= smp_data[167:0];
+    end
+    port_data[223:168] <= smp_data[223:168];
     previous_data <= port_data[223:168];
   end
 
@@ -51,7 +64,8 @@ module tarn_front (
 
   assign samples = {port_data, previous_data};
 
-  always_ff @(posedge clk) begin
+  // windows, on a clock that passes the edges after a held word
+  always_ff @(posedge window_clk) begin
     for (int i = 0; i < 8; i++) begin
       win_data[84 * i +: 28] <= samples[28 * (i + 2) +: 28];
       win_data[84 * i + 28 +: 28] <= samples[28 * (i + 1) +: 28];
@@ -72,7 +86,7 @@ module tarn_front (
     pilot = word_first ? FIRST_PILOT : sequence_bits[62:31];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (word_first || word_in_burst)
       history <= pilot[31:1];
     win_pilot <= pilot;
