@@ -30,7 +30,7 @@ ci:
 # project's own checks on the final layouts. Every step runs, and make fails
 # at the end if one did.
 SIGNOFF_STEPS := signoff-lane signoff-top flat-timing trunk-report cell-figures power-ratio \
-  scan-shift-final reset-x shift-exception-check gate-check handoff handoff-check
+  scan-shift-final reset-x shift-exception-check gate-check leaf-gate-check handoff handoff-check
 
 signoff:
 	@status=0; \

@@ -143,6 +143,19 @@ enable flop at 0 or 1 from a chosen cycle of the ``idle`` run
 (``+gate_selftest=NAME +gate_selftest_from=CYCLE``, which only the self-test
 gives) and expects that run to fail on that gate in that cycle.
 
+``make leaf-gate-check`` runs ``tarn_eq_leaf_gates_tb``
+(``tests/leaf_gates``) on the same twelve cases, also in four states. At
+every edge that a leaf gate holds, the registers behind it must hold what they
+would have loaded: the SRAM write registers the write word at the falling
+edge, and the report FIFO's words, which nothing may write then. The lane windows are
+compared with windows that the bench forms from the sample pins at every
+edge, in every cycle in which a lane's ``win_valid`` is high. Each gate must
+also pass exactly the edges that its rule in the specification's leaf gate
+table names, so an enable held high, which no port shows, fails the run. Its
+self-test (``make leaf-gate-check-selftest``) holds each leaf gate's enable
+flop low inside a burst and high between bursts, one run each, and expects
+each run to fail on that gate in the cycle it names.
+
 Idle-power ratio
 ----------------
 
@@ -159,9 +172,14 @@ closed gate stops its region. The same activity is priced at SS (0.63 V,
 100 C), where the ratio of idle to full-load power must be at most 15%, and
 at TT (0.7 V, 25 C), which the report shows beside it. Every library read at
 SS, the lane's slow view included, must state that supply and temperature.
+Release 1.2 also holds the ratio at SS to its own target of 12%.
 The SRAMs, whose only model is at TT, are reported apart. The simulation has
 no delays, so glitch power is left out, and time that a net spends unknown
-counts as no switching.
+counts as no switching. ``make power-breakdown`` prices the top's own cells
+from the same activity, one session per window, and sorts them by kind, by
+the root or gate that clocks them and by module, counts the registers that
+have a data enable and those that toggle, and follows each switching logic
+cell to the first register, lane pin or port that it feeds.
 
 Figures
 -------

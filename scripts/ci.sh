@@ -104,6 +104,9 @@ step "content stamps" make -s content-stamp-selftest
 # regional gate enables against the gate table, in every case
 step "regional gate enables" make -s gate-check gate-check-selftest
 
+# registers behind the leaf gates against ungated ones, in every case
+step "leaf gate registers" make -s leaf-gate-check leaf-gate-check-selftest
+
 # scan chains of both placed levels
 step "scan shift" make -s scan-shift scan-shift-selftest
 step "scan clocks in shift" make -s scan-clock-check scan-clock-check-selftest
