@@ -168,3 +168,104 @@ change to the frozen RTL.
        burst (RTL of commit ef65888).
      - bench run ``runt``, which fails on the RTL before the fix; the gate
        check (``make gate-check``) in every run
+
+Leaf gates
+----------
+
+The leaf gates of release 1.2 change the clock structure, so the change was
+reviewed as the plan was. One reviewer with no part in it read the
+requirements, the specification and the change, worked the first cycle of a
+burst, a burst end followed at once by a start, bursts of one and two words,
+each reset, scan shift, a configuration packet between bursts and the store
+and load of a context through the RTL cycle by cycle, and ran the changed
+RTL beside that of release 1.1 in a random differential simulation of about
+563,000 cycles (1,398 bursts, 46 ``dsp_clk`` resets, 24 ``mac_clk`` resets),
+which found no port difference but the undefined ``sym_data`` between
+bursts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A valid word between bursts that carries no start marker opened the
+       window gate and loaded the sample port register whole, although it can
+       neither start nor continue a burst. A receiver that keeps
+       ``smp_valid`` high between bursts would have kept the windows
+       switching.
+     - moderate
+     - The sample port register and the window gate take a word whole only
+       when it is a start word or the word in the port register is in a
+       burst.
+     - leaf gate check (``make leaf-gate-check``), whose rule for the window
+       gate fails a gate that passes any other edge
+   * - The specification said that no register behind a leaf gate has a
+       reset, but the flags of ``u_back``, then behind a symbol gate, have
+       one, which reached them only because that gate followed the lane
+       enables and stayed open through a reset.
+     - minor
+     - Withdrawn with the symbol gate: ``u_back`` is back on the ungated
+       clock (run record Release 1.2, Trial layouts), and no register behind
+       a leaf gate has a reset.
+     - ``make reset-x``
+   * - The specification gave the wrong cycles for the ``sym_data`` values
+       that change: the windows follow the port until two edges after the
+       last word, so the values change only in cycles s + 5 to s + 11, and
+       from e + 13 when the next burst starts by e + 9.
+     - minor
+     - The paragraph now gives those cycles.
+     - the bench's check that ``sym_data`` holds from e + 13 to s + 4
+   * - The regional gate check reads only the ten regional gates, and an
+       enable held high behind a leaf gate changes no port, so neither the
+       bench nor that check would see one.
+     - minor
+     - The leaf gate check holds each leaf gate to its rule in the
+       specification's table, in both directions, beside its check that the
+       registers behind it load as ungated ones would.
+     - ``make leaf-gate-check`` and its self-test, which holds each enable
+       open and closed in turn
+   * - The interface, the scan paragraph and the integration notes still
+       spoke of ten gates on ``scan_en`` and of 1,518 falling-edge flops on
+       the ungated clock.
+     - minor
+     - Those documents now name the leaf gates, their chains and the thirteen
+       test enables on ``scan_en``.
+     - ``make scan-shift-final`` and ``make scan-clock-check`` on the new
+       netlists; the shift-mode timing models
+
+A second reading by another reviewer covered what changed after the first:
+the report FIFO's words behind their own gate, the narrower condition for
+taking a word, and ``u_back`` back on the ungated clock. It worked bursts
+ending with the report FIFO empty, full and one short of full, back-to-back
+bursts, runts, each reset in and around the cycle of a report write, the
+crossing of the report words to ``mac_clk`` and scan shift, and ran the
+changed RTL beside that of release 1.1 for 6.9 million cycles with random
+resets, with no port difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - From an unknown start, the lanes ran through the reset on windows that
+       were never loaded, so ``sym_data`` stayed unknown from the reset to
+       the first burst (cycles 41 to 211 in the reviewer's run), where
+       release 1.1 had it known from cycle 41. A parent's four-state
+       simulation would see it.
+     - minor
+     - The port register and the window gate also take every word while
+       ``hold_open`` is high, so the lanes run on known samples through the
+       reset.
+     - the leaf gate check's rule for the window gate; ``make reset-x``
+   * - The verification plan still described a check of ``u_back`` behind a
+       gate, and the review table a fix of the withdrawn symbol gate, and
+       cited a run record that did not yet exist.
+     - minor
+     - Both documents were corrected and the run record written.
+     - this table; run record Release 1.2
