@@ -154,6 +154,19 @@ if { [info exists ::trunk_sram_pins] && [llength $::trunk_sram_pins] > 0 } {
   }
 }
 
+# A gate whose registers all take the falling edge is measured on that edge.
+proc region_edge { net } {
+  foreach tree_net [tree_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![clock_is_falling $inst] } {
+        return rise
+      }
+    }
+  }
+  return fall
+}
+
 # Each region: the cell its branch enters by, its clock pins, and what is added to their
 # mean. For a lane that is its own tree, less the amount by which the estimate here reads
 # the lane branches later than the rest once routed.
@@ -165,8 +178,8 @@ foreach gate [clock_dsp_gates] {
     dict set regions [$lane getName] [list $gate [list [sta::db_to_sta_pin [clock_lane_pin $lane]]] \
       $lane_tree]
   } else {
-    dict set regions [$gate getName] [list $gate \
-      [region_sinks [[$gate findITerm GCLK] getNet]] 0.0]
+    set net [[$gate findITerm GCLK] getNet]
+    dict set regions [$gate getName] [list $gate [region_sinks $net] 0.0 [region_edge $net]]
   }
 }
 set tap [$block findInst [lindex [lsearch -inline -all $::trunk_cells trunk_ungated*] 0]]

@@ -73,7 +73,10 @@ proc leaves {} {
   return $found
 }
 
-# earliest and latest nominal insertion of a leaf's registers
+# earliest and latest nominal insertion of a leaf's registers, less the shift of
+# a trial that the timer cannot see
+set ::span_shift 0.0
+
 proc span { sinks } {
   set low 1e9
   set high -1e9
@@ -83,6 +86,7 @@ proc span { sinks } {
     if { $arrival eq "" } {
       continue
     }
+    set arrival [expr { $arrival - $::span_shift }]
     if { $kind eq "lane" } {
       set low [expr { min($low, $arrival + $::lane_inside_low) }]
       set high [expr { max($high, $arrival + $::lane_inside_high) }]
@@ -258,6 +262,14 @@ dict for {name leaf} $leaves {
   }
 }
 dict for {root_name root} $roots {
+  # The taps of the ungated registers drive the trunk's widest nets, which the
+  # router lays anew once a cell on them is resized. In a trial layout that
+  # made every ungated register some 24 ps later than the sizing predicted, so
+  # only the gates' regions are sized here, and the ungated leaves move one by
+  # one below.
+  if { ![clock_is_gate $root] } {
+    continue
+  }
   set sinks [region_sinks $leaves $root]
   lassign [span $sinks] low high
   set before [format "%.1f to %.1f" $low $high]
@@ -295,6 +307,7 @@ dict for {root_name root} $roots {
 # own short net has no wires yet and reads a ps or so early.
 set moved 0
 set pads 0
+set returned_pads 0
 dict for {name sinks} $leaves {
   if { ![needs_move $name $sinks] } {
     continue
@@ -350,6 +363,42 @@ dict for {name sinks} $leaves {
       lappend ::changed [$pad getName]
     }
     set_dont_touch [get_nets [[$input getNet] getName]]
+  } else {
+    # A late leaf gives back the pad that the leaf balance put at its input,
+    # where that pad feeds it alone, since the estimates on the global routes
+    # read some regions earlier than extraction does. The leaf's input would
+    # take the pad's place on the wire, which has no parasitics for it yet, so
+    # the trial keeps the pad and takes its delay, from its input to the
+    # leaf's, off every sink instead.
+    set input [leaf_input $driver]
+    set pad_net [$input getNet]
+    set pad_driver [clock_driver $pad_net]
+    if { $pad_driver ne "NULL" && [string match trunk_leaf* [[$pad_driver getInst] getName]] \
+      && [llength [$pad_net getITerms]] == 2 } {
+      set pad [$pad_driver getInst]
+      set returned 0
+      foreach size $choices {
+        $driver swapMaster $size
+        set at_leaf [get_property [sta::db_to_sta_pin $input] arrival_max_rise]
+        set at_pad [get_property [sta::db_to_sta_pin [leaf_input $pad]] arrival_max_rise]
+        set ::span_shift [expr { ($at_leaf - $at_pad) / $::late }]
+        set trial [score $sinks]
+        set ::span_shift 0.0
+        if { [better $trial $best] } {
+          lassign [list $trial $size 1] best best_size returned
+        }
+      }
+      if { $returned } {
+        unset_dont_touch [get_nets [$pad_net getName]]
+        unset_dont_touch [get_nets [[[leaf_input $pad] getNet] getName]]
+        unset_dont_touch [get_cells [$pad getName]]
+        set upstream [[leaf_input $pad] getNet]
+        drop_pad $pad
+        set_dont_touch [get_nets [$upstream getName]]
+        set best_pad returned
+        incr returned_pads
+      }
+    }
   }
   $driver swapMaster $best_size
   set_dont_touch $driver_cell
@@ -358,11 +407,11 @@ dict for {name sinks} $leaves {
     lappend ::changed [$driver getName]
     utl::info FLW 902 [format "clock ECO %s: %s to %s%s, margin %.1f ps, %.1f ps off the plan" \
       $name [$current getName] [$best_size getName] \
-      [expr { $best_pad eq "" ? "" : ", pad [$best_pad getName]" }] {*}$best]
+      [expr { $best_pad eq "" ? "" : ($best_pad eq "returned" ? ", leaf pad returned" : ", pad [$best_pad getName]") }] {*}$best]
   }
 }
 leaf_table after $leaves
-utl::info FLW 903 "clock ECO: $moved leaves moved, $pads pads"
+utl::info FLW 903 "clock ECO: $moved leaves moved, $pads pads, $returned_pads leaf pads returned"
 
 # Func hold is repaired in the hold steps, once the moved clocks have been
 # routed and extracted.
