@@ -127,8 +127,9 @@ timeout 300 yosys -q -l ../loads.log -p "$top
   $checks" > /dev/null
 
 # Abstractions, each an over-approximation:
-# - inputs of the region are free and shared, hold_open and scan_en among
-#   them, so they cover every value that the rest of tarn_eq can drive.
+# - inputs of the region are free and shared, hold_open, scan_en and the
+#   store gate's clock among them, so they cover every value that the rest
+#   of tarn_eq can drive.
 # - the sram array is not kept. A read word is free, and shared by the
 #   copies only when both read one address at one edge, where the asserted
 #   equal writes leave both arrays equal.

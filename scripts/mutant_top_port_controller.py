@@ -31,6 +31,23 @@ def top_logic(project):
     return logic
 
 
+# The store gate clocks the SRAMs' write-data registers of the engine's words
+# on its falling edges, and its enable flop takes the engine gate's input.
+def store_logic(project):
+    top = open(f"{project}/rtl/tarn_eq.sv").read()
+    line = "    store_enable <= engine_gate_next | hold_open;\n"
+    at = top.index(once(top, line, "tarn_eq.sv"))
+    opening = top.rindex("  always_ff", 0, at)
+    if not top.startswith("  always_ff @(posedge dsp_root) begin\n", opening) or "\n  end\n" in top[opening:at]:
+        sys.exit("mutant_top_port_controller: store_enable is no longer a dsp_root flop")
+    for part in (".enable      (store_enable),\n    .test_enable (scan_en),\n    .gclk        (store_clk)",
+                 "tarn_context u_context (\n    .clk        (dsp_root),\n    .store_clk  (store_clk),"):
+        once(top, part, "tarn_eq.sv")
+    once(top, "store_enable", "tarn_eq.sv", 3)
+    once(top, "store_clk", "tarn_eq.sv", 4)
+    return "  logic store_enable;\n\n  always_ff @(posedge clk) begin\n" + line + "  end\n"
+
+
 # tarn_ctrl with the top's logic around it, every other input free, as the
 # head of a module NAME
 def controller(project, name):

@@ -3,7 +3,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from mutant_top_port_controller import controller  # noqa: E402
+from mutant_top_port_controller import controller, store_logic  # noqa: E402
 
 project, target, mode = sys.argv[1:]
 
@@ -196,6 +196,10 @@ control += [
     ("engine_capture", "!u_gold.busy && gold_idle == 3'd4"),
     ("engine_commit", "u_gold.busy && u_gold.ready"),
 ]
+
+# The store gate's enable repeats the engine gate's, so the write-data
+# registers load at the falling edge after each edge the RTL's engine takes.
+control.append(("1'b1", "store_enable == engine_enable"))
 
 # the issue words and the MACs' control stages against the step
 for h in range(2):
@@ -455,7 +459,8 @@ ASKED
 endmodule
 """
 
-miter = miter.replace("CONTROLLER", controller(project, "port_gate_miter")).replace("WRITES\n", "\n".join(write_conditions) + "\n")
+head = controller(project, "port_gate_miter") + "\n" + store_logic(project)
+miter = miter.replace("CONTROLLER", head).replace("WRITES\n", "\n".join(write_conditions) + "\n")
 runs = {"control": (checks(ties, "assume"), checks(control, "assert")),
         "schedule": (checks(ties, "assume") + checks(control, "assume"), checks(schedule, "assert")),
         "pair": (checks(ties, "assume") + checks(control, "assume") + checks(schedule, "assume"), pair_checks())}

@@ -10,8 +10,10 @@
 #
 # The exception is the second cycle from zeros, after a reset edge that only
 # the mutant's engine takes. p_out and taps_out then differ, but they load only
-# the falling-edge data registers of the SRAMs, the control run proves no SRAM
-# access in that cycle, and the next falling edge reloads the registers.
+# the SRAMs' write-data registers, on the falling edges of the store gate. The
+# control run proves no SRAM access in that cycle, and a store enable equal to
+# the engine's, which passes the edge at its end, so the falling edge of the
+# third cycle reloads the registers.
 #
 # The runs share one model, and each assumes what the one before it proves.
 # "early", "closed" and "acc" are bad inputs, and each must fail.
@@ -47,9 +49,17 @@ select -assert-any w:engine_taps_next %co1 w:engine_taps_next %d
 select -assert-none w:engine_taps_next %co1 w:engine_taps_next %d a:src=*tarn_broadcast.sv* %d
 
 select -assert-count 11 w:engine_p w:engine_taps %u %co1 w:engine_p w:engine_taps %u %d
-select -assert-none w:engine_p w:engine_taps %u %co1 w:engine_p w:engine_taps %u %d c:*.data_fall %d
-select -assert-count 11 w:u_context.g_sram*.data_fall %co1 w:u_context.g_sram*.data_fall %d t:fakeram_256x128 %i
-select -assert-none w:u_context.g_sram*.data_fall %co1 w:u_context.g_sram*.data_fall %d t:fakeram_256x128 %d
+select -assert-none w:engine_p w:engine_taps %u %co1 w:engine_p w:engine_taps %u %d c:*.engine_fall %d
+select -set store c:*.engine_fall
+select -assert-count 11 @store %co2 @store %d c:* %i t:fakeram_256x128 %i
+select -assert-none @store %co2 @store %d c:* %i t:fakeram_256x128 %d
+
+# the write-data registers take the falling edges of the store gate alone
+select -assert-count 11 @store r:CLK_POLARITY=0 %i
+select -assert-count 1 @store %ci1:+[CLK] w:* %i
+select -assert-count 1 @store %ci1:+[CLK] w:store_clk %i
+select -assert-count 1 @store %ci1:+[CLK] %ci2 w:u_store_gate.u_icg.open %i
+select -assert-none @store %ci1:+[CLK] %co1 c:* %i @store %d
 
 select -assert-none a:src=*tarn_rls* a:src=*tarn_broadcast* %u %co1 a:src=*tarn_ctrl* %ci1 %i
 select -assert-any a:src=*tarn_rls* a:src=*tarn_broadcast* %u %co* a:src=*tarn_ctrl* %i
