@@ -359,9 +359,11 @@ only after a rising edge.
 Read and not run: for mutant 14, the second cycle from zeros. In that cycle
 the mutant's engine has taken a reset edge that the RTL's has not, so
 ``p_out`` and ``taps_out`` differ. They load only the SRAMs' falling-edge
-data registers (query), the control run proves that no SRAM access comes in
-that cycle, and the SRAM model ignores its write data while its chip enable
-is low (read from the model).
+data registers behind ``u_store_gate`` (query), the control run proves that
+no SRAM access comes in that cycle and that ``store_enable`` equals the
+engine gate's enable in every cycle, so those registers load again at the
+next falling edge after an engine edge, and the SRAM model ignores its write
+data while its chip enable is low (read from the model).
 Synchronizer metastability and reset edges finer than half a period are not
 covered.
 
