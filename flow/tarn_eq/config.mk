@@ -84,7 +84,11 @@ export HOLD_SLACK_MARGIN = 5
 export CLOCK_GATE_MASTERS = ICG*
 export REGION_GATE_MASTER = ICGx4_ASAP7_75t_L
 export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
-export TRUNK_TRIM_STAGES ?= 0
+# One trim stage from the start, beside the root multiplexer: with the leaf gates'
+# branches the multiplexer drove nine buffers at the die's centre, at 350 ps of
+# slew against the buffers' 320, and some 96 ps later than a buffer beside it
+# would. The balance adds the stages that the insertion then needs.
+export TRUNK_TRIM_STAGES ?= 1
 export TRUNK_COLUMN_OFFSET = 8
 export TRUNK_SPLIT_GAP = 2
 export GATE_PIN_OFFSET = 2.5
