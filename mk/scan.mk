@@ -88,8 +88,10 @@ scan-shift: $(SCAN_LANE_CHAINS) $(SCAN_TOP_CHAINS) $(SCAN_CELLS)
 # A broken copy of each netlist must fail on its broken chain alone: the lane
 # loses a stage in one chain, and the top has a rising-edge flop moved ahead
 # of a falling-edge one. The expected lengths stay those of the intact trace.
+# The top's chain must hold both edges: with the SRAM write registers behind
+# their own gate, only chains 52, 54 and 60 of the ungated region still do.
 SCAN_SELFTEST_LANE_CHAIN ?= 2
-SCAN_SELFTEST_TOP_CHAIN ?= 50
+SCAN_SELFTEST_TOP_CHAIN ?= 52
 
 # $(call scan_expect_failure,NAME,CHAIN,CHAINS)
 define scan_expect_failure
