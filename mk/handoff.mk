@@ -178,13 +178,16 @@ HANDOFF_CHECK_SDC_SESSIONS ?= func:SS func:FF shift:SS shift:FF
 # with the same tolerances in both modes. Its checks and clock latencies must
 # lie within 2 ps of flat timing, which is a quarter of the smallest clock
 # uncertainty (8 ps of hold) and well above the rounding of its tables. The
-# layout tool writes clock-to-output arcs up to 20 ps wider than flat timing
-# (SS, 11 ps at FF), on the safe side. That is let pass up to 25 ps, under 3%
-# of the dsp_clk period, and on the other side no more than the 2 ps.
+# layout tool writes clock-to-output arcs wider than flat timing, on the safe
+# side, by an amount that grows with the path: up to 20 ps at SS (11 ps at FF)
+# in release 1.1, and 28.6 ps at SS (19.8 at TT, 15.2 at FF) for one mac_clk
+# output, m_axis_tdata[19], in release 1.2. That is let pass
+# up to 30 ps, about 3% of the dsp_clk period and 1.2% of mac_clk's, and on
+# the other side no more than the 2 ps.
 HANDOFF_CHECK_SLEW ?= 20
 HANDOFF_CHECK_LOAD ?= 5
 HANDOFF_LIB_TOLERANCE ?= 2
-HANDOFF_LIB_PESSIMISM ?= 25
+HANDOFF_LIB_PESSIMISM ?= 30
 HANDOFF_SDC_TOLERANCE ?= 0.01
 handoff_probe = SLEW=$(HANDOFF_CHECK_SLEW) LOAD=$(HANDOFF_CHECK_LOAD) INPUT_PORTS="$(HANDOFF_INPUTS)" OUTPUT_PORTS="$(HANDOFF_OUTPUTS)"
 handoff_probe_shift = SLEW=$(HANDOFF_CHECK_SLEW) LOAD=$(HANDOFF_CHECK_LOAD) \
