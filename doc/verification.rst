@@ -225,11 +225,15 @@ of the regional gates, and Survivors of the mutant draws).
 Survivors of the top's draw
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The release draw of the top left seven survivors. None of them changes a port
-under the stimulus that the specification allows, so no bench case was added
-for them. Each is decided by a proof at the ports of ``tarn_eq``
-(``make mutant-port-proofs``), mutant 24 by an equivalence proof of the lane.
-The gate check also catches mutants 14 and 103.
+The draw of release 1.2 left six survivors, the draw of release 1.1 seven.
+The draw follows the text of the RTL, so the leaf gates moved its numbers:
+release 1.1's mutant 5 is mutant 6 now, and release 1.1's mutant 14
+(``engine_enable`` stuck at 1) is no longer drawn, though its proof still
+runs. None of them changes a port under the stimulus that the specification
+allows, so no bench case was added for them. Each is decided by a proof at
+the ports of ``tarn_eq`` (``make mutant-port-proofs``), mutant 24 by an
+equivalence proof of the lane. The gate check also catches mutants 14 of
+release 1.1 and 103.
 
 .. list-table::
    :header-rows: 1
@@ -238,12 +242,14 @@ The gate check also catches mutants 14 and 103.
      - Verdict
      - Proof
      - Region
-   * - 5: head ONU register (``u_ctrl.u_desc.head_onu``) loses its reset
+   * - 6 (5 in release 1.1): head ONU register (``u_ctrl.u_desc.head_onu``)
+       loses its reset
      - no port sees it
      - ``mutant_top_port_context.sh head_onu``
      - ``tarn_ctrl``, ``tarn_context`` with its SRAMs, the SRAM gate and its
        enable flop
-   * - 14: ``engine_enable`` stuck at 1
+   * - 14 of release 1.1, not drawn in release 1.2: ``engine_enable`` stuck
+       at 1
      - no port sees it; caught by the gate check
      - ``mutant_top_port_gate.sh``
      - ``tarn_rls`` and the broadcast's tap words, beside one copy of
@@ -264,7 +270,7 @@ The gate check also catches mutants 14 and 103.
    * - 103: ``pin_start | start`` stuck at 1 in the SRAM gate's next enable
      - no port sees it; caught by the gate check
      - ``mutant_top_port_context.sh sram_gate``
-     - as for mutant 5
+     - as for mutant 6
    * - 107: ``capture`` stuck at 1 in the engine's ``busy_next``
      - no port sees it
      - ``mutant_top_port_engine.sh busy``
@@ -284,11 +290,11 @@ RTL that the outputs it leaves out (``engine_ready``, and the nets that stay
 inside the region) have no other load, and fails otherwise.
 
 Both copies start from zeros, and every later reset comes from the free
-inputs. In the proof of mutant 5 the mutated register starts from any value.
+inputs. In the proof of mutant 6 the mutated register starts from any value.
 The proof of mutant 17 starts from any state and compares the outputs from
 the fourth ``dsp_clk`` edge of the first reset. Only the specification's
 rules are assumed. ``scan_mode`` is low in func mode, in the proofs of
-mutants 5, 103 and 17, since with it high every SRAM read returns X, and
+mutants 6, 103 and 17, since with it high every SRAM read returns X, and
 ``scan_en`` is low in the proof of mutant 17. That proof also takes a reset at
 power-up and every low period of ``dsp_rst_n`` lasting 16 cycles or more
 (Resets).
@@ -311,7 +317,7 @@ These abstractions are used, and each admits every behaviour of the design:
 * Logic outside the region is cut to free inputs that both copies share. For
   mutant 17 these are the lanes' symbol words and the SRAMs' read words.
 
-The proofs of mutants 5, 103 and 17 step at half a ``dsp_clk`` period and
+The proofs of mutants 6, 103 and 17 step at half a ``dsp_clk`` period and
 keep the kit's latch-based clock gate and the falling-edge registers as they
 are. The proofs of mutants 14, 95 and 107 step once a cycle (95 and 107 once
 an engine edge) and give every gated register the enable that the gate
@@ -326,13 +332,13 @@ only after a rising edge.
    * - Mutant
      - Engine
      - Bad inputs, each ending on a counterexample
-   * - 5
+   * - 6
      - ABC: register correspondence, then a bounded check of 4 steps and
        k-induction of depth 2
      - read words asked to match while the RTL's last SRAM edge was a read;
        ``config_read`` stuck at 0 added to the mutant
    * - 103
-     - as for mutant 5
+     - as for mutant 6
      - read words asked to match in the start cycle; ``config_read`` stuck at
        0 added to the mutant
    * - 17
