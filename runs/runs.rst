@@ -136,3 +136,21 @@ only. Empty cells were not measured in that run.
      -
      - 0
      - 12,226
+   * - release_1_2, trial 6
+     - tarn_eq
+     - leaf gates, routed with both ECO passes (flow c31614c), sign-off electrical check failing at the root net
+     - +21.0
+     - 0
+     - +6.5 (FF, flat)
+     -
+     - 0
+     -
+   * - release_1_2
+     - tarn_eq
+     - trim stage at the root (flow faff821), routed with both ECO passes, ``make signoff`` and release runs
+     - +32.3
+     - 0
+     - +13.1 (FF)
+     - 446 tracks on 444 edges, none short
+     - 0
+     - 12,629
