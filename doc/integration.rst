@@ -7,19 +7,26 @@ eight instances (``u_lane0`` to ``u_lane7``) of the hardened lane ``tarn_lane``
 and eleven ``fakeram_256x128`` SRAMs. Its function is given in the Tarn-EQ
 specification and its ports, packets and registers in the Tarn-EQ interface.
 
-The block and its lane each give SIGNOFF PASS in the sign-off command, in
-both modes at SS, TT and FF. This is release 1.1, cut from commit bd8c988:
+This is release 1.2, cut from commit 63ce4f7 as release 1.1 was:
 ``make signoff`` from a clean checkout, then the sign-off command's release
-run at both levels, then ``make handoff`` (run record Release 1.1). It adds
-the shift-mode timing models, corrects the models' setup for slow-edged
-input wires, and routes and extracts each step of the top's ECO before the
-next one times it. The items that stay open are listed under Open items.
+run at both levels, then ``make handoff`` (run record Release 1.2). It adds
+three leaf clock gates (``u_window_gate``, ``u_store_gate`` and
+``u_report_gate``) in front of the top's own registers that took the ungated
+``dsp_clk`` between bursts while holding their value, or a value that no
+output uses. They clock the lane windows of ``u_front``, the 1,392
+falling-edge SRAM write-data registers and the report FIFO's 448 words, and
+bring the idle-power ratio at SS from 14.88% down to 6.06%. The scan chains
+are stitched again for the new clock regions and the top is laid out again, so
+every figure of the top below is new. The lane and its layout are those of
+release 1.1, and the lane gives SIGNOFF PASS in the sign-off command, in both
+modes at SS, TT and FF. The block's verdict is that of its release run (run
+record Release 1.2). The items that stay open are listed under Open items.
 Each figure below is given with the run that produced it. Unless stated
-otherwise, the layout is the one routed from the flow of commit bd8c988 on
-the RTL of commit ef65888, with the ECO on the routed top (run record Top
-level, closure). The lane inside it is the one
-routed from the flow of commit 1e08daa (run record Lane partition,
-sign-off). The figures will change when either layout is replaced.
+otherwise, the layout is the one routed from the flow of commit faff821 on the
+RTL of commit 907c1b5, with the ECO on the routed top (run record Release
+1.2). The lane inside it is the one routed from the flow of commit 1e08daa
+(run record Lane partition, sign-off). The figures will change when either
+layout is replaced.
 
 Views
 -----
@@ -140,9 +147,10 @@ The budgets are under Port budgets.
 A budget written as a number loses the credit for the clock path that the
 launching register shares with the reference register, which a timer that
 removes common path pessimism gives the project's constraints. The delivered
-files are therefore stricter on outputs: by up to 23.9 ps in func mode and
-60.8 ps on ``scan_out`` in shift mode at SS, in the views check of the
-release 1.1 run. Inputs and every clock's worst slack agree.
+files are therefore stricter on outputs: by up to 20.4 ps in func mode and
+78.8 ps on ``scan_out`` in shift mode at SS, in the views check of the
+release 1.2 run of ``make signoff``. Inputs and every clock's worst slack
+agree.
 
 The timing models carry the 5% OCV derates in their setup and hold checks,
 and nominal delays in their other arcs, so the parent's own cell derates
@@ -151,20 +159,23 @@ apply once.
 Flat timing lets the late delay of an input wire grow with the input slew,
 from ln 2 times its Elmore delay for a step to the full Elmore delay for a
 slow edge. The layout tool's model writer keeps the step value at every slew
-of its setup tables, which left the uncorrected models optimistic in setup by
-up to 2.54 ps at ``smp_data[219]`` (about 970 ohm and 13.4 fF of wire to its
-first cell) in func mode and 6.49 ps at ``scan_in[94]`` in shift mode, at
-input slews of 80 ps and more (the largest corrections of the release 1.1
-models). Each model session therefore measures this
+of its setup tables, which leaves the uncorrected models optimistic in setup
+by up to 3.47 ps at ``smp_data[20]`` in func mode and 10.57 ps at
+``scan_in[87]`` in shift mode, at input slews of 80 ps and more (the largest
+corrections of the release 1.2 models, both at FF, written by ``make
+handoff`` in the release 1.2 run of ``make signoff``). Each model session
+therefore measures this
 growth, with the constraints' derates, at the data slews of every budgeted
 input's setup tables, and ``scripts/handoff_wire_growth.py`` adds it to that
 input's rise and fall setup tables. Hold tables stay as written, because the
 early delay of a wire takes the step value in flat timing as in the model.
 Between the tables' index points the linear interpolation still leaves up to
-about 1 ps either way: at 60 ps of input slew, which lies between two index
-points, the models' setup slack is up to 0.95 ps above flat timing and their
-hold slack up to 0.68 ps below it (``make -f mk/handoff.mk handoff-check-lib
-HANDOFF_CHECK_SLEW=60`` on the release 1.1 layout, all six models passing). Setup tables of inputs without a budget
+about 1 ps either way. At 60 ps of input slew, which lies between two index
+points, the models' setup slack is up to 1.00 ps above flat timing and their
+hold slack up to 0.83 ps below it (``make -f mk/handoff.mk handoff-check-lib
+HANDOFF_CHECK_SLEW=60`` on a build of the release 1.2 layout made before the
+release run, all six models passing; 0.95 and 0.68 ps in release 1.1).
+Setup tables of inputs without a budget
 (``dsp_rst_n``, ``mac_rst_n`` and, in the func models, ``scan_in``) are left
 as written.
 
@@ -189,9 +200,10 @@ View checks
 
 The tolerances of the model check, the same in both modes, are 2 ps either
 way for setup, hold and the clock latencies, a quarter of the smallest clock
-uncertainty (8 ps). The layout tool writes clock-to-output arcs up to some
-20 ps wider than flat timing, always on the safe side (latest later, earliest
-earlier), so those arcs may be up to 25 ps pessimistic, under 3% of the
+uncertainty (8 ps). The layout tool writes clock-to-output arcs wider than
+flat timing, always on the safe side (latest later, earliest earlier), by an
+amount that grows with the path, up to 28.57 ps at ``m_axis_tdata[19]`` at SS.
+Those arcs may therefore be up to 30 ps pessimistic, about 3% of the
 ``dsp_clk`` period, and at most 2 ps optimistic.
 
 .. list-table::
@@ -205,23 +217,23 @@ earlier), so those arcs may be up to 25 ps pessimistic, under 3% of the
    * - setup
      - -0.01 to +0.01 / -0.01 to +0.01
      - -0.01 to +0.01 / -0.01 to +0.01
-     - -0.01 to +0.01 / -0.01 to +0.01
+     - -0.04 to +0.01 / -0.01 to +0.01
      - -2 to +2
    * - hold
      - -0.01 to +0.01 / -0.01 to +0.01
-     - -0.01 to +0.01 / -0.01 to +0.01
+     - -0.01 to 0.00 / -0.01 to +0.03
      - -0.01 to +0.01 / -0.01 to +0.01
      - -2 to +2
    * - latest clock-to-output
-     - -0.77 to +17.10 / -0.76 to +17.18
-     - -0.43 to +9.96 / -0.09 to +10.33
-     - -0.23 to +7.89 / -0.23 to +7.90
-     - -2 to +25
+     - -0.60 to +28.57 / -0.58 to +28.57
+     - -0.36 to +19.79 / -0.01 to +20.12
+     - -0.17 to +15.21 / -0.18 to +15.21
+     - -2 to +30
    * - earliest clock-to-output
-     - -20.15 to -0.06 / -20.09 to -0.02
-     - -13.94 to 0.00 / -13.94 to 0.00
-     - -10.58 to 0.00 / -10.58 to 0.00
-     - -25 to +2
+     - -18.12 to -0.05 / -18.14 to -0.04
+     - -12.52 to -0.01 / -12.51 to 0.00
+     - -9.91 to 0.00 / -9.92 to 0.00
+     - -30 to +2
    * - clock latencies
      - 0.00 / 0.00
      - 0.00 / 0.00
@@ -239,36 +251,38 @@ earlier), so those arcs may be up to 25 ps pessimistic, under 3% of the
    * - setup
      - -0.01 to +0.01 / -0.01 to +0.01
      - -0.01 to +0.01 / -0.01 to +0.01
-     - 0.00 to 0.00 / -0.01 to +0.01
+     - -0.01 to +0.01 / -0.01 to +0.01
      - -2 to +2
    * - hold
-     - 0.00 to 0.00 / -0.01 to 0.00
-     - -0.01 to +0.01 / 0.00 to +0.01
+     - -0.01 to 0.00 / -0.01 to +0.01
+     - -0.01 to 0.00 / -0.01 to +0.01
      - -0.01 to +0.01 / -0.01 to +0.01
      - -2 to +2
    * - latest clock-to-output
-     - -0.84 to +0.83 / -0.90 to +0.77
-     - -0.58 to +0.48 / -0.17 to +0.89
-     - -0.23 to +0.57 / -0.23 to +0.57
-     - -2 to +25
+     - -0.68 to +0.91 / -0.80 to +0.77
+     - -0.37 to +0.57 / -0.01 to +0.94
+     - -0.09 to +0.54 / -0.09 to +0.54
+     - -2 to +30
    * - earliest clock-to-output
-     - -1.33 to -0.06 / -1.02 to -0.12
-     - -1.03 to -0.37 / -0.66 to 0.00
-     - -0.64 to 0.00 / -0.54 to 0.00
-     - -25 to +2
+     - -0.85 to -0.02 / -0.97 to -0.14
+     - -0.85 to -0.21 / -0.54 to 0.00
+     - -0.53 to 0.00 / -0.53 to 0.00
+     - -30 to +2
    * - ``scan_clk`` latency
      - 0.00 / 0.00
      - 0.00 / 0.00
      - 0.00 / 0.00
      - -2 to +2
 
-Source: ``make handoff-check`` in the release 1.1 run of ``make signoff``
-(commit bd8c988), over 294 budgeted func ports, and over the 96 ``scan_in``
-ports and ``scan_en`` (setup and hold) and the 96 ``scan_out`` ports in shift
-mode. Before the input wires' growth was added to the setup tables, the same
-check gave up to +1.86 ps of setup at ``smp_data[219]`` and +1.98 ps at
-``scan_in[61]`` at 20 ps, and the uncorrected slow func model failed at 80 ps
-by +2.51 ps at ``smp_data[219]``.
+Source: ``make handoff-check`` in the release 1.2 run of ``make signoff``
+(commit 63ce4f7), over 294 budgeted func ports, and over the 96
+``scan_in`` ports and ``scan_en`` (setup and hold) and the 96 ``scan_out``
+ports in shift mode. In the func models the widest clock-to-output arcs are
+those of ``m_axis_tdata[19]``, at every corner. In release 1.1, before the
+input wires' growth was added to the setup tables, the same check gave up
+to +1.86 ps of setup at ``smp_data[219]`` and +1.98 ps at ``scan_in[61]`` at
+20 ps, and the uncorrected slow func model failed at 80 ps by +2.51 ps at
+``smp_data[219]``.
 
 Clocks
 ------
@@ -323,23 +337,24 @@ The mean arrivals measured at the port registers are:
      - Mean arrival, SS / TT / FF
      - Largest offset from the mean (SS)
    * - ``dsp_clk``
-     - 496
-     - 505.8 / 379.2 / 309.6 ps
-     - 14.3 ps late (``u_front.port_data[148]``, 520.1 ps)
+     - 497
+     - 505.3 / 381.1 / 312.3 ps
+     - 10.45 ps late (``u_back.sym_data[188]``, 515.8 ps)
    * - ``mac_clk``
      - 200
-     - 210.8 / 150.2 / 116.8 ps
-     - 3.2 ps late
+     - 173.0 / 124.1 / 97.4 ps
+     - 2.9 ps late
    * - ``scan_clk``, shift mode
      - 96
-     - 544.6 / 401.1 / 322.5 ps
-     - 158.4 ps early (``u_axis_tx.report[6]``, 386.1 ps)
+     - 538.1 / 398.8 / 322.2 ps
+     - 171.5 ps early (``u_desc_fifo.mem[6][10]``, 366.6 ps)
 
-Source: the clocks check of the top's sign-off run in the release 1.1 run of
+Source: the clocks check of the top's sign-off run in the release 1.2 run of
 ``make signoff``. The whole trunk, measured by ``make trunk-report`` on the same
-layout with every lane register's arrival from flat timing, spans 501.4 to
-529.3 ps nominal, 476.3 to 555.8 ps with 5% OCV, inside the window, with a
-skew of 27.9 ps and the eight lane clock pins within 8.9 ps.
+layout with every lane register's arrival from flat timing, spans 499.0 to
+529.0 ps nominal, 474.0 to 555.5 ps with 5% OCV, inside the window, with a
+skew of 30.1 ps and the eight lane clock pins within 5.9 ps. The registers
+behind the three leaf gates lie at 478.0 to 555.5 ps with OCV.
 
 Neighbours
 ^^^^^^^^^^
@@ -367,11 +382,11 @@ each path is:
      - at most 380 + d ps
      - wire at least the register's hold + d
 
-With the parent's registers at 515 ps and the block's reference at 505.7 ps
-(SS, above), d is 9.3 ps. That leaves 415.7 ps for the launch into
-``smp_*``, which must also take at least 50.7 ps, and 389.3 ps for the
+With the parent's registers at 515 ps and the block's reference at 505.3 ps
+(SS, above), d is 9.7 ps. That leaves 415.3 ps for the launch into
+``smp_*``, which must also take at least 50.3 ps, and 389.7 ps for the
 capture from ``sym_*``, whose wire must cover the register's hold and
-9.3 ps more. The block keeps 941 - 425 = 516 ps from an ``smp_*`` pin to its
+9.7 ps more. The block keeps 941 - 425 = 516 ps from an ``smp_*`` pin to its
 register and 941 - 380 = 561 ps from its register to a ``sym_*`` pin, its
 uncertainty included.
 
@@ -390,10 +405,9 @@ scan_clk
 ^^^^^^^^
 
 ``scan_clk`` runs all flops in test through the root multiplexers, and the
-ten regional gates pass it through their test enable. At the chain ports the
-chains of the ``mac_clk`` region see ``scan_clk`` up to 163.1 ps before the
-mean (table above), which is where flat timing finds the shift-mode hold
-misses of Open items.
+thirteen gates, ten regional and three leaf, pass it through their test
+enable. At the chain ports the chains of the ``mac_clk`` region see
+``scan_clk`` up to 171.5 ps before the mean (table above).
 
 Port budgets
 ------------
@@ -493,7 +507,8 @@ pin within 4 um. The pin placer sets the bits of a bus in no particular order
 inside these runs, so the parent connects each bit from the LEF.
 
 The table below is generated by ``scripts/pin_map.py`` from
-``build/tarn_eq/tarn_eq.final.def`` (RTL of commit ef65888, flow of commit c375327; the later ECO moves no pin). Positions are
+``build/tarn_eq/tarn_eq.final.def`` of the release 1.2 layout (RTL of commit
+907c1b5, flow of commit faff821). Positions are
 pin centres in um from the lower left corner of the die. A run is a group of
 pins with no gap wider than 6 um, and the count of its pins follows it.
 
@@ -511,7 +526,7 @@ pins with no gap wider than 6 um, and the count of its pins follows it.
      - 224
      - west
      - M4
-     - y: 4.044 to 17.772 (85), 72.396 to 72.876 (6), 120.012 to 120.492 (6), 127.788 to 127.980 (3), 182.700 to 183.084 (5), 230.316 to 245.484 (119)
+     - y: 4.524 to 17.772 (82), 72.780 to 72.876 (2), 120.012 to 127.980 (27), 182.892 to 183.084 (3), 230.316 to 245.196 (110)
    * - ``smp_burst_end``
      - input
      - 1
@@ -523,13 +538,13 @@ pins with no gap wider than 6 um, and the count of its pins follows it.
      - 1
      - west
      - M4
-     - y: 240.972
+     - y: 245.484
    * - ``smp_burst_start``
      - input
      - 1
      - west
      - M4
-     - y: 241.548
+     - y: 245.580
    * - ``s_axis_tkeep``
      - input
      - 8
@@ -541,85 +556,85 @@ pins with no gap wider than 6 um, and the count of its pins follows it.
      - 32
      - north
      - M5
-     - x: 113.004 to 118.572 (32)
-   * - ``m_axis_tready``
-     - input
-     - 1
-     - north
-     - M5
-     - x: 115.020
-   * - ``m_axis_tvalid``
-     - output
-     - 1
-     - north
-     - M5
-     - x: 115.116
+     - x: 117.324 to 125.388 (32)
    * - ``m_axis_tlast``
      - output
      - 1
      - north
      - M5
-     - x: 115.980
+     - x: 123.276
+   * - ``m_axis_tready``
+     - input
+     - 1
+     - north
+     - M5
+     - x: 126.252
+   * - ``m_axis_tvalid``
+     - output
+     - 1
+     - north
+     - M5
+     - x: 126.732
    * - ``mac_rst_n``
      - input
      - 1
      - north
      - M5
-     - x: 119.052
-   * - ``s_axis_tvalid``
-     - input
-     - 1
-     - north
-     - M5
-     - x: 130.476
+     - x: 141.324
    * - ``s_axis_tready``
      - output
      - 1
      - north
      - M5
-     - x: 130.572
+     - x: 144.204
+   * - ``s_axis_tvalid``
+     - input
+     - 1
+     - north
+     - M5
+     - x: 144.492
    * - ``s_axis_tlast``
      - input
      - 1
      - north
      - M5
-     - x: 130.668
+     - x: 147.276
    * - ``s_axis_tdata``
      - input
      - 64
      - north
      - M5
-     - x: 130.764 to 162.156 (64)
+     - x: 148.236 to 186.924 (64)
    * - ``mac_clk``
      - input
      - 1
      - north
      - M5
-     - x: 163.308
+     - x: 180.588
    * - ``sym_data``
      - output
      - 256
      - east
      - M4
-     - y: 0.780 to 17.772 (120), 64.908 to 65.580 (8), 177.420 to 183.084 (31), 230.220 to 247.020 (97)
+     - y: 0.780 to 17.772 (117), 64.908 to 65.868 (11), 177.612 to 183.084 (28), 230.220 to 247.020 (100)
    * - ``sym_valid``
      - output
      - 1
      - east
      - M4
-     - y: 240.012
-   * - ``sym_burst_start``
-     - output
-     - 1
-     - east
-     - M4
-     - y: 241.548
+     - y: 240.396
    * - ``sym_burst_end``
      - output
      - 1
      - east
      - M4
-     - y: 242.412
+     - y: 241.164
+   * - ``sym_burst_start``
+     - output
+     - 1
+     - east
+     - M4
+     - y: 242.124
    * - ``scan_in``
      - input
      - 96
@@ -631,31 +646,31 @@ pins with no gap wider than 6 um, and the count of its pins follows it.
      - 96
      - south
      - M5
-     - x: 100.428 to 102.636 (24), 202.860 to 215.916 (48), 293.964 to 296.172 (24)
+     - x: 100.428 to 102.636 (24), 193.260 to 194.220 (11), 202.860 to 215.532 (37), 293.964 to 296.172 (24)
    * - ``dsp_rst_n``
      - input
      - 1
      - south
      - M5
-     - x: 119.340
+     - x: 142.284
    * - ``scan_clk``
      - input
      - 1
      - south
      - M5
-     - x: 163.404
+     - x: 180.492
    * - ``scan_mode``
      - input
      - 1
      - south
      - M5
-     - x: 183.948
+     - x: 188.364
    * - ``scan_en``
      - input
      - 1
      - south
      - M5
-     - x: 194.220
+     - x: 193.164
    * - ``dsp_clk``
      - input
      - 1
@@ -724,11 +739,12 @@ with no top flop on them, and bits 48 to 95 are the top's own chains.
      - 344 to 345
    * - 48 of the top
      - 48 to 95
-     - 325 to 354
+     - 224 to 368
 
 Source: the chain trace of ``make scan-shift-final`` on the final netlists,
 which shifts a pattern through all 96 top chains and the 6 lane chains and
-passes on all bits. A chain stays within one clock region and holds at most
+passes on all bits. A chain stays within one clock region (a regional or
+leaf gate, the ungated ``dsp_clk`` logic, or ``mac_clk``) and holds at most
 500 flops. The eight flops of the four reset synchronizers have an
 asynchronous reset, no scan input, and are on no chain.
 
@@ -758,10 +774,11 @@ Modes
 ``scan_mode`` is static for the whole test. It selects ``scan_clk`` at each
 root and holds the SRAM chip enables low, so the SRAMs are not exercised and
 the pattern tool must take their read data as unknown. ``scan_en`` is the
-shift enable of the scan flops and the test enable of the ten regional gates.
-It changes between shift and capture cycles and is timed on ``scan_clk`` with
-the input budget above. In capture each regional gate passes ``scan_clk``
-only when its enable flop is set. Capture has no sign-off mode of its own.
+shift enable of the scan flops and the test enable of thirteen gates, the ten
+regional gates and the three leaf gates. It changes between shift and capture
+cycles and is timed on ``scan_clk`` with the input budget above. In capture
+each gate, regional or leaf, passes ``scan_clk`` only when its enable flop is
+set. Capture has no sign-off mode of its own.
 Both resets should be held high through shift and capture, so that the reset
 synchronizers, which no chain reaches, hold 1 from the second ``scan_clk``
 edge on.
@@ -772,14 +789,19 @@ Chain order and inversion
 Falling-edge flops come first in a chain, nearest ``scan_in``. A rising-edge
 flop ahead of a falling-edge one would pass its bit on in the same shift
 cycle. In the final netlist 1,518 falling-edge flops (the SRAM input
-registers) head 12 of the top's chains (``scan_in[48]``, 50 to 54, 57 to 59,
-62, 63 and 93), and each chain still moves one bit per ``scan_clk`` cycle.
+registers) head 7 of the top's chains (``scan_in[52]`` to 54, 57, 60, 67 and
+82), and each chain still moves one bit per ``scan_clk`` cycle. The 1,392
+write-data registers behind ``u_store_gate`` fill chains 57, 60, 67 and 82,
+348 to a chain, so these four chains hold falling-edge flops only. The 110
+command registers and 16 store-count registers that stay on the ungated
+falling edge (126 in all) head chains 52 to 54 of the ungated region, ahead
+of its rising-edge flops.
 
 The kit's scan flops (SDFH and SDFL) have only an inverted output, QN. Each
 flop inverts the bit that it passes on, and the chain runs through a varying
 number of inverters as well, so the polarity of a bit changes along a chain
-in no regular way. 65 of the 96 chains invert from ``scan_in`` to
-``scan_out`` and 31 do not. The parent's pattern tool must therefore trace
+in no regular way. 60 of the 96 chains invert from ``scan_in`` to
+``scan_out`` and 36 do not. The parent's pattern tool must therefore trace
 each chain in ``tarn_eq.v`` through each flop's QN and each inverter, into
 the ``tarn_lane`` module for bits 0 to 47, and set the load and unload values
 of each flop from the parity of the stages between it and the chain's ports.
@@ -796,9 +818,11 @@ from ``tarn_eq.shift.sdc`` as delivered, with ``scan_mode`` high and the
 flops' scan enables held at 1, and time at the pins what the Port budgets
 table times on ``scan_clk``: the setup and hold of ``scan_in`` at the chains'
 first flops, ``scan_clk`` to ``scan_out`` from their last flops, and the setup
-and hold of ``scan_en`` at the regional gates' test enables. The first flops
-of the 12 chains named above work on the falling edge, so their ``scan_in``
-checks are against the falling edge of ``scan_clk``. As in the func models,
+and hold of ``scan_en`` at the test enables of the thirteen gates. The first
+flops of the 7 chains named above work on the falling edge, so their
+``scan_in`` checks are against the falling edge of ``scan_clk``. The last
+flops of chains 57, 60, 67 and 82 work on the falling edge too, so their
+``scan_out`` arcs start at the falling edge. As in the func models,
 the setup and hold checks carry the 5% OCV derates and the other arcs are
 nominal.
 
@@ -815,49 +839,49 @@ from the sign-off's clocks check over 96 port registers, not these 192.
      - TT
      - FF
    * - ``scan_clk`` latency to the chain ends, rising edge
-     - 326.2 to 504.6
-     - 232.0 to 381.8
-     - 178.9 to 312.0
+     - 309.0 to 502.0
+     - 220.0 to 380.6
+     - 169.4 to 313.2
    * - ``scan_clk`` latency to the chain ends, falling edge
-     - 308.9 to 534.6
-     - 226.9 to 395.8
-     - 177.2 to 322.0
-   * - ``scan_in`` setup, 84 chains on the rising edge
-     - -267.2 to +153.0
-     - -202.0 to +95.2
-     - -171.5 to +66.4
-   * - ``scan_in`` hold, 84 chains on the rising edge
-     - -42.6 to +396.6
-     - -17.8 to +291.8
-     - -4.6 to +237.6
-   * - ``scan_in`` setup, 12 chains on the falling edge
-     - -404.2 to -80.0
-     - -291.9 to -74.0
-     - -233.5 to -72.2
-   * - ``scan_in`` hold, 12 chains on the falling edge
-     - +209.3 to +500.5
-     - +165.1 to +365.6
-     - +144.9 to +293.4
+     - 290.5 to 532.3
+     - 213.7 to 398.1
+     - 167.2 to 325.5
+   * - ``scan_in`` setup, 89 chains on the rising edge
+     - -281.2 to +70.5
+     - -211.3 to +52.5
+     - -176.7 to +49.8
+   * - ``scan_in`` hold, 89 chains on the rising edge
+     - +30.5 to +397.7
+     - +16.2 to +296.4
+     - +10.5 to +244.5
+   * - ``scan_in`` setup, 7 chains on the falling edge
+     - -340.6 to -67.9
+     - -255.1 to -62.2
+     - -211.5 to -66.4
+   * - ``scan_in`` hold, 7 chains on the falling edge
+     - +195.9 to +447.7
+     - +155.7 to +337.0
+     - +141.3 to +276.8
    * - ``scan_en`` setup
-     - +312.3 to +328.6
-     - +215.6 to +221.3
-     - +158.8 to +160.8
+     - +457.3 to +482.8
+     - +310.9 to +317.3
+     - +227.2 to +228.7
    * - ``scan_en`` hold
-     - +208.9 to +213.3
-     - +162.7 to +166.4
-     - +137.4 to +141.8
+     - +40.3 to +46.8
+     - +46.8 to +51.8
+     - +55.2 to +57.6
    * - ``scan_clk`` to ``scan_out``, earliest to latest
-     - 555.7 to 925.7
-     - 390.8 to 658.4
-     - 297.5 to 510.3
+     - 531.3 to 948.2
+     - 371.4 to 681.5
+     - 281.7 to 530.1
    * - minimum period of ``scan_clk``
-     - 1,290.5
-     - 882.7
-     - 669.1
+     - 1,122.5
+     - 780.6
+     - 612.8
 
-Source: the shift models of the release 1.1 run of ``make signoff`` (commit
-bd8c988), read from their tables at 20 ps and 5 fF, setup with the input
-wires' growth added;
+Source: the shift models of the release 1.2 run of ``make signoff`` (commit
+63ce4f7), read from their tables at 20 ps and 5 fF, setup with
+the input wires' growth added;
 each range runs over the ports and both data edges. ``make handoff-check``
 finds them within its tolerances of flat timing in shift mode (View checks).
 
@@ -904,17 +928,24 @@ lane. The top's analysis counts 3 mW for each SRAM.
      - Value
      - Source
    * - Static drop, top
-     - ``VDD`` 1.27%, ``VSS`` 1.95% (13.7 mV)
+     - ``VDD`` 1.25% (8.77 mV), ``VSS`` 1.95% (13.68 mV, at lane 7's
+       supply pin)
      - top's sign-off run, ir check
    * - Static drop, lane
      - 0.17%
      - lane's sign-off run, ir check
    * - Power on the workload, TT
-     - 169.29 mW, with the eight lanes at 11.28 mW each
+     - 167.97 mW, the top's 77.84 mW with the eight lanes at 11.27 mW each
      - top's and lane's sign-off runs, power checks
    * - Idle to full-load ratio, standard cells
-     - 14.88% at SS (17.31 of 116.36 mW), 13.77% at TT
+     - 6.06% at SS (7.04 of 116.19 mW), 4.85% at TT (7.00 of 144.46 mW)
      - ``make power-ratio`` on the same layout
+
+The top's sign-off run counts each lane with the power of the lane's own
+sign-off run, and its drop analysis takes the lanes' current from it too.
+The figures above are those of the release 1.2 run of ``make signoff``. The
+worst point on ``VSS`` moved from the die's lower left corner (release 1.1,
+1.95%) to lane 7's supply pin, 0.01 mV above release 1.1's worst.
 
 Estimates
 ---------
@@ -925,15 +956,16 @@ Some results rest on models or samples, not on full analysis:
   early and late (0.90 and 1.10) at each corner and in both modes, in place
   of the 5% OCV that the rest of the block takes.
 * DRC in the sign-off command runs on a sample of windows, 200 of the die's
-  1,000, with no violation in them. A further 252,764 markers lie in 17 rules
-  that the kit's stock blocks break too, and are not judged.
+  1,000. In the release 1.2 run of ``make signoff`` it found no violation in
+  its windows, and a further 255,456 markers in 16 rules that the kit's stock
+  blocks break too, which are not judged.
 * The idle-power ratio counts the standard cells only, and the SRAMs are
   left apart. Its activity comes from simulation without delays, so glitch
   power is left out.
 * The drop analysis assumes the bump array above, which is the parent's to
   confirm.
 * The sign-off's rtl check of the top rests on 20,000 random cycles for some
-  1,400 of its 56,165 compare points.
+  1,400 of its 56,175 compare points.
 * The three corners' SPEF files hold the same wires, since the kit has one
   set of extraction rules.
 
@@ -949,29 +981,31 @@ Nothing stands in the sign-off's pending list. These items stay open:
      - Figure
      - Source
    * - Lane clock pins
-     - within 8.9 ps, against the plan's 5 ps (limit 20 ps)
+     - within 5.9 ps, against the plan's 5 ps (limit 20 ps)
      - ``make trunk-report``
    * - Static drop on VSS
-     - 1.95% against 2%, worst near the die's lower left corner
+     - 1.95% against 2%, 0.002 points above release 1.1's, at lane 7's supply
+       pin
      - top's sign-off run, ir check
    * - Idle-power ratio
-     - 14.88% at SS against 15%
+     - 6.06% at SS against the limit of 15% and the target of 12%
      - ``make power-ratio``
    * - Delivered constraints
      - stricter than the sign-off ones on outputs by the common clock path
-       credit, up to 23.9 ps in func mode and 60.8 ps on ``scan_out``
+       credit, up to 20.4 ps in func mode and 78.8 ps on ``scan_out``
      - ``make handoff-check``
    * - Timing models
      - between the tables' index points up to about 1 ps from flat timing
-       (0.95 ps of setup and 0.68 ps of hold at 60 ps of input slew); setup of
-       inputs without a budget as the model writer gives it
+       (1.00 ps of setup and 0.83 ps of hold at 60 ps of input slew); setup
+       of inputs without a budget
+       as the model writer gives it
      - ``make handoff-check``, and its model check at 60 ps
    * - SRAM layout
      - the platform ships none, so the merged GDS has empty SRAM cells
      - ``make handoff``
 
-Func-mode setup and hold pass at all three corners in the top's sign-off run
-(setup +31.0 ps at SS, hold +5.7 ps at FF), shift mode too (setup +320.9 ps,
-hold +15.3 ps at FF), and flat timing of the whole block gives setup +24.0 ps
-at SS and hold +7.1 ps at FF in func mode, and +313.6 and +14.7 ps in shift
-mode.
+Func-mode setup and hold pass at all three corners in the top's sign-off
+run (setup +44.7 ps at SS, hold +13.1 ps at FF), shift mode too (setup
+of +405.8 ps at SS, hold of +14.7 ps at FF), and flat timing of the whole
+block gives setup +31.5 ps at SS and hold +14.3 ps at FF in func mode, and
+setup +393.0 ps and hold +14.7 ps in shift mode.
