@@ -344,6 +344,92 @@ leave were not taken out.
 Flat timing of the layout: func setup +31.5 ps at SS and hold +14.3 ps at FF
 (release 1.1: +24.0 and +7.1), shift setup +393.0 ps and hold +14.7 ps.
 
+Release runs
+------------
+
+Cut as release 1.1 was, from commit 63ce4f7 (RTL of commit 907c1b5, flow of
+commit faff821; the later commits change records and documents only, and
+the tools' notes). A fresh clone with ``build/`` a new, empty link to a
+cache folder and the locked limits beside it, ``git status`` empty before
+each release run, four threads for every layout tool, eight jobs for the
+sign-off runs inside ``make signoff``.
+
+``make signoff``, one call, from 09:53 to 11:52 UTC on 26 December 2026: 1 h 59 min of wall time, exit status 0, largest resident set 15.0 GB (``/usr/bin/time -v``), beside a CI run in another clone for its first 25 minutes and the lane's release run. Every content stamp began with
+"no stamp yet". The lane's final DEF has the MD5 sum of release 1.1's and
+the top's that of trial 7, so every figure of trial 7 above is also the
+release's. The verdict lines and own checks as they printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tarn_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tarn_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat-timing     func SS setup +31.49 ps, shift SS setup +392.97 ps,
+                   func FF hold +14.32 ps, shift FF hold +14.73 ps
+   trunk-report    pass partition pins within 5.9 ps, limit 20 (over the planned 5 ps)
+                   pass skew across dsp_clk 30.1 ps (nominal 499.0 to 529.0), limit 100
+                   pass latest 555.5 ps at u_context.g_sram[7].g_count.engine_fall[100]$_DFF_N_/CLK,
+                        earliest 474.0 ps at u_broadcast.tap_data[1796]$_DFF_P_/CLK
+   cell-figures    tarn_lane 17485 logic cells, 63.2%; tarn_eq own 82983, 28.7%;
+                   all 222863; SLVT 0 at each level; pass
+   power-ratio     SS: 6.06% (7.04 of 116.19 mW, limit 15%, target 12%)
+                   TT: 4.85% (7.00 of 144.46 mW)
+   scan-shift-final  96 of 96 top chains pass after 496 shifts, 6 of 6 lane chains
+   reset-x         PASS
+   shift-exception-check
+                   pass 1436 endpoints of the queues' crossings are D inputs of
+                        scan flops with the enable held at 1
+   gate-check      12 of 12 runs BENCH PASS with every gate enable checked
+   leaf-gate-check 12 of 12 runs BENCH PASS
+   handoff-check   PASS SS, TT, FF, func and shift, at 20 ps and at 80 ps:
+                   checks and latencies within 2.0 ps of flat timing,
+                   clock-to-output no narrower; PASS abstract; PASS func and
+                   shift at SS and FF: the sign-off slacks, outputs less their
+                   common clock credit, no warning
+
+Release run of ``tarn_lane``: ``signoff run signoff/tarn_lane.toml
+--release -j 4`` on cores 8 to 11, from 10:07 to 10:32 UTC, beside the
+top's layout in ``make signoff`` and a CI run in another clone::
+
+   SIGNOFF PASS tarn_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures equal release 1.1's: setup +39.1 ps (SS), hold +14.5 ps (FF),
+drop 0.17%, 30 of 30 and 15 of 20 mutants, no DRC violation; its power on
+the top's workload is 11.27 mW (11.28 in release 1.1), since its window pins
+no longer switch between bursts.
+
+Release run of ``tarn_eq``: ``signoff run signoff/tarn_eq.toml --release
+-j 8``, from 11:31 UTC, started when ``make signoff`` had finished the top's
+sign-off and run beside its own checks, to 12:45 UTC (1 h 13 min)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 726 s
+   PASS  lvs          7 of 7 items passed, 1236 s
+   PASS  power        4 of 4 items passed, 1864 s
+   PASS  ir           2 of 2 items passed, 2620 s
+   PASS  mutants      2 of 2 items passed, 3381 s
+   PASS  drc          3 of 3 items passed, 4384 s
+           note: the deck ran on 200 of the die's 1000 windows; --seed draws others
+           note: 255456 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS tarn_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its report marks the run as a release run with nothing left unrun. Its
+figures equal those of the top's run in ``make signoff``: func setup +44.7 ps
+(SS) and hold +13.1 ps (FF), shift setup +405.8 ps and hold +14.7 ps, power
+on the workload 167.97 mW at TT, drop 1.25% on ``VDD`` and 1.95% on ``VSS``,
+27 of 30 and 17 of 20 mutants caught, no DRC violation in its windows.
+``make handoff`` and ``make handoff-check`` in the same clone, from 12:29 to
+12:42 UTC beside the release run's DRC, exit 0, with every model check,
+the abstract and the constraints passing.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 63ce4f7 with an empty ``HOME``: 21 of
+21 steps passed in 24 min 52 s, beside the first half hour of ``make
+signoff``. The run before it, on commit faff821, failed only the scan
+self-test, which commit 515f8e6 mended (Checks changed for this release).
+
 Checks changed for this release
 -------------------------------
 
@@ -363,6 +449,11 @@ Checks changed for this release
 Open and not checked
 --------------------
 
+* The top's static drop on ``VSS`` is 1.9546% (13.682 mV) against release
+  1.1's 1.9521% (13.665 mV), over this release's target of no higher by
+  0.002 points, and listed in ``signoff/pending``. Its worst point moved from
+  the die's lower left corner to lane 7's supply pin, where the drop rose by
+  0.078 mV; the cause was not traced. ``VDD`` fell from 1.27% to 1.25%.
 * Full-load power at SS is 0.17 mW under release 1.1's, on this one layout.
 * The lane clock pins stand 5.9 ps apart against the plan's 5 ps.
 * Not gated: the controller's 256 valid bits and its error registers (some

@@ -10,19 +10,33 @@ trunk.
 
 ![Routed top level](runs/tarn_eq_final.png)
 
-**Status: release 1.1, signed off at both levels.** The release run
-(`runs/release_1_1.rst`) was made on commit bd8c988 (RTL of commit ef65888):
-`make signoff` as one call from a clean checkout with an empty build folder
-(1 h 38 min, every stage rebuilt, the top's ECO included), then
+**Status: release 1.2, signed off at both levels.** The release run
+(`runs/release_1_2.rst`) was made on commit 63ce4f7: `make signoff` as one
+call from a clean checkout with an empty build folder, then
 `signoff run --release` at `tarn_lane` and at `tarn_eq`, then `make handoff`
 and `make handoff-check`. The lane and the top each give SIGNOFF PASS in both
 modes (func and shift) at SS, TT and FF, in `make signoff` and in the release
-run, and every own check of `make signoff` passes. `signoff/pending` is
-empty. Release 1.1 adds shift-mode timing models, corrects the models' setup
-for slow-edged input wires, routes and extracts each step of the top's ECO
-before the next one times it, and decides every surviving mutant of both
-levels by a proof or names what is still argued. The figures below come from
-that run unless the source says otherwise.
+run, and every own check of `make signoff` passes. Release 1.2 moves the
+windows, the SRAM write-data registers and the report FIFO's words of the
+top behind three leaf clock gates, holds the sample port register between
+bursts, and starts the `dsp_clk` trunk with a trim stage beside the root
+multiplexer. The idle-power ratio at SS falls from 14.88% to 6.06%. The
+lane is unchanged since release 1.0. The figures below come from the release
+run unless the source says otherwise.
+
+Release 1.2's own targets, against release 1.1:
+
+| Figure | Release 1.1 | Target | Release 1.2 | Source |
+|---|---|---|---|---|
+| Idle / full-load standard-cell power at SS | 14.88% | at most 12.0% | 6.06% | make power-ratio |
+| The same at TT | 13.77% | shown beside | 4.85% | make power-ratio |
+| Full-load standard-cell power at SS | 116.36 mW | no higher | 116.19 mW | make power-ratio |
+| Top power on the workload, TT | 169.29 mW | no higher | 167.97 mW | sign-off power check |
+| Top static drop, VDD and VSS | 1.27%, 1.95% | no higher | VDD 1.25%, VSS 1.95% (13.68 mV against 13.67 mV: 0.002 points higher, a miss) | sign-off ir check |
+
+Every target of the release is met but the drop on VSS, which is 0.01 mV over
+release 1.1's at its new worst point, lane 7's supply pin, and stands in
+`signoff/pending` with its figures; the specification's 2% share still holds.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,37 +44,38 @@ that run unless the source says otherwise.
 | Update loop | at most 128 cycles | 110 | bench, RTL |
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
-| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks, in `make signoff` and in the release run: setup +39.1 ps (SS), hold +14.5 ps (FF) | runs/release_1_1.rst |
-| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 30 checks, in `make signoff` and in the release run: func setup +31.0 ps (SS), hold +5.7 ps (FF); shift setup +320.9 ps, hold +15.3 ps | runs/release_1_1.rst |
-| Flat timing, both modes | setup and hold met | func: setup +24.0 ps, hold +7.1 ps; shift: setup +313.6 ps, hold +14.7 ps | make flat-timing |
-| Synthesized cells, buffers and ties aside | lane at most 32,000, top at most 126,000 | lane 16,080, top 62,722 | sign-off size checks |
+| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks, in `make signoff` and in the release run: setup +39.1 ps (SS), hold +14.5 ps (FF) | runs/release_1_2.rst |
+| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 30 checks, in `make signoff` and in the release run: func setup +44.7 ps (SS), hold +13.1 ps (FF); shift setup +405.8 ps, hold +14.7 ps | runs/release_1_2.rst |
+| Flat timing, both modes | setup and hold met | func: setup +31.5 ps, hold +14.3 ps; shift: setup +393.0 ps, hold +14.7 ps | make flat-timing |
+| Synthesized cells, buffers and ties aside | lane at most 32,000, top at most 126,000 | lane 16,080, top 62,935 | sign-off size checks |
 | Die area | lane at most 4,512 um2, top at most 98,310 um2 | lane 4,510.6 um2 (96.0 x 47.0 um), top 98,308.7 um2 (396.63 x 247.86 um, 1.600:1) | sign-off goals |
 | Channels between lane rows | at most 12 um | 8.1 um | top floorplan |
 | Lane utilization | 60% start | 63.4% placed, 63.2% routed | make cell-figures |
-| Top utilization, own cells over free core | | 27.7% (85.0% with taps and decaps) | make cell-figures |
+| Top utilization, own cells over free core | | 28.7% (85.0% with taps and decaps) | make cell-figures |
 | SLVT share | at most 32% | 0% at both levels and in all | make cell-figures |
-| Scan chain length | at most 500 flops | lane 345, top 354 | make scan-shift-final |
+| Scan chain length | at most 500 flops | lane 345, top 368 | make scan-shift-final |
 | Scan shift through every chain of the final netlists | every bit | 96 of 96 top chains, 6 of 6 lane chains | make scan-shift-final |
-| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 476.3 to 555.8 ps (501.4 to 529.3 ps nominal) | make trunk-report |
-| Skew across dsp_clk | at most 100 ps | 27.9 ps | make trunk-report |
+| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 474.0 to 555.5 ps (499.0 to 529.0 ps nominal), sinks behind the leaf gates included | make trunk-report |
+| Skew across dsp_clk | at most 100 ps | 30.1 ps | make trunk-report |
 | Skew inside a partition | at most 80 ps | 3.9 to 4.0 ps in each lane | make trunk-report |
-| Partition clock pins | within 20 ps (plan 5 ps) | 8.9 ps | make trunk-report |
-| Idle power ratio, standard cells | at most 15% at SS | SS 14.88% (17.31 of 116.36 mW); TT 13.77% (19.94 of 144.74 mW) | make power-ratio |
-| Power on the workload, TT | | top 169.29 mW, lane 11.28 mW | sign-off power checks |
-| Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 1.27%, VSS 1.95% | sign-off ir checks |
+| Partition clock pins | within 20 ps (plan 5 ps) | 5.9 ps | make trunk-report |
+| Idle power ratio, standard cells | at most 15% at SS | SS 6.06% (7.04 of 116.19 mW); TT 4.85% (7.00 of 144.46 mW) | make power-ratio |
+| Power on the workload, TT | | top 167.97 mW, lane 11.27 mW | sign-off power checks |
+| Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 1.25%, VSS 1.95% (13.68 mV against 13.67 mV: 0.002 points higher, a miss) | sign-off ir checks |
 | Control outputs after reset | none unknown | none unknown | make reset-x |
 | Regional gate enables against the gate table | every cycle of every run | 12 of 12 runs | make gate-check |
+| Leaf gates: registers against ungated ones, enables against their rule | every cycle of every run | 12 of 12 runs; each of 6 held enables fails its run | make leaf-gate-check |
 | Testbench | all runs pass | 12 of 12 | sign-off bench check |
-| Coverage, top | 90% lines and branches | 100% lines, 98.6% branches | sign-off coverage check |
+| Coverage, top | 90% lines and branches | 100% lines, 98.7% branches | sign-off coverage check |
 | Coverage, lane | 90% lines and branches | 100% lines, 100% branches | sign-off coverage check |
-| Mutants, top | 85% of 30, 70% of 20 control | caught of drawn: 26 of 30, 17 of 20 (one more set aside); no port sees the 7 survivors: 6 proved at the ports of `tarn_eq` (commit 5f060a9), mutant 24 proved equivalent on the lane | sign-off mutants check; make mutant-port-proofs, make mutant-top-proofs |
+| Mutants, top | 85% of 30, 70% of 20 control | caught of drawn: 27 of 30, 17 of 20 (one more set aside); no port sees the 6 survivors: 5 proved at the ports of `tarn_eq` (commit 04eff23), mutant 24 proved equivalent on the lane | sign-off mutants check; make mutant-port-proofs, make mutant-top-proofs |
 | Mutants, lane | 85% of 30, 70% of 20 control | caught of drawn: 30 of 30, 15 of 20; no port of the top sees the 5 survivors (proved) | sign-off mutants check; make mutant-lane-proofs |
 | DRC | no violation | 0 in 200 of 1000 windows at the top; 0 at the lane | sign-off drc checks |
-| Hand-off views and their checks | every view, every check | 6 kinds of view, models of both modes; model checks at 20 and 80 ps, LEF and SDC checks pass | make handoff handoff-check |
+| Hand-off views and their checks | every view, every check | 6 kinds of view, models of both modes; model checks at 20 and 80 ps (clock-to-output up to 30 ps wider, 25 before), LEF and SDC checks pass | make handoff handoff-check |
 
 Cell counts: the lane has 16,080 cells at synthesis and 17,485 logic cells
-routed; the top 62,722 of its own at synthesis and 79,502 routed; the design
-holds 219,382 logic cells in all, near the planned 228,000. Taps per filter
+routed; the top 62,935 of its own at synthesis and 82,983 routed; the
+design holds 222,863 logic cells in all, near the planned 228,000. Taps per filter
 stay at 3, the planned and largest accepted value.
 
 The three exit criteria stand as follows.
@@ -68,35 +83,42 @@ The three exit criteria stand as follows.
 | Exit criterion | State |
 |---|---|
 | Partition and top sign off in both modes | met: SIGNOFF PASS at `tarn_lane` and `tarn_eq`, func and shift, SS/TT/FF |
-| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 476.3 to 555.8 ps with OCV against 470 to 560 ps, pins within 8.9 ps, lanes 4.0 ps inside |
-| The idle-power ratio is measured from the testbench's idle and sustained runs | met: 14.88% at SS, 13.77% at TT, against 15% |
+| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 474.0 to 555.5 ps with OCV against 470 to 560 ps, leaf gates' sinks included, pins within 5.9 ps, lanes 4.0 ps inside |
+| The idle-power ratio is measured from the testbench's idle and sustained runs | met: 6.06% at SS, 4.85% at TT, against 15% and release 1.2's 12% |
 
-Release 1.1 was cut from commit bd8c988 as the release procedure asks: in a
-clean checkout with an empty build folder, `make signoff` (exit 0, 1 h 38
-min), then `signoff run signoff/tarn_lane.toml --release` and
+Release 1.2 was cut from commit 63ce4f7 as the release procedure asks: in a
+clean checkout with an empty build folder, `make signoff` (exit 0, 1 h 59 min), then
+`signoff run signoff/tarn_lane.toml --release` and
 `signoff run signoff/tarn_eq.toml --release` (SIGNOFF PASS, 28 and 30
 checks, every recorded figure in agreement: 23 of 23 and 24 of 24), then
 `make handoff` and `make handoff-check`. The lane's release run started once
 `make signoff` had finished the lane, and ran beside the top's layout stages
-and the start of the top's sign-off; the top's started after `make signoff`
-had ended. `runs/release_1_1.rst` gives the commands, times and verdict
-lines, and `runs/release.rst` those of release 1.0.
+and the start of the top's sign-off; the top's started when `make signoff`
+had finished the top's sign-off, and ran beside its own checks; `make
+handoff` and `make handoff-check` (exit 0) ran beside the top's release run's
+last check, DRC.
+`runs/release_1_2.rst` gives the commands, times and verdict lines, and
+`runs/release_1_1.rst` those of release 1.1.
 
 Open and weak, none of them a sign-off item (the integration notes list each
-with its figure): the lane clock pins stand 8.9 ps apart against the plan's
-5 ps; the idle-power ratio passes at SS by 0.12 points, and the top's static
-drop on VSS by 0.05 points (1.95% against 2%); the hand-off constraints are
-stricter than the sign-off ones on outputs, by the common clock path credit
-they cannot carry; between their tables' index points the timing models can
-still differ from flat timing by up to about 1 ps; the platform has no SRAM
-layout, so the merged GDS holds empty SRAM cells. Six of the top's seven
-surviving mutants are proved unseen at the ports of `tarn_eq` by runs made
-after the release on the same RTL (`make mutant-port-proofs`, run
-record Survivors of the mutant draws), and the seventh is proved equivalent on the lane;
-those proofs still read one fact from the SRAM model rather than running it
-(verification plan, Proofs at the ports), and the sign-off command counts
-neither them nor the gate check. The lanes' `upd_valid` output and the flags
-of lanes 1 to 7 reach no output of the top (verification plan, Findings).
+with its figure): full-load power at SS stands only 0.17 mW under release
+1.1's, on this one layout; the lane clock pins stand 5.9 ps apart against the
+plan's 5 ps; the top's static drop on VSS is 1.95% against 2%, 0.01 mV over release 1.1's,
+with its worst point moved to lane 7's supply pin, which misses this release's
+target of no higher (`signoff/pending`); the hand-off constraints are stricter than the sign-off
+ones on outputs, by the common clock path credit they cannot carry; between
+their tables' index points the timing models can still differ from flat
+timing by up to about 1 ps, and their clock-to-output arcs may now be up to
+30 ps wider than flat timing (25 before); the platform has no SRAM layout,
+so the merged GDS holds empty SRAM cells. The controller's valid bits and
+error registers and the symbol registers of `u_back` still take the ungated
+clock (run record Release 1.2). The top's surviving mutants are proved
+unseen at the ports of `tarn_eq` (`make mutant-port-proofs`) or, mutant 24,
+equivalent on the lane; those proofs still read one fact from the SRAM model
+rather than running it (verification plan, Proofs at the ports), and the
+sign-off command counts neither them nor the gate checks. The lanes'
+`upd_valid` output and the flags of lanes 1 to 7 reach no output of the top
+(verification plan, Findings).
 
 Specified but not built: the 2-tap variant of the lane's filters. Everything
 above is for 3 taps, the planned and largest accepted value.
@@ -118,6 +140,7 @@ layouts. Every step runs, and make fails at the end if one did.
 | `reset-x` | a four-state simulation in which no control output is unknown after reset |
 | `shift-exception-check` | that the shift mode's hold exceptions end only on D inputs of scan flops whose enable the mode holds |
 | `gate-check` | every regional gate's enable against the specification's gate table, in all twelve runs of the bench |
+| `leaf-gate-check` | every leaf gate's registers against ungated ones and its enable against its rule, in all twelve runs of the bench |
 | `handoff`, `handoff-check` | the hand-off views (below) and their checks against the layout |
 
 Each own check has a self-test target (`NAME-selftest`) that feeds it a bad
@@ -175,8 +198,8 @@ both levels, the proofs that no port sees the mutants that the bench leaves
 (with their self-tests), the lane through global placement with its stage checks, its
 equivalence and floorplan checks, the early sign-off of both levels, the top
 through placement with its exception checks, the self-tests of the content
-stamps and the gate check with the gate check itself, and the scan shift and
-scan clock checks of both placed levels.
+stamps, the regional and leaf gate checks with their self-tests, and the
+scan shift and scan clock checks of both placed levels.
 
 | Command | What it does |
 |---|---|
@@ -185,6 +208,7 @@ scan clock checks of both placed levels.
 | `make lane-place`, `make top-place` | synthesis, floorplan and placement of a level |
 | `make lane-views-final`, `make top-final` | a level routed to GDS, the lane's views, and the top's ECO |
 | `make handoff` | the hand-off views of `tarn_eq` |
+| `make power-breakdown` | the top's own power by kind, clock, module and register in both windows, after `make power-ratio` |
 | `make mutant-port-proofs`, `make mutant-lane-proofs` | proofs that no port of the top sees the surviving mutants of each level's draw |
 | `make mutant-top-proofs` | the earlier proofs of the top's survivors on their modules alone |
 | `make eco-parasitics-selftest` | the ECO's hold step given a database with unextracted nets, which it must refuse |
