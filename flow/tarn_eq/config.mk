@@ -49,6 +49,9 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/../common/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PDN_M7_PITCH = 10.8
 export PDN_M8_M9_PITCH = 8.64
+# The bumps' current spreads through the M8 and M9 straps, which carry most of
+# the top's static drop: 2.0 um is the widest that the layers allow.
+export PDN_M8_M9_WIDTH = 2.0
 
 # signals up to M7, M8 and M9 for the grid alone
 export MIN_ROUTING_LAYER = M2

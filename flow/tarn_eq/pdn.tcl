@@ -11,8 +11,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 
 # upper mesh, over lanes and spine alike
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $::env(PDN_M7_PITCH) -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $::env(PDN_M8_M9_PITCH) -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $::env(PDN_M8_M9_PITCH) -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width $::env(PDN_M8_M9_WIDTH) -pitch $::env(PDN_M8_M9_PITCH) -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width $::env(PDN_M8_M9_WIDTH) -pitch $::env(PDN_M8_M9_PITCH) -offset 2.7
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
