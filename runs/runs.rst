@@ -154,3 +154,12 @@ only. Empty cells were not measured in that run.
      - 446 tracks on 444 edges, none short
      - 0
      - 12,629
+   * - release_1_2, second cut
+     - tarn_eq
+     - M8 and M9 straps of 2.0 um (flow 36bf55f), routed with both ECO passes, ``make signoff`` and release runs
+     - +35.5
+     - 0
+     - +8.9 (FF)
+     - 556 tracks on 552 edges, none short
+     - 0
+     - 12,600
