@@ -7,26 +7,28 @@ eight instances (``u_lane0`` to ``u_lane7``) of the hardened lane ``tarn_lane``
 and eleven ``fakeram_256x128`` SRAMs. Its function is given in the Tarn-EQ
 specification and its ports, packets and registers in the Tarn-EQ interface.
 
-This is release 1.2, cut from commit 63ce4f7 as release 1.1 was:
+This is release 1.2, cut from commit 447387c as release 1.1 was:
 ``make signoff`` from a clean checkout, then the sign-off command's release
-run at both levels, then ``make handoff`` (run record Release 1.2). It adds
-three leaf clock gates (``u_window_gate``, ``u_store_gate`` and
-``u_report_gate``) in front of the top's own registers that took the ungated
-``dsp_clk`` between bursts while holding their value, or a value that no
-output uses. They clock the lane windows of ``u_front``, the 1,392
-falling-edge SRAM write-data registers and the report FIFO's 448 words, and
-bring the idle-power ratio at SS from 14.88% down to 6.06%. The scan chains
-are stitched again for the new clock regions and the top is laid out again, so
-every figure of the top below is new. The lane and its layout are those of
-release 1.1, and the lane gives SIGNOFF PASS in the sign-off command, in both
-modes at SS, TT and FF. The block's verdict is that of its release run (run
-record Release 1.2). The items that stay open are listed under Open items.
-Each figure below is given with the run that produced it. Unless stated
-otherwise, the layout is the one routed from the flow of commit faff821 on the
-RTL of commit 907c1b5, with the ECO on the routed top (run record Release
-1.2). The lane inside it is the one routed from the flow of commit 1e08daa
-(run record Lane partition, sign-off). The figures will change when either
-layout is replaced.
+run at both levels, then ``make handoff`` (run record Release 1.2). A first
+cut (commit 63ce4f7) missed the release's target for the top's static drop on
+``VSS``. The second cut widens the top's M8 and M9 supply straps from 1.6 to
+2.0 um, which gave a new layout of the top. The release adds three leaf
+clock gates (``u_window_gate``, ``u_store_gate`` and ``u_report_gate``) in
+front of the top's own registers that took the ungated ``dsp_clk`` between
+bursts while holding their value, or a value that no output uses. They clock
+the lane windows of ``u_front``, the 1,392 falling-edge SRAM write-data
+registers and the report FIFO's 448 words, and bring the idle-power ratio at
+SS from 14.88% down to 6.19%. The scan chains are stitched again for the new
+clock regions and the top is laid out again, so every figure of the top below
+is new. The lane and its layout are those of release 1.1, and the lane gives
+SIGNOFF PASS in the sign-off command, in both modes at SS, TT and FF. The
+block's verdict is that of its release run (run record Release 1.2). The
+items that stay open are listed under Open items. Each figure below is given
+with the run that produced it. Unless stated otherwise, the layout is the one
+routed from the flow of commit 36bf55f on the RTL of commit 907c1b5, with the
+ECO on the routed top (run record Release 1.2). The lane inside it is the one
+routed from the flow of commit 1e08daa (run record Lane partition, sign-off).
+The figures will change when either layout is replaced.
 
 Views
 -----
@@ -147,8 +149,8 @@ The budgets are under Port budgets.
 A budget written as a number loses the credit for the clock path that the
 launching register shares with the reference register, which a timer that
 removes common path pessimism gives the project's constraints. The delivered
-files are therefore stricter on outputs: by up to 20.4 ps in func mode and
-78.8 ps on ``scan_out`` in shift mode at SS, in the views check of the
+files are therefore stricter on outputs: by up to 20.3 ps in func mode and
+58.5 ps on ``scan_out`` in shift mode at SS, in the views check of the second
 release 1.2 run of ``make signoff``. Inputs and every clock's worst slack
 agree.
 
@@ -160,24 +162,24 @@ Flat timing lets the late delay of an input wire grow with the input slew,
 from ln 2 times its Elmore delay for a step to the full Elmore delay for a
 slow edge. The layout tool's model writer keeps the step value at every slew
 of its setup tables, which leaves the uncorrected models optimistic in setup
-by up to 3.47 ps at ``smp_data[20]`` in func mode and 10.57 ps at
-``scan_in[87]`` in shift mode, at input slews of 80 ps and more (the largest
+by up to 4.66 ps at ``smp_data[20]`` in func mode and 13.44 ps at
+``scan_in[60]`` in shift mode, at input slews of 80 ps and more (the largest
 corrections of the release 1.2 models, both at FF, written by ``make
-handoff`` in the release 1.2 run of ``make signoff``). Each model session
-therefore measures this
-growth, with the constraints' derates, at the data slews of every budgeted
-input's setup tables, and ``scripts/handoff_wire_growth.py`` adds it to that
-input's rise and fall setup tables. Hold tables stay as written, because the
-early delay of a wire takes the step value in flat timing as in the model.
+handoff`` in the second release 1.2 run of ``make signoff``). Each model
+session therefore measures this growth, with the constraints' derates, at the
+data slews of every budgeted input's setup tables, and
+``scripts/handoff_wire_growth.py`` adds it to that input's rise and fall
+setup tables. Hold tables stay as written, because the early delay of a wire
+takes the step value in flat timing as in the model.
 Between the tables' index points the linear interpolation still leaves up to
 about 1 ps either way. At 60 ps of input slew, which lies between two index
-points, the models' setup slack is up to 1.00 ps above flat timing and their
-hold slack up to 0.83 ps below it (``make -f mk/handoff.mk handoff-check-lib
-HANDOFF_CHECK_SLEW=60`` on a build of the release 1.2 layout made before the
-release run, all six models passing; 0.95 and 0.68 ps in release 1.1).
-Setup tables of inputs without a budget
-(``dsp_rst_n``, ``mac_rst_n`` and, in the func models, ``scan_in``) are left
-as written.
+points, the models' setup slack is up to 1.08 ps above flat timing and their
+hold slack up to 0.98 ps below it, both at ``smp_data[219]`` at SS (``make -f
+mk/handoff.mk handoff-check-lib HANDOFF_CHECK_SLEW=60`` in the clone of the
+second release 1.2 run, after its ``make handoff``, all six models passing;
+1.00 and 0.83 ps on the first cut's layout, 0.95 and 0.68 ps in release 1.1).
+Setup tables of inputs without a budget (``dsp_rst_n``,
+``mac_rst_n`` and, in the func models, ``scan_in``) are left as written.
 
 View checks
 ^^^^^^^^^^^
@@ -202,7 +204,7 @@ The tolerances of the model check, the same in both modes, are 2 ps either
 way for setup, hold and the clock latencies, a quarter of the smallest clock
 uncertainty (8 ps). The layout tool writes clock-to-output arcs wider than
 flat timing, always on the safe side (latest later, earliest earlier), by an
-amount that grows with the path, up to 28.57 ps at ``m_axis_tdata[19]`` at SS.
+amount that grows with the path, up to 28.47 ps at ``m_axis_tdata[19]`` at SS.
 Those arcs may therefore be up to 30 ps pessimistic, about 3% of the
 ``dsp_clk`` period, and at most 2 ps optimistic.
 
@@ -215,24 +217,24 @@ Those arcs may therefore be up to 30 ps pessimistic, about 3% of the
      - FF
      - Allowed
    * - setup
+     - -0.04 to +0.01 / -0.02 to +0.01
+     - -0.01 to +0.01 / -0.01 to +0.02
      - -0.01 to +0.01 / -0.01 to +0.01
-     - -0.01 to +0.01 / -0.01 to +0.01
-     - -0.04 to +0.01 / -0.01 to +0.01
      - -2 to +2
    * - hold
      - -0.01 to +0.01 / -0.01 to +0.01
-     - -0.01 to 0.00 / -0.01 to +0.03
+     - -0.01 to +0.01 / -0.02 to +0.01
      - -0.01 to +0.01 / -0.01 to +0.01
      - -2 to +2
    * - latest clock-to-output
-     - -0.60 to +28.57 / -0.58 to +28.57
-     - -0.36 to +19.79 / -0.01 to +20.12
-     - -0.17 to +15.21 / -0.18 to +15.21
+     - -0.66 to +28.45 / -0.63 to +28.47
+     - -0.38 to +19.72 / -0.03 to +20.04
+     - -0.29 to +15.11 / -0.30 to +15.11
      - -2 to +30
    * - earliest clock-to-output
-     - -18.12 to -0.05 / -18.14 to -0.04
-     - -12.52 to -0.01 / -12.51 to 0.00
-     - -9.91 to 0.00 / -9.92 to 0.00
+     - -18.08 to -0.06 / -18.06 to -0.04
+     - -12.34 to 0.00 / -12.34 to 0.00
+     - -9.60 to 0.00 / -9.60 to 0.00
      - -30 to +2
    * - clock latencies
      - 0.00 / 0.00
@@ -254,19 +256,19 @@ Those arcs may therefore be up to 30 ps pessimistic, about 3% of the
      - -0.01 to +0.01 / -0.01 to +0.01
      - -2 to +2
    * - hold
-     - -0.01 to 0.00 / -0.01 to +0.01
-     - -0.01 to 0.00 / -0.01 to +0.01
-     - -0.01 to +0.01 / -0.01 to +0.01
+     - 0.00 to +0.01 / 0.00 to +0.01
+     - -0.01 to +0.01 / 0.00 to 0.00
+     - 0.00 to +0.01 / 0.00 to +0.01
      - -2 to +2
    * - latest clock-to-output
-     - -0.68 to +0.91 / -0.80 to +0.77
-     - -0.37 to +0.57 / -0.01 to +0.94
-     - -0.09 to +0.54 / -0.09 to +0.54
+     - -0.67 to +0.82 / -0.72 to +0.77
+     - -0.68 to +0.57 / -0.25 to +1.00
+     - -0.30 to +0.67 / -0.30 to +0.67
      - -2 to +30
    * - earliest clock-to-output
-     - -0.85 to -0.02 / -0.97 to -0.14
-     - -0.85 to -0.21 / -0.54 to 0.00
-     - -0.53 to 0.00 / -0.53 to 0.00
+     - -0.86 to -0.07 / -1.25 to -0.12
+     - -0.97 to -0.34 / -0.60 to 0.00
+     - -0.44 to +0.01 / -0.68 to +0.01
      - -30 to +2
    * - ``scan_clk`` latency
      - 0.00 / 0.00
@@ -274,15 +276,16 @@ Those arcs may therefore be up to 30 ps pessimistic, about 3% of the
      - 0.00 / 0.00
      - -2 to +2
 
-Source: ``make handoff-check`` in the release 1.2 run of ``make signoff``
-(commit 63ce4f7), over 294 budgeted func ports, and over the 96
+Source: ``make handoff-check`` in the second release 1.2 run of ``make
+signoff`` (commit 447387c), over 294 budgeted func ports, and over the 96
 ``scan_in`` ports and ``scan_en`` (setup and hold) and the 96 ``scan_out``
-ports in shift mode. In the func models the widest clock-to-output arcs are
-those of ``m_axis_tdata[19]``, at every corner. In release 1.1, before the
-input wires' growth was added to the setup tables, the same check gave up
-to +1.86 ps of setup at ``smp_data[219]`` and +1.98 ps at ``scan_in[61]`` at
-20 ps, and the uncorrected slow func model failed at 80 ps by +2.51 ps at
-``smp_data[219]``.
+ports in shift mode. In the func models the widest latest clock-to-output
+arcs are those of ``m_axis_tdata[19]`` at every corner. The widest earliest
+ones are those of ``m_axis_tdata[19]`` at TT and FF and of ``m_axis_tlast``
+at SS. In release 1.1, before the input wires' growth was added to the setup
+tables, the same check gave up to +1.86 ps of setup at ``smp_data[219]`` and
++1.98 ps at ``scan_in[61]`` at 20 ps, and the uncorrected slow func model
+failed at 80 ps by +2.51 ps at ``smp_data[219]``.
 
 Clocks
 ------
@@ -324,10 +327,11 @@ constraints (52 ps setup and 32 ps hold uncertainty between the edges).
 
 The clock plan puts all sinks of ``dsp_clk`` at 514 ps of insertion from the
 pin at SS, in a window of 470 to 560 ps with 5% OCV on the whole path. The
-block's port registers are therefore clocked near 515 ps after the edge at
-the pin, and the parent clocks its registers at the ``smp_*`` and ``sym_*``
-ports at the same time. The timing models carry the latency of each corner.
-The mean arrivals measured at the port registers are:
+parent clocks its registers at the ``smp_*`` and ``sym_*`` ports at the
+planned 515 ps. The block's port registers lie inside the window but earlier
+than the plan's middle, and the difference d below enters the port budgets.
+The timing models carry the latency of each corner. The mean arrivals
+measured at the port registers are:
 
 .. list-table::
    :header-rows: 1
@@ -338,23 +342,23 @@ The mean arrivals measured at the port registers are:
      - Largest offset from the mean (SS)
    * - ``dsp_clk``
      - 497
-     - 505.3 / 381.1 / 312.3 ps
-     - 10.45 ps late (``u_back.sym_data[188]``, 515.8 ps)
+     - 498.7 / 375.5 / 307.8 ps
+     - 20.1 ps late (``u_front.port_data[161]``, 518.8 ps)
    * - ``mac_clk``
      - 200
-     - 173.0 / 124.1 / 97.4 ps
-     - 2.9 ps late
+     - 202.1 / 143.1 / 110.6 ps
+     - 1.6 ps late
    * - ``scan_clk``, shift mode
      - 96
-     - 538.1 / 398.8 / 322.2 ps
-     - 171.5 ps early (``u_desc_fifo.mem[6][10]``, 366.6 ps)
+     - 529.2 / 392.0 / 317.1 ps
+     - 160.0 ps early (``u_align_fifo.mem[1][8]``, 369.2 ps)
 
-Source: the clocks check of the top's sign-off run in the release 1.2 run of
-``make signoff``. The whole trunk, measured by ``make trunk-report`` on the same
-layout with every lane register's arrival from flat timing, spans 499.0 to
-529.0 ps nominal, 474.0 to 555.5 ps with 5% OCV, inside the window, with a
-skew of 30.1 ps and the eight lane clock pins within 5.9 ps. The registers
-behind the three leaf gates lie at 478.0 to 555.5 ps with OCV.
+Source: the clocks check of the top's sign-off run in the second release 1.2
+run of ``make signoff``. The whole trunk, measured by ``make trunk-report`` in
+the same run with every lane register's arrival from flat timing, spans
+498.9 to 529.3 ps nominal, 473.9 to 555.8 ps with 5% OCV, inside the window,
+with a skew of 30.4 ps and the eight lane clock pins within 4.3 ps. The
+registers behind the three leaf gates lie at 474.1 to 554.9 ps with OCV.
 
 Neighbours
 ^^^^^^^^^^
@@ -382,11 +386,11 @@ each path is:
      - at most 380 + d ps
      - wire at least the register's hold + d
 
-With the parent's registers at 515 ps and the block's reference at 505.3 ps
-(SS, above), d is 9.7 ps. That leaves 415.3 ps for the launch into
-``smp_*``, which must also take at least 50.3 ps, and 389.7 ps for the
+With the parent's registers at 515 ps and the block's reference at 498.7 ps
+(SS, above), d is 16.3 ps. That leaves 408.7 ps for the launch into
+``smp_*``, which must also take at least 43.7 ps, and 396.3 ps for the
 capture from ``sym_*``, whose wire must cover the register's hold and
-9.7 ps more. The block keeps 941 - 425 = 516 ps from an ``smp_*`` pin to its
+16.3 ps more. The block keeps 941 - 425 = 516 ps from an ``smp_*`` pin to its
 register and 941 - 380 = 561 ps from its register to a ``sym_*`` pin, its
 uncertainty included.
 
@@ -407,7 +411,7 @@ scan_clk
 ``scan_clk`` runs all flops in test through the root multiplexers, and the
 thirteen gates, ten regional and three leaf, pass it through their test
 enable. At the chain ports the chains of the ``mac_clk`` region see
-``scan_clk`` up to 171.5 ps before the mean (table above).
+``scan_clk`` up to 160.0 ps before the mean (table above).
 
 Port budgets
 ------------
@@ -507,10 +511,10 @@ pin within 4 um. The pin placer sets the bits of a bus in no particular order
 inside these runs, so the parent connects each bit from the LEF.
 
 The table below is generated by ``scripts/pin_map.py`` from
-``build/tarn_eq/tarn_eq.final.def`` of the release 1.2 layout (RTL of commit
-907c1b5, flow of commit faff821). Positions are
-pin centres in um from the lower left corner of the die. A run is a group of
-pins with no gap wider than 6 um, and the count of its pins follows it.
+``build/tarn_eq/tarn_eq.final.def`` of the second cut of release 1.2 (RTL of
+commit 907c1b5, flow of commit 36bf55f). Positions are pin centres in um from
+the lower left corner of the die. A run is a group of pins with no gap wider
+than 6 um, and the count of its pins follows it.
 
 .. list-table::
    :header-rows: 1
@@ -789,9 +793,9 @@ Chain order and inversion
 Falling-edge flops come first in a chain, nearest ``scan_in``. A rising-edge
 flop ahead of a falling-edge one would pass its bit on in the same shift
 cycle. In the final netlist 1,518 falling-edge flops (the SRAM input
-registers) head 7 of the top's chains (``scan_in[52]`` to 54, 57, 60, 67 and
+registers) head 7 of the top's chains (``scan_in[52]`` to 54, 57, 59, 67 and
 82), and each chain still moves one bit per ``scan_clk`` cycle. The 1,392
-write-data registers behind ``u_store_gate`` fill chains 57, 60, 67 and 82,
+write-data registers behind ``u_store_gate`` fill chains 57, 59, 67 and 82,
 348 to a chain, so these four chains hold falling-edge flops only. The 110
 command registers and 16 store-count registers that stay on the ungated
 falling edge (126 in all) head chains 52 to 54 of the ungated region, ahead
@@ -821,7 +825,7 @@ first flops, ``scan_clk`` to ``scan_out`` from their last flops, and the setup
 and hold of ``scan_en`` at the test enables of the thirteen gates. The first
 flops of the 7 chains named above work on the falling edge, so their
 ``scan_in`` checks are against the falling edge of ``scan_clk``. The last
-flops of chains 57, 60, 67 and 82 work on the falling edge too, so their
+flops of chains 57, 59, 67 and 82 work on the falling edge too, so their
 ``scan_out`` arcs start at the falling edge. As in the func models,
 the setup and hold checks carry the 5% OCV derates and the other arcs are
 nominal.
@@ -839,51 +843,51 @@ from the sign-off's clocks check over 96 port registers, not these 192.
      - TT
      - FF
    * - ``scan_clk`` latency to the chain ends, rising edge
-     - 309.0 to 502.0
-     - 220.0 to 380.6
-     - 169.4 to 313.2
+     - 317.2 to 504.1
+     - 229.2 to 381.6
+     - 179.3 to 313.2
    * - ``scan_clk`` latency to the chain ends, falling edge
-     - 290.5 to 532.3
-     - 213.7 to 398.1
-     - 167.2 to 325.5
+     - 306.2 to 534.3
+     - 227.2 to 399.0
+     - 179.1 to 325.6
    * - ``scan_in`` setup, 89 chains on the rising edge
-     - -281.2 to +70.5
-     - -211.3 to +52.5
-     - -176.7 to +49.8
+     - -276.2 to +34.5
+     - -211.6 to +29.4
+     - -178.4 to +30.1
    * - ``scan_in`` hold, 89 chains on the rising edge
-     - +30.5 to +397.7
-     - +16.2 to +296.4
-     - +10.5 to +244.5
+     - +56.6 to +383.1
+     - +37.7 to +291.8
+     - +28.3 to +244.8
    * - ``scan_in`` setup, 7 chains on the falling edge
-     - -340.6 to -67.9
-     - -255.1 to -62.2
-     - -211.5 to -66.4
+     - -322.9 to -100.6
+     - -238.4 to -80.4
+     - -194.8 to -75.7
    * - ``scan_in`` hold, 7 chains on the falling edge
-     - +195.9 to +447.7
-     - +155.7 to +337.0
-     - +141.3 to +276.8
+     - +227.6 to +428.3
+     - +172.9 to +319.5
+     - +150.6 to +260.7
    * - ``scan_en`` setup
-     - +457.3 to +482.8
-     - +310.9 to +317.3
-     - +227.2 to +228.7
+     - +437.8 to +464.2
+     - +305.3 to +313.1
+     - +225.8 to +227.9
    * - ``scan_en`` hold
-     - +40.3 to +46.8
-     - +46.8 to +51.8
-     - +55.2 to +57.6
+     - +89.5 to +90.9
+     - +72.9 to +76.9
+     - +69.7 to +70.8
    * - ``scan_clk`` to ``scan_out``, earliest to latest
-     - 531.3 to 948.2
-     - 371.4 to 681.5
-     - 281.7 to 530.1
+     - 539.7 to 935.3
+     - 373.9 to 672.2
+     - 282.7 to 524.2
    * - minimum period of ``scan_clk``
-     - 1,122.5
-     - 780.6
-     - 612.8
+     - 1,133.2
+     - 785.4
+     - 615.4
 
-Source: the shift models of the release 1.2 run of ``make signoff`` (commit
-63ce4f7), read from their tables at 20 ps and 5 fF, setup with
-the input wires' growth added;
-each range runs over the ports and both data edges. ``make handoff-check``
-finds them within its tolerances of flat timing in shift mode (View checks).
+Source: the shift models of the second release 1.2 run of ``make signoff``
+(commit 447387c), read from their tables at 20 ps and 5 fF, setup with the
+input wires' growth added; each range runs over the ports and both data
+edges. ``make handoff-check`` finds them within its tolerances of flat timing
+in shift mode (View checks).
 
 The func ports, which hold still while the chains shift, keep arcs on
 ``scan_clk`` in these models: the setup and clock-to-output of their
@@ -899,8 +903,10 @@ The grid is fed from the parent's bumps through the block's M9 straps. The
 bumps over the block stand in an area array with a pitch of 50 um for each
 rail and a 16 um pad. The ``VDD`` bumps start 25 um from the die's lower left
 corner in both directions and the ``VSS`` bumps 50 um, so the rails alternate
-along each diagonal. Under each pad the grid has at most two M9 straps of the
-pad's rail, and the sign-off's drop analysis feeds the grid at those straps.
+along each diagonal. The block's M8 and M9 straps are 2.0 um wide, the widest
+that the layers allow, at a pitch of 8.64 um for each pair. Under each pad
+the grid has at most two M9 straps of the pad's rail, and the sign-off's drop
+analysis feeds the grid at those straps.
 The feed points are derived from the final DEF by
 ``scripts/power_sources.py``, and the parent's bump plan must match them for
 the drop figures below to hold.
@@ -928,24 +934,25 @@ lane. The top's analysis counts 3 mW for each SRAM.
      - Value
      - Source
    * - Static drop, top
-     - ``VDD`` 1.25% (8.77 mV), ``VSS`` 1.95% (13.68 mV, at lane 7's
+     - ``VDD`` 0.99% (6.95 mV), ``VSS`` 1.62% (11.32 mV, at lane 7's
        supply pin)
      - top's sign-off run, ir check
    * - Static drop, lane
      - 0.17%
      - lane's sign-off run, ir check
    * - Power on the workload, TT
-     - 167.97 mW, the top's 77.84 mW with the eight lanes at 11.27 mW each
+     - 167.85 mW, the top's 77.71 mW with the eight lanes at 11.27 mW each
      - top's and lane's sign-off runs, power checks
    * - Idle to full-load ratio, standard cells
-     - 6.06% at SS (7.04 of 116.19 mW), 4.85% at TT (7.00 of 144.46 mW)
+     - 6.19% at SS (7.18 of 116.07 mW), 4.97% at TT (7.17 of 144.32 mW)
      - ``make power-ratio`` on the same layout
 
 The top's sign-off run counts each lane with the power of the lane's own
 sign-off run, and its drop analysis takes the lanes' current from it too.
-The figures above are those of the release 1.2 run of ``make signoff``. The
-worst point on ``VSS`` moved from the die's lower left corner (release 1.1,
-1.95%) to lane 7's supply pin, 0.01 mV above release 1.1's worst.
+The figures above are those of the second release 1.2 run of ``make
+signoff``. The drop on ``VSS`` was 1.95% in release 1.1 (run record Release
+1.1) and 1.95% (13.68 mV) in the first cut of release 1.2 (commit 63ce4f7),
+against 1.62% now.
 
 Estimates
 ---------
@@ -956,9 +963,9 @@ Some results rest on models or samples, not on full analysis:
   early and late (0.90 and 1.10) at each corner and in both modes, in place
   of the 5% OCV that the rest of the block takes.
 * DRC in the sign-off command runs on a sample of windows, 200 of the die's
-  1,000. In the release 1.2 run of ``make signoff`` it found no violation in
-  its windows, and a further 255,456 markers in 16 rules that the kit's stock
-  blocks break too, which are not judged.
+  1,000. In the second release 1.2 run of ``make signoff`` it found no
+  violation in its windows, and a further 269,502 markers in 16 rules that
+  the kit's stock blocks break too, which are not judged.
 * The idle-power ratio counts the standard cells only, and the SRAMs are
   left apart. Its activity comes from simulation without delays, so glitch
   power is left out.
@@ -980,32 +987,31 @@ Nothing stands in the sign-off's pending list. These items stay open:
    * - Item
      - Figure
      - Source
-   * - Lane clock pins
-     - within 5.9 ps, against the plan's 5 ps (limit 20 ps)
-     - ``make trunk-report``
-   * - Static drop on VSS
-     - 1.95% against 2%, 0.002 points above release 1.1's, at lane 7's supply
-       pin
-     - top's sign-off run, ir check
    * - Idle-power ratio
-     - 6.06% at SS against the limit of 15% and the target of 12%
+     - 6.19% at SS against the limit of 15% and the target of 12%
      - ``make power-ratio``
    * - Delivered constraints
      - stricter than the sign-off ones on outputs by the common clock path
-       credit, up to 20.4 ps in func mode and 78.8 ps on ``scan_out``
+       credit, up to 20.3 ps in func mode and 58.5 ps on ``scan_out``
      - ``make handoff-check``
    * - Timing models
      - between the tables' index points up to about 1 ps from flat timing
-       (1.00 ps of setup and 0.83 ps of hold at 60 ps of input slew); setup
-       of inputs without a budget
-       as the model writer gives it
+       (1.08 ps of setup and 0.98 ps of hold at 60 ps of input slew), setup
+       of inputs without a budget as the model
+       writer gives it
      - ``make handoff-check``, and its model check at 60 ps
    * - SRAM layout
      - the platform ships none, so the merged GDS has empty SRAM cells
      - ``make handoff``
+   * - Hold margin at FF
+     - 8.9 ps in func mode in the top's sign-off and 10.3 ps in flat timing,
+       at the ``s_axis_tdata`` input registers (13.1 and 14.3 ps in the
+       first cut)
+     - top's sign-off run, ``make flat-timing``
 
-Func-mode setup and hold pass at all three corners in the top's sign-off
-run (setup +44.7 ps at SS, hold +13.1 ps at FF), shift mode too (setup
-of +405.8 ps at SS, hold of +14.7 ps at FF), and flat timing of the whole
-block gives setup +31.5 ps at SS and hold +14.3 ps at FF in func mode, and
-setup +393.0 ps and hold +14.7 ps in shift mode.
+In the second release 1.2 run of ``make signoff``, func-mode setup and hold
+pass at all three corners in the top's sign-off run (setup +40.5 ps at SS,
+hold +8.9 ps at FF), shift mode too (setup of +409.7 ps at SS, hold of
++15.0 ps at FF), and flat timing of the whole block gives setup +31.5 ps at
+SS and hold +10.3 ps at FF in func mode, and setup +399.6 ps and hold
++14.7 ps in shift mode.
