@@ -4,7 +4,10 @@ Release 1.2
 Release 1.1 met the specification's idle-power limit of 15% by 0.12 points
 (14.88% at SS). Release 1.2 recovers the power that the top's own logic drew
 on the ungated ``dsp_clk`` between bursts, with leaf clock gates and a held
-sample port register, and is cut as release 1.1 was.
+sample port register, and is cut as release 1.1 was. A first cut missed the
+release's target for the top's static drop on ``VSS`` by 0.002 points, so
+the top's M8 and M9 supply straps were widened and the release was cut
+again (The drop on ``VSS``). The second cut's figures are the release's.
 
 Diagnosis
 ---------
@@ -292,7 +295,9 @@ At TT, 0.7 V and 25 C, where leakage weighs far less:
      - 0.97 and 14.25
    * - all of the top's own cells
      - 19.24 and 46.93
-     - 6.89 and 46.54 The lanes' idle power at SS falls from 1.63 to 1.16
+     - 6.89 and 46.54
+
+The lanes' idle power at SS falls from 1.63 to 1.16
 mW, all of it leakage now, since their window pins no longer switch. Full
 load gains 0.84 mW in logic cells (in trial 1 mostly buffers that repair
 slew and the sample inputs' buffers, beside the port register's data enable)
@@ -344,8 +349,83 @@ leave were not taken out.
 Flat timing of the layout: func setup +31.5 ps at SS and hold +14.3 ps at FF
 (release 1.1: +24.0 and +7.1), shift setup +393.0 ps and hold +14.7 ps.
 
-Release runs
-------------
+The drop on ``VSS``
+-------------------
+
+The first cut of this release (commit 63ce4f7, Release runs below) gave the
+top's static drop on ``VSS`` as 1.9546% (13.682 mV), over release 1.1's
+1.9521% (13.665 mV) and so over this release's target. Its worst point is
+the top's node of lane 7's supply pin, on the lane's middle M6 strap; the
+die's lower right corner follows at 12.815 mV. The lanes draw 16.1 mA each of
+the 240 mA on ``VSS``, spread over their M6 straps.
+
+The ir check's segment currents of that run (``ir/VSS.current.csv``) show
+where the drop gathers: in the M9 straps beside the feed points. Up to
+11.7 mA leaves a feed point through one M9 segment, and 5.45 mA runs from the
+feed point at (350.352, 50) um, the one nearest lane 7, through 4.8 um of
+1.6 um strap before the first M8 crossing takes any of it. At the 0.401 ohm
+a square that the command gives M9, that stretch alone is about 1.2 ohm, or
+some 6.5 mV (an estimate from the segment currents, not a separate
+analysis). The feed points are the command's small boxes on the straps under
+each 16 um pad, and ``VSS`` has 28 bumps against ``VDD``'s 40, so each of
+its feed points carries more. Wider M8 and M9 straps lower that resistance
+where it counts, and M8 and M9 carry no signal (routing stops at M7).
+
+Two trial layouts from a copy of the release build, each the whole top from
+the floorplan on (``make top-final``, about 11 minutes on four cores), each
+priced by ``signoff run signoff/tarn_eq.toml --only power,ir`` and by ``make
+power-ratio``. In these two runs the lanes' power came from
+``[power] macro_mw.tarn_lane = 11.2664`` in the trial's copy of the
+configuration, the lane's figure of the first cut, since the trial folders
+held no lane run that the command took up; the release runs take it from the
+lane's own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - M8 and M9 straps
+     - Feed points, VDD and VSS
+     - Drop VDD, VSS
+     - Full load, SS
+     - Idle ratio, SS
+     - Top power, TT
+   * - first cut
+     - 1.6 um, 8.64 um pitch
+     - 75, 48
+     - 1.25%, 1.95% (13.68 mV)
+     - 116.19 mW
+     - 6.06%
+     - 167.97 mW
+   * - trial 8
+     - 2.0 um, 8.64 um pitch
+     - 75, 48
+     - 0.99%, 1.62% (11.32 mV)
+     - 116.07 mW
+     - 6.19%
+     - 167.85 mW
+   * - trial 9
+     - 2.0 um, 6.4 um pitch
+     - 90, 72
+     - 0.78%, 0.89% (6.21 mV)
+     - 117.11 mW
+     - 6.12%
+     - 168.97 mW
+
+2.0 um is the widest strap that the platform's DRC deck allows on M8 and M9 (M8.W.5,
+M9.W.5). Trial 9 halves the drop, but its full-load power at SS is 0.75 mW
+over release 1.1's 116.36 mW, so it would trade one missed target for
+another. The placement differs between the trials and from the first cut,
+though only the grid above M7 changed; the M8 straps set the M7-to-M8 vias
+on the M7 straps, the likeliest way for the grid to reach the placer, but
+that was not traced, nor the 1.04 mW between trials 8 and 9. Trial
+8 is the change (commit 36bf55f): every figure of the release's table is at
+or under release 1.1's, and the worst point of ``VSS`` is still lane 7's
+pin. The pending row of the first cut was taken off (commit 447387c), and
+the second cut below decides it.
+
+Release runs, first cut
+-----------------------
 
 Cut as release 1.1 was, from commit 63ce4f7 (RTL of commit 907c1b5, flow of
 commit faff821; the later commits change records and documents only, and
@@ -422,12 +502,157 @@ on the workload 167.97 mW at TT, drop 1.25% on ``VDD`` and 1.95% on ``VSS``,
 12:42 UTC beside the release run's DRC, exit 0, with every model check,
 the abstract and the constraints passing.
 
+Release runs, second cut
+------------------------
+
+Cut as the first, from commit 447387c (flow of commit 36bf55f, RTL of commit
+907c1b5): a fresh clone with ``build/`` a new, empty link to a cache folder,
+the locked limits beside it, ``git status`` empty before each release run,
+four threads for every layout tool, eight jobs for the sign-off runs inside
+``make signoff``.
+
+``make signoff``, one call, from 14:22 to 16:41 UTC on 26 December 2026:
+2 h 19 min of wall time, exit status 0, largest resident set 16.0 GB, beside
+the lane's release run, two CI runs in other clones and, until 15:10, a DRC
+run on trial 8's layout, which was stopped once the release layout was
+known to equal it. All 16 content stamps began with "no stamp yet". The
+lane's final DEF has the MD5 sum of the first cut's and the top's that of
+trial 8. The verdict lines and own checks as they printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tarn_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tarn_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat-timing     func SS setup +31.49 ps, shift SS setup +399.64 ps,
+                   func FF hold +10.34 ps, shift FF hold +14.73 ps
+   trunk-report    pass partition pins within 4.3 ps, limit 20
+                   pass skew across dsp_clk 30.4 ps (nominal 498.9 to 529.3), limit 100
+                   pass latest 555.8 ps at dsp_queue_rst_stage$_DFF_P_/CLK,
+                        earliest 473.9 ps at u_broadcast.tap_data[419]$_DFF_P_/CLK
+   cell-figures    tarn_lane 17485 logic cells, 63.2%; tarn_eq own 81491, 28.6%;
+                   all 221371; SLVT 0 at each level; pass
+   power-ratio     SS: 6.19% (7.18 of 116.07 mW, limit 15%, target 12%)
+                   TT: 4.97% (7.17 of 144.32 mW)
+   scan-shift-final  96 of 96 top chains pass after 496 shifts, 6 of 6 lane chains
+   reset-x         PASS
+   shift-exception-check
+                   pass 1436 endpoints of the queues' crossings are D inputs of
+                        scan flops with the enable held at 1
+   gate-check      12 of 12 runs BENCH PASS with every gate enable checked
+   leaf-gate-check 12 of 12 runs BENCH PASS
+   handoff-check   PASS SS, TT, FF, func and shift, at 20 ps and at 80 ps;
+                   PASS abstract; PASS func and shift at SS and FF
+
+The top's run in ``make signoff`` gives func setup +40.5 ps (SS) and hold
++8.9 ps (FF), shift setup +409.7 ps and hold +15.0 ps (FF), power on the
+workload 167.85 mW at TT, drop 0.99% on ``VDD`` (6.95 mV) and 1.62% on
+``VSS`` (11.32 mV, at lane 7's supply pin), 27 of 30 and 17 of 20 mutants,
+no DRC violation in its 200 windows and 269,502 markers in the rules that
+stock blocks break too (255,456 in the first cut), 81,491 placed cells
+and 12,599.8 um2 of cells (82,983 and 12,628.5). Func hold at FF is 4.2 ps
+less than the first cut's, and setup 4.2 ps less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - First cut
+     - Second cut
+   * - idle / full load at SS
+     - 14.88%
+     - 6.06%
+     - 6.19% (7.18 of 116.07 mW)
+   * - idle / full load at TT
+     - 13.77%
+     - 4.85%
+     - 4.97% (7.17 of 144.32 mW)
+   * - full load at SS
+     - 116.36 mW
+     - 116.19 mW
+     - 116.07 mW
+   * - top power on the workload, TT
+     - 169.29 mW
+     - 167.97 mW
+     - 167.85 mW
+   * - static drop, ``VDD``
+     - 1.27%
+     - 1.25%
+     - 0.99% (6.95 mV)
+   * - static drop, ``VSS``
+     - 1.95% (13.67 mV)
+     - 1.95% (13.68 mV)
+     - 1.62% (11.32 mV)
+   * - trunk with OCV
+     - 476.3 to 555.8 ps
+     - 474.0 to 555.5 ps
+     - 473.9 to 555.8 ps
+   * - skew across ``dsp_clk``
+     - 27.9 ps
+     - 30.1 ps
+     - 30.4 ps
+   * - lane clock pins (plan 5 ps)
+     - 8.9 ps
+     - 5.9 ps
+     - 4.3 ps
+
+The leaf gates' regions lie at 499.0 to 522.0 ps nominal (window), 500.4 to
+528.5 (store) and 520.5 to 527.0 (report), and at 474.1 to 554.9 ps with OCV.
+
+Release run of ``tarn_lane``: ``signoff run signoff/tarn_lane.toml
+--release -j 4 --out build/signoff/release_tarn_lane`` on cores 8 to 11,
+from 14:49 to 15:27 UTC, beside the top's layout and sign-off in ``make
+signoff`` and a CI run::
+
+   SIGNOFF PASS tarn_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures equal the first cut's: setup +39.1 ps (SS), hold +14.5 ps (FF),
+power 11.27 mW, 23 of 23 recorded figures in agreement.
+
+Release run of ``tarn_eq``: ``signoff run signoff/tarn_eq.toml --release
+-j 7 --out build/signoff/release_tarn_eq`` on cores 0 to 3 and 12 to 14,
+from 16:20 UTC, started when ``make signoff`` had finished the top's
+sign-off and run beside its own checks, ``make handoff`` and a CI run, to
+17:49 UTC (1 h 29 min)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 1207 s
+   PASS  lvs          7 of 7 items passed, 1557 s
+   PASS  power        4 of 4 items passed, 2924 s
+   PASS  ir           2 of 2 items passed, 3468 s
+   PASS  mutants      2 of 2 items passed, 4595 s
+   PASS  drc          3 of 3 items passed, 5302 s
+           note: the deck ran on 200 of the die's 1000 windows; --seed draws others
+           note: 269502 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS tarn_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its report marks the run as a release run with nothing left unrun, and its
+figures equal those of the top's run in ``make signoff`` above. ``make
+handoff`` and ``make handoff-check`` in the same clone, from 16:45 to 16:57
+UTC beside the release run, exit 0. The model check at 60 ps of input slew,
+run after them in the same clone (integration notes, Timing models), passed
+for all six models.
+
+After the release run, ``runs/signoff.csv`` took the second cut's figures of
+the top (cell area, slacks, power and wire length), copied from the report of
+the top's run in ``make signoff``. The release run's record check compared
+against the first cut's, within its tolerances.
+
 CI
 --
 
-``.ci/run`` on a clean clone of commit 63ce4f7 with an empty ``HOME``: 21 of
-21 steps passed in 24 min 52 s, beside the first half hour of ``make
-signoff``. The run before it, on commit faff821, failed only the scan
+``.ci/run`` on a clean clone of commit 447387c with an empty ``HOME``: 21 of
+21 steps passed in 25 min 55 s, beside the second cut's top release run. An
+earlier run on the same commit, beside the top's sign-off in ``make
+signoff``, failed one step: a proof of the top's port mutants stopped at its
+600 s limit while the machine's cores were all taken, and its other 20 steps
+passed. A run before that one failed 11 steps because it was started with an
+empty environment, which left out the flow's home folder.
+
+For the first cut, ``.ci/run`` on a clean clone of commit 63ce4f7 with an
+empty ``HOME``: 21 of 21 steps passed in 24 min 52 s, beside the first half
+hour of ``make signoff``. The run before it, on commit faff821, failed only the scan
 self-test, which commit 515f8e6 mended (Checks changed for this release).
 
 Checks changed for this release
@@ -449,13 +674,17 @@ Checks changed for this release
 Open and not checked
 --------------------
 
-* The top's static drop on ``VSS`` is 1.9546% (13.682 mV) against release
-  1.1's 1.9521% (13.665 mV), over this release's target of no higher by
-  0.002 points, and listed in ``signoff/pending``. Its worst point moved from
-  the die's lower left corner to lane 7's supply pin, where the drop rose by
-  0.078 mV; the cause was not traced. ``VDD`` fell from 1.27% to 1.25%.
-* Full-load power at SS is 0.17 mW under release 1.1's, on this one layout.
-* The lane clock pins stand 5.9 ps apart against the plan's 5 ps.
+* The first cut's static drop on ``VSS`` was 1.9546% (13.682 mV) against
+  release 1.1's 1.9521% (13.665 mV). The second cut gives 1.62% (11.32 mV),
+  still at lane 7's supply pin. The estimate of the M9 stretch beside the
+  feed points rests on the segment currents alone.
+* Full-load power at SS is 0.29 mW under release 1.1's on the second cut's
+  layout. The trial layouts of this release spread from 114.95 to 117.14 mW,
+  so that margin would not survive much change to the layout.
+* The second cut's func hold margin at FF is 8.9 ps in the top's sign-off
+  (13.1 ps in the first cut), and 10.3 ps in flat timing.
+* Trial 9's denser straps, which would halve the drop, were left out for
+  their full-load power, whose cause was not traced.
 * Not gated: the controller's 256 valid bits and its error registers (some
   0.4 mW between bursts), because the proofs of the top's survivors model
   ``tarn_ctrl`` as written, and ``u_back`` (Trial layouts).
