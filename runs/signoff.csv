@@ -8,19 +8,19 @@ tarn_eq,bench_preamble_updates,16
 tarn_eq,bench_symbols_per_cycle,8
 tarn_eq,bench_update_loop_cycles,110
 tarn_eq,bench_update_margin_cycles,120
-tarn_eq,cell_area_um2,12628.5
+tarn_eq,cell_area_um2,12599.8
 tarn_eq,core_area_um2,95595.8
 tarn_eq,die_area_um2,98308.7
 tarn_eq,excepted_endpoints,3670
 tarn_eq,exceptions,27
-tarn_eq,hold_slack_ns,0.013062
+tarn_eq,hold_slack_ns,0.008921
 tarn_eq,max_delays_ns,0.941
 tarn_eq,period_ns,0.941
-tarn_eq,power_mw,168.081
-tarn_eq,setup_slack_ns,0.044718
+tarn_eq,power_mw,167.845
+tarn_eq,setup_slack_ns,0.040471
 tarn_eq,synth_cells,62935
 tarn_eq,timed_endpoints,78850
-tarn_eq,wire_length_um,1.24476e+06
+tarn_eq,wire_length_um,1.24337e+06
 tarn_lane,bench_busy_end_ns,7099.9
 tarn_lane,bench_busy_start_ns,482.792
 tarn_lane,bench_context_load_cycles,5
