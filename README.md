@@ -11,7 +11,7 @@ trunk.
 ![Routed top level](runs/tarn_eq_final.png)
 
 **Status: release 1.2, signed off at both levels.** The release run
-(`runs/release_1_2.rst`) was made on commit 63ce4f7: `make signoff` as one
+(`runs/release_1_2.rst`) was made on commit 447387c: `make signoff` as one
 call from a clean checkout with an empty build folder, then
 `signoff run --release` at `tarn_lane` and at `tarn_eq`, then `make handoff`
 and `make handoff-check`. The lane and the top each give SIGNOFF PASS in both
@@ -20,23 +20,25 @@ run, and every own check of `make signoff` passes. Release 1.2 moves the
 windows, the SRAM write-data registers and the report FIFO's words of the
 top behind three leaf clock gates, holds the sample port register between
 bursts, and starts the `dsp_clk` trunk with a trim stage beside the root
-multiplexer. The idle-power ratio at SS falls from 14.88% to 6.06%. The
-lane is unchanged since release 1.0. The figures below come from the release
-run unless the source says otherwise.
+multiplexer. The idle-power ratio at SS falls from 14.88% to 6.19%. A first
+cut of the release (commit 63ce4f7) missed its target for the static drop on
+VSS by 0.002 points, so the top's M8 and M9 supply straps were widened from
+1.6 to 2.0 um and the release was cut again, with a new layout of the top.
+The lane is unchanged since release 1.0. The figures below come from the
+second cut's release run unless the source says otherwise.
 
 Release 1.2's own targets, against release 1.1:
 
 | Figure | Release 1.1 | Target | Release 1.2 | Source |
 |---|---|---|---|---|
-| Idle / full-load standard-cell power at SS | 14.88% | at most 12.0% | 6.06% | make power-ratio |
-| The same at TT | 13.77% | shown beside | 4.85% | make power-ratio |
-| Full-load standard-cell power at SS | 116.36 mW | no higher | 116.19 mW | make power-ratio |
-| Top power on the workload, TT | 169.29 mW | no higher | 167.97 mW | sign-off power check |
-| Top static drop, VDD and VSS | 1.27%, 1.95% | no higher | VDD 1.25%, VSS 1.95% (13.68 mV against 13.67 mV: 0.002 points higher, a miss) | sign-off ir check |
+| Idle / full-load standard-cell power at SS | 14.88% | at most 12.0% | 6.19% | make power-ratio |
+| The same at TT | 13.77% | shown beside | 4.97% | make power-ratio |
+| Full-load standard-cell power at SS | 116.36 mW | no higher | 116.07 mW | make power-ratio |
+| Top power on the workload, TT | 169.29 mW | no higher | 167.85 mW | sign-off power check |
+| Top static drop, VDD and VSS | 1.27%, 1.95% | no higher | VDD 0.99% (6.95 mV), VSS 1.62% (11.32 mV) | sign-off ir check |
 
-Every target of the release is met but the drop on VSS, which is 0.01 mV over
-release 1.1's at its new worst point, lane 7's supply pin, and stands in
-`signoff/pending` with its figures; the specification's 2% share still holds.
+Every target of the release is met. The first cut's drop on VSS was 1.95%
+(13.68 mV), 0.01 mV over release 1.1's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,23 +47,23 @@ release 1.1's at its new worst point, lane 7's supply pin, and stands in
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
 | Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks, in `make signoff` and in the release run: setup +39.1 ps (SS), hold +14.5 ps (FF) | runs/release_1_2.rst |
-| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 30 checks, in `make signoff` and in the release run: func setup +44.7 ps (SS), hold +13.1 ps (FF); shift setup +405.8 ps, hold +14.7 ps | runs/release_1_2.rst |
-| Flat timing, both modes | setup and hold met | func: setup +31.5 ps, hold +14.3 ps; shift: setup +393.0 ps, hold +14.7 ps | make flat-timing |
+| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 30 checks, in `make signoff` and in the release run: func setup +40.5 ps (SS), hold +8.9 ps (FF); shift setup +409.7 ps, hold +15.0 ps | runs/release_1_2.rst |
+| Flat timing, both modes | setup and hold met | func: setup +31.5 ps, hold +10.3 ps; shift: setup +399.6 ps, hold +14.7 ps | make flat-timing |
 | Synthesized cells, buffers and ties aside | lane at most 32,000, top at most 126,000 | lane 16,080, top 62,935 | sign-off size checks |
 | Die area | lane at most 4,512 um2, top at most 98,310 um2 | lane 4,510.6 um2 (96.0 x 47.0 um), top 98,308.7 um2 (396.63 x 247.86 um, 1.600:1) | sign-off goals |
 | Channels between lane rows | at most 12 um | 8.1 um | top floorplan |
 | Lane utilization | 60% start | 63.4% placed, 63.2% routed | make cell-figures |
-| Top utilization, own cells over free core | | 28.7% (85.0% with taps and decaps) | make cell-figures |
+| Top utilization, own cells over free core | | 28.6% (84.9% with taps and decaps) | make cell-figures |
 | SLVT share | at most 32% | 0% at both levels and in all | make cell-figures |
 | Scan chain length | at most 500 flops | lane 345, top 368 | make scan-shift-final |
 | Scan shift through every chain of the final netlists | every bit | 96 of 96 top chains, 6 of 6 lane chains | make scan-shift-final |
-| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 474.0 to 555.5 ps (499.0 to 529.0 ps nominal), sinks behind the leaf gates included | make trunk-report |
-| Skew across dsp_clk | at most 100 ps | 30.1 ps | make trunk-report |
+| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 473.9 to 555.8 ps (498.9 to 529.3 ps nominal), sinks behind the leaf gates included | make trunk-report |
+| Skew across dsp_clk | at most 100 ps | 30.4 ps | make trunk-report |
 | Skew inside a partition | at most 80 ps | 3.9 to 4.0 ps in each lane | make trunk-report |
-| Partition clock pins | within 20 ps (plan 5 ps) | 5.9 ps | make trunk-report |
-| Idle power ratio, standard cells | at most 15% at SS | SS 6.06% (7.04 of 116.19 mW); TT 4.85% (7.00 of 144.46 mW) | make power-ratio |
-| Power on the workload, TT | | top 167.97 mW, lane 11.27 mW | sign-off power checks |
-| Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 1.25%, VSS 1.95% (13.68 mV against 13.67 mV: 0.002 points higher, a miss) | sign-off ir checks |
+| Partition clock pins | within 20 ps (plan 5 ps) | 4.3 ps | make trunk-report |
+| Idle power ratio, standard cells | at most 15% at SS | SS 6.19% (7.18 of 116.07 mW); TT 4.97% (7.17 of 144.32 mW) | make power-ratio |
+| Power on the workload, TT | | top 167.85 mW, lane 11.27 mW | sign-off power checks |
+| Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 0.99%, VSS 1.62% | sign-off ir checks |
 | Control outputs after reset | none unknown | none unknown | make reset-x |
 | Regional gate enables against the gate table | every cycle of every run | 12 of 12 runs | make gate-check |
 | Leaf gates: registers against ungated ones, enables against their rule | every cycle of every run | 12 of 12 runs; each of 6 held enables fails its run | make leaf-gate-check |
@@ -74,8 +76,8 @@ release 1.1's at its new worst point, lane 7's supply pin, and stands in
 | Hand-off views and their checks | every view, every check | 6 kinds of view, models of both modes; model checks at 20 and 80 ps (clock-to-output up to 30 ps wider, 25 before), LEF and SDC checks pass | make handoff handoff-check |
 
 Cell counts: the lane has 16,080 cells at synthesis and 17,485 logic cells
-routed; the top 62,935 of its own at synthesis and 82,983 routed; the
-design holds 222,863 logic cells in all, near the planned 228,000. Taps per filter
+routed; the top 62,935 of its own at synthesis and 81,491 routed; the
+design holds 221,371 logic cells in all, near the planned 228,000. Taps per filter
 stay at 3, the planned and largest accepted value.
 
 The three exit criteria stand as follows.
@@ -83,29 +85,27 @@ The three exit criteria stand as follows.
 | Exit criterion | State |
 |---|---|
 | Partition and top sign off in both modes | met: SIGNOFF PASS at `tarn_lane` and `tarn_eq`, func and shift, SS/TT/FF |
-| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 474.0 to 555.5 ps with OCV against 470 to 560 ps, leaf gates' sinks included, pins within 5.9 ps, lanes 4.0 ps inside |
-| The idle-power ratio is measured from the testbench's idle and sustained runs | met: 6.06% at SS, 4.85% at TT, against 15% and release 1.2's 12% |
+| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 473.9 to 555.8 ps with OCV against 470 to 560 ps, leaf gates' sinks included, pins within 4.3 ps, lanes 4.0 ps inside |
+| The idle-power ratio is measured from the testbench's idle and sustained runs | met: 6.19% at SS, 4.97% at TT, against 15% and release 1.2's 12% |
 
-Release 1.2 was cut from commit 63ce4f7 as the release procedure asks: in a
-clean checkout with an empty build folder, `make signoff` (exit 0, 1 h 59 min), then
+Release 1.2 was cut from commit 447387c as the release procedure asks: in a
+clean checkout with an empty build folder, `make signoff` (exit 0, 2 h 19 min), then
 `signoff run signoff/tarn_lane.toml --release` and
 `signoff run signoff/tarn_eq.toml --release` (SIGNOFF PASS, 28 and 30
 checks, every recorded figure in agreement: 23 of 23 and 24 of 24), then
 `make handoff` and `make handoff-check`. The lane's release run started once
-`make signoff` had finished the lane, and ran beside the top's layout stages
-and the start of the top's sign-off; the top's started when `make signoff`
-had finished the top's sign-off, and ran beside its own checks; `make
-handoff` and `make handoff-check` (exit 0) ran beside the top's release run's
-last check, DRC.
-`runs/release_1_2.rst` gives the commands, times and verdict lines, and
-`runs/release_1_1.rst` those of release 1.1.
+`make signoff` had finished the lane, and ran beside the top's layout and
+sign-off; the top's started when `make signoff` had finished the top's
+sign-off, and ran beside its own checks; `make handoff` and `make
+handoff-check` (exit 0) ran beside the top's release run.
+`runs/release_1_2.rst` gives the commands, times and verdict lines of both
+cuts, and `runs/release_1_1.rst` those of release 1.1.
 
 Open and weak, none of them a sign-off item (the integration notes list each
-with its figure): full-load power at SS stands only 0.17 mW under release
-1.1's, on this one layout; the lane clock pins stand 5.9 ps apart against the
-plan's 5 ps; the top's static drop on VSS is 1.95% against 2%, 0.01 mV over release 1.1's,
-with its worst point moved to lane 7's supply pin, which misses this release's
-target of no higher (`signoff/pending`); the hand-off constraints are stricter than the sign-off
+with its figure): full-load power at SS stands only 0.29 mW under release
+1.1's, on this one layout, and the trial layouts of this release spread over
+more than 2 mW; the top's func hold margin at FF is 8.9 ps in sign-off; the
+hand-off constraints are stricter than the sign-off
 ones on outputs, by the common clock path credit they cannot carry; between
 their tables' index points the timing models can still differ from flat
 timing by up to about 1 ps, and their clock-to-output arcs may now be up to
