@@ -733,3 +733,109 @@ The eight partition clock pins lie within 5 ps of each other (limit 20 ps),
 the spread inside a lane tree is at most 25 ps, and the top's own branches are
 trimmed to the same 514 ps. Latency sits in the common trim ahead of the
 split, to keep OCV off the paths that sinks do not share.
+
+Spare cells
+^^^^^^^^^^^
+
+Both levels carry spare cells, so that a logic fix after the base layers are
+fixed can be made in metal alone. The spares are placed in clusters after the
+first global placement, by a query over the placed logic, and stand outside
+the scan chains. Every input of a spare is tied to a tie cell of its own
+cluster and every output is left open. The gates and tie cells are marked
+dont_touch, so that no repair resizes, moves into logic or removes them. The
+flops are left free, because the tree builder stops on a dont_touch flop.
+
+A fix must be able to add one gate to a path for at most a tenth of the
+``dsp_clk`` period (94 ps) at the slow corner. A spare is then joined by two
+wires, one from the logic and one back. An x1 RVT cell drives 6.4 ps per fF
+at the slow corner, and signal wire carries 0.173 fF per um, so each um of
+wire costs about 1.1 ps. Two wires of 25 um and the gate's own 20 ps come to
+about 75 ps, which leaves room for the pins' load. The reach is therefore
+25 um (Manhattan) from any logic cell to the nearest cluster. The clusters
+stand on a square grid of the same pitch, which puts every point within
+25 um of its square's centre. A square earns a cluster at the centre of its
+logic where it holds enough cells (120 at the top, 100 in the lane). A cell
+still beyond the reach, such as a port buffer or a repeater between regions,
+earns a cluster of its own, the fullest square first.
+
+Synthesis names registers but not gates, so each gate takes the region of
+most of its neighbours on nets of up to 16 pins, pass by pass from the
+registers out. A cluster is named after the region with most cells in its
+square. The regions are the front, back, broadcast, engine, controller,
+context and the AXI4-Stream ports at the top, and the lane, whose filter and
+slicer share its area.
+
+The kinds follow each level's cell mix. Flops are 27% of the top's
+synthesized cells and 13% of the lane's, and the full adders and XOR cells
+of the lane's filter are a quarter of its cells. The kit has no multiplexer,
+so AO22 with an inverter serves as one. HB1xp67 serves as a delay cell for
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Top, each cluster
+     - Lane, each cluster
+   * - Rising-edge flop, no reset
+     - DFFHQNx1
+     - 2
+     - 2
+   * - Falling-edge flop
+     - DFFLQNx1
+     - 1
+     - 0
+   * - Flop with asynchronous set and reset
+     - DFFASRHQNx1
+     - 1
+     - 0
+   * - Inverter
+     - INVx1
+     - 2
+     - 2
+   * - Buffer
+     - BUFx2
+     - 1
+     - 1
+   * - Delay cell
+     - HB1xp67
+     - 1
+     - 1
+   * - NAND, NOR
+     - NAND2x1, NOR2x1
+     - 1 each
+     - 1 each
+   * - AND-OR, OR-AND
+     - AO21x1, AO22x1, OA21x2
+     - 1 each
+     - 1 each
+   * - XOR
+     - XOR2x2
+     - 1
+     - 2
+   * - Tie low, tie high
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - 1 each
+   * - Cells in a cluster
+     -
+     - 16
+     - 15
+
+Every spare is an RVT cell. The lane has only rising-edge flops without reset,
+so its clusters carry no other flop. On the release 1.2 placements the query
+gave 121 clusters (1,936 cells, 3.1% of the top's 62,954 synthesized cells)
+and 15 clusters in the lane (225 cells, 1.4% of its 16,080). The synthesized
+cell figures leave the spares out, and ``make cell-figures`` counts them
+apart, by level and kind, with the largest distance from a logic cell to its
+nearest cluster and to its nearest spare flop.
+
+A spare flop's clock pin is tied low in the base, so the trees and their
+balance never see it. A fix that uses one joins its clock pin to the leaf net
+of the clock tree that already clocks the registers it serves, the nearest
+such leaf. A leaf buffer drives some tens of flops, so one more clock pin
+(about 0.5 fF) moves that leaf's arrival by well under a picosecond, inside
+the 4 ps that the leaf balance keeps from each edge of the 470 to 560 ps
+window. The trunk report of the fixed layout lists the joined flops with
+every other sink.

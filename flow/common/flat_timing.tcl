@@ -220,14 +220,21 @@ set lane_clock_pins {}
 foreach inst $::env(LANE_ALL) {
   set pins($inst) {}
 }
+# spare flops have their clock pins tied, and are counted apart
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set slash [string first / $name]
   if { $slash > 0 && [info exists pins([string range $name 0 $slash-1])] } {
+    if { [slack_text [get_property $pin arrival_max_rise]] eq "none" } {
+      incr unclocked
+      continue
+    }
     lappend pins([string range $name 0 $slash-1]) $pin
     lappend lane_clock_pins $pin
   }
 }
+figure lane_unclocked_pins $unclocked
 proc arrival_span { pins early late } {
   set low ""
   set high ""

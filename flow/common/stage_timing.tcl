@@ -51,9 +51,14 @@ unset_timing_derate
 set latest 0.0
 set earliest 1e9
 set sinks 0
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} continue
+  # spare flops have their clock pins tied
+  if {$arrival eq "" || [string match -nocase *inf $arrival]} {
+    incr unclocked
+    continue
+  }
   set latest [expr {max($latest, $arrival)}]
   set earliest [expr {min($earliest, $arrival)}]
   incr sinks
@@ -63,6 +68,6 @@ foreach pin [all_registers -clock_pins] {
 set root [lindex [get_pins -of_objects [get_nets -of_objects [get_ports dsp_clk]] -filter "direction == input"] 0]
 set pin_arrival [get_property $root arrival_max_rise]
 set out [open $report a]
-puts $out [format "nominal clock arrival %.1f ps at the first cell behind the dsp_clk pin, %.1f to %.1f ps at %d register pins, spread %.1f ps" \
-  $pin_arrival $earliest $latest $sinks [expr {$latest - $earliest}]]
+puts $out [format "nominal clock arrival %.1f ps at the first cell behind the dsp_clk pin, %.1f to %.1f ps at %d register pins, spread %.1f ps, %d unclocked" \
+  $pin_arrival $earliest $latest $sinks [expr {$latest - $earliest}] $unclocked]
 close $out
