@@ -738,9 +738,9 @@ Spare cells
 ^^^^^^^^^^^
 
 Both levels carry spare cells, so that a logic fix after the base layers are
-fixed can be made in metal alone. The spares are placed in clusters after the
-first global placement, by a query over the placed logic, and stand outside
-the scan chains. Every input of a spare is tied to a tie cell of its own
+fixed can be made in metal alone. The spares are placed in clusters by a query
+over the placed logic, once global placement and its repair of slew and load
+have added their buffers, and stand outside the scan chains. Every input of a spare is tied to a tie cell of its own
 cluster and every output is left open. The gates and tie cells are marked
 dont_touch, so that no repair resizes, moves into logic or removes them. The
 flops are left free, because the tree builder stops on a dont_touch flop.
@@ -753,10 +753,13 @@ wire costs about 1.1 ps. Two wires of 25 um and the gate's own 20 ps come to
 about 75 ps, which leaves room for the pins' load. The reach is therefore
 25 um (Manhattan) from any logic cell to the nearest cluster. The clusters
 stand on a square grid of the same pitch, which puts every point within
-25 um of its square's centre. A square earns a cluster at the centre of its
-logic where it holds enough cells (120 at the top, 100 in the lane). A cell
-still beyond the reach, such as a port buffer or a repeater between regions,
-earns a cluster of its own, the fullest square first.
+25 um of its square's centre. A square earns a cluster where it holds enough
+cells (120 at the top, 100 in the lane), on the logic cell nearest the centre
+of its logic, so that no cluster falls in a macro or a channel. A cell still
+beyond 22 um of every cluster, such as a port buffer or a repeater between
+regions, earns a cluster of its own, the fullest square first. The 3 um kept
+from the reach allow for legalization, which spreads a cluster from its one
+point, and for the buffers that later repairs add.
 
 Synthesis names registers but not gates, so each gate takes the region of
 most of its neighbours on nets of up to 16 pins, pass by pass from the
@@ -825,7 +828,7 @@ hold.
 
 Every spare is an RVT cell. The lane has only rising-edge flops without reset,
 so its clusters carry no other flop. On the release 1.2 placements the query
-gave 121 clusters (1,936 cells, 3.1% of the top's 62,954 synthesized cells)
+gave 146 clusters (2,336 cells, 3.7% of the top's 62,954 synthesized cells)
 and 15 clusters in the lane (225 cells, 1.4% of its 16,080). The synthesized
 cell figures leave the spares out, and ``make cell-figures`` counts them
 apart, by level and kind, with the largest distance from a logic cell to its

@@ -138,7 +138,20 @@ proc centre_of {points} {
       set most [dict get $counts $region]
     }
   }
-  return [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }] $best]
+  set x [expr { $x / [llength $points] }]
+  set y [expr { $y / [llength $points] }]
+
+  # the centre of a square may fall in a macro or a channel, so the cluster
+  # stands on the logic cell nearest to it, which lies on free rows
+  set nearest ""
+  foreach point $points {
+    set distance [expr { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }]
+    if { $nearest eq "" || $distance < $nearest } {
+      set nearest $distance
+      set site [lrange $point 0 1]
+    }
+  }
+  return [concat $site [list $best]]
 }
 
 set sites {}
@@ -152,7 +165,7 @@ foreach key [lsort [dict keys $squares]] {
 # Cells still beyond the reach of every cluster, such as port buffers and
 # repeaters between regions, get clusters of their own, the fullest square
 # first.
-set reach [expr { round($::env(SPARE_REACH) * $dbu) }]
+set reach [expr { round($::env(SPARE_SITE_REACH) * $dbu) }]
 proc beyond {points sites reach} {
   set far {}
   foreach point $points {
@@ -244,7 +257,7 @@ foreach site $sites {
     for {set k 0} {$k < $count} {incr k} {
       set inst [spare_inst $block $master ${prefix}_${kind}_$k $x $y]
       foreach mterm [$master getMTerms] {
-        if { [$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" } {
+        if { [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT" } {
           continue
         }
         # set and reset are active low

@@ -65,16 +65,18 @@ export ROOT_GUIDE_WIDTH = 12
 export ROOT_FANOUT_LIMIT = 16
 export PLACE_DENSITY ?= 0.70
 
-# the top's scan chains, stitched after global placement, then the spare cells
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+# the top's scan chains, stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 48
 export SCAN_CHAINS = 48
 export SCAN_CHAIN_LIMIT = 500
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
-# Spare cells over each region of the logic, outside the scan chains. Kinds,
-# pitch and reach come from the specification's floorplan section. Gates take
-# the region of most of their neighbours, since synthesis names only registers.
+# Spare cells over each region of the logic, outside the scan chains, once the
+# placement's repair has added its buffers. Kinds, pitch and reach come from the
+# specification's floorplan section. Gates take the region of most of their
+# neighbours, since synthesis names only registers.
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/../common/spares.tcl
 export SPARE_REGIONS = front u_front.* back u_back.* broadcast u_broadcast.* \
   engine u_rls.*,u_engine_gate.* controller u_ctrl.* \
   context u_context.*,u_sram_gate.*,u_store_gate.*,u_window_gate.* \
@@ -83,6 +85,7 @@ export SPARE_NET_LIMIT = 16
 export SPARE_PITCH = 25
 export SPARE_MIN_CELLS = 120
 export SPARE_REACH = 25
+export SPARE_SITE_REACH = 22
 export SPARE_KINDS = flop DFFHQNx1_ASAP7_75t_R 2 flopfall DFFLQNx1_ASAP7_75t_R 1 floprst DFFASRHQNx1_ASAP7_75t_R 1 \
   inv INVx1_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 1 delay HB1xp67_ASAP7_75t_R 1 \
   nand NAND2x1_ASAP7_75t_R 1 nor NOR2x1_ASAP7_75t_R 1 ao21 AO21x1_ASAP7_75t_R 1 \

@@ -35,14 +35,16 @@ export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_stitch.tcl
 
 # Spare cells over the placed logic, outside the scan chains, which were
-# stitched on the first placement. Kinds, pitch and reach come from the
-# specification's floorplan section: 15 clusters of 15 cells at a 20 um pitch.
-export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/common/spares.tcl
+# stitched on the first placement, once the placement's repair has added its
+# buffers. Kinds, pitch and reach come from the specification's floorplan
+# section: 15 clusters of 15 cells at a 20 um pitch.
+export POST_RESIZE_TCL = $(LANE_ROOT)/flow/common/spares.tcl
 export SPARE_REGIONS = lane *
 export SPARE_NET_LIMIT = 16
 export SPARE_PITCH = 20
 export SPARE_MIN_CELLS = 100
 export SPARE_REACH = 25
+export SPARE_SITE_REACH = 22
 export SPARE_KINDS = flop DFFHQNx1_ASAP7_75t_R 2 inv INVx1_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 1 \
   delay HB1xp67_ASAP7_75t_R 1 nand NAND2x1_ASAP7_75t_R 1 nor NOR2x1_ASAP7_75t_R 1 \
   ao21 AO21x1_ASAP7_75t_R 1 ao22 AO22x1_ASAP7_75t_R 1 oa21 OA21x2_ASAP7_75t_R 1 xor XOR2x2_ASAP7_75t_R 2

@@ -1,3 +1,0 @@
-set flow_dir [file dirname [info script]]
-source [file join $flow_dir scan_stitch.tcl]
-source [file join $flow_dir .. common spares.tcl]

@@ -1,0 +1,118 @@
+ECO1_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ECO 1 on the base's final top: the patched RTL is synthesized as the base
+# was, its new logic is found by simulation against the routed base, mapped
+# onto the spare kinds and given the nearest free spares, and the router
+# takes up the nets that gain or lose a pin. The base's own variants stay as
+# they are, and the ECO writes a variant of its own.
+ECO1_BUILD := $(ECO1_PROJECT)/build/eco1
+ECO1_RTL_DIR := $(ECO1_BUILD)/rtl
+ECO1_NETLIST := $(ECO1_BUILD)/synth/tarn_eq.v
+ECO1_PLAN := $(ECO1_BUILD)/plan
+ECO1_VARIANT := clamped
+ECO1_RESULTS := $(TOP_BUILD)/results/asap7/tarn_eq/$(ECO1_VARIANT)
+ECO1_STAMPS := $(ECO1_BUILD)/stamps
+ECO1_FINAL_DIR := $(ECO1_PROJECT)/build/tarn_eq_eco1
+
+ECO1_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_LIBS = $(foreach group,SIMPLE AO OA,$(foreach vt,RVT LVT,$(ECO1_KIT)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(foreach vt,RVT LVT,$(ECO1_KIT)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ECO1_KIT)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ECO1_KIT)/fakeram_256x128.lib $(LANE_LIB_SLOW)
+
+# the gate kinds of the top's spare clusters (flow/tarn_eq/config.mk)
+ECO1_SPARE_GATES := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  AO21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R OA21x2_ASAP7_75t_R XOR2x2_ASAP7_75t_R
+ECO1_HOLD_MARGIN ?= 0
+ECO1_TIMING := SS:func:slow FF:func:fast SS:shift:slow FF:shift:fast
+ECO1_SCRIPTS := $(ECO1_PROJECT)/scripts/eco_plan.py $(addprefix $(ECO1_PROJECT)/flow/eco/, dump_netlist.tcl apply.tcl timing.tcl) \
+  $(ECO1_PROJECT)/flow/tarn_eq/grt_layers.tcl
+
+.PHONY: eco1-synth eco1-plan eco1-layout eco1-timing eco1-final signoff-eco1
+
+eco1-synth: $(ECO1_NETLIST)
+
+# the patched RTL's files are known once the patch is applied
+$(ECO1_STAMPS)/synth: FORCE
+	+@$(MAKE) --no-print-directory eco1-rtl
+	+@$(CONTENT_STAMP) $@ $(sort $(wildcard $(ECO1_RTL_DIR)/*.sv)) $(TOP_SDC) $(SYNTH_STAMP_FILES) \
+	  --setting 'synthesis=$(TOP_SYNTH_ENV) $(SYNTH_STAMP_SETTING)'
+
+$(ECO1_NETLIST): $(ECO1_STAMPS)/synth
+	mkdir -p $(dir $@)
+	cd $(ECO1_PROJECT) && $(TOP_SYNTH_ENV) \
+	  taskset -c $(TOP_CPUS) $(call synthesize,tarn_eq,$(TOP_SDC),$(dir $@),$(sort $(wildcard $(ECO1_RTL_DIR)/*.sv))) \
+	  || { rm -f $@; exit 1; }
+	cat $(dir $@)counts.txt
+
+# the plan: what the patched netlist adds, mapped and placed onto spares
+eco1-plan: $(ECO1_PLAN)/edits.tsv
+
+$(ECO1_STAMPS)/plan: $(ECO1_NETLIST) $(TOP_FINAL)/.final FORCE
+	+@$(CONTENT_STAMP) $@ $(ECO1_NETLIST) $(TOP_FINAL)/6_final.odb $(ECO1_SCRIPTS) \
+	  --setting 'spares=$(ECO1_SPARE_GATES)' --setting 'libs=$(ECO1_LIBS)'
+
+$(ECO1_PLAN)/edits.tsv: $(ECO1_STAMPS)/plan
+	rm -rf $(ECO1_PLAN)
+	mkdir -p $(ECO1_PLAN)
+	ODB=$(TOP_FINAL)/6_final.odb DUMP=$(ECO1_PLAN)/base.tsv \
+	  taskset -c $(TOP_CPUS) $(PNR_RUN) $(ECO1_PROJECT)/flow/eco/dump_netlist.tcl > $(ECO1_PLAN)/dump.log 2>&1
+	$(PYTHON) $(ECO1_PROJECT)/scripts/eco_plan.py match --base $(ECO1_PLAN)/base.tsv --patched $(ECO1_NETLIST) \
+	  --lib $(ECO1_LIBS) --hold scan_en 0 --hold scan_mode 0 --ignore-port 'scan_out*' --out $(ECO1_PLAN) \
+	  | tee $(ECO1_PLAN)/match.log
+	$(PYTHON) $(ECO1_PROJECT)/scripts/eco_plan.py library --lib $(ECO1_LIBS) \
+	  --cells $(ECO1_SPARE_GATES) --out $(ECO1_PLAN)/spares.lib
+	cd $(ECO1_PLAN) && $(call map_to_cells,spares.lib,patch_mapped.v,patch.v,map.log)
+	$(PYTHON) $(ECO1_PROJECT)/scripts/eco_plan.py assign --base $(ECO1_PLAN)/base.tsv --match $(ECO1_PLAN)/match.json \
+	  --mapped $(ECO1_PLAN)/patch_mapped.v --lib $(ECO1_LIBS) --prefix eco1 \
+	  --out $@.new --report $(ECO1_PLAN)/plan.rpt
+	mv $@.new $@
+
+# the connections in metal, then extraction, the final netlist and the GDS
+eco1-layout: $(ECO1_RESULTS)/.final
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_PLAN)/edits.tsv
+	rm -rf $(ECO1_RESULTS)
+	mkdir -p $(ECO1_RESULTS)
+	cp $(TOP_FINAL)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(ECO1_PROJECT)/flow/eco/apply.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_spares ECO_SDC=$(TOP_SDC) ECO_GRT_LAYERS=$(ECO1_PROJECT)/flow/tarn_eq/grt_layers.tcl \
+	  ECO_INPUT_ODB=$(TOP_FINAL)/6_final.odb ECO_OUTPUT_ODB=$@.new ECO_EDITS=$< \
+	  ECO_REROUTED=$(ECO1_RESULTS)/rerouted.txt
+	test -s $@.new
+	mv $@.new $@
+
+$(ECO1_RESULTS)/.final: $(ECO1_RESULTS)/6_1_fill.odb
+	rm -f $@
+	$(TOP_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-gds
+	test -s $(ECO1_RESULTS)/6_final.odb && test -s $(ECO1_RESULTS)/6_final.spef && test -s $(ECO1_RESULTS)/6_final.gds
+	touch $@
+
+# Setup and hold in both modes at both corners on the ECO's wires. The step
+# fails where a path through a spare misses, or the design as a whole does.
+eco1-timing: $(ECO1_RESULTS)/.final
+	@status=0; \
+	for entry in $(ECO1_TIMING); do \
+	  corner=$${entry%%:*}; rest=$${entry#*:}; mode=$${rest%%:*}; views=$${rest#*:}; \
+	  report=$(ECO1_BUILD)/timing_$${mode}_$$corner.txt; \
+	  ODB=$(ECO1_RESULTS)/6_final.odb SPEF=$(ECO1_RESULTS)/6_final.spef CORNER=$$corner MODE=$$mode \
+	  SDC=$(ECO1_PROJECT)/constraints/tarn_eq.$$mode.sdc LIB_VT="LVT RVT" FLOW_HOME=$(FLOW_HOME) \
+	  EXTRA_LIBS="$(ECO1_KIT)/fakeram_256x128.lib $(LANE_VIEWS)/tarn_lane_$$views.lib" \
+	  HOLD_MARGIN=$(ECO1_HOLD_MARGIN) REPORT=$$report \
+	    taskset -c $(TOP_CPUS) $(PNR_RUN) $(ECO1_PROJECT)/flow/eco/timing.tcl > $${report%.txt}.log 2>&1 \
+	    || { echo "eco1 timing: $$mode $$corner did not finish"; status=1; continue; }; \
+	  sed -n 2p $$report | sed "s/^/eco1 timing: $$mode $$corner: /"; \
+	  grep '^spares in use' $$report | sed "s/^/eco1 timing: $$mode $$corner: /"; \
+	  if grep -q '^hold ' $$report; then grep '^hold ' $$report; status=1; fi; \
+	  if grep -Eq '^design setup -|hold -' $$report; then status=1; fi; \
+	  if grep -Eq '^spares in use .*(setup|hold) through them -' $$report; then status=1; fi; \
+	done; \
+	exit $$status
+
+# where the ECO's sign-off configuration reads the layout
+eco1-final: $(ECO1_RESULTS)/.final
+	mkdir -p $(ECO1_FINAL_DIR)
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL_DIR)/tarn_eq.final.def
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL_DIR)/tarn_eq.gds
+
+signoff-eco1: eco1-final
+	$(SIGNOFF) run signoff/tarn_eq_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/tarn_eq_eco1
