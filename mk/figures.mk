@@ -19,6 +19,12 @@ FIG_LANE_SPEF_SS ?= $(FIG_PROJECT)/build/tarn_lane/final_timing_SS.spef
 FIG_LANE_SPEF_FF ?= $(FIG_PROJECT)/build/tarn_lane/final_timing_FF.spef
 FIG_TOP_ODB ?= $(FIG_PROJECT)/build/tarn_eq/results/asap7/tarn_eq/final/6_final.odb
 
+# the spares at global placement, before the legalizer moved them
+FIG_LANE_GP_ODB ?= $(LANE_RESULTS)/3_3_place_gp.odb
+FIG_TOP_GP_ODB ?= $(TOP_RESULTS)/3_3_place_gp.odb
+FIG_LANE_COUNTS ?= $(FIG_PROJECT)/build/tarn_lane/synth/counts.txt
+FIG_TOP_COUNTS ?= $(FIG_PROJECT)/build/tarn_eq/synth/counts.txt
+
 # the cells' flavours, the SRAMs' Liberty and the top's constraints per mode
 FIG_LIB_VT ?= LVT RVT
 FIG_SRAM_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
@@ -117,15 +123,19 @@ flat-timing-selftest:
 
 # One session per database: the lane's final and placed ones and the top's
 # final one; scripts/cell_figures.py counts the whole from the top's lane
-# instances and judges the SLVT share.
+# instances and judges the SLVT share. The spares are counted apart, against
+# each level's settings, and their clusters' centres are compared with those
+# of the global placements.
 SLVT_LIMIT ?= 32
 LANE_PLAN_UTILIZATION ?= 60
+SPARE_MIN_SHARE ?= 1
 CELLS_OUT ?= $(FIG_BUILD)
 
 cell-figures:
 	mkdir -p $(CELLS_OUT)
 	rm -f $(CELLS_OUT)/cell_figures.rpt $(CELLS_OUT)/cells_*.txt $(CELLS_OUT)/cells_*.log
-	@for level in lane:$(abspath $(FIG_LANE_ODB)) lane_place:$(abspath $(FIG_LANE_PLACE_ODB)) top:$(abspath $(FIG_TOP_ODB)); do \
+	@for level in lane:$(abspath $(FIG_LANE_ODB)) lane_place:$(abspath $(FIG_LANE_PLACE_ODB)) top:$(abspath $(FIG_TOP_ODB)) \
+	  lane_gp:$(abspath $(FIG_LANE_GP_ODB)) top_gp:$(abspath $(FIG_TOP_GP_ODB)); do \
 	  name=$${level%%:*}; \
 	  ODB=$${level#*:} LEVEL=$$name FIGURES=$(CELLS_OUT)/cells_$$name.txt \
 	    $(FIG_RUN) $(FIG_PROJECT)/flow/common/cell_figures.tcl > $(CELLS_OUT)/cells_$$name.log 2>&1; \
@@ -135,19 +145,35 @@ cell-figures:
 	  --lane $(CELLS_OUT)/cells_lane.txt --lane-place $(CELLS_OUT)/cells_lane_place.txt \
 	  --top $(CELLS_OUT)/cells_top.txt --lane-master tarn_lane \
 	  --slvt-limit $(SLVT_LIMIT) --plan-utilization $(LANE_PLAN_UTILIZATION) \
+	  --lane-gp $(CELLS_OUT)/cells_lane_gp.txt --top-gp $(CELLS_OUT)/cells_top_gp.txt \
+	  --lane-settings $(FIG_PROJECT)/flow/tarn_lane/config.mk --top-settings $(FIG_PROJECT)/flow/tarn_eq/config.mk \
+	  --lane-counts $(abspath $(FIG_LANE_COUNTS)) --top-counts $(abspath $(FIG_TOP_COUNTS)) \
+	  --spare-min-share $(SPARE_MIN_SHARE) $(if $(SPARE_REACH_OVERRIDE),--spare-reach $(SPARE_REACH_OVERRIDE)) \
 	  --out $(CELLS_OUT)/cell_figures.rpt
 
-# Three bad inputs, each of which must fail cell-figures with its own reason:
-# the SLVT limit at -1, a scratch copy of the lane with every other RVT and
-# LVT cell swapped to its SLVT twin, and a lane database that is not there.
+# Bad inputs, each of which must fail cell-figures with its own reason: the
+# SLVT limit at -1, a scratch copy of the lane with every other RVT and LVT
+# cell swapped to its SLVT twin, a lane database that is not there, a reach
+# of 1 um, a spare share of at least 50%, and copies of the lane with one
+# spare removed and with one cluster moved by 10 um. A last copy has three
+# spares taken into use, which the report must count. The spares carry
+# dont_touch, so the swap works on a copy with the marks lifted.
 CELLS_SELFTEST := $(FIG_BUILD)/selftest/cells
+SPARE_EDITS = ODB=$(abspath $(FIG_LANE_ODB)) $(FIG_RUN) $(FIG_PROJECT)/scripts/spare_edits.tcl
 
 cell-figures-selftest:
 	rm -rf $(CELLS_SELFTEST)
 	mkdir -p $(CELLS_SELFTEST)
-	ODB=$(abspath $(FIG_LANE_ODB)) OUT_ODB=$(CELLS_SELFTEST)/lane_slvt.odb STEP=2 \
+	OUT_ODB=$(CELLS_SELFTEST)/lane_released.odb RELEASE=1 $(SPARE_EDITS) > $(CELLS_SELFTEST)/lane_released.log 2>&1
+	ODB=$(CELLS_SELFTEST)/lane_released.odb OUT_ODB=$(CELLS_SELFTEST)/lane_slvt.odb STEP=2 \
 	  SLVT_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(FIG_RUN) $(FIG_PROJECT)/flow/common/slvt_swap.tcl > $(CELLS_SELFTEST)/lane_slvt.log 2>&1
+	OUT_ODB=$(CELLS_SELFTEST)/lane_removed.odb REMOVE=spare_lane_3_inv_1 \
+	  $(SPARE_EDITS) > $(CELLS_SELFTEST)/lane_removed.log 2>&1
+	OUT_ODB=$(CELLS_SELFTEST)/lane_moved.odb SHIFT="spare_lane_2 10 0" \
+	  $(SPARE_EDITS) > $(CELLS_SELFTEST)/lane_moved.log 2>&1
+	OUT_ODB=$(CELLS_SELFTEST)/lane_used.odb USE="spare_lane_0_inv_0/A spare_lane_0_nand_0/Y spare_lane_1_tielo/L" \
+	  $(SPARE_EDITS) > $(CELLS_SELFTEST)/lane_used.log 2>&1
 	@status=0; \
 	expect() { \
 	  name=$$1; reason=$$2; shift 2; \
@@ -162,4 +188,16 @@ cell-figures-selftest:
 	expect limit_minus_1 "SLVT share" SLVT_LIMIT=-1; \
 	expect lane_slvt "tarn_lane: SLVT share" FIG_LANE_ODB=$(CELLS_SELFTEST)/lane_slvt.odb; \
 	expect no_lane_db "lane: database not read" FIG_LANE_ODB=$(CELLS_SELFTEST)/missing.odb; \
+	expect reach_1um "lane: .* from its nearest cluster, over 1 + " SPARE_REACH_OVERRIDE=1; \
+	expect share_50 "lane: spares .* synthesized cells, under 50%" SPARE_MIN_SHARE=50; \
+	expect spare_removed "lane: 1 of .* clusters off SPARE_KINDS (spare_lane_3: 1 inv for 2)" \
+	  FIG_LANE_ODB=$(CELLS_SELFTEST)/lane_removed.odb; \
+	expect cluster_moved "lane: legalization moved 1 of .* (most spare_lane_2, 10" FIG_LANE_ODB=$(CELLS_SELFTEST)/lane_moved.odb; \
+	$(FIG_SUB_MAKE) cell-figures CELLS_OUT=$(CELLS_SELFTEST)/spares_used FIG_LANE_ODB=$(CELLS_SELFTEST)/lane_used.odb \
+	  > $(CELLS_SELFTEST)/spares_used.log 2>&1; \
+	if grep -q "^lane spares in use: 3: " $(CELLS_SELFTEST)/spares_used/cell_figures.rpt; then \
+	  echo "selftest spares_used: pass: $$(grep '^lane spares in use' $(CELLS_SELFTEST)/spares_used/cell_figures.rpt | cut -c1-200)"; \
+	else \
+	  echo "selftest spares_used: FAIL: the report does not count 3 lane spares in use"; status=1; \
+	fi; \
 	exit $$status

@@ -5,20 +5,28 @@ import argparse
 import os
 import re
 import sys
+from collections import Counter, defaultdict
+
+import spares
 
 
 def read_figures(path):
     """{'class': {name: (count, area)}, 'flavour': {vt: count}, 'macro': {name: (count, area)}, ...}"""
     if not os.path.exists(path):
         return None
-    figures = {"class": {}, "flavour": {}, "macro": {}}
+    figures = {"class": {}, "flavour": {}, "macro": {}, "spares": [], "cells": []}
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
             key = words[0]
-            if key == "class":
+            if key == "cell":
+                figures["cells"].append((float(words[1]), float(words[2]), words[3]))
+            elif key == "spare":
+                figures["spares"].append((words[1], words[2], float(words[3]), float(words[4]), float(words[5]),
+                                          words[6]))
+            elif key == "class":
                 figures["class"][words[1]] = (int(words[2]), float(words[3]))
             elif key == "flavour":
                 figures["flavour"][words[1]] = int(words[2])
@@ -46,6 +54,157 @@ def share(part, whole):
     return 100.0 * part / whole if whole else 0.0
 
 
+def synthesized_cells(path):
+    if not path or not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "cells":
+                return int(words[1])
+    return None
+
+
+def spare_clusters(figures):
+    """{cluster: [spare]} of a level's figures."""
+    clusters = defaultdict(list)
+    for spare in figures["spares"]:
+        clusters[spares.parse(spare[0])[0]].append(spare)
+    return clusters
+
+
+def judge_spares(name, figures, gp, plan, reach, synthesized, args, misses):
+    """One row of the spare table, and the level's misses."""
+    clusters = spare_clusters(figures)
+    if not clusters:
+        misses.append(f"{name}: no spare cells")
+        return None
+    members = {cluster: [(spare[0], spares.parse(spare[0])[2], spare[1]) for spare in cells]
+               for cluster, cells in clusters.items()}
+    centres = spares.centroids({cluster: [(spare[3], spare[4]) for spare in cells]
+                                for cluster, cells in clusters.items()})
+    count = len(figures["spares"])
+    area = sum(spare[2] for spare in figures["spares"])
+    states = Counter(spare[5].split(":")[0] for spare in figures["spares"])
+
+    if synthesized is None:
+        misses.append(f"{name}: no synthesized cell count")
+        ratio = None
+    else:
+        ratio = share(count, synthesized)
+        if ratio < args.spare_min_share:
+            misses.append(f"{name}: spares {ratio:.2f}% of {synthesized} synthesized cells, "
+                          f"under {args.spare_min_share:g}%")
+
+    if plan is None:
+        misses.append(f"{name}: no SPARE_KINDS in the settings")
+    else:
+        faults = spares.cluster_faults(members, plan)
+        if faults:
+            misses.append(f"{name}: {len(faults)} of {len(clusters)} clusters off SPARE_KINDS ({faults[0]})")
+
+    targets = [(x, y, cluster) for cluster, (x, y) in centres.items()]
+    nearest = spares.farthest(figures["cells"], targets)
+    if reach is None:
+        misses.append(f"{name}: no SPARE_REACH in the settings")
+    elif nearest and nearest[0] > reach + args.spare_allowance:
+        misses.append(f"{name}: {nearest[1]} is {nearest[0]:.1f} um from its nearest cluster, "
+                      f"over {reach:g} + {args.spare_allowance:g} um")
+    flops = [(spare[3], spare[4], spare[0]) for spare in figures["spares"]
+             if spares.parse(spare[0])[2].startswith("flop") and not spare[5].startswith("used")]
+    flop = spares.farthest(figures["cells"], flops)
+
+    moved = None
+    if gp is not None:
+        before = spares.centroids({cluster: [(spare[3], spare[4]) for spare in cells]
+                                   for cluster, cells in spare_clusters(gp).items()})
+        shifts = sorted((abs(x - before[cluster][0]) + abs(y - before[cluster][1]), cluster)
+                        for cluster, (x, y) in centres.items() if cluster in before)
+        missing = sorted(set(centres) - set(before), key=spares.sort_key)
+        if missing:
+            misses.append(f"{name}: {len(missing)} clusters not in the global placement ({missing[0]})")
+        if shifts:
+            moved = shifts[-1]
+            over = [shift for shift in shifts if shift[0] > args.spare_allowance]
+            if over:
+                misses.append(f"{name}: legalization moved {len(over)} of {len(shifts)} clusters over "
+                              f"{args.spare_allowance:g} um (most {moved[1]}, {moved[0]:.1f} um)")
+
+    usable = figures["core_area"] - sum(a for _, a in figures["macro"].values())
+    logic_area = figures["class"]["logic"][1]
+    return {
+        "row": [name, len(clusters), count, "-" if ratio is None else f"{ratio:.2f}", f"{area:.1f}",
+                f"{share(logic_area, usable):.1f}", f"{share(logic_area + area, usable):.1f}",
+                states["used"], states["free"] + states["open"], states["open"],
+                "-" if nearest is None else f"{nearest[0]:.1f}", "-" if flop is None else f"{flop[0]:.1f}",
+                "-" if moved is None else f"{moved[0]:.2f}"],
+        "nearest": nearest, "flop": flop, "moved": moved,
+        "kinds": Counter((spares.parse(spare[0])[2], spare[1]) for spare in figures["spares"]),
+        "regions": Counter(spares.parse(cells[0][0])[1] for cells in clusters.values()),
+        "region_cells": Counter(spares.parse(spare[0])[1] for spare in figures["spares"]),
+        "open": Counter(spare[5].split(":")[1] for spare in figures["spares"] if spare[5].startswith("open")),
+        "used": [f"{spare[0]} ({spare[5].split(':')[1]})" for spare in figures["spares"] if spare[5].startswith("used")],
+    }
+
+
+def table(header, rows):
+    widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(len(header))]
+    return ["  ".join(str(c).ljust(w) for c, w in zip(r, widths)).rstrip() for r in [header] + rows]
+
+
+def spare_lines(levels, args, misses):
+    settings = {"lane": spares.read_settings(args.lane_settings) if args.lane_settings else {},
+                "top": spares.read_settings(args.top_settings) if args.top_settings else {}}
+    counts = {"lane": synthesized_cells(args.lane_counts), "top": synthesized_cells(args.top_counts)}
+    results = {}
+    for name in ("lane", "lane_place", "top"):
+        if name not in levels:
+            continue
+        side = name.split("_")[0]
+        plan = spares.plan_of(settings[side])
+        reach = args.spare_reach
+        if reach is None and settings[side].get("SPARE_REACH"):
+            reach = float(settings[side]["SPARE_REACH"])
+        judged = judge_spares(name, levels[name], levels.get(f"{side}_gp"), plan, reach, counts[side], args, misses)
+        if judged:
+            results[name] = judged
+    if not results:
+        return []
+
+    lines = ["spare cells, left out of every figure above; distances are Manhattan, from a logic cell's centre "
+             "to a cluster's centroid or a spare flop's centre"]
+    lines += table(["level", "clusters", "spares", "% of synth", "spare um2", "util % without", "with", "in use", "free",
+                    "open input", "to cluster um", "to free flop um", "moved um"],
+                   [result["row"] for result in results.values()])
+    shown = [name for name in ("lane", "top") if name in results]
+    kinds = sorted({key for name in shown for key in results[name]["kinds"]},
+                   key=lambda key: (not key[0].startswith("flop"), key[0].startswith("tie"), key[0]))
+    lines += table(["kind", "cell"] + shown,
+                   [[kind, master] + [results[name]["kinds"].get((kind, master), "-") for name in shown]
+                    for kind, master in kinds])
+    for name in shown:
+        regions = results[name]["regions"]
+        lines.append(f"{name} spares by region, clusters (cells): " + ", ".join(
+            f"{region} {n} ({results[name]['region_cells'][region]})" for region, n in sorted(regions.items())))
+    for name, result in results.items():
+        if result["nearest"]:
+            distance, cell, cluster = result["nearest"]
+            lines.append(f"{name} farthest from a cluster: {cell}, {distance:.1f} um from {cluster}")
+        if result["flop"]:
+            distance, cell, flop = result["flop"]
+            lines.append(f"{name} farthest from a free spare flop: {cell}, {distance:.1f} um from {flop}")
+        if result["used"]:
+            lines.append(f"{name} spares in use: {len(result['used'])}: " + ", ".join(result["used"][:20])
+                         + (" and more" if len(result["used"]) > 20 else ""))
+        if result["open"]:
+            lines.append(f"{name} spares with an input on no net: "
+                         + ", ".join(f"{n} on {pins}" for pins, n in sorted(result["open"].items())))
+    lines.append(f"spare limits: at least {args.spare_min_share:g}% of the synthesized cells, every cluster as "
+                 f"SPARE_KINDS, every logic cell within SPARE_REACH + {args.spare_allowance:g} um of a cluster, "
+                 f"no cluster moved more than {args.spare_allowance:g} um by legalization")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lane", required=True, help="figures of the lane's final database")
@@ -55,12 +214,24 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=32.0, help="SLVT share allowed, percent")
     parser.add_argument("--plan-utilization", type=float, default=60.0,
                         help="the partition's planned utilization at placement, percent")
+    parser.add_argument("--lane-gp", help="figures of the lane's globally placed database")
+    parser.add_argument("--top-gp", help="figures of the top's globally placed database")
+    parser.add_argument("--lane-settings", action="append", help="the lane's flow settings (repeat)")
+    parser.add_argument("--top-settings", action="append", help="the top's flow settings (repeat)")
+    parser.add_argument("--lane-counts", help="the lane's synthesized cell counts")
+    parser.add_argument("--top-counts", help="the top's synthesized cell counts")
+    parser.add_argument("--spare-min-share", type=float, default=1.0,
+                        help="spares wanted, percent of the synthesized cells")
+    parser.add_argument("--spare-reach", type=float, help="reach in um, in place of SPARE_REACH")
+    parser.add_argument("--spare-allowance", type=float, default=spares.LEGALIZATION_ALLOWANCE,
+                        help="reach added for legalization, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     misses = []
     levels = {}
-    for name, path in (("lane", args.lane), ("top", args.top), ("lane_place", args.lane_place)):
+    for name, path in (("lane", args.lane), ("top", args.top), ("lane_place", args.lane_place),
+                       ("lane_gp", args.lane_gp), ("top_gp", args.top_gp)):
         if path is None:
             continue
         figures = read_figures(path)
@@ -126,8 +297,9 @@ def main():
                      f"{share(area, core):.1f}% logic, {share(area + taps, core):.1f}% with taps, "
                      f"against the planned start of {args.plan_utilization:g}% (a figure, not a limit)")
     if lane:
-        lines.append(f"lane final: {share(sum(a for _, a in lane['class'].values()) - lane['class']['filler'][1], lane['core_area']):.1f}% "
-                     f"of the core with taps and decaps, {share(sum(a for _, a in lane['class'].values()), lane['core_area']):.1f}% with fillers too")
+        placed = sum(a for name, (_, a) in lane["class"].items() if name != "spare")
+        lines.append(f"lane final: {share(placed - lane['class']['filler'][1], lane['core_area']):.1f}% "
+                     f"of the core with taps and decaps, {share(placed, lane['core_area']):.1f}% with fillers too")
     if top:
         usable = top["core_area"] - sum(a for _, a in top["macro"].values())
         physical = sum(top["class"].get(c, (0, 0.0))[1] for c in ("tap", "decap", "physical"))
@@ -137,7 +309,8 @@ def main():
         lines.append("macros at the top: " + ", ".join(f"{n} x {name} ({a:.1f} um2)"
                                                      for name, (n, a) in sorted(top["macro"].items())))
     lines.append(f"SLVT limit: at most {args.slvt_limit:g}% of the logic cells at each level and in all")
-    for name in ("lane", "top", "lane_place"):
+    lines += spare_lines(levels, args, misses)
+    for name in ("lane", "top", "lane_place", "lane_gp", "top_gp"):
         if name in levels:
             lines.append(f"{name}: {levels[name].get('database')}")
     lines.append("pass" if not misses else "FAIL " + "; ".join(misses))

@@ -34,7 +34,16 @@ proc flavour_of { name } {
   return other
 }
 
-set classes {macro filler tap decap physical logic}
+# Spares are counted apart from the logic, so that every figure of the logic
+# stays comparable with the layouts that had none.
+proc spare_cluster { name } {
+  if { [regexp {^(spare_[a-z]+_[0-9]+)_(tielo|tiehi|[a-z0-9]+_[0-9]+)$} $name -> cluster] } {
+    return $cluster
+  }
+  return ""
+}
+
+set classes {macro filler tap decap physical logic spare}
 foreach class $classes {
   set count($class) 0
   set area($class) 0
@@ -44,6 +53,8 @@ foreach vt {SLVT LVT RVT other} {
 }
 set masters {}
 set class_cache {}
+set spares {}
+set logic_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -52,6 +63,14 @@ foreach inst [$block getInsts] {
       [expr { wide([$master getWidth]) * [$master getHeight] }] [flavour_of $name]]
   }
   lassign [dict get $class_cache $name] class cell_area vt
+  if { $class eq "logic" } {
+    if { [spare_cluster [$inst getName]] ne "" } {
+      set class spare
+      lappend spares $inst
+    } else {
+      lappend logic_cells $inst
+    }
+  }
   incr count($class)
   set area($class) [expr { $area($class) + $cell_area }]
   if { $class eq "logic" } {
@@ -80,6 +99,67 @@ foreach vt {SLVT LVT RVT other} {
 dict for {name n} $masters {
   puts $out [format "macro_master %s %d %.3f" $name $n [um2 [expr { $n * $macro_area($name) }]]]
 }
+
+# A spare is in use once an output drives a net or an input has moved to a
+# net other than its cluster's ties. A tie cell is in use once its net reaches
+# anything outside its own cluster. An input on no net is reported as open
+# rather than in use.
+proc spare_state { inst } {
+  set name [$inst getName]
+  set cluster [spare_cluster $name]
+  set ties [list ${cluster}_lo ${cluster}_hi]
+  set open {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin [$mterm getName]
+    set net [$iterm getNet]
+    set net_name [expr { $net eq "NULL" ? "" : [$net getName] }]
+    if { [$mterm getIoType] eq "INPUT" } {
+      if { $net_name eq "" } {
+        lappend open $pin
+      } elseif { $net_name ni $ties } {
+        return "used:$pin"
+      }
+      continue
+    }
+    if { $net_name eq "" } {
+      continue
+    }
+    if { ![regexp {_tie(lo|hi)$} $name -> level] } {
+      return "used:$pin"
+    }
+    if { $net_name ne "${cluster}_$level" || [llength [$net getBTerms]] > 0 } {
+      return "used:$pin"
+    }
+    foreach load [$net getITerms] {
+      if { [spare_cluster [[$load getInst] getName]] ne $cluster } {
+        return "used:$pin"
+      }
+    }
+  }
+  if { [llength $open] > 0 } {
+    return "open:[join $open ,]"
+  }
+  return free
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [format "%.4f %.4f" [expr { [$box xCenter] / double($::dbu) }] [expr { [$box yCenter] / double($::dbu) }]]
+}
+
+# each spare, then each logic cell's centre for the distances
+foreach inst $spares {
+  set master [$inst getMaster]
+  puts $out [format "spare %s %s %.4f %s %s" [$inst getName] [$master getName] \
+    [um2 [expr { wide([$master getWidth]) * [$master getHeight] }]] [centre $inst] [spare_state $inst]]
+}
+foreach inst $logic_cells {
+  puts $out "cell [centre $inst] [$inst getName]"
+}
 puts $out "done"
 close $out
-puts "cell figures: $::env(LEVEL): [llength [$block getInsts]] instances, $count(logic) logic cells, $flavour(SLVT) SLVT"
+puts "cell figures: $::env(LEVEL): [llength [$block getInsts]] instances, $count(logic) logic cells, $flavour(SLVT) SLVT, $count(spare) spares"
