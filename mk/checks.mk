@@ -12,8 +12,8 @@ CHECK_LANE_BUILD := $(CHECKS_PROJECT)/build/tarn_lane
 CHECK_LANE_RESULTS := $(CHECK_LANE_BUILD)/results/asap7/tarn_lane/base
 CHECK_LANE_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_PROJECT)/mk/flow_lane.mk
 
-.PHONY: lane-global-place lane-gp-check lane-floorplan-check floorplan-check-selftest lane-sdc-check top-sdc-check \
-  shift-exception-check shift-exception-check-selftest
+.PHONY: lane-global-place lane-gp-check lane-floorplan-check top-floorplan-check floorplan-check-selftest \
+  lane-sdc-check top-sdc-check shift-exception-check shift-exception-check-selftest
 
 # Global placement alone, in a make that reads the lane's flow first, so that
 # its inputs and settings are those of the full flow.
@@ -47,33 +47,61 @@ lane-gp-check: lane-global-place
 CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LANE_LEFS := $(CHECK_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(CHECK_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 
+# The lane's placed DEF comes from its flow unless LANE_CHECK_DEF names one.
+LANE_CHECK_DEF ?=
+
 lane-floorplan-check:
-	$(CHECK_LANE_MAKE) lane-place-def
+	$(if $(LANE_CHECK_DEF),,$(CHECK_LANE_MAKE) lane-place-def)
 	$(PYTHON) $(CHECKS_PROJECT)/scripts/check_floorplan.py \
-	  --def $(CHECK_LANE_BUILD)/tarn_lane.place.def \
+	  --def $(or $(LANE_CHECK_DEF),$(CHECK_LANE_BUILD)/tarn_lane.place.def) \
 	  --settings $(CHECKS_PROJECT)/flow/tarn_lane/config.mk --settings $(CHECK_LANE_BUILD)/outline.mk \
 	  $(addprefix --lef ,$(CHECK_LANE_LEFS)) \
 	  --limits $(CHECKS_PROJECT)/signoff/tarn_lane.limits.toml
 
+# The top's spares against its settings, on a DEF of its placed database.
+# The top is placed first unless TOP_CHECK_ODB names a database.
+TOP_CHECK_ODB ?=
+TOP_CHECK_DEF := $(CHECKS_BUILD)/tarn_eq.place.def
+TOP_CHECK_LEFS := $(CHECK_LANE_LEFS) $(CHECK_LEF_DIR)/fakeram_256x128.lef $(CHECK_LANE_BUILD)/views/tarn_lane.lef
+
+top-floorplan-check:
+	$(if $(TOP_CHECK_ODB),,$(MAKE) --no-print-directory -f $(CHECKS_PROJECT)/mk/flow_top.mk top-place)
+	mkdir -p $(CHECKS_BUILD)
+	rm -f $(TOP_CHECK_DEF)
+	ODB=$(or $(TOP_CHECK_ODB),$(CHECK_TOP_RESULTS)/3_place.odb) DEF=$(TOP_CHECK_DEF).new \
+	  $(PNR_RUN) $(CHECKS_PROJECT)/flow/common/write_def.tcl > $(CHECKS_BUILD)/top_place_def.log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/top_place_def.log; exit 1; }
+	mv $(TOP_CHECK_DEF).new $(TOP_CHECK_DEF)
+	$(PYTHON) $(CHECKS_PROJECT)/scripts/check_floorplan.py --spares-only --def $(TOP_CHECK_DEF) \
+	  --settings $(CHECKS_PROJECT)/flow/tarn_eq/config.mk $(addprefix --lef ,$(TOP_CHECK_LEFS))
+
 # Each bad case must fail, and print every line of its .expected file.
 FLOORPLAN_CASES := $(CHECKS_PROJECT)/tests/floorplan
+FLOORPLAN_LANE := --settings $(FLOORPLAN_CASES)/config.mk --settings $(FLOORPLAN_CASES)/outline.mk \
+  --lef $(FLOORPLAN_CASES)/cells.lef
+FLOORPLAN_SPARES := --settings $(FLOORPLAN_CASES)/spares.mk
 
 floorplan-check-selftest:
 	mkdir -p $(CHECKS_BUILD)
 	status=0; \
-	for case in long_chain crossed_chains; do \
-	  log=$(CHECKS_BUILD)/selftest_$$case.log; \
-	  if $(PYTHON) $(CHECKS_PROJECT)/scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/$$case.def \
-	    --settings $(FLOORPLAN_CASES)/config.mk --settings $(FLOORPLAN_CASES)/outline.mk \
-	    --lef $(FLOORPLAN_CASES)/cells.lef > $$log 2>&1; then \
-	    echo "$$case: the check passed a bad floorplan"; status=1; continue; \
+	expect() { \
+	  name=$$1; shift; \
+	  log=$(CHECKS_BUILD)/selftest_$$name.log; \
+	  if $(PYTHON) $(CHECKS_PROJECT)/scripts/check_floorplan.py "$$@" > $$log 2>&1; then \
+	    echo "$$name: the check passed a bad floorplan"; status=1; return; \
 	  fi; \
 	  missing=0; \
 	  while IFS= read -r line; do \
-	    grep -qF -- "$$line" $$log || { echo "$$case: missing '$$line'"; missing=1; }; \
-	  done < $(FLOORPLAN_CASES)/$$case.expected; \
-	  if [ $$missing = 0 ]; then echo "$$case: failed as expected"; else status=1; cat $$log; fi; \
-	done; \
+	    grep -qF -- "$$line" $$log || { echo "$$name: missing '$$line'"; missing=1; }; \
+	  done < $(FLOORPLAN_CASES)/$$name.expected; \
+	  if [ $$missing = 0 ]; then echo "$$name: failed as expected"; else status=1; cat $$log; fi; \
+	}; \
+	expect long_chain --def $(FLOORPLAN_CASES)/long_chain.def $(FLOORPLAN_LANE); \
+	expect crossed_chains --def $(FLOORPLAN_CASES)/crossed_chains.def $(FLOORPLAN_LANE); \
+	expect spare_faults --def $(FLOORPLAN_CASES)/spare_faults.def $(FLOORPLAN_LANE) $(FLOORPLAN_SPARES); \
+	expect spare_top --spares-only --def $(FLOORPLAN_CASES)/spare_top.def --lef $(FLOORPLAN_CASES)/cells.lef \
+	  $(FLOORPLAN_SPARES); \
+	expect spare_plan --spares-only --def $(FLOORPLAN_CASES)/spare_top.def --lef $(FLOORPLAN_CASES)/cells.lef; \
 	exit $$status
 
 # Every constraint of the synthesis SDC, exceptions included, must reach the

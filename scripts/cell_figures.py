@@ -8,6 +8,7 @@ import sys
 from collections import Counter, defaultdict
 
 import spares
+from check_floorplan import read_settings
 
 
 def read_figures(path):
@@ -153,8 +154,8 @@ def table(header, rows):
 
 
 def spare_lines(levels, args, misses):
-    settings = {"lane": spares.read_settings(args.lane_settings) if args.lane_settings else {},
-                "top": spares.read_settings(args.top_settings) if args.top_settings else {}}
+    settings = {"lane": read_settings(args.lane_settings) if args.lane_settings else {},
+                "top": read_settings(args.top_settings) if args.top_settings else {}}
     counts = {"lane": synthesized_cells(args.lane_counts), "top": synthesized_cells(args.top_counts)}
     results = {}
     for name in ("lane", "lane_place", "top"):

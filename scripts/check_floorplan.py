@@ -8,6 +8,8 @@ import sys
 import tomllib
 from collections import defaultdict
 
+import spares
+
 UTILIZATION = (55.0, 70.0)
 SIGNAL_EDGE = "west"
 SIGNAL_LAYERS = ("M4", "M6")
@@ -17,6 +19,7 @@ SUPPLY_LAYER = "M6"
 CHAINS = 6
 CHAIN_LIMIT = 500
 FALLING_FLOPS = "SDFL*"
+ACTIVE_LOW = ("SETN", "RESETN")
 
 TOKEN = re.compile(r"\(|\)|[^\s()]+")
 
@@ -44,16 +47,17 @@ def read_settings(paths):
     assignment = re.compile(r"^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*?)\s*$")
     for path in paths:
         with open(path) as text:
-            for line in text:
-                line = line.split("#", 1)[0]
-                match = assignment.match(line)
-                if not match:
-                    continue
-                name, kind, value = match.groups()
-                if kind == "?=" and name in settings:
-                    continue
-                value = re.sub(r"\$\((\w+)\)", lambda ref: settings.get(ref.group(1), ref.group(0)), value)
-                settings[name] = value
+            lines = text.read().replace("\\\n", " ").splitlines()
+        for line in lines:
+            line = line.split("#", 1)[0]
+            match = assignment.match(line)
+            if not match:
+                continue
+            name, kind, value = match.groups()
+            if kind == "?=" and name in settings:
+                continue
+            value = re.sub(r"\$\((\w+)\)", lambda ref: settings.get(ref.group(1), ref.group(0)), value)
+            settings[name] = value
     return settings
 
 
@@ -565,6 +569,117 @@ def check_scan(design, macros, report, chain_count, chain_limit):
                    f"{len(late)} of {len(chain_list)} chains with a falling-edge flop behind a rising-edge one", late)
 
 
+def is_logic(master):
+    """A cell with signal pins that is neither a block nor a filler, tap or decap."""
+    return (not master["class"].startswith("BLOCK")
+            and any(info["use"] not in ("POWER", "GROUND") for info in master["pins"].values()))
+
+
+def check_spares(design, settings, macros, report, required, allowance):
+    plan = spares.plan_of(settings)
+    members = defaultdict(list)
+    for name, component in design["components"].items():
+        parsed = spares.parse(name)
+        if parsed:
+            members[parsed[0]].append((name, parsed[2], component["master"]))
+    if plan is None:
+        if members or required:
+            report.verdict("spare plan", False, f"{sum(map(len, members.values()))} spare cells, no SPARE_KINDS "
+                           "in the settings")
+        return
+
+    faults = spares.cluster_faults(members, plan)
+    size = sum(count for _, count in plan.values())
+    report.verdict("spare clusters", bool(members) and not faults,
+                   f"{len(members)} clusters, {len(faults)} not of the {size} cells of SPARE_KINDS",
+                   faults if members else ["no spare cells"])
+
+    inst_net = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            inst_net[inst][pin] = net
+
+    def pins_of(name, direction):
+        master = macros.get(design["components"][name]["master"], {"pins": {}})
+        return [pin for pin, info in master["pins"].items()
+                if info["direction"] == direction and info["use"] not in ("POWER", "GROUND")]
+
+    # Every input on its own cluster's tie, the active-low set and reset on
+    # the high one, and each tie's net within its cluster.
+    untied = []
+    inputs = 0
+    for cluster, cells in members.items():
+        for name, kind, _ in cells:
+            if kind in ("tielo", "tiehi"):
+                own = f"{cluster}_{kind[3:]}"
+                for pin in pins_of(name, "OUTPUT"):
+                    net = inst_net[name].get(pin)
+                    strangers = [f"{inst}/{other}" for inst, other in design["nets"].get(net, [])
+                                 if not inst.startswith(cluster + "_")]
+                    if net != own:
+                        untied.append(f"{name}/{pin} drives {net or 'no net'}, not {own}")
+                    elif strangers:
+                        untied.append(f"{own} reaches {', '.join(strangers[:3])}")
+                continue
+            for pin in pins_of(name, "INPUT"):
+                inputs += 1
+                net = inst_net[name].get(pin)
+                wanted = f"{cluster}_{'hi' if pin in ACTIVE_LOW else 'lo'}"
+                if net != wanted:
+                    untied.append(f"{name}/{pin} on {net or 'no net'}, not {wanted}")
+    report.verdict("spare inputs tied", not untied,
+                   f"{len(untied)} faults over {inputs} spare inputs and {2 * len(members)} ties", untied)
+
+    driven = []
+    outputs = 0
+    for cluster, cells in members.items():
+        for name, kind, _ in cells:
+            if kind in ("tielo", "tiehi"):
+                continue
+            for pin in pins_of(name, "OUTPUT"):
+                outputs += 1
+                if inst_net[name].get(pin):
+                    driven.append(f"{name}/{pin} drives {inst_net[name][pin]}")
+    report.verdict("spare outputs open", not driven, f"{len(driven)} of {outputs} spare outputs on a net", driven)
+
+    # scan nets: those at a scan port or at the SI or SE pin of a logic cell
+    scan_nets = {net for net, connections in design["nets"].items()
+                 if any(pin.startswith("scan_") if inst == "PIN" else pin in ("SI", "SE") and not spares.parse(inst)
+                        for inst, pin in connections)}
+    chained = {flop for chain in (design["scanchains"] or {}).values() for flop in chain["flops"]}
+    scanned = []
+    for cluster, cells in members.items():
+        for name, _, master in cells:
+            pins = macros.get(master, {"pins": {}})["pins"]
+            if "SI" in pins or "SE" in pins:
+                scanned.append(f"{name} is a scan cell ({master})")
+            scanned += [f"{name}/{pin} on scan net {net}" for pin, net in sorted(inst_net[name].items())
+                        if net in scan_nets]
+            if name in chained:
+                scanned.append(f"{name} is in the SCANCHAINS section")
+    report.verdict("spares off scan", not scanned,
+                   f"{len(scanned)} spare cells or pins on a scan chain, {len(scan_nets)} scan nets", scanned)
+
+    units = design["units"]
+    boxes, _ = component_boxes(design, macros)
+    centre = {name: ((box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units) for name, box in boxes.items()}
+    clusters = spares.centroids({cluster: [centre[name] for name, _, _ in cells if name in centre]
+                                 for cluster, cells in members.items()})
+    cells = [(*centre[name], name) for name, component in design["components"].items()
+             if name in centre and not spares.parse(name) and is_logic(macros[component["master"]])
+             and not re.match(r"^(FILLER|TAPCELL|DECAP)", component["master"])]
+    farthest = spares.farthest(cells, [(x, y, cluster) for cluster, (x, y) in clusters.items()])
+    reach = float(settings["SPARE_REACH"]) if settings.get("SPARE_REACH") else None
+    if reach is None or farthest is None:
+        report.verdict("spare reach", False, "no SPARE_REACH in the settings" if reach is None
+                       else f"{len(cells)} logic cells, {len(clusters)} placed clusters")
+        return
+    limit = reach + allowance
+    report.verdict("spare reach", farthest[0] <= limit,
+                   f"farthest logic cell {farthest[0]:.1f} um from a cluster, at most {reach:g} + {allowance:g} um",
+                   [f"{farthest[1]} is {farthest[0]:.1f} um from {farthest[2]}"])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -573,6 +688,10 @@ def main():
     parser.add_argument("--limits", help="sign-off limits (TOML) that give the top layers")
     parser.add_argument("--chains", type=int, default=CHAINS, help="scan chains wanted")
     parser.add_argument("--chain-limit", type=int, default=CHAIN_LIMIT, help="most flops in a chain")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="only the spare rules, which then need SPARE_KINDS, for a level other than the lane")
+    parser.add_argument("--spare-allowance", type=float, default=spares.LEGALIZATION_ALLOWANCE,
+                        help="reach added for legalization, um")
     args = parser.parse_args()
 
     top_layer, supply_layer = TOP_LAYER, SUPPLY_LAYER
@@ -587,11 +706,17 @@ def main():
     design = read_def(args.def_file)
     report = Report()
 
-    core = check_outline(design, settings, report)
-    check_placement(design, settings, macros, core, report)
-    check_pins(design, report, supply_layer)
-    check_layers(design, settings, report, top_layer)
-    check_scan(design, macros, report, args.chains, args.chain_limit)
+    if args.spares_only:
+        _, unknown = component_boxes(design, macros)
+        report.verdict("cells known", not unknown,
+                       f"{len(unknown)} of {len(design['components'])} masters not in the LEF", unknown)
+    else:
+        core = check_outline(design, settings, report)
+        check_placement(design, settings, macros, core, report)
+        check_pins(design, report, supply_layer)
+        check_layers(design, settings, report, top_layer)
+        check_scan(design, macros, report, args.chains, args.chain_limit)
+    check_spares(design, settings, macros, report, args.spares_only, args.spare_allowance)
 
     if report.failed:
         print(f"check_floorplan: {len(report.failed)} of {report.count} checks failed: {', '.join(report.failed)}")

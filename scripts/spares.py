@@ -23,31 +23,6 @@ def parse(name):
     return match.group(1), match.group(2), kind
 
 
-def read_settings(paths):
-    settings = {}
-    assignment = re.compile(r"^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*?)\s*$")
-    for path in paths:
-        with open(path) as text:
-            lines = text.read().split("\n")
-        joined = []
-        for line in lines:
-            if joined and joined[-1].endswith("\\"):
-                joined[-1] = joined[-1][:-1] + " " + line.strip()
-            else:
-                joined.append(line)
-        for line in joined:
-            line = line.split("#", 1)[0]
-            match = assignment.match(line)
-            if not match:
-                continue
-            name, kind, value = match.groups()
-            if kind == "?=" and name in settings:
-                continue
-            value = re.sub(r"\$\((\w+)\)", lambda ref: settings.get(ref.group(1), ref.group(0)), value)
-            settings[name] = " ".join(value.split())
-    return settings
-
-
 def plan_of(settings):
     """{kind: (master, count)} of one cluster, ties included, or None without SPARE_KINDS."""
     words = settings.get("SPARE_KINDS", "").split()
