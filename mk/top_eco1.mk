@@ -22,7 +22,7 @@ ECO1_LIBS = $(foreach group,SIMPLE AO OA,$(foreach vt,RVT LVT,$(ECO1_KIT)/asap7s
 # the gate kinds of the top's spare clusters (flow/tarn_eq/config.mk)
 ECO1_SPARE_GATES := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
   AO21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R OA21x2_ASAP7_75t_R XOR2x2_ASAP7_75t_R
-ECO1_HOLD_MARGIN ?= 0
+ECO1_HOLD_MARGIN ?= 5
 ECO1_TIMING := SS:func:slow FF:func:fast SS:shift:slow FF:shift:fast
 ECO1_SCRIPTS := $(ECO1_PROJECT)/scripts/eco_plan.py $(addprefix $(ECO1_PROJECT)/flow/eco/, dump_netlist.tcl apply.tcl timing.tcl) \
   $(ECO1_PROJECT)/flow/tarn_eq/grt_layers.tcl
@@ -81,9 +81,42 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_PLAN)/edits.tsv
 	test -s $@.new
 	mv $@.new $@
 
+# Hold on the ECO's paths at the fast corner, in both modes, on the extracted
+# first result: a pin that misses the margin takes a delay spare in front of
+# it, and the result is routed and extracted again.
+ECO1_HOLD_VIEWS := FF:func:fast FF:shift:fast
+eco1_hold_timing = for entry in $(ECO1_HOLD_VIEWS); do \
+	  corner=$${entry%%:*}; rest=$${entry\#*:}; mode=$${rest%%:*}; views=$${rest\#*:}; \
+	  ODB=$(ECO1_RESULTS)/6_final.odb SPEF=$(ECO1_RESULTS)/6_final.spef CORNER=$$corner MODE=$$mode \
+	  SDC=$(ECO1_PROJECT)/constraints/tarn_eq.$$mode.sdc LIB_VT="LVT RVT" FLOW_HOME=$(FLOW_HOME) \
+	  EXTRA_LIBS="$(ECO1_KIT)/fakeram_256x128.lib $(LANE_VIEWS)/tarn_lane_$$views.lib" \
+	  HOLD_MARGIN=$(ECO1_HOLD_MARGIN) REPORT=$(ECO1_PLAN)/$(1)_$${mode}_$$corner.txt \
+	    taskset -c $(TOP_CPUS) $(PNR_RUN) $(ECO1_PROJECT)/flow/eco/timing.tcl > $(ECO1_PLAN)/$(1)_$${mode}_$$corner.log 2>&1 \
+	    || exit 1; \
+	done
+
 $(ECO1_RESULTS)/.final: $(ECO1_RESULTS)/6_1_fill.odb
 	rm -f $@
-	$(TOP_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report
+	$(call eco1_hold_timing,hold_first)
+	if grep -q '^hold ' $(ECO1_PLAN)/hold_first_*.txt; then \
+	  ODB=$(ECO1_RESULTS)/6_final.odb DUMP=$(ECO1_PLAN)/routed.tsv \
+	    taskset -c $(TOP_CPUS) $(PNR_RUN) $(ECO1_PROJECT)/flow/eco/dump_netlist.tcl > $(ECO1_PLAN)/dump_routed.log 2>&1 && \
+	  $(PYTHON) $(ECO1_PROJECT)/scripts/eco_plan.py hold --base $(ECO1_PLAN)/routed.tsv \
+	    --timing $(ECO1_PLAN)/hold_first_*.txt --prefix eco1 --out $(ECO1_PLAN)/edits_hold.tsv \
+	    --report $(ECO1_PLAN)/hold.rpt && \
+	  cp $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_eco_spares_routed.odb && \
+	  $(TOP_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(ECO1_PROJECT)/flow/eco/apply.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_spares_hold ECO_SDC=$(TOP_SDC) ECO_GRT_LAYERS=$(ECO1_PROJECT)/flow/tarn_eq/grt_layers.tcl \
+	    ECO_INPUT_ODB=$(ECO1_RESULTS)/6_eco_spares_routed.odb ECO_OUTPUT_ODB=$(ECO1_RESULTS)/6_1_fill.odb \
+	    ECO_EDITS=$(ECO1_PLAN)/edits_hold.tsv ECO_REROUTED=$(ECO1_RESULTS)/rerouted_hold.txt && \
+	  rm -f $(ECO1_RESULTS)/6_final.* && \
+	  $(TOP_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report || exit 1; \
+	else \
+	  echo "eco1: no pin of the ECO's paths misses hold by the margin of $(ECO1_HOLD_MARGIN) ps" > $(ECO1_PLAN)/hold.rpt; \
+	fi
+	cat $(ECO1_PLAN)/hold.rpt
+	$(TOP_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-gds
 	test -s $(ECO1_RESULTS)/6_final.odb && test -s $(ECO1_RESULTS)/6_final.spef && test -s $(ECO1_RESULTS)/6_final.gds
 	touch $@
 

@@ -50,18 +50,19 @@ puts $out "spares in use [llength $used], worst setup through them [expr { $wors
 
 # endpoints of the ECO's paths that miss the hold margin
 set margin $::env(HOLD_MARGIN)
-foreach path [find_timing_paths -path_delay min -group_path_count 10000 -slack_max $margin] {
-  set pin [get_property $path endpoint]
-  set through 0
-  foreach point [get_property $path points] {
-    set name [get_full_name [get_property $point pin]]
-    if { [string match spare_* $name] } {
-      set through 1
-      break
+set misses {}
+foreach name $used {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  foreach path [find_timing_paths -through $pins -path_delay min -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if { ![dict exists $misses $pin] || $slack < [dict get $misses $pin] } {
+      dict set misses $pin $slack
     }
   }
-  if { $through } {
-    puts $out "hold [get_full_name $pin] [slack_text [get_property $path slack]]"
-  }
+}
+dict for {pin slack} $misses {
+  puts $out "hold $pin [slack_text $slack]"
 }
 close $out
