@@ -53,6 +53,11 @@ def write_case(folder, stimulus, result):
                 [s.cycles, len(result.symbols), len(beats), len(result.updates)], 8)
 
 
+def write_shifts(folder, shifts):
+    """Scan shift windows of a run: first cycle in bits 31:0, length in cycles above."""
+    write_lines(os.path.join(folder, 'shift.hex'), (first | (length << 32) for first, length in shifts), 16)
+
+
 def folder_size(folder):
     return sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
 

@@ -18,6 +18,10 @@ LAMBDA_INV_RESET = 0x10410
 DELTA_RESET = 0x100000
 PREAMBLE_RESET = 2048
 
+# bounds of the denominator d
+D_LOW = 1 << 19
+D_HIGH = (1 << 24) - 1
+
 
 def rnd(x, shift):
     return (x + (1 << (shift - 1))) >> shift
@@ -142,7 +146,8 @@ def default_p(delta):
 
 
 def rls_update(p, taps, u, error_x, error_y, lam, lam_inv):
-    """One update with exact integers. p is the upper triangle (p[i][m], m >= i)."""
+    """One update with exact integers. p is the upper triangle (p[i][m], m >= i).
+    Returns P, taps, d, r and d before its clamp."""
     def entry(i, m):
         if i <= m:
             return p[i][m]
@@ -161,7 +166,8 @@ def rls_update(p, taps, u, error_x, error_y, lam, lam_inv):
         pu.append((sat(rnd(acc_real, 6), 24), sat(rnd(acc_imag, 6), 24)))
 
     s = sum(u[i][0] * pu[i][0] + u[i][1] * pu[i][1] for i in range(ORDER))
-    d = clamp(16 * lam + rnd(s, 6), 1 << 19, (1 << 24) - 1)
+    raw = 16 * lam + rnd(s, 6)
+    d = clamp(raw, D_LOW, D_HIGH)
     r = (1 << 40) // d
     gain = [(sat(rnd(a * r, 20), 24), sat(rnd(b * r, 20), 24)) for a, b in pu]
 
@@ -183,4 +189,4 @@ def rls_update(p, taps, u, error_x, error_y, lam, lam_inv):
             real = sat(rnd(t_re * lam_inv, 16), 24)
             imag = 0 if i == m else sat(rnd(t_im * lam_inv, 16), 24)
             new_p[i][m] = (real, imag)
-    return new_p, tuple(new_taps), d, r
+    return new_p, tuple(new_taps), d, r, raw

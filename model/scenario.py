@@ -30,6 +30,9 @@ class Scenario:
         self.channels = {}
         self.planned = []
         self.notes = []
+        # checks on the model's result, and scan shift windows for the bench
+        self.checks = []
+        self.shifts = []
         self.mac_offset = mac_offset
         self.preamble = dp.PREAMBLE_RESET
         self.length = 0
@@ -174,12 +177,12 @@ def outcome(result):
             [(u.burst, u.lane, u.word, u.taps_before, u.taps_after) for u in result.updates])
 
 
-def run_checked(stimulus, timings):
+def run_checked(stimulus, timings, eco1=False):
     """Run under every timing; the outcome must not depend on any of them."""
     results = []
     reference = None
     for n, timing in enumerate(timings):
-        result = sequencer.Model(stimulus, timing).run()
+        result = sequencer.Model(stimulus, timing, eco1).run()
         key = outcome(result)
         if reference is None:
             reference = key

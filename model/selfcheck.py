@@ -41,9 +41,9 @@ def check_rls_against_float():
     for _ in range(30):
         u = rng.integers(-40, 40, size=(6, 2))
         e = rng.integers(-20, 20, size=4)
-        p, taps, _, _ = dp.rls_update(p, taps, [tuple(map(int, x)) for x in u],
-                                      list(map(int, e[:2])), list(map(int, e[2:])),
-                                      dp.LAMBDA_RESET, dp.LAMBDA_INV_RESET)
+        p, taps, *_ = dp.rls_update(p, taps, [tuple(map(int, x)) for x in u],
+                                   list(map(int, e[:2])), list(map(int, e[2:])),
+                                   dp.LAMBDA_RESET, dp.LAMBDA_INV_RESET)
         uf = (u[:, 0] + 1j * u[:, 1]) / 64
         ef = np.array([e[0] + 1j * e[1], e[2] + 1j * e[3]]) / 64
         pu = pf @ uf

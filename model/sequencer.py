@@ -66,6 +66,7 @@ class Update:
     committed: bool
     d: int
     r: int
+    clamped: bool
 
 
 @dataclass
@@ -117,9 +118,11 @@ class TapTimeline:
 
 
 class Model:
-    def __init__(self, stimulus, timing=None):
+    def __init__(self, stimulus, timing=None, eco1=False):
         self.stimulus = stimulus
         self.timing = timing or stream.Timing()
+        # ECO 1: bit 11 of beat 0 reports a clamped denominator
+        self.eco1 = eco1
 
     # reset state
 
@@ -386,8 +389,8 @@ class Model:
             reference = pilot[word, lane] if word < preamble else dp.decisions(out)
             error = [int(x) for x in reference - out]
             u = [(int(a), int(b)) for a, b in zip(u_re, u_im)]
-            new_p, new_taps, d, r = dp.rls_update(p, active, u, error[0:2], error[2:4],
-                                                  config['lambda'], config['lambda_inv'])
+            new_p, new_taps, d, r, raw = dp.rls_update(p, active, u, error[0:2], error[2:4],
+                                                       config['lambda'], config['lambda_inv'])
             commit = start + word + dp.COMMIT_OFFSET
             # committed when the first word filtered with the new taps is in the burst
             if cut is None:
@@ -396,7 +399,8 @@ class Model:
                 committed = commit <= cut - 1
             if cut is not None and abs(commit - cut) <= 4:
                 raise ScenarioError('commit at %d too close to the reset at %d' % (commit, cut))
-            update = Update(burst.number, j, lane, word, active, new_taps, tuple(error), committed, d, r)
+            update = Update(burst.number, j, lane, word, active, new_taps, tuple(error), committed, d, r,
+                            raw != d)
             burst.updates.append(update)
             if not committed:
                 break
@@ -453,6 +457,9 @@ class Model:
         committed = sum(1 for x in burst.updates if x.committed)
         beat0 = (burst.onu & 0xFF) | (burst.matched << 8) | (burst.stored << 9) | \
             ((length < dp.SHORTEST_STORED) << 10)
+        if self.eco1:
+            clamped = any(x.clamped for x in burst.updates if x.committed)
+            beat0 |= clamped << 11
         beat1 = (committed & 0xFFFF) | (min(length, 0xFFFF) << 16)
         beat2 = min(energy, 0xFFFFFFFF)
         beat3 = count_after & 0xFFFF
