@@ -1,0 +1,158 @@
+diff -ru a/tarn_axis_tx.sv b/tarn_axis_tx.sv
+--- a/tarn_axis_tx.sv
++++ b/tarn_axis_tx.sv
+@@ -45,9 +45,14 @@
+     end
+   end
+ 
++  // ECO 1: bit 10 of the queued word is the clamped flag, which leaves in
++  // bit 11. A burst is a runt exactly when its length is under 16 words.
++  wire        runt = report[63:52] == 12'd0;
++  wire [31:0] first_beat = {report[31:12], report[10], runt, report[9:0]};
++
+   assign m_axis_tvalid = busy & link_alive;
+   assign m_axis_tlast = (beat == 2'd3);
+-  assign m_axis_tdata = report[32*beat +: 32];
++  assign m_axis_tdata = (beat == 2'd0) ? first_beat : report[32*beat +: 32];
+ 
+ endmodule
+ 
+diff -ru a/tarn_ctrl.sv b/tarn_ctrl.sv
+--- a/tarn_ctrl.sv
++++ b/tarn_ctrl.sv
+@@ -51,6 +51,7 @@
+   output logic [47:0]      engine_error,
+   output logic             engine_commit,
+   output logic             engine_abort,
++  input  wire              engine_clamped,
+   output logic [15:0]      lambda,
+   output logic [17:0]      lambda_inv
+ );
+@@ -388,12 +389,24 @@
+     end
+   end
+ 
++  // ECO 1: a committed update of the burst clamped its denominator. The
++  // report reads it in the cycle after the end word, before the next start
++  // clears it, so it needs no stage and no reset.
++  logic clamped;
++
++  always_ff @(posedge clk) begin
++    if (start) begin
++      clamped <= 1'b0;
++    end else if (engine_commit && engine_clamped) begin
++      clamped <= 1'b1;
++    end
++  end
++
+   // report, staged one cycle so that a one-word burst has its count
+   logic        staged;
+   logic [7:0]  staged_onu;
+   logic        staged_matched;
+   logic        staged_stored;
+-  logic        staged_runt;
+   logic [15:0] staged_updates;
+   logic [15:0] staged_length;
+   logic [31:0] staged_energy;
+@@ -411,7 +424,6 @@
+       staged_onu <= burst_onu;
+       staged_matched <= burst_matched;
+       staged_stored <= store;
+-      staged_runt <= (word_index < 16'(MIN_STORED - 1));
+       staged_updates <= updates;
+       staged_length <= word_total;
+       staged_energy <= energy;
+@@ -425,11 +437,14 @@
+   wire [15:0] count_after = staged_stored ? store_count : count_as_loaded;
+   wire        report_drop = staged & ~(report_ready & ~report_full);
+ 
++  // Bit 10 of the queued word carries the clamped flag, and the transmitter
++  // forms the runt bit again from the length. That keeps the report fifo at
++  // its width.
+   assign report_write = staged & report_ready & ~report_full;
+   assign report_data = {count_after,
+                         staged_energy,
+                         staged_length, staged_updates,
+-                        dropped, missed, 5'd0, staged_runt, staged_stored, staged_matched, staged_onu};
++                        dropped, missed, 5'd0, clamped, staged_stored, staged_matched, staged_onu};
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+diff -ru a/tarn_eq.sv b/tarn_eq.sv
+--- a/tarn_eq.sv
++++ b/tarn_eq.sv
+@@ -644,6 +644,7 @@
+   wire [47:0]   engine_error;
+   wire          engine_commit;
+   wire          engine_abort;
++  wire          engine_clamped;
+   wire [15:0]   lambda;
+   wire [17:0]   lambda_inv;
+ 
+@@ -691,6 +692,7 @@
+     .engine_error       (engine_error),
+     .engine_commit      (engine_commit),
+     .engine_abort       (engine_abort),
++    .engine_clamped     (engine_clamped),
+     .lambda             (lambda),
+     .lambda_inv         (lambda_inv)
+   );
+@@ -738,7 +740,8 @@
+     .p_out       (engine_p),
+     .taps_out    (engine_taps),
+     .taps_next   (engine_taps_next),
+-    .ready       (engine_ready)
++    .ready       (engine_ready),
++    .clamped     (engine_clamped)
+   );
+ 
+   tarn_broadcast u_broadcast (
+diff -ru a/tarn_rls.sv b/tarn_rls.sv
+--- a/tarn_rls.sv
++++ b/tarn_rls.sv
+@@ -19,7 +19,8 @@
+   output logic [1007:0] p_out,
+   output logic [383:0]  taps_out,
+   output logic [383:0]  taps_next,
+-  output logic          ready
++  output logic          ready,
++  output logic          clamped
+ );
+ 
+   localparam int N = 2 * TAPS;
+@@ -535,19 +536,33 @@
+   logic signed [49:0] s_sum;
+   logic signed [49:0] s_scaled;
+   logic [23:0] denominator;
++  logic below;
++  logic above;
++  logic divide;
+ 
+   assign s_sum = $signed(acc_re[0]) + $signed(acc_re[1]);
+   assign s_scaled = s_sum >>> 6;
+-  assign denominator = (s_scaled < 50'sh80000) ? 24'h80000 : (s_scaled > 50'shffffff) ? 24'hffffff : s_scaled[23:0];
++  assign below = s_scaled < 50'sh80000;
++  assign above = s_scaled > 50'shffffff;
++  assign denominator = below ? 24'h80000 : above ? 24'hffffff : s_scaled[23:0];
++  assign divide = busy && step == 7'(D_STEP);
+ 
+   tarn_rls_recip u_recip (
+     .clk      (clk),
+     .rst_n    (rst_n),
+-    .start    (busy && step == 7'(D_STEP)),
++    .start    (divide),
+     .divisor  (denominator),
+     .quotient (reciprocal)
+   );
+ 
++  // ECO 1: clamp of the update in flight. It is written at the divide step of
++  // every update, before any commit can read it, so it needs no reset.
++  always_ff @(posedge clk) begin
++    if (divide) begin
++      clamped <= below | above;
++    end
++  end
++
+ endmodule
+ 
+ `default_nettype wire
