@@ -3,6 +3,11 @@ design = "eco/eco1/design.json"
 
 # the top after ECO 1, made in metal on the base's spare cells; equivalence
 # is against the patched RTL, synthesized as the base was
+[[extra_bench]]
+top = "eco1_tb"
+files = ["tests/eco1/eco1_tb.sv"]
+plusargs = ["+test=bounds", "+test=dropped", "+test=full", "+test=shift"]
+
 [files]
 synth = "build/eco1/synth/tarn_eq.v"
 def = "build/tarn_eq_eco1/tarn_eq.final.def"
