@@ -369,6 +369,10 @@ the fourth.
      - 10
      - runt (shorter than 16 words)
    * - 0
+     - 11
+     - clamped (ECO 1): a committed update of the burst had its denominator
+       clamped; zero in release 1.2
+   * - 0
      - 23:16
      - missed grants since the previous queued report, saturating at 255
    * - 0
@@ -394,6 +398,12 @@ the fourth.
 Unlisted bits are zero. A report is built in cycle e + 1 of its burst and
 leaves after every earlier report. ``m_axis_tvalid`` stays high, and the beat
 unchanged, until ``m_axis_tready`` takes it.
+
+Release 1.2 leaves bit 11 of beat 0 at zero. With ECO 1 it is set when at
+least one committed update of the burst clamped its denominator d at either
+bound, that is when d before the clamp lay under 2^19 or over 2^24 - 1
+(specification, RLS update). A d exactly equal to a bound is not clamped. A
+dropped update never sets the bit, and the bit covers only its own burst.
 
 Where requests meet
 -------------------
@@ -443,3 +453,27 @@ Where requests meet
        packet continues after release; a report already leaving is completed
    * - ``mac_rst_n`` during a stream packet or report
      - both are cut; the MAC is in reset too
+   * - ECO 1: update that clamps and is then dropped (its first new-tap word
+       lies after the burst end)
+     - the clamped bit is not set by it; the bit follows the committed
+       updates only
+   * - ECO 1: first update of a burst after a burst whose last update
+       clamped and was dropped
+     - the bit is set only if this burst's own committed updates clamp
+   * - ECO 1: runt, or any burst with no committed update
+     - clamped bit 0
+   * - ECO 1: unannounced burst
+     - the clamped bit follows its updates on the default context, as for a
+       matched burst
+   * - ECO 1: ``dsp_rst_n`` during a burst whose updates had clamped
+     - no report; the next burst's report gives only its own updates
+   * - ECO 1: report dropped because the report FIFO is full, or because
+       ``mac_rst_n`` holds it in reset
+     - the clamped bit is lost with its report; unlike the dropped and
+       missed counts it is not carried into the next report
+   * - ECO 1: a report leaving when ``dsp_rst_n`` is asserted
+     - completed with its clamped bit
+   * - ECO 1: scan shift
+     - the ECO's two registers hold unknown values after shift; the report
+       of every burst that starts after it is correct (specification,
+       Reports)

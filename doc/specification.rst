@@ -210,6 +210,17 @@ Every step uses the P and taps of the previous committed update, or of the
 loaded context for the first update of a burst. ``LAMBDA`` and ``LAMBDA_INV``
 are the values active for the burst.
 
+An update is clamped when its d before the clamp of step 4,
+``16 x LAMBDA + rnd(s, 6)``, lies under 2^19 or over 2^24 - 1. A value
+exactly equal to a bound is not clamped. A clamped update no longer follows
+the exact recursion. While P is positive semi-definite s is not negative, so
+with ``LAMBDA`` at 0x8000 or more d can fall under 2^19 only through the
+rounding of Pu, and the lower bound acts in practice only for ``LAMBDA``
+under 0x8000, which is outside the specification. The upper bound acts for
+a large P and a strong regressor, for instance the first update of a burst
+on a default context with ``DELTA`` near 8. Release 1.2 does not report
+clamping. ECO 1 reports it per burst (Reports).
+
 Schedule
 ^^^^^^^^
 
@@ -434,6 +445,35 @@ while ``m_axis_tready`` is low: four in the FIFO and the one leaving, which
 is the one whose first beat is on ``m_axis``. The missed-grant count
 works alike. The error energy is the sum, over the burst's committed updates,
 of eXI^2 + eXQ^2 + eYI^2 + eYQ^2 of the error that each update used.
+
+ECO 1 adds the clamped bit, bit 11 of beat 0, which release 1.2 leaves at
+zero. Two registers form it. The engine keeps the clamp of the update in
+flight, written from the bound comparisons of step 4 at the cycle in which
+the reciprocal starts. The controller keeps the burst's flag, which a commit
+sets when that update clamped and the next accepted burst start clears. The
+report FIFO takes the flag with the report in cycle e + 2, where the end word
+was at the sample port in cycle e, and a later start clears the flag at the
+end of that cycle at the earliest. A dropped
+update is never committed, so it never sets the flag, and the next update
+writes the engine's register again before its own commit. A burst with no
+committed update, such as a runt, reports zero. An unannounced burst is
+treated as any other.
+
+In the report FIFO the flag takes the place of the runt bit, and the
+transmitter forms the runt bit again from the burst length, which is under
+16 exactly for a runt. The FIFO and the report held by the transmitter
+therefore keep their width, and the flag leaves in order with its report. A
+report dropped for a full FIFO, or built while ``mac_rst_n`` holds the FIFO
+in reset, loses its flag, which is not carried into the next report.
+
+Neither register has a reset. A ``dsp_rst_n`` that cuts a burst leaves the
+flag as it was, and the next accepted start clears it before any report is
+built. The ECO's registers are spare cells outside the scan chains. In shift
+mode they take ``scan_clk`` like every other flop, with inputs from shifted
+logic, so after a shift they hold unknown values. The engine's register is
+defined again at the reciprocal start of the next update, before that update
+can commit, and the flag at the next accepted burst start, before that
+burst's report.
 
 Clocks, gating and resets
 -------------------------

@@ -156,6 +156,54 @@ self-test (``make leaf-gate-check-selftest``) holds each leaf gate's enable
 flop low inside a burst and high between bursts, one run each, and expects
 each run to fail on that gate in the cycle it names.
 
+ECO 1
+-----
+
+ECO 1 (the clamped bit of the report, specification, Reports) is checked on
+a copy of the RTL with ``eco/eco1/rtl.patch`` applied (``make eco1-rtl``).
+``make eco1-cases`` runs the model with ``--eco1`` into ``build/eco1/cases``:
+the twelve runs above, which must equal ``tests/cases`` while none of their
+committed updates clamps, and four runs of the ECO. Each run of the ECO holds
+checks on the model's result, so that the generator stops when a run no
+longer drives the edge it was written for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it exercises
+   * - ``bounds``
+     - d clamped at 2^24 - 1 in the first update and not in the later ones;
+       a runt in the cycle after that burst; d clamped at 2^19 in an
+       unannounced burst (``LAMBDA`` 0x7000); d exactly 2^19 (zero samples,
+       ``LAMBDA`` 0x8000) and exactly 2^24 - 1 (``DELTA`` and ``LAMBDA``
+       found by the generator), both unclamped
+   * - ``dropped``
+     - a clamped update that is dropped, then a burst whose first update
+       commits unclamped; a burst cut by ``dsp_rst_n`` after a clamped
+       commit, then a runt and a full burst; an unclamped commit followed by
+       a clamped update that is dropped
+   * - ``full``
+     - a clamped burst whose report is dropped for a full report FIFO, then a
+       queued report without a clamp; clamped, runt and clamped reports
+       queued behind a slow MAC
+   * - ``shift``
+     - a clamped burst, a scan shift of 300 cycles and both resets, then a
+       runt, an unclamped and a clamped burst
+
+The ECO's bench (``tests/eco1/eco1_tb.sv``) replays them and checks every
+report beat and every symbol word. A run's ``shift.hex`` lists the cycles in
+which the bench raises ``scan_mode`` and ``scan_en`` and clocks ``scan_clk``.
+The RTL has no scan chains, so the shift cannot leave the ECO's registers
+unknown as it does on the netlist. The ``shift`` run leaves them at 1 from
+the burst before instead, which the next reports must not show. ``make
+eco1-bench`` runs this bench and the locked bench on the patched RTL, the
+latter on ``build/eco1/cases``. ``make eco1-bench-selftest`` expects the ECO's
+bench to fail on the released RTL and on a case whose first expected
+clamped bit is inverted. ``signoff/tarn_eq_eco1.toml`` gives the sign-off
+command the patched RTL, with the ECO's bench as an extra bench for coverage
+and mutants.
+
 Idle-power ratio
 ----------------
 
