@@ -14,7 +14,7 @@ ECO1_STAMP := $(PYTHON) $(ECO1_PROJECT)/scripts/content_stamp.py --root $(ECO1_P
 ECO1_CPUS ?= 12-14
 ECO1_JOBS ?= 3
 
-.PHONY: FORCE eco1-rtl eco1-cases eco1-bench eco1-bench-selftest eco1-function
+.PHONY: FORCE eco1-rtl eco1-cases eco1-bench eco1-bench-selftest eco1-mutants eco1-function
 FORCE:
 
 # patched RTL
@@ -126,6 +126,30 @@ eco1-bench-selftest: eco1-rtl eco1-cases
 	grep -m 3 'report 0 clamped bit expected 1, got 0' $(ECO1_SELFTEST)/inverted.log \
 	  || { echo "eco1 bench selftest inverted_bit: FAIL: no mismatch on report 0"; exit 1; }; \
 	echo "eco1 bench selftest inverted_bit: failed as expected"
+
+# Faults of the ECO's own logic, written by hand, each of which the ECO's bench
+# must catch in at least one run. The sign-off command's draw reaches this
+# logic only now and then.
+ECO1_FAULTS := $(ECO1_PROJECT)/tests/eco1/mutants.txt
+ECO1_MUTATE := $(PYTHON) $(ECO1_PROJECT)/scripts/eco1_mutate.py $(ECO1_FAULTS) $(ECO1_BUILD)/rtl
+ECO1_MUTANTS := $(ECO1_BUILD)/mutants
+
+eco1-mutants: eco1-rtl eco1-cases
+	@status=0; \
+	for fault in $$($(ECO1_MUTATE) $(ECO1_MUTANTS)/rtl); do \
+	  folder=$(ECO1_MUTANTS)/$$fault; \
+	  $(ECO1_MUTATE) $$folder.rtl $$fault || { status=1; continue; }; \
+	  ( $(call eco1_build,$$folder,eco1_tb,$(ECO1_KIT) $$(ls $$folder.rtl/*.sv) $(ECO1_TB)) ) || { status=1; continue; }; \
+	  caught=; \
+	  for run in $(ECO1_RUNS); do \
+	    if ! ( $(call eco1_run,$$folder,$(ECO1_PROJECT),+test=$$run,$$folder/$$run.log) ); then caught=$$run; break; fi; \
+	  done; \
+	  rm -rf $$folder/obj; \
+	  if [ -n "$$caught" ]; then \
+	    echo "eco1 mutant $$fault: caught by $$caught: $$(grep -m 1 'BENCH FAIL' $$folder/$$caught.log)"; \
+	  else echo "eco1 mutant $$fault: SURVIVED"; status=1; fi; \
+	done; \
+	exit $$status
 
 # the sign-off command's function checks on the patched RTL
 eco1-function: eco1-rtl eco1-cases

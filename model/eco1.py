@@ -181,6 +181,12 @@ def dropped_updates():
     expect_bit(sc, base + 400, 0)
     sc.note('burst at %d: a zero regressor keeps update 0 unclamped, and the clamped update 1 '
             'is dropped' % (base + 400))
+
+    # the runt bit, which the transmitter forms from the length, on both sides of 16 words
+    sc.burst(base + 700, 15, 65)
+    sc.burst(base + 800, 16, 66)
+    expect(sc, base + 700, 'a runt of 15 words', lambda b: b.report[0] >> 10 & 1 == 1)
+    expect(sc, base + 800, 'no runt at 16 words', lambda b: b.report[0] >> 10 & 1 == 0)
     return sc
 
 
