@@ -14,7 +14,8 @@ ECO1_STAMP := $(PYTHON) $(ECO1_PROJECT)/scripts/content_stamp.py --root $(ECO1_P
 ECO1_CPUS ?= 12-14
 ECO1_JOBS ?= 3
 
-.PHONY: FORCE eco1-rtl eco1-cases eco1-bench eco1-bench-selftest eco1-mutants eco1-function
+.PHONY: FORCE eco1-rtl eco1-cases eco1-cases-selftest eco1-bench eco1-bench-selftest eco1-mutants \
+  eco1-function
 FORCE:
 
 # patched RTL
@@ -62,6 +63,16 @@ $(ECO1_CASES)/.generated: $(ECO1_BUILD)/stamps/cases
 	touch $@
 
 eco1-cases: $(ECO1_CASES)/.generated
+
+# Without --eco1 the model leaves bit 11 at zero, so the checks of the bounds
+# run must stop the generator.
+eco1-cases-selftest:
+	mkdir -p $(ECO1_BUILD)/selftest
+	@if cd $(ECO1_PROJECT) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m model --out $(ECO1_BUILD)/selftest/no_bit bounds \
+	  > $(ECO1_BUILD)/selftest/no_bit.log 2>&1; then \
+	  echo "eco1 cases selftest no_bit: FAIL: the bounds run was generated without the bit"; exit 1; fi
+	grep 'ScenarioError: bounds: burst at 600: clamped bit 1 does not hold' $(ECO1_BUILD)/selftest/no_bit.log
+	@echo "eco1 cases selftest no_bit: failed as expected"
 
 # Both benches on the patched RTL, in the same simulator as the sign-off
 # command. The locked bench reads tests/cases below the folder it runs in,

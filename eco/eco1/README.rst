@@ -1,0 +1,216 @@
+ECO 1: clamped denominator in the report
+========================================
+
+Step 4 of the RLS update clamps the denominator d to 2^19 .. 2^24 - 1, and an
+update that clamps no longer follows the exact recursion. ECO 1 reports this
+per burst in bit 11 of beat 0: the bit is set when at least one committed
+update of the burst had d clamped at either bound. The specification (RLS
+update, Reports) and the interface description (Report packets, Where
+requests meet) give the rule and its edges. The change is made metal-only in
+the routed top from spare cells, so ``rtl/`` stays as released and the
+change is kept as a patch (``rtl.patch``), which ``make eco1-rtl`` applies to
+a copy in ``build/eco1/rtl``.
+
+Structure
+---------
+
+The engine already compares s against both bounds to clamp d, and the
+reciprocal starts in the cycle in which that comparison is valid. The patch
+names the two comparisons and the start (``below``, ``above``, ``divide``)
+and keeps their OR in a register for the update in flight. The controller
+keeps the burst's flag, set by ``engine_commit`` while that register is high
+and cleared by ``start``. A dropped update is never committed, so it needs
+no path of its own, and each update writes the engine's register again before
+its commit, so a clamp that was dropped cannot reach the next burst's first
+commit. The report FIFO writes the report in the cycle after ``staged``
+rises, and a later burst start clears the flag at the end of that cycle at
+the earliest, so the report can read the flag directly, with no staging
+register.
+
+The bit must cross to ``mac_clk`` in order with its report. A column of its
+own in the report FIFO costs four flops on ``report_clk``, one more in the
+report that the transmitter holds, a read multiplexer and a hold term for
+each word. The runt bit already in the FIFO carries no information of its
+own, because a burst is a runt exactly when its length, bits 31:16 of beat 1,
+is under 16. The flag therefore takes the runt bit's place in the FIFO word
+(bit 10) and in the held report, and the transmitter forms the runt bit
+again from the length. ``staged_runt`` of the controller is no longer read.
+In the netlist its flop stays where it is, in its scan chain, with no load.
+
+New registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Clock
+     - Reset
+     - Written
+   * - ``clamped``, clamp of the update in flight
+     - ``u_rls``
+     - ``dsp_clk`` behind ``u_engine_gate`` (``engine_clk``)
+     - none
+     - with ``below | above`` when ``divide`` is high (``busy`` and step
+       ``D_STEP``)
+   * - ``clamped``, flag of the burst
+     - ``u_ctrl``
+     - ``dsp_clk``, ungated (``dsp_root``)
+     - none
+     - cleared by ``start``, set by ``engine_commit`` with
+       ``engine_clamped`` high
+
+Registers that change meaning, with no new cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Carries with ECO 1
+   * - ``u_report_fifo.mem[0..3][10]``
+     - ``report_clk`` (``u_report_gate``)
+     - none
+     - the flag, in place of the runt bit
+   * - ``u_axis_tx.report[10]``
+     - ``mac_clk``
+     - none
+     - the flag, in place of the runt bit
+
+Neither new register needs a reset: the engine's is written before any commit
+reads it, and the flag is cleared at every accepted start, before its
+burst's report. Both are spare flops outside the scan chains. After a shift
+they hold unknown values, and each is defined again by the same events.
+
+Gate estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Cells
+     - Count
+   * - ``u_rls``: hold of the update's clamp
+     - OR2 of ``below`` and ``above``, INV of ``divide``, AO22
+     - 3
+   * - ``u_ctrl``: burst flag
+     - AO21 (``engine_commit`` and ``engine_clamped``, or the flag), INV of
+       ``start``, AND2
+     - 3
+   * - ``u_ctrl``: FIFO word
+     - bit 10 of the write data moved from ``staged_runt`` to the flag
+     - 0
+   * - ``u_axis_tx``: runt bit from the length
+     - zero test of ``report[63:52]``: three OR4 and a NOR3, or six NOR2 and
+       five AND2 where the kit's spares have two inputs only; the beat 0 leg
+       of bit 10 moved to its output
+     - 4 to 11
+   * - ``u_axis_tx``: bit 11 of beat 0
+     - NOR2 for ``beat == 0``, AND2 with ``report[10]``, OR2 into bit 11
+     - 3
+   * - Spare flops with an inverted output only
+     - INV on each new flop's output
+     - 0 to 2
+
+In all 2 flops and 13 to 22 gates. A column of its own in the FIFO would have
+taken 7 flops and about 26 gates. The new paths are short. The longest adds
+two levels (OR2, AO22) after the bound comparisons of s, beside the existing
+path into the reciprocal's divisor, and needs a check in the ECO's timing.
+
+Files and commands
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco1-rtl``
+     - ``build/eco1/rtl``: ``rtl/`` with ``rtl.patch`` applied, redone when
+       the content of either changes
+   * - ``make eco1-cases``
+     - ``build/eco1/cases``: the twelve runs of the bench and the ECO's runs
+       ``bounds``, ``dropped``, ``full`` and ``shift``, from
+       ``python3 -m model --eco1``; each of the twelve is compared with
+       ``tests/cases``
+   * - ``make eco1-bench``
+     - ``tests/eco1/eco1_tb.sv`` on the ECO's runs and the locked bench on
+       the twelve, both on the patched RTL
+   * - ``make eco1-bench-selftest``
+     - the ECO's bench on the released RTL and on an inverted expected bit,
+       each of which must fail
+   * - ``make eco1-function``
+     - the sign-off command's lock, design, bench, coverage and mutants on
+       ``signoff/tarn_eq_eco1.toml`` (design ``eco/eco1/design.json``)
+   * - ``make eco1-mutants``
+     - twelve faults of the ECO's logic (``tests/eco1/mutants.txt``), each
+       built with ``scripts/eco1_mutate.py`` and run on the ECO's bench,
+       which must fail on every one
+   * - ``make eco1-cases-selftest``
+     - the ``bounds`` run generated without ``--eco1``, whose checks must
+       stop the generator
+
+Results
+-------
+
+Every command above was run on the patched RTL, pinned to three cores, in the
+order of the table.
+
+None of the 176 committed updates in the twelve runs of ``tests/cases``
+clamps (d lies between 1,233,294 and 14,465,479, against 524,288 and
+16,777,215), so the twelve runs that ``make eco1-cases`` writes with
+``--eco1`` equal ``tests/cases`` byte for byte, and ``make model`` still
+leaves ``tests/cases`` unchanged. The locked bench therefore sees bit 11 at
+zero in every report, on the released and on the patched design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make eco1-bench``, ECO's bench
+     - 4 of 4 runs pass; 25 reports, 6 with the bit set; 29 ``scan_clk``
+       edges in the ``shift`` run
+   * - ``make eco1-bench``, locked bench on ``build/eco1/cases``
+     - 12 of 12 runs pass
+   * - ``make eco1-bench-selftest``
+     - fails as it must: on the released RTL, ``report 0 clamped bit
+       expected 1, got 0`` in ``bounds``; on an inverted bit, ``report 0
+       clamped bit expected 1, got 0`` in ``dropped``
+   * - ``make eco1-mutants``
+     - 12 of 12 faults caught, 11 by ``bounds`` and ``runt_under_32`` by
+       ``dropped``
+   * - ``make eco1-cases-selftest``
+     - fails as it must: ``bounds: burst at 600: clamped bit 1 does not
+       hold``
+   * - ``make eco1-function`` (sign-off command, ``--only
+       lock,design,bench,coverage,mutants``)
+     - SIGNOFF PARTIAL with all five checks passed: lock 2 of 2, design 14
+       of 14, bench 17 of 17, coverage 100% lines and 98.7% branches (99.7%
+       and 98.4% by the locked bench alone), mutants 27 of 30 and 17 of 20
+       control
+
+The mutant draw on the patched RTL leaves the six survivors of release 1.2,
+numbered 6, 17, 24, 95, 104 and 108 (103 and 107 in release 1.2, which the
+patch's lines moved). It drew one mutant in the ECO's logic, 100 (the divide
+step inverted as the enable of the update's clamp), and the locked bench's
+``gatereset`` run caught it. No mutant of the ECO's logic survived, so no
+test was added for one.
+
+Open
+----
+
+* The layout part of ``signoff/tarn_eq_eco1.toml`` and the metal-only change
+  itself are not written, so nothing here is synthesized, placed or timed.
+  The gate estimate is counted by hand, and the new path after the bound
+  comparisons needs its slack checked in the ECO's timing.
+* The RTL has no scan chains, so no simulation here leaves the ECO's
+  registers unknown after a shift as the netlist will. The ``shift`` run
+  leaves them at 1 instead. Gate-level simulation, the four-state reset run
+  and the gate checks were not run on the patched design.
+* The model takes ``DELTA`` as an unsigned 24-bit value where the RTL takes
+  it as signed, so no run writes a ``DELTA`` with bit 23 set. That value is
+  the one way, besides ``LAMBDA`` under 0x8000, to reach the lower bound.
