@@ -159,9 +159,9 @@ Results
 Every command above was run on the patched RTL, pinned to three cores, in the
 order of the table.
 
-None of the 176 committed updates in the twelve runs of ``tests/cases``
-clamps (d lies between 1,233,294 and 14,465,479, against 524,288 and
-16,777,215), so the twelve runs that ``make eco1-cases`` writes with
+None of the 289 updates in the twelve runs of ``tests/cases`` clamps, the
+216 committed ones and the dropped ones alike (d lies between 1,233,294 and
+14,465,479, against 524,288 and 16,777,215), so the twelve runs that ``make eco1-cases`` writes with
 ``--eco1`` equal ``tests/cases`` byte for byte, and ``make model`` still
 leaves ``tests/cases`` unchanged. The locked bench therefore sees bit 11 at
 zero in every report, on the released and on the patched design.
