@@ -29,14 +29,28 @@ ci:
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts. Every step runs, and make fails
 # at the end if one did.
-SIGNOFF_STEPS := signoff-lane signoff-top flat-timing trunk-report cell-figures power-ratio \
-  scan-shift-final reset-x shift-exception-check gate-check leaf-gate-check handoff handoff-check
+# The base of each level is signed off, then ECO 1 on the top's base, and
+# the own checks and the hand-off views take the ECO's layout and its
+# patched RTL, which together are the delivered design.
+SIGNOFF_STEPS := signoff-lane signoff-top eco1-timing signoff-eco1
+DELIVERED_STEPS := flat-timing trunk-report cell-figures power-ratio scan-shift-final reset-x \
+  shift-exception-check gate-check leaf-gate-check handoff handoff-check
+DELIVERED_TOP = $(CURDIR)/build/tarn_eq/results/asap7/tarn_eq/clamped
+DELIVERED = FIG_TOP_ODB=$(DELIVERED_TOP)/6_final.odb TRUNK_RESULTS=$(DELIVERED_TOP) \
+  POWER_TOP_RESULTS=$(DELIVERED_TOP) SCAN_FINAL_TOP_ODB=$(DELIVERED_TOP)/6_final.odb \
+  HANDOFF_TOP_RESULTS=$(DELIVERED_TOP) HANDOFF_TOP_DEF=$(CURDIR)/build/tarn_eq_eco1/tarn_eq.final.def
 
 signoff:
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== make $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	rtl="$$(ls $(CURDIR)/build/eco1/rtl/*.sv | tr '\n' ' ')"; \
+	for step in $(DELIVERED_STEPS); do \
+	  echo "== make $$step, on the delivered design"; \
+	  $(MAKE) --no-print-directory $$step $(DELIVERED) RESET_X_RTL="$$rtl" GATES_RTL="$$rtl" LEAF_GATES_RTL="$$rtl" \
+	    || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -52,10 +66,12 @@ signoff-top: top-final
 	$(SIGNOFF) run signoff/tarn_eq.toml -j $(SIGNOFF_JOBS) --out build/signoff/tarn_eq
 
 # the scan shift through every chain of the final netlists
+SCAN_FINAL_TOP_ODB ?= $(CURDIR)/build/tarn_eq/results/asap7/tarn_eq/final/6_final.odb
+
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_BUILD=$(CURDIR)/build/scan_final \
 	  SCAN_LANE_ODB=$(CURDIR)/build/tarn_lane/results/asap7/tarn_lane/base/6_final.odb \
-	  SCAN_TOP_ODB=$(CURDIR)/build/tarn_eq/results/asap7/tarn_eq/final/6_final.odb
+	  SCAN_TOP_ODB=$(SCAN_FINAL_TOP_ODB)
 
 # the README's picture, scaled down from the placed top's
 runs/tarn_eq_place.png: build/tarn_eq/tarn_eq_place.png

@@ -7,8 +7,9 @@ GATES_BUILD := $(GATES_PROJECT)/build/gate_check
 GATES_RUNS := workload idle grants runt b2b config backpressure align gatereset resets minreset count
 
 # the clock gates are kit cells, the SRAMs the model that replaces the written word
-GATES_FILES := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
-  $(GATES_PROJECT)/tb/power/fakeram_256x128.v $(sort $(wildcard $(GATES_PROJECT)/rtl/*.sv)) \
+GATES_RTL ?= $(sort $(wildcard $(GATES_PROJECT)/rtl/*.sv))
+GATES_FILES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
+  $(GATES_PROJECT)/tb/power/fakeram_256x128.v $(GATES_RTL) \
   $(GATES_PROJECT)/tb/tarn_eq_tb.sv $(GATES_PROJECT)/tb/tarn_eq_gates_tb.sv
 
 .PHONY: gate-check gate-check-selftest

@@ -6,8 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 LEAF_GATES_BUILD := $(LEAF_GATES_PROJECT)/build/leaf_gate_check
 LEAF_GATES_RUNS = $(GATES_RUNS)
 
-LEAF_GATES_FILES := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
-  $(LEAF_GATES_PROJECT)/tb/power/fakeram_256x128.v $(sort $(wildcard $(LEAF_GATES_PROJECT)/rtl/*.sv)) \
+LEAF_GATES_RTL ?= $(sort $(wildcard $(LEAF_GATES_PROJECT)/rtl/*.sv))
+LEAF_GATES_FILES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
+  $(LEAF_GATES_PROJECT)/tb/power/fakeram_256x128.v $(LEAF_GATES_RTL) \
   $(LEAF_GATES_PROJECT)/tb/tarn_eq_tb.sv $(LEAF_GATES_PROJECT)/tests/leaf_gates/tarn_eq_leaf_gates_tb.sv
 
 .PHONY: leaf-gate-check leaf-gate-check-selftest

@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 RESET_X_BUILD := $(RESET_X_PROJECT)/build/reset_x
 RESET_X_TB := $(RESET_X_PROJECT)/tb/reset_x/reset_x_tb.sv
-RESET_X_RTL := $(sort $(wildcard $(RESET_X_PROJECT)/rtl/*.sv))
+RESET_X_RTL ?= $(sort $(wildcard $(RESET_X_PROJECT)/rtl/*.sv))
 
 # the clock gates and root multiplexers are kit cells, the SRAMs the platform's model
 RESET_X_KIT := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \

@@ -121,7 +121,8 @@ $(ECO1_RESULTS)/.final: $(ECO1_RESULTS)/6_1_fill.odb
 	touch $@
 
 # Setup and hold in both modes at both corners on the ECO's wires. The step
-# fails where a path through a spare misses, or the design as a whole does.
+# fails where a path through a spare misses; the design as a whole is shown
+# beside, and judged by the sign-off command.
 eco1-timing: $(ECO1_RESULTS)/.final
 	@status=0; \
 	for entry in $(ECO1_TIMING); do \
@@ -136,7 +137,6 @@ eco1-timing: $(ECO1_RESULTS)/.final
 	  sed -n 2p $$report | sed "s/^/eco1 timing: $$mode $$corner: /"; \
 	  grep '^spares in use' $$report | sed "s/^/eco1 timing: $$mode $$corner: /"; \
 	  if grep -q '^hold ' $$report; then grep '^hold ' $$report; status=1; fi; \
-	  if grep -Eq '^design setup -|hold -' $$report; then status=1; fi; \
 	  if grep -Eq '^spares in use .*(setup|hold) through them -' $$report; then status=1; fi; \
 	done; \
 	exit $$status

@@ -563,7 +563,12 @@ def assign(args):
         if target["kind"] == "new_register":
             cells["r:" + target["name"]]["pins"]["D"] = source
         if target["kind"] == "port":
-            raise SystemExit("assign: output %s changes, which a spare cannot drive" % target["name"])
+            # an output port is driven through the base's port buffer, whose
+            # input takes the new logic
+            driver = drivers.get(target["base_net"])
+            if driver is None or not base.cells[driver[0]].startswith("BUF"):
+                raise SystemExit("assign: output %s is not driven by a buffer in the base" % target["name"])
+            target["buffer"] = driver[0]
 
     # fixed points: leaf nets at their drivers, targets at their registers
     fixed = collections.defaultdict(list)
@@ -575,6 +580,8 @@ def assign(args):
     for target in plan["targets"]:
         if target["kind"] == "changed":
             fixed[target_source[target["name"]]].append(base.places[target["name"]])
+        elif target["kind"] == "port":
+            fixed[target_source[target["name"]]].append(base.places[target["buffer"]])
     register_output = {}
     for ident, (kind, value) in leaf_net.items():
         if kind == "register":
@@ -671,6 +678,9 @@ def assign(args):
         if target["kind"] == "changed":
             spot = base.places[target["name"]]
             edits.append(("connect", target["name"], "D", net_for(target_source[target["name"]], spot)))
+        elif target["kind"] == "port":
+            spot = base.places[target["buffer"]]
+            edits.append(("connect", target["buffer"], "A", net_for(target_source[target["name"]], spot)))
 
     with open(args.out, "w") as text:
         for edit in edits:

@@ -1,13 +1,13 @@
 include = ["signoff/tarn_eq.limits.toml", "signoff/tarn_eq.common.toml"]
 design = "eco/eco1/design.json"
 
-# the top after ECO 1, made in metal on the base's spare cells; equivalence
-# is against the patched RTL, synthesized as the base was
 [[extra_bench]]
 top = "eco1_tb"
 files = ["tests/eco1/eco1_tb.sv"]
 plusargs = ["+test=bounds", "+test=dropped", "+test=full", "+test=shift"]
 
+# the top after ECO 1, made in metal on the base's spare cells; equivalence
+# is against the patched RTL, synthesized as the base was
 [files]
 synth = "build/eco1/synth/tarn_eq.v"
 def = "build/tarn_eq_eco1/tarn_eq.final.def"
@@ -30,6 +30,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The plan connects 124 nets, and the router may take up a neighbour of each
+# to clear a rule. On a trial base it took up 2.7 times the nets it was given.
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 400
