@@ -14,10 +14,10 @@ ECO1_RESULTS := $(TOP_BUILD)/results/asap7/tarn_eq/$(ECO1_VARIANT)
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_FINAL_DIR := $(ECO1_PROJECT)/build/tarn_eq_eco1
 
-ECO1_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO1_LIBS = $(foreach group,SIMPLE AO OA,$(foreach vt,RVT LVT,$(ECO1_KIT)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
-  $(foreach vt,RVT LVT,$(ECO1_KIT)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ECO1_KIT)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-  $(ECO1_KIT)/fakeram_256x128.lib $(LANE_LIB_SLOW)
+ECO1_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_LIBS = $(foreach group,SIMPLE AO OA,$(foreach vt,RVT LVT,$(ECO1_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(foreach vt,RVT LVT,$(ECO1_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ECO1_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ECO1_LIB_DIR)/fakeram_256x128.lib $(LANE_LIB_SLOW)
 
 # the gate kinds of the top's spare clusters (flow/tarn_eq/config.mk)
 ECO1_SPARE_GATES := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
@@ -89,7 +89,7 @@ eco1_hold_timing = for entry in $(ECO1_HOLD_VIEWS); do \
 	  corner=$${entry%%:*}; rest=$${entry\#*:}; mode=$${rest%%:*}; views=$${rest\#*:}; \
 	  ODB=$(ECO1_RESULTS)/6_final.odb SPEF=$(ECO1_RESULTS)/6_final.spef CORNER=$$corner MODE=$$mode \
 	  SDC=$(ECO1_PROJECT)/constraints/tarn_eq.$$mode.sdc LIB_VT="LVT RVT" FLOW_HOME=$(FLOW_HOME) \
-	  EXTRA_LIBS="$(ECO1_KIT)/fakeram_256x128.lib $(LANE_VIEWS)/tarn_lane_$$views.lib" \
+	  EXTRA_LIBS="$(ECO1_LIB_DIR)/fakeram_256x128.lib $(LANE_VIEWS)/tarn_lane_$$views.lib" \
 	  HOLD_MARGIN=$(ECO1_HOLD_MARGIN) REPORT=$(ECO1_PLAN)/$(1)_$${mode}_$$corner.txt \
 	    taskset -c $(TOP_CPUS) $(PNR_RUN) $(ECO1_PROJECT)/flow/eco/timing.tcl > $(ECO1_PLAN)/$(1)_$${mode}_$$corner.log 2>&1 \
 	    || exit 1; \
@@ -130,7 +130,7 @@ eco1-timing: $(ECO1_RESULTS)/.final
 	  report=$(ECO1_BUILD)/timing_$${mode}_$$corner.txt; \
 	  ODB=$(ECO1_RESULTS)/6_final.odb SPEF=$(ECO1_RESULTS)/6_final.spef CORNER=$$corner MODE=$$mode \
 	  SDC=$(ECO1_PROJECT)/constraints/tarn_eq.$$mode.sdc LIB_VT="LVT RVT" FLOW_HOME=$(FLOW_HOME) \
-	  EXTRA_LIBS="$(ECO1_KIT)/fakeram_256x128.lib $(LANE_VIEWS)/tarn_lane_$$views.lib" \
+	  EXTRA_LIBS="$(ECO1_LIB_DIR)/fakeram_256x128.lib $(LANE_VIEWS)/tarn_lane_$$views.lib" \
 	  HOLD_MARGIN=$(ECO1_HOLD_MARGIN) REPORT=$$report \
 	    taskset -c $(TOP_CPUS) $(PNR_RUN) $(ECO1_PROJECT)/flow/eco/timing.tcl > $${report%.txt}.log 2>&1 \
 	    || { echo "eco1 timing: $$mode $$corner did not finish"; status=1; continue; }; \

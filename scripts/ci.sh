@@ -66,21 +66,38 @@ step "model self-check" make -s model-check
 # four-state reset simulation
 step "reset outputs known" make -s reset-x reset-x-selftest
 
-# testbench, coverage and mutants at both levels
-# on cores 0 to 3 and 12 to 14, beside the layout steps on cores 4 to 11
+# ECO 1: the patch applies, and the design and bench checks of its configuration
+eco1_function_checks() {
+  make -s eco1-rtl eco1-cases ECO1_CPUS=0-3,12-14 \
+    && taskset -c 0-3,12-14 signoff run signoff/tarn_eq_eco1.toml --only lock,design,bench -j 7 \
+      --out build/signoff/ci_tarn_eq_eco1
+}
+
+# testbench, coverage and mutants at both levels, then ECO 1's checks
+# on cores 0 to 3 and 12 to 14, beside the layout steps on cores 4 to 7
 function_checks() {
   local status=0
   taskset -c 0-3,12-14 signoff run signoff/tarn_eq.toml --only lock,design,bench,coverage,mutants -j 7 \
     --out build/signoff/ci_tarn_eq || status=1
   taskset -c 0-3,12-14 signoff run signoff/tarn_lane.toml --only lock,design,bench,coverage,mutants -j 7 \
     --out build/signoff/ci_tarn_lane || status=1
+  eco1_function_checks || status=1
   return $status
 }
-step_in_background "bench, coverage and mutants at both levels" function_checks
+
+step_in_background "bench, coverage and mutants at both levels, and ECO 1's design and bench" function_checks
+step_in_background "ECO 1 bench and cases self-tests" \
+  make -s eco1-cases-selftest eco1-bench-selftest ECO1_CPUS=12-14
 
 # proofs that no port sees the surviving mutants, and their bad inputs
 step_in_background "mutant proofs at both levels" \
   taskset -c 12-14 make -s mutant-lane-proofs mutant-lane-proofs-selftest mutant-top-proofs mutant-top-proofs-selftest
+
+# The proofs at the top's ports are the longest step, so they take cores 8
+# to 11 from the start, and the layout steps below keep to cores 4 to 7.
+step_in_background "mutant proofs at the top's ports" \
+  taskset -c 8-11 make -s -k -j4 mutant-port-proofs mutant-port-proofs-selftest
+export LANE_CPUS=4-7 TOP_CPUS=4-7 FIG_CPUS=4-7
 
 # lane partition through global placement, its equivalence and floorplan
 step "floorplan check self-test" make -s floorplan-check-selftest
@@ -91,11 +108,12 @@ step "tarn_lane exceptions through placement" make -s lane-sdc-check
 
 # constraints of every level before routing
 step "tarn_lane early" \
-  taskset -c 4-11 signoff run signoff/tarn_lane.toml --early build/tarn_lane/tarn_lane.place.def --out build/signoff/ci_tarn_lane_early
+  taskset -c 4-7 signoff run signoff/tarn_lane.toml --early build/tarn_lane/tarn_lane.place.def --out build/signoff/ci_tarn_lane_early
 step "tarn_eq synthesis" make -s top-synth
 step "tarn_eq early" \
-  taskset -c 4-11 signoff run signoff/tarn_eq.toml --early build/tarn_eq/synth/tarn_eq.v --out build/signoff/ci_tarn_eq_early
+  taskset -c 4-7 signoff run signoff/tarn_eq.toml --early build/tarn_eq/synth/tarn_eq.v --out build/signoff/ci_tarn_eq_early
 step "tarn_eq placement and exceptions" make -s lane-views top-sdc-check
+step "tarn_eq spare cells" make -s top-floorplan-check
 step "tarn_eq shift-mode exceptions" make -s shift-exception-check shift-exception-check-selftest
 
 # content stamps that decide the stages' reruns
@@ -110,11 +128,6 @@ step "leaf gate registers" make -s leaf-gate-check leaf-gate-check-selftest
 # scan chains of both placed levels
 step "scan shift" make -s scan-shift scan-shift-selftest
 step "scan clocks in shift" make -s scan-clock-check scan-clock-check-selftest
-
-# proofs that no port of the top sees its surviving mutants, and their bad
-# inputs, once the layout steps have left cores 4 to 11
-step "mutant proofs at the top's ports" \
-  taskset -c 4-11 make -s -k -j4 mutant-port-proofs mutant-port-proofs-selftest
 
 collect
 
