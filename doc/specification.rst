@@ -874,6 +874,18 @@ cell figures leave the spares out, and ``make cell-figures`` counts them
 apart, by level and kind, with the largest distance from a logic cell to its
 nearest cluster and to its nearest spare flop.
 
+The placed design is held to this plan by the floorplan checks of both levels
+and by ``make cell-figures``. Every cluster must hold the kinds and counts
+above, every spare input must lie on a tie net of its own cluster and no
+spare output on a net, no spare may sit on a scan chain, and the spares must
+be at least 1% of the level's synthesized cells. Legalization spreads each
+cluster from its one point and so moves its centroid, by at most 2.35 um at
+the top and 0.48 um in the lane on the first placements with spares. Every
+logic cell must therefore lie within 28 um (Manhattan) of a cluster's
+centroid after placement, and no cluster may move more than 3 um from global
+to detailed placement. A spare is in use once an output drives a net or an
+input lies on a net other than its cluster's ties.
+
 A spare flop's clock pin is tied low in the base, so the trees and their
 balance never see it. A fix that uses one joins its clock pin to the leaf net
 of the clock tree that already clocks the registers it serves, the nearest
