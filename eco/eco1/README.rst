@@ -16,10 +16,15 @@ Structure
 
 The engine already compares s against both bounds to clamp d, and the
 reciprocal starts in the cycle in which that comparison is valid. The patch
-names the two comparisons and the start (``below``, ``above``, ``divide``)
-and keeps their OR in a register for the update in flight. The controller
-keeps the burst's flag, set by ``engine_commit`` while that register is high
-and cleared by ``start``. A dropped update is never committed, so it needs
+names the two comparisons and the start (``below``, ``above``, ``divide``).
+The comparisons settle late in the cycle, 42 ps before the divisor register
+takes them at the slow corner, so a gate and a spare's wire after them
+would not meet timing. The patch therefore registers their NOR in every
+cycle as it is (``inside_q``), with the start (``divide_q``), and keeps the
+divide step's value one cycle later in the register of the update in flight
+(``clamped``). The controller keeps the burst's flag, set by
+``engine_commit`` while that register is high and cleared by ``start``.
+A dropped update is never committed, so it needs
 no path of its own, and each update writes the engine's register again before
 its commit, so a clamp that was dropped cannot reach the next burst's first
 commit. The report FIFO writes the report in the cycle after ``staged``
@@ -48,12 +53,21 @@ New registers
      - Clock
      - Reset
      - Written
+   * - ``inside_q``, d within both bounds, every cycle
+     - ``u_rls``
+     - ``dsp_clk`` behind ``u_engine_gate`` (``engine_clk``)
+     - none
+     - with the NOR of ``below`` and ``above``
+   * - ``divide_q``, the divide step a cycle later
+     - ``u_rls``
+     - ``dsp_clk`` behind ``u_engine_gate``
+     - none
+     - with ``divide`` (``busy`` and step ``D_STEP``)
    * - ``clamped``, clamp of the update in flight
      - ``u_rls``
      - ``dsp_clk`` behind ``u_engine_gate`` (``engine_clk``)
      - none
-     - with ``below | above`` when ``divide`` is high (``busy`` and step
-       ``D_STEP``)
+     - with the inverse of ``inside_q`` when ``divide_q`` is high
    * - ``clamped``, flag of the burst
      - ``u_ctrl``
      - ``dsp_clk``, ungated (``dsp_root``)
@@ -79,46 +93,21 @@ Registers that change meaning, with no new cell:
      - none
      - the flag, in place of the runt bit
 
-Neither new register needs a reset: the engine's is written before any commit
-reads it, and the flag is cleared at every accepted start, before its
-burst's report. Both are spare flops outside the scan chains. After a shift
+No new register needs a reset: the engine's are written before any commit
+reads them, and the flag is cleared at every accepted start, before its
+burst's report. All are spare flops outside the scan chains. After a shift
 they hold unknown values, and each is defined again by the same events.
 
-Gate estimate
--------------
+Cells
+-----
 
-.. list-table::
-   :header-rows: 1
-
-   * - Place
-     - Cells
-     - Count
-   * - ``u_rls``: hold of the update's clamp
-     - OR2 of ``below`` and ``above``, INV of ``divide``, AO22
-     - 3
-   * - ``u_ctrl``: burst flag
-     - AO21 (``engine_commit`` and ``engine_clamped``, or the flag), INV of
-       ``start``, AND2
-     - 3
-   * - ``u_ctrl``: FIFO word
-     - bit 10 of the write data moved from ``staged_runt`` to the flag
-     - 0
-   * - ``u_axis_tx``: runt bit from the length
-     - zero test of ``report[63:52]``: three OR4 and a NOR3, or six NOR2 and
-       five AND2 where the kit's spares have two inputs only; the beat 0 leg
-       of bit 10 moved to its output
-     - 4 to 11
-   * - ``u_axis_tx``: bit 11 of beat 0
-     - NOR2 for ``beat == 0``, AND2 with ``report[10]``, OR2 into bit 11
-     - 3
-   * - Spare flops with an inverted output only
-     - INV on each new flop's output
-     - 0 to 2
-
-In all 2 flops and 13 to 22 gates. A column of its own in the FIFO would have
-taken 7 flops and about 26 gates. The new paths are short. The longest adds
-two levels (OR2, AO22) after the bound comparisons of s, beside the existing
-path into the reciprocal's divisor, and needs a check in the ECO's timing.
+The count by hand was 2 flops and 13 to 22 gates before the clamp was
+registered as it is. The ECO's plan on the base of release 1.3 (``make
+eco1-plan``, ``build/eco1/plan/plan.rpt``) finds 4 new registers, the four
+FIFO words' bit 10 and the outputs ``m_axis_tdata[10]`` and ``[11]`` changed,
+and maps the new logic onto 39 gates of the spare kinds (12 NAND2, 9 NOR2,
+6 AO22, 6 INV, 4 AO21, 2 OA21), with one inverter more where a net of the
+base exists only inverted: 44 spare cells with the 4 flops.
 
 Files and commands
 ------------------
@@ -156,8 +145,10 @@ Files and commands
 Results
 -------
 
-Every command above was run on the patched RTL, pinned to three cores, in the
-order of the table.
+Every command above was run on the first patch, pinned to three cores, in
+the order of the table. The patch was changed after its first layout (see
+Open); ``make eco1-bench`` passes on it as on the first, and the figures of
+the sign-off command on it are in the run record of release 1.3.
 
 None of the 289 updates in the twelve runs of ``tests/cases`` clamps, the
 216 committed ones and the dropped ones alike (d lies between 1,233,294 and
@@ -203,14 +194,17 @@ test was added for one.
 Open
 ----
 
-* The layout part of ``signoff/tarn_eq_eco1.toml`` and the metal-only change
-  itself are not written, so nothing here is synthesized, placed or timed.
-  The gate estimate is counted by hand, and the new path after the bound
-  comparisons needs its slack checked in the ECO's timing.
+* A first layout of the ECO reported the bit set in every burst with a
+  commit: the plan's simulation had taken the rare NOR of the two bounds for
+  a constant. The plan now takes a constant only from a tie cell, runs half
+  of its patterns as numbers rather than noise, and the routed ECO is checked
+  against the patched netlist (``make eco1-verify``) before sign-off.
+* The first clamp register, written through an AO22 from the bounds, missed
+  setup by 134 ps at the slow corner in the ECO's layout, which is why the
+  bounds are now registered as they are.
 * The RTL has no scan chains, so no simulation here leaves the ECO's
   registers unknown after a shift as the netlist will. The ``shift`` run
-  leaves them at 1 instead. Gate-level simulation, the four-state reset run
-  and the gate checks were not run on the patched design.
+  leaves them at 1 instead.
 * The model takes ``DELTA`` as an unsigned 24-bit value where the RTL takes
   it as signed, so no run writes a ``DELTA`` with bit 23 set. That value is
   the one way, besides ``LAMBDA`` under 0x8000, to reach the lower bound.

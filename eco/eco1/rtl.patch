@@ -120,7 +120,7 @@ diff -ru a/tarn_rls.sv b/tarn_rls.sv
  );
  
    localparam int N = 2 * TAPS;
-@@ -535,19 +536,33 @@
+@@ -535,19 +536,43 @@
    logic signed [49:0] s_sum;
    logic signed [49:0] s_scaled;
    logic [23:0] denominator;
@@ -145,11 +145,21 @@ diff -ru a/tarn_rls.sv b/tarn_rls.sv
      .quotient (reciprocal)
    );
  
-+  // ECO 1: clamp of the update in flight. It is written at the divide step of
-+  // every update, before any commit can read it, so it needs no reset.
++  // ECO 1: clamp of the update in flight. The bounds settle late in the
++  // cycle, so they are registered as they are, and the divide step's value is
++  // kept one cycle later. That is before any commit can read it, so it needs
++  // no reset.
++  logic inside_q;
++  logic divide_q;
++
 +  always_ff @(posedge clk) begin
-+    if (divide) begin
-+      clamped <= below | above;
++    inside_q <= !(below || above);
++    divide_q <= divide;
++  end
++
++  always_ff @(posedge clk) begin
++    if (divide_q) begin
++      clamped <= !inside_q;
 +    end
 +  end
 +
