@@ -27,7 +27,7 @@ ECO1_TIMING := SS:func:slow FF:func:fast SS:shift:slow FF:shift:fast
 ECO1_SCRIPTS := $(ECO1_PROJECT)/scripts/eco_plan.py $(addprefix $(ECO1_PROJECT)/flow/eco/, dump_netlist.tcl apply.tcl timing.tcl) \
   $(ECO1_PROJECT)/flow/tarn_eq/grt_layers.tcl
 
-.PHONY: eco1-synth eco1-plan eco1-layout eco1-timing eco1-final signoff-eco1
+.PHONY: eco1-synth eco1-plan eco1-layout eco1-timing eco1-verify eco1-verify-selftest eco1-final signoff-eco1
 
 eco1-synth: $(ECO1_NETLIST)
 
@@ -140,6 +140,44 @@ eco1-timing: $(ECO1_RESULTS)/.final
 	  if grep -Eq '^spares in use .*(setup|hold) through them -' $$report; then status=1; fi; \
 	done; \
 	exit $$status
+
+# The routed ECO against the patched netlist, by the planner's simulation with
+# each spare flop holding its register's state: no register input, macro input
+# or output may differ. The sign-off command proves equivalence after this.
+ECO1_VERIFY := $(ECO1_BUILD)/verify
+eco1_verify = $(PYTHON) $(ECO1_PROJECT)/scripts/eco_plan.py match --base $(1) --patched $(ECO1_NETLIST) \
+	  --lib $(ECO1_LIBS) --hold scan_en 0 --hold scan_mode 0 --ignore-port 'scan_out*' \
+	  --alias $(ECO1_PLAN)/edits.tsv.registers --out $(2)
+
+eco1-verify: $(ECO1_RESULTS)/.final
+	rm -rf $(ECO1_VERIFY)
+	mkdir -p $(ECO1_VERIFY)
+	ODB=$(ECO1_RESULTS)/6_final.odb DUMP=$(ECO1_VERIFY)/routed.tsv \
+	  taskset -c $(TOP_CPUS) $(PNR_RUN) $(ECO1_PROJECT)/flow/eco/dump_netlist.tcl > $(ECO1_VERIFY)/dump.log 2>&1
+	$(call eco1_verify,$(ECO1_VERIFY)/routed.tsv,$(ECO1_VERIFY)) | tee $(ECO1_VERIFY)/verify.log
+	grep -q '^eco match: 0 targets' $(ECO1_VERIFY)/verify.log
+
+# The check must fail on a routed ECO with one connection moved: the D pin of
+# the first register that the ECO changes is put on the net of another.
+eco1-verify-selftest: eco1-verify
+	mkdir -p $(ECO1_VERIFY)/selftest
+	$(PYTHON) -c "import sys; \
+	  edits = [l.split('\t') for l in open(sys.argv[1]) if l.strip()]; \
+	  pin = next(e for e in edits if not e[1].startswith('spare_')); \
+	  other = next(e for e in edits if e[1].startswith('spare_') and e[2] in ('Y', 'QN')); \
+	  name = pin[1].replace('[', '\\\\[').replace(']', '\\\\]'); \
+	  lines = open(sys.argv[2]).read().split('\n'); \
+	  moved = [l.rsplit('\t', 2)[0] + '\t' + other[3].strip() + '\t' + l.rsplit('\t', 1)[1] \
+	    if l.startswith('pin\t' + name + '\t' + pin[2] + '\t') else l for l in lines]; \
+	  assert moved != lines, 'no pin to move'; \
+	  open(sys.argv[3], 'w').write('\n'.join(moved))" \
+	  $(ECO1_PLAN)/edits.tsv $(ECO1_VERIFY)/routed.tsv $(ECO1_VERIFY)/selftest/moved.tsv
+	if $(call eco1_verify,$(ECO1_VERIFY)/selftest/moved.tsv,$(ECO1_VERIFY)/selftest) > $(ECO1_VERIFY)/selftest/verify.log 2>&1 \
+	  && grep -q '^eco match: 0 targets' $(ECO1_VERIFY)/selftest/verify.log; then \
+	  echo "selftest eco1_verify: FAIL: a moved connection passed"; exit 1; \
+	else \
+	  echo "selftest eco1_verify: pass: $$(head -1 $(ECO1_VERIFY)/selftest/verify.log)"; \
+	fi
 
 # where the ECO's sign-off configuration reads the layout
 eco1-final: $(ECO1_RESULTS)/.final

@@ -312,6 +312,47 @@ def edge_of(master):
     return "falling" if re.match(r"(S?DFFL|DLL)", master) else "rising"
 
 
+VECTOR = re.compile(r"^(.*)\[(\d+)\](\$[^\[\]]*)?$")
+
+
+def structure(states, inputs, base, new, generator):
+    """Half of the patterns as numbers rather than noise.
+
+    Uniform bits make every comparison of a wide word against a constant
+    depend on its top bits alone, so that nets which differ only for small
+    magnitudes look equal. In the upper half of the patterns each register
+    vector and each bus takes a random magnitude with its sign bits above it.
+    """
+    groups = collections.defaultdict(list)
+    for name in sorted(set(base.cells) | set(new.cells)):
+        found = VECTOR.match(name)
+        if found:
+            groups[("state", found.group(1), found.group(3) or "")].append((int(found.group(2)), name))
+    for bit in sorted(inputs):
+        found = VECTOR.match(bit)
+        if found:
+            groups[("input", found.group(1), "")].append((int(found.group(2)), bit))
+    half = WIDTH // 2
+    for key, members in groups.items():
+        members.sort()
+        size = len(members)
+        words = [0] * size
+        for pattern in range(half, WIDTH):
+            length = generator.randint(0, size)
+            sign = generator.getrandbits(1)
+            value = generator.getrandbits(length) if length else 0
+            for index in range(size):
+                one = (value >> index) & 1 if index < length else sign
+                if one:
+                    words[index] |= 1 << pattern
+        keep = (1 << half) - 1
+        for index, (position, name) in enumerate(members):
+            if key[0] == "state":
+                states[name] = (states[name] & keep) | words[index]
+            else:
+                inputs[name] = (inputs[name] & keep) | words[index]
+
+
 def balanced(value):
     ones = bin(value).count("1")
     return BALANCE <= ones <= WIDTH - BALANCE
@@ -333,10 +374,17 @@ def match(args):
     inputs = {}
     for bit in sorted(set(base.ports) | set(new.ports)):
         inputs[bit] = generator.getrandbits(WIDTH)
+    structure(states, inputs, base, new, generator)
     for bit, value in args.hold:
         inputs[bit] = MASK if value else 0
     for name in sorted(set(base.cells) | set(new.cells)):
         states[name]
+    # a spare that took a new register holds that register's state
+    if args.alias:
+        with open(args.alias) as text:
+            for line in text:
+                spare, register = line.split()
+                states[spare] = states[register]
     base_values = simulate(base, library, functions, states, inputs)
     new_values = simulate(new, library, functions, states, inputs)
 
@@ -349,12 +397,21 @@ def match(args):
     # differs, and outputs and macro inputs that differ
     base_data = register_data(base, library)
     new_data = register_data(new, library)
+    aliased = {}
+    if args.alias:
+        with open(args.alias) as text:
+            for line in text:
+                spare, register = line.split()
+                aliased[register] = spare
     targets = []
     new_registers = []
     for name, net in sorted(new_data.items()):
         if net is None:
             continue
-        if name not in base_data:
+        if name not in base_data and name in aliased:
+            if new_values.get(net) != base_values.get(base_data[aliased[name]]):
+                targets.append({"kind": "changed", "name": name, "net": net, "base_net": base_data[aliased[name]]})
+        elif name not in base_data:
             if "/" in name:
                 raise SystemExit("patched: %s has no counterpart in the base" % name)
             new_registers.append(name)
@@ -393,10 +450,12 @@ def match(args):
         if value is not None and balanced(value) and (~value & MASK) in signatures:
             leaves[net] = {"base_inverted": signatures[~value & MASK]}
             return
-        if value in (0, MASK):
+        driver = new_drivers.get(net)
+        # a net that simulation never saw switch is a constant only where a
+        # tie cell drives it; a rare condition is built from its inputs
+        if value in (0, MASK) and (driver is None or new.cells[driver[0]].startswith("TIE")):
             leaves[net] = {"constant": 1 if value == MASK else 0}
             return
-        driver = new_drivers.get(net)
         if driver is None:
             raise SystemExit("patched: net %s has no driver and no equal in the base" % net)
         name, pin = driver
@@ -617,23 +676,66 @@ def assign(args):
             return cell["master"]
         return {"flop": args.flop, "flopfall": args.flop_falling, "floprst": args.flop_reset}[cell["kind"]]
 
+    # Cells take spares in the order of their logic, from the base's nets
+    # towards the targets, each the free spare nearest to its drivers (and,
+    # at a quarter of the weight, to its loads already placed). A chain so
+    # starts where its signals arrive and stays together, which keeps a late
+    # signal's new path short.
+    def inputs_of(key):
+        if key.startswith("r:"):
+            return [cells[key]["pins"]["D"]] if "D" in cells[key]["pins"] else []
+        return [net for pin, net in cells[key]["pins"].items() if pin != "Y"]
+
+    def output_of(key):
+        if key.startswith("r:"):
+            return [ident for ident, owner in register_output.items() if owner == key]
+        return [net for pin, net in cells[key]["pins"].items() if pin == "Y"]
+
+    driver_of = {}
+    for key in cells:
+        for net in output_of(key):
+            driver_of[net] = key
+
     taken = {}
-    order = sorted(cells, key=lambda key: (not key.startswith("r:"), key))
-    pairs = []
-    for key in order:
-        master = kind_master(cells[key])
-        if not free.get(master):
-            raise SystemExit("assign: no spare %s left" % master)
-        for spare in free[master]:
-            x, y = base.places[spare]
-            pairs.append((abs(x - where[key][0]) + abs(y - where[key][1]), key, spare))
-    pairs.sort()
     used = set()
-    for distance, key, spare in pairs:
-        if key in taken or spare in used:
-            continue
-        taken[key] = spare
-        used.add(spare)
+    spots = {}
+    for key in cells:
+        if not free.get(kind_master(cells[key])):
+            raise SystemExit("assign: no spare %s left" % kind_master(cells[key]))
+
+    def ready(key):
+        return all(net not in driver_of or driver_of[net] in spots or driver_of[net].startswith("r:")
+                   for net in inputs_of(key))
+
+    def weighted_points(key):
+        points = []
+        for net in inputs_of(key):
+            points += [(p, 1.0) for p in fixed.get(net, [])]
+            if net in driver_of and driver_of[net] in spots:
+                points.append((spots[driver_of[net]], 1.0))
+        for net in output_of(key):
+            points += [(p, 0.25) for p in fixed.get(net, [])]
+            points += [(spots[other], 0.25) for other in members[net] if other != key and other in spots]
+        return points
+
+    while len(taken) < len(cells):
+        waiting = [key for key in sorted(cells) if key not in taken]
+        candidates = [key for key in waiting if ready(key)] or waiting
+        key = candidates[0]
+        points = weighted_points(key) or [(where[key], 1.0)]
+        best = None
+        for spare in free[kind_master(cells[key])]:
+            if spare in used:
+                continue
+            x, y = base.places[spare]
+            cost = sum(weight * (abs(x - px) + abs(y - py)) for (px, py), weight in points)
+            if best is None or cost < best[0]:
+                best = (cost, spare)
+        if best is None:
+            raise SystemExit("assign: no spare %s left" % kind_master(cells[key]))
+        taken[key] = best[1]
+        used.add(best[1])
+        spots[key] = base.places[best[1]]
     missing = [key for key in cells if key not in taken]
     if missing:
         raise SystemExit("assign: no spare for %s" % missing[:5])
@@ -685,6 +787,10 @@ def assign(args):
     with open(args.out, "w") as text:
         for edit in edits:
             text.write("\t".join(edit) + "\n")
+    with open(args.out.replace(".new", "") + ".registers", "w") as text:
+        for key in sorted(cells):
+            if key.startswith("r:"):
+                text.write("%s\t%s\n" % (taken[key], key[2:]))
 
     # report
     lines = ["spares used by kind:"]
@@ -757,6 +863,7 @@ def main():
                       type=lambda text: int(text) if text.isdigit() else text)
     step.add_argument("--seed", type=int, default=1)
     step.add_argument("--ignore-port", action="append", default=[], help="ports that layout adds or rewires")
+    step.add_argument("--alias", help="spare and register name on each line, for a netlist after the ECO")
     step.add_argument("--out", required=True)
     step = commands.add_parser("assign")
     step.add_argument("--base", required=True)
