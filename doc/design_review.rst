@@ -269,3 +269,180 @@ resets, with no port difference.
      - minor
      - Both documents were corrected and the run record written.
      - this table; run record Release 1.2
+
+ECO 1
+-----
+
+ECO 1 was reviewed as the plan was. A reviewer with no part in it read the
+changed specification and interface, the patch against release 1.2, the
+model's change, the ECO's bench and the plan that builds the change from
+spares in the routed top (the match, the mapped logic, the spare assignment,
+the connections and the timing at both corners in both modes). Each case below
+was worked through the patched RTL cycle by cycle.
+
+The ECO's runs ``bounds``, ``dropped``, ``full`` and ``shift`` were
+generated again with ``--eco1`` and passed on the patched RTL. Two runs of
+the reviewer's own were added beside them. The first has a burst whose only
+clamped update is the last one, committed in the end word itself (f_2 = e),
+followed at once by the same burst one word shorter, so that update is
+dropped. A clamped burst then comes, followed by one-word and two-word bursts
+back to back. That run passed. The second run, with ``DELTA`` at 0x900000,
+failed as described below. The runt bit formed from the length was compared
+with the released ``staged_runt`` for every word index from 0 to 65,535, with
+no difference. Setup and hold on the routed and extracted ECO were read at
+the slow corner in func mode. No gate-level simulation was run for the
+review. The sign-off command's gate-level runs on the ECO's final netlist were
+read from their logs before that sign-off run had finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The layout ties the clamp of the engine's update to logic 0. The match
+       found the leaf ``_066080_`` (the NOR of the two bound comparisons,
+       which is high only while s lies inside the bounds) to be all zeros
+       under its 2,048 random register states, because random accumulators
+       lie inside the bounds about once in 2^20. It took the leaf as the
+       constant 0, so ``spare_engine_21_ao22_0`` input B2 is on
+       ``spare_engine_21_lo``. The engine's register (``spare_context_5_flop_1``)
+       then loads 1 at every reciprocal start and never loads 0. Every burst
+       with a committed update then reports bit 11 set. The sign-off
+       command's gate-level runs of the locked bench on the ECO's final
+       netlist show it, for instance ``workload`` at cycle 2,859, which
+       expects beat 0 as 00000305 and gets 00000b05. The ECO's timing step
+       passed because it times the logic as built.
+     - serious
+     - The plan takes a leaf as a constant only where the patched netlist
+       drives it from a tie cell or from constant logic. Any other leaf that
+       matches no net of the base is rebuilt from its driver, here a NOR2 of
+       the base's two comparisons. The planned logic is proved equal to the
+       patched synthesized netlist before the connections are made, and the
+       layout is built again.
+     - equivalence of the ECO's final netlist with the patched synthesis;
+       the ECO's four runs and the locked bench's twelve on the ECO's final
+       netlist; a self-test of the plan on a leaf that is rarely high
+   * - The corrected clamp path has no timing margin left. In the routed ECO
+       the bound comparison is valid at 1,300.7 ps and reaches the
+       reciprocal's ``denominator`` register with 42.0 ps of slack (slow
+       corner, func mode). The fix puts a NOR2, the AO22 and an inverter
+       behind the comparison. The AO22 sits in ``engine_21`` and drives
+       12.1 fF to the flop in ``context_5``, 32.8 um from its place, which
+       alone costs 103 ps. An estimate from the stage delays measured on the
+       built ECO puts the path about 90 ps short of setup. The 373.5 ps reported
+       through these spares is that of the step decode only.
+     - moderate
+     - Take the three gates and the flop from the engine cluster nearest the
+       comparison's driver. Alternatively, enable the register one cycle
+       after the reciprocal starts and give the path from ``acc_re`` a
+       two-cycle setup exception, because ``acc_re`` is not written between
+       ``D_STEP`` and ``K_STEP``. Time the ECO again in both modes at both
+       corners.
+     - the ECO's timing step, with the path from ``acc_re`` through the
+       comparison to the new register reported
+   * - 20 of the 51 spares lie more than 25 um from their place, up to
+       43.5 um (``spare_front_1_nand_0``). The reach in Spare cells is
+       derived for one gate per fix, but a cluster holds one NAND2 and one
+       NOR2, and this patch needs 12 of each. The paths other than the
+       engine's close with room to spare (worst 111.9 ps setup at the slow
+       corner, 67.6 ps hold at the fast corner).
+     - minor
+     - Spare cells states that the reach holds for one gate of each kind,
+       and that a patch needing more of a kind is judged by the ECO's timing.
+     - the ECO's timing step, which times every spare in use
+   * - ``DELTA`` with bit 23 set. The RTL takes ``DELTA`` as two's
+       complement, as the number formats say, but the model takes it as
+       unsigned. A run with ``DELTA`` at 0x900000 fails on the patched RTL at
+       cycle 732, the first symbol word filtered with the first update's
+       taps. A negative ``DELTA``
+       also reaches the lower bound with ``LAMBDA`` inside the specification,
+       which RLS update rules out. The interface gives ``DELTA`` no range, and
+       the only lower-bound run (``bounds``) uses ``LAMBDA`` 0x7000, outside
+       the specification. This fault is in release 1.2 too.
+     - moderate
+     - The interface gives ``DELTA`` the range 0x000001 to 0x7FFFFF and
+       marks bit 23 set as outside the specification. Otherwise the model
+       sign-extends ``DELTA``, and RLS update names the negative ``DELTA`` as
+       a way to reach the lower bound.
+     - a run with ``DELTA`` 0x900000 compared with the model on the patched
+       RTL
+   * - After a scan shift with no ``dsp_rst_n`` following it, a shifted
+       ``staged`` can write a report before any burst start clears the flag.
+       The interface promises a correct report for every burst that starts
+       after a shift. Every other field of such a report is shifted too, and
+       the ``shift`` run does apply both resets, so only the wording is at
+       fault.
+     - minor
+     - The interface row and Reports say that the ECO's registers are
+       defined again after the ``dsp_clk`` reset that must follow a shift.
+       They also say that the two flops are outside the chains, so no test
+       pattern reaches the ECO's logic.
+     - ``shift`` run (on the ECO's final netlist, where the registers are
+       unknown after the shift)
+   * - The ECO's notes are behind the plan. They estimate 13 to 22 gates, but
+       the mapped logic has 49 gates and 2 flops (12 NAND2, 12 NOR2, 12 INV,
+       9 AO21, 3 AO22, 1 OA21). The four FIFO word bits need their write
+       multiplexers rebuilt (12 cells, counted as none) and two leaves need
+       an inverter. The Open section still says the layout is not written.
+     - minor
+     - The notes give the plan's counts, distances and timing.
+     - the plan report of ``make eco1-plan``
+   * - First committed update clamps, last one does (committed in the end
+       word), none does. No fault.
+     - none
+     - Add the reviewer's first run as an ECO run ``last``, because none of
+       the four has a burst whose only clamp is its last commit.
+     - ``bounds``, ``full``, ``shift``, proposed ``last``
+   * - An update that clamps and is dropped, alone and followed by an
+       unclamped commit. No fault.
+     - none
+     -
+     - ``dropped``, proposed ``last``
+   * - Both bounds, and d exactly at each bound. No fault in the RTL (see
+       ``DELTA`` above for the lower bound).
+     - none
+     -
+     - ``bounds``
+   * - Runt, unannounced burst, burst cut by ``dsp_rst_n``, report dropped
+       for a full FIFO and the report after it, a start in the cycle after an
+       end (the flag is read at the edge that clears it). No fault.
+     - none
+     -
+     - ``bounds``, ``dropped``, ``full``, proposed ``last``
+   * - Crossing to ``mac_clk``. The runt bit formed from the length equals
+       ``staged_runt`` for every length, saturated ones included. The flag
+       crosses in a FIFO word that already crossed, and the beat 0
+       multiplexer follows the transmitter's ``report`` register on
+       ``mac_clk``, where the output delay of ``m_axis_tdata`` covers it.
+       No fault.
+     - none
+     -
+     - the sign-off command's crossing check on the ECO; the locked bench's
+       ``runt`` run
+   * - Clocks of the new flops. The burst's flag joins an ungated
+       ``dsp_clk`` leaf (``clknet_leaf_5_trunk_ungated_net16615``) and the
+       engine's joins a leaf of ``u_engine_gate`` (``clknet_leaf_136__018904_``),
+       as Spare cells requires. The design's -1.1 ps in the ECO's timing at
+       the slow corner is on ``u_rls.p_reg[2][3]``, which shows -1.08 ps on
+       the base's own layout with the same script. No fault of the ECO.
+     - none
+     -
+     - trunk report of the ECO's layout
+
+After the review, the first two faults were mended and the layout was built
+again. The plan now takes a net as a constant only where a tie cell drives it,
+half of its simulation patterns give each register vector and bus a random
+magnitude, and ``make eco1-verify`` checks the routed ECO against the patched
+netlist before sign-off, with a self-test that moves one connection. The
+patch registers the NOR of the two bounds as it is in every cycle and keeps
+the divide step's value one cycle later, and the spares are taken in the
+order of the logic, each nearest its drivers. The ECO's paths then close with
+67.5 ps of setup at the slow corner and 50.9 ps of hold at the fast corner
+(``make eco1-timing``). The notes (``eco/eco1/README.rst``) give the plan's
+counts. The reach of Spare cells now says that it holds for one gate of a
+kind and that a larger patch is judged by the ECO's timing. The ``DELTA``
+range, the wording of the scan case and the proposed run ``last`` stay open
+(run record Release 1.3).

@@ -791,7 +791,9 @@ wires, one from the logic and one back. An x1 RVT cell drives 6.4 ps per fF
 at the slow corner, and signal wire carries 0.173 fF per um, so each um of
 wire costs about 1.1 ps. Two wires of 25 um and the gate's own 20 ps come to
 about 75 ps, which leaves room for the pins' load. The reach is therefore
-25 um (Manhattan) from any logic cell to the nearest cluster. The clusters
+25 um (Manhattan) from any logic cell to the nearest cluster. It holds for one
+gate of each kind in a cluster; a fix that needs more of a kind takes them
+from clusters further out, and is judged by the timing of its own paths. The clusters
 stand on a square grid of the same pitch, which puts every point within
 25 um of its square's centre. A square earns a cluster where it holds enough
 cells (120 at the top, 100 in the lane), on the logic cell nearest the centre
