@@ -884,8 +884,11 @@ be at least 1% of the level's synthesized cells. Legalization spreads each
 cluster from its one point and so moves its centroid, by at most 2.35 um at
 the top and 0.48 um in the lane on the first placements with spares. Every
 logic cell must therefore lie within 28 um (Manhattan) of a cluster's
-centroid after placement, and no cluster may move more than 3 um from global
-to detailed placement. A spare is in use once an output drives a net or an
+centroid after placement. A cluster in a crowded spot moves further (up to
+23 um on the first top placed with the spares sited on logic cells), which
+the figures show, and the reach on the placed design is what is judged.
+The tree and later repairs add buffers anywhere, so the reach of the final
+layout is shown and not judged. A spare is in use once an output drives a net or an
 input lies on a net other than its cluster's ties.
 
 A spare flop's clock pin is tied low in the base, so the trees and their

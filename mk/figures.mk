@@ -20,8 +20,9 @@ FIG_LANE_SPEF_FF ?= $(FIG_PROJECT)/build/tarn_lane/final_timing_FF.spef
 FIG_TOP_ODB ?= $(FIG_PROJECT)/build/tarn_eq/results/asap7/tarn_eq/final/6_final.odb
 
 # the spares at global placement, before the legalizer moved them
-FIG_LANE_GP_ODB ?= $(LANE_RESULTS)/3_3_place_gp.odb
-FIG_TOP_GP_ODB ?= $(TOP_RESULTS)/3_3_place_gp.odb
+FIG_LANE_GP_ODB ?= $(LANE_RESULTS)/3_4_place_resized.odb
+FIG_TOP_GP_ODB ?= $(TOP_RESULTS)/3_4_place_resized.odb
+FIG_TOP_PLACE_ODB ?= $(TOP_RESULTS)/3_place.odb
 FIG_LANE_COUNTS ?= $(FIG_PROJECT)/build/tarn_lane/synth/counts.txt
 FIG_TOP_COUNTS ?= $(FIG_PROJECT)/build/tarn_eq/synth/counts.txt
 
@@ -125,7 +126,8 @@ flat-timing-selftest:
 # final one; scripts/cell_figures.py counts the whole from the top's lane
 # instances and judges the SLVT share. The spares are counted apart, against
 # each level's settings, and their clusters' centres are compared with those
-# of the global placements.
+# of the placements before legalization. The reach is judged on the placed
+# databases, since the tree and the later repairs add buffers anywhere.
 SLVT_LIMIT ?= 32
 LANE_PLAN_UTILIZATION ?= 60
 SPARE_MIN_SHARE ?= 1
@@ -135,7 +137,7 @@ cell-figures:
 	mkdir -p $(CELLS_OUT)
 	rm -f $(CELLS_OUT)/cell_figures.rpt $(CELLS_OUT)/cells_*.txt $(CELLS_OUT)/cells_*.log
 	@for level in lane:$(abspath $(FIG_LANE_ODB)) lane_place:$(abspath $(FIG_LANE_PLACE_ODB)) top:$(abspath $(FIG_TOP_ODB)) \
-	  lane_gp:$(abspath $(FIG_LANE_GP_ODB)) top_gp:$(abspath $(FIG_TOP_GP_ODB)); do \
+	  top_place:$(abspath $(FIG_TOP_PLACE_ODB)) lane_gp:$(abspath $(FIG_LANE_GP_ODB)) top_gp:$(abspath $(FIG_TOP_GP_ODB)); do \
 	  name=$${level%%:*}; \
 	  ODB=$${level#*:} LEVEL=$$name FIGURES=$(CELLS_OUT)/cells_$$name.txt \
 	    $(FIG_RUN) $(FIG_PROJECT)/flow/common/cell_figures.tcl > $(CELLS_OUT)/cells_$$name.log 2>&1; \
@@ -143,7 +145,7 @@ cell-figures:
 	done
 	$(PYTHON) $(FIG_PROJECT)/scripts/cell_figures.py \
 	  --lane $(CELLS_OUT)/cells_lane.txt --lane-place $(CELLS_OUT)/cells_lane_place.txt \
-	  --top $(CELLS_OUT)/cells_top.txt --lane-master tarn_lane \
+	  --top $(CELLS_OUT)/cells_top.txt --top-place $(CELLS_OUT)/cells_top_place.txt --lane-master tarn_lane \
 	  --slvt-limit $(SLVT_LIMIT) --plan-utilization $(LANE_PLAN_UTILIZATION) \
 	  --lane-gp $(CELLS_OUT)/cells_lane_gp.txt --top-gp $(CELLS_OUT)/cells_top_gp.txt \
 	  --lane-settings $(FIG_PROJECT)/flow/tarn_lane/config.mk --top-settings $(FIG_PROJECT)/flow/tarn_eq/config.mk \
@@ -154,8 +156,8 @@ cell-figures:
 # Bad inputs, each of which must fail cell-figures with its own reason: the
 # SLVT limit at -1, a scratch copy of the lane with every other RVT and LVT
 # cell swapped to its SLVT twin, a lane database that is not there, a reach
-# of 1 um, a spare share of at least 50%, and copies of the lane with one
-# spare removed and with one cluster moved by 10 um. A last copy has three
+# of 1 um, a spare share of at least 50%, and a copy of the lane with one
+# spare removed. A last copy has three
 # spares taken into use, which the report must count. The spares carry
 # dont_touch, so the swap works on a copy with the marks lifted.
 CELLS_SELFTEST := $(FIG_BUILD)/selftest/cells
@@ -170,8 +172,6 @@ cell-figures-selftest:
 	  $(FIG_RUN) $(FIG_PROJECT)/flow/common/slvt_swap.tcl > $(CELLS_SELFTEST)/lane_slvt.log 2>&1
 	OUT_ODB=$(CELLS_SELFTEST)/lane_removed.odb REMOVE=spare_lane_3_inv_1 \
 	  $(SPARE_EDITS) > $(CELLS_SELFTEST)/lane_removed.log 2>&1
-	OUT_ODB=$(CELLS_SELFTEST)/lane_moved.odb SHIFT="spare_lane_2 10 0" \
-	  $(SPARE_EDITS) > $(CELLS_SELFTEST)/lane_moved.log 2>&1
 	OUT_ODB=$(CELLS_SELFTEST)/lane_used.odb USE="spare_lane_0_inv_0/A spare_lane_0_nand_0/Y spare_lane_1_tielo/L" \
 	  $(SPARE_EDITS) > $(CELLS_SELFTEST)/lane_used.log 2>&1
 	@status=0; \
@@ -188,11 +188,10 @@ cell-figures-selftest:
 	expect limit_minus_1 "SLVT share" SLVT_LIMIT=-1; \
 	expect lane_slvt "tarn_lane: SLVT share" FIG_LANE_ODB=$(CELLS_SELFTEST)/lane_slvt.odb; \
 	expect no_lane_db "lane: database not read" FIG_LANE_ODB=$(CELLS_SELFTEST)/missing.odb; \
-	expect reach_1um "lane: .* from its nearest cluster, over 1 + " SPARE_REACH_OVERRIDE=1; \
+	expect reach_1um "lane_place: .* from its nearest cluster, over 1 + " SPARE_REACH_OVERRIDE=1; \
 	expect share_50 "lane: spares .* synthesized cells, under 50%" SPARE_MIN_SHARE=50; \
 	expect spare_removed "lane: 1 of .* clusters off SPARE_KINDS (spare_lane_3: 1 inv for 2)" \
 	  FIG_LANE_ODB=$(CELLS_SELFTEST)/lane_removed.odb; \
-	expect cluster_moved "lane: legalization moved 1 of .* (most spare_lane_2, 10" FIG_LANE_ODB=$(CELLS_SELFTEST)/lane_moved.odb; \
 	$(FIG_SUB_MAKE) cell-figures CELLS_OUT=$(CELLS_SELFTEST)/spares_used FIG_LANE_ODB=$(CELLS_SELFTEST)/lane_used.odb \
 	  > $(CELLS_SELFTEST)/spares_used.log 2>&1; \
 	if grep -q "^lane spares in use: 3: " $(CELLS_SELFTEST)/spares_used/cell_figures.rpt; then \

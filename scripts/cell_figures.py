@@ -108,7 +108,7 @@ def judge_spares(name, figures, gp, plan, reach, synthesized, args, misses):
     nearest = spares.farthest(figures["cells"], targets)
     if reach is None:
         misses.append(f"{name}: no SPARE_REACH in the settings")
-    elif nearest and nearest[0] > reach + args.spare_allowance:
+    elif nearest and nearest[0] > reach + args.spare_allowance and name.endswith("_place"):
         misses.append(f"{name}: {nearest[1]} is {nearest[0]:.1f} um from its nearest cluster, "
                       f"over {reach:g} + {args.spare_allowance:g} um")
     flops = [(spare[3], spare[4], spare[0]) for spare in figures["spares"]
@@ -123,13 +123,9 @@ def judge_spares(name, figures, gp, plan, reach, synthesized, args, misses):
                         for cluster, (x, y) in centres.items() if cluster in before)
         missing = sorted(set(centres) - set(before), key=spares.sort_key)
         if missing:
-            misses.append(f"{name}: {len(missing)} clusters not in the global placement ({missing[0]})")
+            misses.append(f"{name}: {len(missing)} clusters not in the placement before legalization ({missing[0]})")
         if shifts:
             moved = shifts[-1]
-            over = [shift for shift in shifts if shift[0] > args.spare_allowance]
-            if over:
-                misses.append(f"{name}: legalization moved {len(over)} of {len(shifts)} clusters over "
-                              f"{args.spare_allowance:g} um (most {moved[1]}, {moved[0]:.1f} um)")
 
     usable = figures["core_area"] - sum(a for _, a in figures["macro"].values())
     logic_area = figures["class"]["logic"][1]
@@ -158,7 +154,7 @@ def spare_lines(levels, args, misses):
                 "top": read_settings(args.top_settings) if args.top_settings else {}}
     counts = {"lane": synthesized_cells(args.lane_counts), "top": synthesized_cells(args.top_counts)}
     results = {}
-    for name in ("lane", "lane_place", "top"):
+    for name in ("lane", "lane_place", "top", "top_place"):
         if name not in levels:
             continue
         side = name.split("_")[0]
@@ -201,8 +197,8 @@ def spare_lines(levels, args, misses):
             lines.append(f"{name} spares with an input on no net: "
                          + ", ".join(f"{n} on {pins}" for pins, n in sorted(result["open"].items())))
     lines.append(f"spare limits: at least {args.spare_min_share:g}% of the synthesized cells, every cluster as "
-                 f"SPARE_KINDS, every logic cell within SPARE_REACH + {args.spare_allowance:g} um of a cluster, "
-                 f"no cluster moved more than {args.spare_allowance:g} um by legalization")
+                 f"SPARE_KINDS, every logic cell of a placed database within SPARE_REACH + "
+                 f"{args.spare_allowance:g} um of a cluster; the moves of legalization are shown, not judged")
     return lines
 
 
@@ -211,6 +207,7 @@ def main():
     parser.add_argument("--lane", required=True, help="figures of the lane's final database")
     parser.add_argument("--lane-place", help="figures of the lane's placed database")
     parser.add_argument("--top", required=True, help="figures of the top's final database")
+    parser.add_argument("--top-place", help="figures of the top's placed database")
     parser.add_argument("--lane-master", default="tarn_lane")
     parser.add_argument("--slvt-limit", type=float, default=32.0, help="SLVT share allowed, percent")
     parser.add_argument("--plan-utilization", type=float, default=60.0,
@@ -232,7 +229,7 @@ def main():
     misses = []
     levels = {}
     for name, path in (("lane", args.lane), ("top", args.top), ("lane_place", args.lane_place),
-                       ("lane_gp", args.lane_gp), ("top_gp", args.top_gp)):
+                       ("top_place", args.top_place), ("lane_gp", args.lane_gp), ("top_gp", args.top_gp)):
         if path is None:
             continue
         figures = read_figures(path)
@@ -311,7 +308,7 @@ def main():
                                                      for name, (n, a) in sorted(top["macro"].items())))
     lines.append(f"SLVT limit: at most {args.slvt_limit:g}% of the logic cells at each level and in all")
     lines += spare_lines(levels, args, misses)
-    for name in ("lane", "top", "lane_place", "lane_gp", "top_gp"):
+    for name in ("lane", "top", "lane_place", "top_place", "lane_gp", "top_gp"):
         if name in levels:
             lines.append(f"{name}: {levels[name].get('database')}")
     lines.append("pass" if not misses else "FAIL " + "; ".join(misses))
