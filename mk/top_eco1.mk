@@ -27,7 +27,7 @@ ECO1_TIMING := SS:func:slow FF:func:fast SS:shift:slow FF:shift:fast
 ECO1_SCRIPTS := $(ECO1_PROJECT)/scripts/eco_plan.py $(addprefix $(ECO1_PROJECT)/flow/eco/, dump_netlist.tcl apply.tcl timing.tcl) \
   $(ECO1_PROJECT)/flow/tarn_eq/grt_layers.tcl
 
-.PHONY: eco1-synth eco1-plan eco1-layout eco1-timing eco1-verify eco1-verify-selftest eco1-final signoff-eco1
+.PHONY: eco1-synth eco1-plan eco1-layout eco1-timing eco1-verify eco1-verify-selftest eco1-final signoff-eco1 eco1-pictures
 
 eco1-synth: $(ECO1_NETLIST)
 
@@ -187,3 +187,15 @@ eco1-final: $(ECO1_RESULTS)/.final
 
 signoff-eco1: eco1-final
 	$(SIGNOFF) run signoff/tarn_eq_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/tarn_eq_eco1
+
+# the spares of the base, and those that the ECO took, over the placed logic
+ECO1_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LANE_LEF)
+
+eco1-pictures: eco1-final
+	cut -f2 $(ECO1_PLAN)/edits.tsv | grep '^spare_' | sort -u > $(ECO1_BUILD)/spares_used.txt
+	$(PYTHON) $(ECO1_PROJECT)/scripts/spare_picture.py $(TOP_BUILD)/tarn_eq.final.def \
+	  $(addprefix --lef ,$(ECO1_PICTURE_LEFS)) --out $(TOP_BUILD)/tarn_eq_spares.png
+	$(PYTHON) $(ECO1_PROJECT)/scripts/spare_picture.py $(ECO1_FINAL_DIR)/tarn_eq.final.def \
+	  $(addprefix --lef ,$(ECO1_PICTURE_LEFS)) --used $(ECO1_BUILD)/spares_used.txt \
+	  --out $(ECO1_FINAL_DIR)/tarn_eq_eco1_spares.png
+	rm -f $(TOP_BUILD)/tarn_eq_spares.png.ppm $(ECO1_FINAL_DIR)/tarn_eq_eco1_spares.png.ppm
