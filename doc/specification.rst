@@ -459,9 +459,9 @@ writes the engine's register again before its own commit. A burst with no
 committed update, such as a runt, reports zero. An unannounced burst is
 treated as any other.
 
-In the report FIFO the flag takes the place of the runt bit, and the
-transmitter forms the runt bit again from the burst length, which is under
-16 exactly for a runt. The FIFO and the report held by the transmitter
+The flag takes bit 11 of the report FIFO's word, which release 1.2 writes
+as zero but keeps in every word, and the transmitter already passes that bit
+to bit 11 of beat 0. The FIFO and the report held by the transmitter
 therefore keep their width, and the flag leaves in order with its report. A
 report dropped for a full FIFO, or built while ``mac_rst_n`` holds the FIFO
 in reset, loses its flag, which is not carried into the next report.

@@ -32,15 +32,17 @@ rises, and a later burst start clears the flag at the end of that cycle at
 the earliest, so the report can read the flag directly, with no staging
 register.
 
-The bit must cross to ``mac_clk`` in order with its report. A column of its
-own in the report FIFO costs four flops on ``report_clk``, one more in the
-report that the transmitter holds, a read multiplexer and a hold term for
-each word. The runt bit already in the FIFO carries no information of its
-own, because a burst is a runt exactly when its length, bits 31:16 of beat 1,
-is under 16. The flag therefore takes the runt bit's place in the FIFO word
-(bit 10) and in the held report, and the transmitter forms the runt bit
-again from the length. ``staged_runt`` of the controller is no longer read.
-In the netlist its flop stays where it is, in its scan chain, with no load.
+The bit must cross to ``mac_clk`` in order with its report. Bit 11 of the
+report FIFO's word, zero in release 1.2, is kept in every word by synthesis
+(registers that load a constant stay, for the equivalence checks), and the
+transmitter passes that bit to bit 11 of beat 0. The flag therefore takes
+bit 11 of the word, and only the write data of the four words' bit 11
+changes. A first version of the patch put the flag in the runt bit's place
+(bit 10) and formed the runt bit again from the length in the transmitter.
+Synthesis of that patch dropped bit 11 of the words and of the held report,
+which nothing read any more, while the metal-only layout keeps them, and the
+sign-off command's equivalence check could not decide those five registers.
+It also took 44 spares against 28.
 
 New registers
 -------------
@@ -84,14 +86,14 @@ Registers that change meaning, with no new cell:
      - Clock
      - Reset
      - Carries with ECO 1
-   * - ``u_report_fifo.mem[0..3][10]``
+   * - ``u_report_fifo.mem[0..3][11]``
      - ``report_clk`` (``u_report_gate``)
      - none
-     - the flag, in place of the runt bit
-   * - ``u_axis_tx.report[10]``
+     - the flag, in place of a zero
+   * - ``u_axis_tx.report[11]``
      - ``mac_clk``
      - none
-     - the flag, in place of the runt bit
+     - the flag, in place of a zero
 
 No new register needs a reset: the engine's are written before any commit
 reads them, and the flag is cleared at every accepted start, before its
@@ -101,13 +103,13 @@ they hold unknown values, and each is defined again by the same events.
 Cells
 -----
 
-The count by hand was 2 flops and 13 to 22 gates before the clamp was
-registered as it is. The ECO's plan on the base of release 1.3 (``make
-eco1-plan``, ``build/eco1/plan/plan.rpt``) finds 4 new registers, the four
-FIFO words' bit 10 and the outputs ``m_axis_tdata[10]`` and ``[11]`` changed,
-and maps the new logic onto 39 gates of the spare kinds (12 NAND2, 9 NOR2,
-6 AO22, 6 INV, 4 AO21, 2 OA21), with one inverter more where a net of the
-base exists only inverted: 44 spare cells with the 4 flops.
+The count by hand was 2 flops and 13 to 22 gates for the first version of the
+patch. The ECO's plan on the base of release 1.3 (``make eco1-plan``,
+``build/eco1/plan/plan.rpt``) finds 4 new registers and the write data of
+the four FIFO words' bit 11 changed, and maps the new logic onto 23 gates of
+the spare kinds (8 INV, 6 NOR2, 4 AO21, 3 NAND2, 2 OA21), with one inverter
+more where a net of the base exists only inverted: 28 spare cells with the
+4 flops, and 85 connections.
 
 Files and commands
 ------------------

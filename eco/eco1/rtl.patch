@@ -1,22 +1,3 @@
-diff -ru a/tarn_axis_tx.sv b/tarn_axis_tx.sv
---- a/tarn_axis_tx.sv
-+++ b/tarn_axis_tx.sv
-@@ -45,9 +45,14 @@
-     end
-   end
- 
-+  // ECO 1: bit 10 of the queued word is the clamped flag, which leaves in
-+  // bit 11. A burst is a runt exactly when its length is under 16 words.
-+  wire        runt = report[63:52] == 12'd0;
-+  wire [31:0] first_beat = {report[31:12], report[10], runt, report[9:0]};
-+
-   assign m_axis_tvalid = busy & link_alive;
-   assign m_axis_tlast = (beat == 2'd3);
--  assign m_axis_tdata = report[32*beat +: 32];
-+  assign m_axis_tdata = (beat == 2'd0) ? first_beat : report[32*beat +: 32];
- 
- endmodule
- 
 diff -ru a/tarn_ctrl.sv b/tarn_ctrl.sv
 --- a/tarn_ctrl.sv
 +++ b/tarn_ctrl.sv
@@ -28,7 +9,7 @@ diff -ru a/tarn_ctrl.sv b/tarn_ctrl.sv
    output logic [15:0]      lambda,
    output logic [17:0]      lambda_inv
  );
-@@ -388,12 +389,24 @@
+@@ -388,6 +389,19 @@
      end
    end
  
@@ -48,33 +29,12 @@ diff -ru a/tarn_ctrl.sv b/tarn_ctrl.sv
    // report, staged one cycle so that a one-word burst has its count
    logic        staged;
    logic [7:0]  staged_onu;
-   logic        staged_matched;
-   logic        staged_stored;
--  logic        staged_runt;
-   logic [15:0] staged_updates;
-   logic [15:0] staged_length;
-   logic [31:0] staged_energy;
-@@ -411,7 +424,6 @@
-       staged_onu <= burst_onu;
-       staged_matched <= burst_matched;
-       staged_stored <= store;
--      staged_runt <= (word_index < 16'(MIN_STORED - 1));
-       staged_updates <= updates;
-       staged_length <= word_total;
-       staged_energy <= energy;
-@@ -425,11 +437,14 @@
-   wire [15:0] count_after = staged_stored ? store_count : count_as_loaded;
-   wire        report_drop = staged & ~(report_ready & ~report_full);
- 
-+  // Bit 10 of the queued word carries the clamped flag, and the transmitter
-+  // forms the runt bit again from the length. That keeps the report fifo at
-+  // its width.
-   assign report_write = staged & report_ready & ~report_full;
+@@ -429,7 +443,7 @@
    assign report_data = {count_after,
                          staged_energy,
                          staged_length, staged_updates,
 -                        dropped, missed, 5'd0, staged_runt, staged_stored, staged_matched, staged_onu};
-+                        dropped, missed, 5'd0, clamped, staged_stored, staged_matched, staged_onu};
++                        dropped, missed, 4'd0, clamped, staged_runt, staged_stored, staged_matched, staged_onu};
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
