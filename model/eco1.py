@@ -182,7 +182,7 @@ def dropped_updates():
     sc.note('burst at %d: a zero regressor keeps update 0 unclamped, and the clamped update 1 '
             'is dropped' % (base + 400))
 
-    # the runt bit, which the transmitter forms from the length, on both sides of 16 words
+    # the runt bit beside the flag, on both sides of 16 words
     sc.burst(base + 700, 15, 65)
     sc.burst(base + 800, 16, 66)
     expect(sc, base + 700, 'a runt of 15 words', lambda b: b.report[0] >> 10 & 1 == 1)

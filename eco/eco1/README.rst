@@ -174,8 +174,9 @@ zero in every report, on the released and on the patched design.
        expected 1, got 0`` in ``bounds``; on an inverted bit, ``report 0
        clamped bit expected 1, got 0`` in ``dropped``
    * - ``make eco1-mutants``
-     - 12 of 12 faults caught, 11 by ``bounds`` and ``runt_under_32`` by
-       ``dropped``
+     - 12 of 12 faults caught, all by ``bounds`` (on the patch as it now
+       stands, with the faults of the transmitter's runt logic replaced by
+       faults of bit 11 in the controller)
    * - ``make eco1-cases-selftest``
      - fails as it must: ``bounds: burst at 600: clamped bit 1 does not
        hold``
