@@ -446,3 +446,13 @@ counts. The reach of Spare cells now says that it holds for one gate of a
 kind and that a larger patch is judged by the ECO's timing. The ``DELTA``
 range, the wording of the scan case and the proposed run ``last`` stay open
 (run record Release 1.3).
+
+After the review the flag was moved once more, from the runt bit's place in
+the report FIFO's word to bit 11 of the word, which release 1.2 keeps as a
+zero and the transmitter already passes to beat 0. Synthesis of the reviewed
+version had dropped bit 11 of the words and of the held report, which the
+metal-only layout keeps, and the sign-off command's equivalence check could
+not decide those five registers. The rows above on the runt bit formed from
+the length apply to the reviewed version. The version now in the patch was
+not reviewed again; it is covered by the ECO's bench, its twelve faults and
+the locked bench on the patched RTL.
