@@ -185,7 +185,7 @@ eco1-final: $(ECO1_RESULTS)/.final
 	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL_DIR)/tarn_eq.final.def
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL_DIR)/tarn_eq.gds
 
-signoff-eco1: eco1-final
+signoff-eco1: eco1-final eco1-cases
 	$(SIGNOFF) run signoff/tarn_eq_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/tarn_eq_eco1
 
 # the spares of the base, and those that the ECO took, over the placed logic
