@@ -7,6 +7,13 @@ eight instances (``u_lane0`` to ``u_lane7``) of the hardened lane ``tarn_lane``
 and eleven ``fakeram_256x128`` SRAMs. Its function is given in the Tarn-EQ
 specification and its ports, packets and registers in the Tarn-EQ interface.
 
+The repository now builds release 1.3, which adds spare cells to both
+levels and makes ECO 1 (the clamped-denominator flag in bit 11 of report beat
+0, Tarn-EQ interface) as a metal-only change on the top's spares. Its
+delivered top is the ECO's layout, and ``make handoff`` writes the views from
+that database. Release 1.3 has not been cut yet (run record Release 1.3), so
+the figures below are those of release 1.2 unless stated otherwise.
+
 This is release 1.2, cut from commit 447387c as release 1.1 was:
 ``make signoff`` from a clean checkout, then the sign-off command's release
 run at both levels, then ``make handoff`` (run record Release 1.2). A first
