@@ -10,6 +10,25 @@ trunk.
 
 ![Routed top level](runs/tarn_eq_final.png)
 
+**Release 1.3, in progress: spare cells at both levels and ECO 1 on them.**
+The repository now builds release 1.3. Both levels carry spare cells in
+clusters over their logic (2,400 at the top, 225 in each lane), and ECO 1,
+which reports a clamped RLS denominator in bit 11 of report beat 0, is made
+as a metal-only change on the base's routed top (`make eco1-layout`, 28
+spares, every base cell and fill where it was). The delivered top is the
+ECO's layout. Release 1.3 has not been cut yet; the runs that built and
+checked it so far are in `runs/release_1_3.rst`, and the figures in this
+README below that section are still release 1.2's.
+
+| Release 1.3 so far | Result | Source |
+|---|---|---|
+| Lane with spares, sign-off | SIGNOFF PASS, 28 checks: setup +36.0 ps (SS), hold +15.1 ps (FF) | runs/release_1_3.rst |
+| Top's base with spares, sign-off | timing, clock, placement and routing checks only, all passing: func setup +18.1 ps (SS), hold +10.3 ps (FF) | runs/release_1_3.rst |
+| Top after ECO 1 (`signoff/tarn_eq_eco1.toml`), sign-off | 30 checks pass, frozen (0 cells added, moved or removed; 110 nets rerouted) and equivalence included: func setup +17.3 ps, hold +10.7 ps; the record check fails until the configuration's first `--record` run | runs/release_1_3.rst |
+| Spares | lane 225 (1.40% of its synthesized cells), top 2,400 (3.81%); every placed logic cell within 24.7 um of a cluster | make cell-figures |
+| ECO 1 | 4 new registers and 4 changed on 28 spares, 85 connections; setup +75.8 ps (SS) and hold +51.1 ps (FF) through the spares; routed ECO equal to the patched netlist | make eco1-layout eco1-timing eco1-verify |
+| Own checks on the delivered design | flat timing (func setup +6.15 ps, hold +11.51 ps), trunk (474.2 to 555.7 ps, skew 30.0 ps), power ratio 6.22% at SS, scan shift, reset-x, gate and leaf-gate checks, hand-off views and checks: all pass | runs/release_1_3.rst |
+
 **Status: release 1.2, signed off at both levels.** The release run
 (`runs/release_1_2.rst`) was made on commit 447387c: `make signoff` as one
 call from a clean checkout with an empty build folder, then
@@ -126,15 +145,20 @@ above is for 3 taps, the planned and largest accepted value.
 ## Sign-off
 
 `make signoff` rebuilds both levels from their sources to GDS, runs the
-`signoff` command on each, and then the project's own checks on the final
-layouts. Every step runs, and make fails at the end if one did.
+`signoff` command on each, builds ECO 1 on the top's base and signs it off,
+and then runs the project's own checks and the hand-off views on the
+delivered design (the ECO's layout and the patched RTL). Every step runs, and
+make fails at the end if one did.
 
 | Step | What it checks |
 |---|---|
 | `signoff-lane`, `signoff-top` | the sign-off command on `signoff/tarn_lane.toml` and `signoff/tarn_eq.toml`; the top's layout is the last pass of its ECO (`make top-final`) |
+| `eco1-timing` | setup and hold through every spare that ECO 1 uses, both modes, SS and FF |
+| `eco1-verify` | the routed ECO simulated against the patched netlist, with a self-test that moves one connection |
+| `signoff-eco1` | the sign-off command on `signoff/tarn_eq_eco1.toml`: the ECO's layout, equivalence with the patched RTL's synthesis, and `[frozen]` against the base's final DEF |
 | `flat-timing` | the whole chip timed flat, both modes, SS and FF, with each lane's routed netlist and wires |
 | `trunk-report` | insertion and skew of the dsp_clk trunk against the clock plan, with the lanes' register arrivals from flat timing |
-| `cell-figures` | utilization, cell counts and SLVT share of each level and in all |
+| `cell-figures` | utilization, cell counts and SLVT share of each level and in all, and the spares by level and kind against their plan |
 | `power-ratio` | idle against full-load standard-cell power from the bench's runs on the final netlists, judged at SS with TT beside it |
 | `scan-shift-final` | a pattern shifted through every chain of the final netlists |
 | `reset-x` | a four-state simulation in which no control output is unknown after reset |
@@ -194,10 +218,11 @@ equivalence tools and the steps they run are listed in `tools/README.rst`.
 
 The test command is `.ci/run`, which runs `make ci`: the model's cases,
 the four-state reset simulation, the testbench with coverage and mutants at
-both levels, the proofs that no port sees the mutants that the bench leaves
+both levels, ECO 1's patch with the design and bench checks of its
+configuration and its bench's self-tests, the proofs that no port sees the mutants that the bench leaves
 (with their self-tests), the lane through global placement with its stage checks, its
 equivalence and floorplan checks, the early sign-off of both levels, the top
-through placement with its exception checks, the self-tests of the content
+through placement with its exception and spare checks, the self-tests of the content
 stamps, the regional and leaf gate checks with their self-tests, and the
 scan shift and scan clock checks of both placed levels.
 
@@ -208,6 +233,9 @@ scan shift and scan clock checks of both placed levels.
 | `make lane-place`, `make top-place` | synthesis, floorplan and placement of a level |
 | `make lane-views-final`, `make top-final` | a level routed to GDS, the lane's views, and the top's ECO |
 | `make handoff` | the hand-off views of `tarn_eq` |
+| `make eco1-rtl`, `make eco1-bench` | ECO 1's patch applied to a copy of the RTL, and its bench with the locked bench on it |
+| `make eco1-layout`, `make eco1-pictures` | ECO 1 in metal on the top's base, and pictures of the spares free and in use |
+| `make lane-floorplan-check`, `make top-floorplan-check` | each placed level held to its floorplan, scan and spare plan |
 | `make power-breakdown` | the top's own power by kind, clock, module and register in both windows, after `make power-ratio` |
 | `make mutant-port-proofs`, `make mutant-lane-proofs` | proofs that no port of the top sees the surviving mutants of each level's draw |
 | `make mutant-top-proofs` | the earlier proofs of the top's survivors on their modules alone |
