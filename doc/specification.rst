@@ -779,8 +779,9 @@ Spare cells
 
 Both levels carry spare cells, so that a logic fix after the base layers are
 fixed can be made in metal alone. The spares are placed in clusters by a query
-over the placed logic, once global placement and its repair of slew and load
-have added their buffers, and stand outside the scan chains. Every input of a spare is tied to a tie cell of its own
+over the placed logic, once placement and its repairs of slew, load and setup
+have added their buffers, and are then legalized with every other cell held.
+They stand outside the scan chains. Every input of a spare is tied to a tie cell of its own
 cluster and every output is left open. The gates and tie cells are marked
 dont_touch, so that no repair resizes, moves into logic or removes them. The
 flops are left free, because the tree builder stops on a dont_touch flop.

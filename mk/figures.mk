@@ -20,8 +20,8 @@ FIG_LANE_SPEF_FF ?= $(FIG_PROJECT)/build/tarn_lane/final_timing_FF.spef
 FIG_TOP_ODB ?= $(FIG_PROJECT)/build/tarn_eq/results/asap7/tarn_eq/final/6_final.odb
 
 # the spares at global placement, before the legalizer moved them
-FIG_LANE_GP_ODB ?= $(LANE_RESULTS)/3_4_place_resized.odb
-FIG_TOP_GP_ODB ?= $(TOP_RESULTS)/3_4_place_resized.odb
+FIG_LANE_GP_ODB ?= $(LANE_RESULTS)/3_5_place_spares.odb
+FIG_TOP_GP_ODB ?= $(TOP_RESULTS)/3_5_place_spares.odb
 FIG_TOP_PLACE_ODB ?= $(TOP_RESULTS)/3_place.odb
 FIG_LANE_COUNTS ?= $(FIG_PROJECT)/build/tarn_lane/synth/counts.txt
 FIG_TOP_COUNTS ?= $(FIG_PROJECT)/build/tarn_eq/synth/counts.txt

@@ -44,7 +44,7 @@ LANE_CTS_SKEW := $(call cts_skew_bound,15)
 # hooks of the floorplan and placement, and of the clock tree
 LANE_HOOKS := $(addprefix $(LANE_PROJECT)/flow/, \
   tarn_lane/config.mk tarn_lane/pins.tcl tarn_lane/pdn.tcl tarn_lane/scan_stitch.tcl \
-  common/scan_swap.tcl common/place_repair.tcl common/spares.tcl)
+  common/scan_swap.tcl common/place_repair.tcl common/spares.tcl common/place_spares.tcl)
 LANE_CTS_HOOKS := $(addprefix $(LANE_PROJECT)/flow/, \
   common/clock_wires.tcl common/cts_repair.tcl tarn_lane/shift_hold.sdc)
 

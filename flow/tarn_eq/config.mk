@@ -73,10 +73,10 @@ export SCAN_CHAIN_LIMIT = 500
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Spare cells over each region of the logic, outside the scan chains, once the
-# placement's repair has added its buffers. Kinds, pitch and reach come from the
+# placement's repairs have added their buffers (flow/common/place_spares.tcl,
+# after the setup repair below). Kinds, pitch and reach come from the
 # specification's floorplan section. Gates take the region of most of their
 # neighbours, since synthesis names only registers.
-export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/../common/spares.tcl
 export SPARE_REGIONS = front u_front.* back u_back.* broadcast u_broadcast.* \
   engine u_rls.*,u_engine_gate.* controller u_ctrl.* \
   context u_context.*,u_sram_gate.*,u_store_gate.*,u_window_gate.* \
@@ -94,7 +94,7 @@ export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
 
 # setup repair on the legal placement, 20 ps (2% of the period) kept for the tree and wires
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/place_spares.tcl
 export PLACE_SETUP_MARGIN = 20
 
 # clock trunk, trees below the regional gates, then balance and repair

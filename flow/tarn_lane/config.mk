@@ -35,10 +35,10 @@ export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_stitch.tcl
 
 # Spare cells over the placed logic, outside the scan chains, which were
-# stitched on the first placement, once the placement's repair has added its
-# buffers. Kinds, pitch and reach come from the specification's floorplan
-# section: 15 clusters of 15 cells at a 20 um pitch.
-export POST_RESIZE_TCL = $(LANE_ROOT)/flow/common/spares.tcl
+# stitched on the first placement, once the placement's repairs have added
+# their buffers (flow/common/place_spares.tcl, after the setup repair below).
+# Kinds, pitch and reach come from the specification's floorplan section: 15
+# clusters of 15 cells at a 20 um pitch.
 export SPARE_REGIONS = lane *
 export SPARE_NET_LIMIT = 16
 export SPARE_PITCH = 20
@@ -52,7 +52,7 @@ export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
 
 # setup repair on the legal placement, 20 ps (2% of the period) kept for the tree and wires
-export POST_DETAIL_PLACE_TCL = $(LANE_ROOT)/flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(LANE_ROOT)/flow/common/place_spares.tcl
 export PLACE_SETUP_MARGIN = 20
 
 # clock tree from the dsp_clk pin, on M5's wire values

@@ -26,9 +26,18 @@ if {[llength $gates] > 0} {
   set pins [concat $pins [get_pins -of_objects $gates -filter "is_clock == 1"]]
 }
 
+# A spare flop's clock pin lies on its cluster's tie net until a fix joins it
+# to a leaf, so such pins are counted apart, and a spare flop on any other
+# net must be reached like every register.
 set missing {}
 set masters {}
+set tied 0
 foreach pin $pins {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [regexp {^spare_.*_lo$} [get_full_name $net]]} {
+    incr tied
+    continue
+  }
   set reached 0
   foreach clock [get_property $pin clocks] {
     if {[get_name $clock] eq $clock_name} { set reached 1 }
@@ -40,9 +49,9 @@ foreach pin $pins {
   }
 }
 
-set total [llength $pins]
+set total [expr {[llength $pins] - $tied}]
 if {[llength $missing] == 0} {
-  puts "pass  $clock_name reaches all $total clock pins ([llength $gates] of them on clock gates)"
+  puts "pass  $clock_name reaches all $total clock pins ([llength $gates] of them on clock gates), $tied spare flops' tied pins apart"
   exit 0
 }
 puts "FAIL  $clock_name misses [llength $missing] of $total clock pins"

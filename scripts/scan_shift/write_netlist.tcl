@@ -85,7 +85,7 @@ for {set port 0} {[$block findBTerm "scan_out\[$port\]"] ne "NULL"} {incr port} 
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[string match INV* $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> bit]
