@@ -870,9 +870,9 @@ hold.
      - 15
 
 Every spare is an RVT cell. The lane has only rising-edge flops without reset,
-so its clusters carry no other flop. On the release 1.2 placements the query
-gave 146 clusters (2,336 cells, 3.7% of the top's 62,954 synthesized cells)
-and 15 clusters in the lane (225 cells, 1.4% of its 16,080). The synthesized
+so its clusters carry no other flop. On the first placements of release 1.3 the
+query gave 135 clusters at the top (2,160 cells, 3.4% of its 62,954
+synthesized cells) and 15 in the lane (225 cells, 1.4% of its 16,080). The synthesized
 cell figures leave the spares out, and ``make cell-figures`` counts them
 apart, by level and kind, with the largest distance from a logic cell to its
 nearest cluster and to its nearest spare flop.
@@ -882,14 +882,13 @@ and by ``make cell-figures``. Every cluster must hold the kinds and counts
 above, every spare input must lie on a tie net of its own cluster and no
 spare output on a net, no spare may sit on a scan chain, and the spares must
 be at least 1% of the level's synthesized cells. Legalization spreads each
-cluster from its one point and so moves its centroid, by at most 2.35 um at
-the top and 0.48 um in the lane on the first placements with spares. Every
-logic cell must therefore lie within 28 um (Manhattan) of a cluster's
-centroid after placement. A cluster in a crowded spot moves further (up to
-23 um on the first top placed with the spares sited on logic cells), which
-the figures show, and the reach on the placed design is what is judged.
-The tree and later repairs add buffers anywhere, so the reach of the final
-layout is shown and not judged. A spare is in use once an output drives a net or an
+cluster from its one point and so moves its centroid, by at most 1.01 um at
+the top and 0.37 um in the lane on the first placements of release 1.3, and
+up to 23 um where spares went in before the setup repair and were legalized
+with it. Every logic cell must therefore lie within 28 um (Manhattan) of a
+cluster's centroid after placement, which is what is judged; the moves are
+shown. The tree and later repairs add buffers anywhere, so the reach of the
+final layout is shown and not judged. A spare is in use once an output drives a net or an
 input lies on a net other than its cluster's ties.
 
 A spare flop's clock pin is tied low in the base, so the trees and their
