@@ -18,9 +18,10 @@ Spare cells
 The plan (specification, Spare cells) sites one cluster in every 25 um square
 (20 um in the lane) that holds enough logic, on the logic cell nearest the
 centre of that logic, and a cluster of its own for any cell still beyond
-22 um of all. It runs once placement's resize step has added its buffers.
-The kinds follow each level's cell mix. Figures from ``make cell-figures``
-on the layouts of commit a7babfd (top after ECO 1):
+22 um of all. It runs once placement's repairs have added their buffers, and
+the spares are then legalized with every other cell held. The kinds follow
+each level's cell mix. Figures from ``make cell-figures`` on the layouts of
+the flow of commit 9e51f3c (the top's final after ECO 1):
 
 .. list-table::
    :header-rows: 1
@@ -39,37 +40,40 @@ on the layouts of commit a7babfd (top after ECO 1):
      - 225
      - 1.40% of 16,080
      - 25.6 um2
-     - 63.3%, 63.9%
-     - 19.8 um
-     - 19.9 um
-     - 0.54 um
+     - 63.4%, 64.0%
+     - 20.5 um
+     - 19.7 um
+     - 0.37 um
    * - ``tarn_eq``
-     - 150
-     - 2,400
-     - 3.81% of 62,954
-     - 332.4 um2
-     - 26.6%, 27.4% of the free core
-     - 24.7 um
-     - 25.1 um
-     - 23.4 um
+     - 135
+     - 2,160
+     - 3.43% of 62,954
+     - 299.2 um2
+     - 26.6%, 27.3% of the free core
+     - 21.7 um
+     - 21.0 um
+     - 1.01 um
 
-The top's clusters by region: engine 37, broadcast 32, ports 22, context 21,
-front 20, back 12, controller 6. On the final top the farthest cell is a
-repair buffer added after placement, 52.0 um from a cluster, which the
-figures show and do not judge. The spares leak 4.04 uW at SS at the top and
-0.34 uW in each lane (0.31 and 0.03 uW at TT), against the top's 115.87 mW of
+The top's clusters by region: engine 34, broadcast 28, context 20, ports 19,
+front 16, back 12, controller 6. On the final top the farthest cell is a hold
+buffer added after placement, 52.9 um from a cluster, which the figures show
+and do not judge. The spares leak 3.63 uW at SS at the top and 0.34 uW in
+each lane (0.28 and 0.03 uW at TT), against the top's 116.43 mW of
 full-load standard-cell power at SS.
 
-Three layouts came before this one. The first placed the spares after global
-placement. Their flops' clock pins were left on no net (the pins are of the
-clock type, which the query did not tie), a cluster whose square's centre
-fell in a macro moved up to 18.2 um in legalization, and a repair buffer
-added later lay 39.5 um from any cluster. The spares now go in after the
-resize step, stand on a logic cell, and keep 3 um of the reach for
-legalization and later repairs. The floorplan checks of both levels and
-``make cell-figures`` found those faults and hold the placed layouts to the
-plan (``make lane-floorplan-check``, ``make top-floorplan-check``, all checks
-pass).
+Two placements came before this one. The first placed the spares after
+global placement. Their flops' clock pins were left on no net (the pins are
+of the clock type, which the query did not tie), a cluster whose square's
+centre fell in a macro moved up to 18.2 um in legalization, and a repair
+buffer added later lay 39.5 um from any cluster. The second placed them
+after the resize step, on a logic cell, keeping 3 um of the reach; its
+layouts (flow of commit a7babfd) carried the first sign-off runs below. In
+CI's placement of that flow, the setup repair after detailed placement then
+added a buffer 59.4 um from every cluster, and clusters in crowded spots
+moved up to 23.4 um, so the spares now go in after that repair. The floorplan
+checks of both levels and ``make cell-figures`` found these faults and hold
+the placed layouts to the plan (``make lane-floorplan-check``, ``make
+top-floorplan-check``: all checks pass, farthest cell 20.5 and 21.7 um).
 
 ECO 1
 -----
@@ -106,7 +110,7 @@ patched netlist with each spare flop holding its register's state.
      - ``build/eco1/plan/match.log``
    * - Spare cells used
      - 28: 4 DFFHQNx1, 9 INVx1, 6 NOR2x1, 4 AO21x1, 3 NAND2x1, 2 OA21x2;
-       no delay cell (no hold miss)
+       no delay cell (no hold miss at the 5 ps margin)
      - ``build/eco1/plan/plan.rpt``
    * - Connections made
      - 85, on 28 new nets
@@ -115,15 +119,15 @@ patched netlist with each spare flop holding its register's state.
      - 65
      - ``6_eco_spares.log``
    * - Cells added, removed, moved or resized; nets rerouted
-     - 0, 0, 0, 0; 110 (the router took up 45 nets beside the plan's 65);
+     - 0, 0, 0, 0; 72 (the router took up 7 nets beside the plan's 65);
        ports, pins, pin order, outline and base layers (every cell, fill
        included, where it was) unchanged
      - sign-off frozen check and goals
    * - Setup through the spares, SS, func and shift
-     - +75.8 ps, +9,062.8 ps
+     - +70.1 ps, +9,057.1 ps
      - ``make eco1-timing``
    * - Hold through the spares, FF, func and shift
-     - +51.1 ps, +51.1 ps
+     - +39.4 ps, +39.4 ps
      - ``make eco1-timing``
    * - Routed ECO against the patched netlist
      - 0 differences; its self-test (one connection moved) fails as it must
@@ -171,38 +175,73 @@ found the faults of versions 1 and 2. Version 4 was not reviewed again.
 Sign-off runs
 -------------
 
+On the layouts of the flow of commit 9e51f3c (the current flow), with ECO 1
+of commit dd9abb5:
+
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Tree
+     - Verdict
+   * - ``signoff run signoff/tarn_lane.toml -j 3``
+     - SIGNOFF PASS, 28 checks: setup +44.3 ps (SS), hold +14.6 ps (FF),
+       11.25 mW, drop 0.17%, DRC 0 (22,897 markers in the stock classes),
+       mutants 30 of 30 and 15 of 20, record 23 of 23
+   * - ``signoff run signoff/tarn_eq_eco1.toml -j 8``
+     - SIGNOFF FAIL on ``levels`` and ``record``; the other 29 checks pass:
+       frozen (above), goals (9 of 9, nets rerouted 72 of at most 400),
+       equivalence with the patched RTL's synthesis, rtl, bench (17 of 17)
+       and gate-level runs (24 of 24), coverage 100% lines and 98.7%
+       branches, mutants 27 of 30 and 17 of 20 (release 1.2's six
+       survivors, none in ECO 1's logic), slack in both modes at SS, TT and
+       FF (func setup +34.7 ps at SS, hold +14.1 ps at FF; shift +407.7 and
+       +14.7 ps), clocks, DRC with no violation in 200 windows (268,631
+       markers in the 16 stock classes), LVS. ``levels`` failed because the
+       lane's run on its new GDS was still going when this run started; run
+       alone afterwards (``--only levels``) it passes. ``record`` has no row
+       for the configuration yet (signoff/pending). For the same reason as
+       ``levels``, this run's power and drop counted the lanes at their
+       Liberty's figures only ("the power of tarn_lane is only what Liberty
+       and power.macro_mw state"), 78.35 mW and 0.73%. ``--only power,ir``
+       run again once the lane's run was there counts each lane with the
+       11.25 mW of its own run: 168.34 mW, drop 1.62% (11.31 mV), both
+       checks passing
+
+The top's base of this flow had no sign-off run of its own in this stop.
+``make eco1-timing`` shows its whole design beside the ECO's paths: func
+setup +23.3 ps at SS and hold +13.5 ps at FF by the flow's timer on the
+ECO's layout, whose base layers are the base's.
+
+On the layouts of the flow of commit a7babfd (spares after the resize step),
+with ECO 1 of commit dd9abb5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
      - Verdict
    * - ``signoff run signoff/tarn_lane.toml -j 7``
-     - layout of a7babfd
      - SIGNOFF PASS, 28 checks: setup +36.0 ps (SS), hold +15.1 ps (FF),
        11.26 mW, drop 0.15%, DRC 0, record 23 of 23
    * - ``signoff run signoff/tarn_eq.toml --only slack,electrical,clocks,placement,routing,antenna -j 8`` (base)
-     - layout of a7babfd
      - SIGNOFF PARTIAL, every check run passed: placement, electrical,
        slack (func setup +18.1 ps at SS, hold +10.3 ps at FF; shift +410.0
        and +14.5 ps), clocks, constrained, sdc, routing, crossings; antenna
        N/A
    * - ``signoff run signoff/tarn_eq_eco1.toml -j 8``
-     - ECO of dd9abb5 on that base
      - SIGNOFF FAIL on ``record`` alone, which has no row for the new
        configuration yet ("run once with --record, and commit it"); the
-       other 30 checks pass: frozen, goals (9 of 9, nets rerouted 110 of at
-       most 400), equivalence with the patched RTL's synthesis, rtl, bench
-       (17 of 17) and gate-level runs (24 of 24), coverage 100% lines and
-       98.7% branches, mutants 27 of 30 and 17 of 20 (release 1.2's six
-       survivors, none in ECO 1's logic), slack in both modes at SS, TT and
-       FF (func setup +17.3 ps at SS, hold +10.7 ps at FF; shift +409.8 and
-       +14.5 ps), clocks, power 167.63 mW, drop 1.61% (11.29 mV), DRC with
-       no violation in 200 windows (267,470 markers in the 16 stock
-       classes), LVS, levels
+       other 30 checks pass: frozen (0 cells added, removed, moved or
+       resized; 110 nets rerouted, of at most 400), equivalence with the
+       patched RTL's synthesis, rtl, bench (17 of 17) and gate-level runs
+       (24 of 24), coverage 100% lines and 98.7% branches, mutants 27 of 30
+       and 17 of 20 (release 1.2's six survivors, none in ECO 1's logic),
+       slack in both modes at SS, TT and FF (func setup +17.3 ps at SS, hold
+       +10.7 ps at FF), clocks, power 167.63 mW, drop 1.61% (11.29 mV), DRC
+       with no violation in 200 windows, LVS, levels
 
-Own checks on the delivered design (the ECO's layout and the patched RTL),
-as ``make signoff`` runs them:
+Own checks on the delivered design of the current flow (the ECO's layout
+and the patched RTL), as ``make signoff`` runs them:
 
 .. list-table::
    :header-rows: 1
@@ -210,15 +249,16 @@ as ``make signoff`` runs them:
    * - Check
      - Result
    * - ``make flat-timing``
-     - pass: func setup +6.15 ps (SS), hold +11.51 ps (FF); shift setup
-       +401.1 ps, hold +15.04 ps
+     - pass: func setup +26.84 ps (SS), hold +13.73 ps (FF); shift setup
+       +399.2 ps, hold +15.10 ps
    * - ``make trunk-report``
-     - pass: 474.2 to 555.7 ps with OCV, skew 30.0 ps, lane clock pins
-       within 6.2 ps (plan 5 ps, limit 20)
+     - pass: 472.8 to 555.4 ps with OCV, skew 31.3 ps, lane clock pins
+       within 10.3 ps (plan 5 ps, limit 20)
    * - ``make cell-figures``
      - pass (figures above), 28 spares in use at the top
    * - ``make power-ratio``
-     - pass: 6.22% at SS (7.21 of 115.87 mW), 5.01% at TT
+     - pass: 6.14% at SS (7.15 of 116.43 mW), 4.91% at TT (7.11 of
+       144.71 mW)
    * - ``make scan-shift-final``
      - 96 of 96 top chains and 6 of 6 lane chains
    * - ``make reset-x``, ``gate-check``, ``leaf-gate-check``
@@ -226,63 +266,77 @@ as ``make signoff`` runs them:
    * - ``make shift-exception-check``
      - pass
    * - ``make handoff``, ``make handoff-check``
-     - exit 0: the views of the ECO's database, model checks at 20 and
-       80 ps, LEF and SDC checks pass
+     - exit 0: the views of the ECO's database; model checks at 20 and 80 ps, LEF and SDC checks pass
 
 Timing before and after
 -----------------------
 
-The sign-off command's slack on the top, before ECO 1 (the base) and after
-it, against release 1.2:
+The sign-off command's slack on the top, before ECO 1 (the base, a partial
+run) and after it, on the layouts of the flow of commit a7babfd, against
+release 1.2; and after it on the current flow:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - Base of 1.3
-     - After ECO 1
+     - Base, a7babfd
+     - ECO 1, a7babfd
+     - ECO 1, current flow
    * - func setup, SS
      - +40.5 ps
      - +18.1 ps
      - +17.3 ps
+     - +34.7 ps
    * - func hold, FF
      - +8.9 ps
      - +10.3 ps
      - +10.7 ps
+     - +14.1 ps
    * - shift setup, SS
      - +409.7 ps
      - +410.0 ps
      - +409.8 ps
+     - +407.7 ps
    * - shift hold, FF
      - +15.0 ps
      - +14.5 ps
      - +14.5 ps
+     - +14.7 ps
    * - power on the workload, TT
      - 167.85 mW
      -
      - 167.63 mW
+     - 168.34 mW
    * - static drop
      - VSS 1.62% (11.32 mV)
      -
      - 1.61% (11.29 mV)
+     - 1.62% (11.31 mV)
 
-The ECO's own paths keep 75.8 ps of setup and 51.1 ps of hold
-(``make eco1-timing``). The base lost 22 ps of func setup against release 1.2
-with the spares in its placement, on the engine's multiplier and P-update
-paths; the cause was not traced further.
+The ECO changes the base's slack by under 1 ps; its own paths keep 70.1 ps of
+setup and 39.4 ps of hold on the current flow (``make eco1-timing``). The
+base of the a7babfd flow had lost 22 ps of func setup against release 1.2 on
+the engine's multiplier and P-update paths; the current flow, with the spares
+legalized after the setup repair, gives flat func setup of +26.84 ps against
++6.15 ps on the a7babfd layout and +31.5 ps in release 1.2.
 
 Open and unchecked
 ------------------
 
 * Release 1.3 is not cut: no ``make signoff`` from a clean checkout, and no
   release run at any of the three configurations.
-* Flat timing of the delivered top leaves 6.15 ps of func setup at SS
-  (``u_rls.p_reg[2][3]``), against 31.5 ps in release 1.2. The new placement
-  with the spares costs the engine's paths that margin; its cause was not
-  traced further.
-* The lane clock pins lie within 6.2 ps of each other, over the plan's 5 ps
-  (4.3 ps in release 1.2) and inside the 20 ps limit.
+* The top's base of the current flow had no sign-off run of its own, and
+  ``runs/signoff.csv`` has no row for ``tarn_eq_eco1`` and release 1.2's
+  rows for ``tarn_eq``, so a run of either configuration fails ``record``
+  until it is run with ``--record``.
+* Flat func setup of the delivered top is +26.84 ps, against +31.5 ps in
+  release 1.2.
+* The lane clock pins lie within 10.3 ps of each other, over the plan's
+  5 ps (4.3 ps in release 1.2) and inside the 20 ps limit.
+* Full-load standard-cell power at SS is 116.43 mW, 0.07 mW over release
+  1.1's 116.36 mW, which release 1.2's target held; release 1.3 gives power
+  beside release 1.2's and sets no target on it.
 * Open from the design review: the ``DELTA`` range (the model takes it as
   unsigned, the RTL as signed; in release 1.2 too), the interface's wording
   of the scan case, and a run whose only clamp is the last commit.

@@ -12,22 +12,24 @@ trunk.
 
 **Release 1.3, in progress: spare cells at both levels and ECO 1 on them.**
 The repository now builds release 1.3. Both levels carry spare cells in
-clusters over their logic (2,400 at the top, 225 in each lane), and ECO 1,
+clusters over their logic (2,160 at the top, 225 in each lane), and ECO 1,
 which reports a clamped RLS denominator in bit 11 of report beat 0, is made
 as a metal-only change on the base's routed top (`make eco1-layout`, 28
 spares, every base cell and fill where it was). The delivered top is the
 ECO's layout. Release 1.3 has not been cut yet; the runs that built and
-checked it so far are in `runs/release_1_3.rst`, and the figures in this
-README below that section are still release 1.2's.
+checked it in this repository's build so far are in `runs/release_1_3.rst`,
+and the figures in this README below this section are still release 1.2's.
+`runs/tarn_eq_eco1_spares.png` shows the top's spares, free in yellow and
+in use in red.
 
-| Release 1.3 so far | Result | Source |
+| Release 1.3 so far, current flow | Result | Source |
 |---|---|---|
-| Lane with spares, sign-off | SIGNOFF PASS, 28 checks: setup +36.0 ps (SS), hold +15.1 ps (FF) | runs/release_1_3.rst |
-| Top's base with spares, sign-off | timing, clock, placement and routing checks only, all passing: func setup +18.1 ps (SS), hold +10.3 ps (FF) | runs/release_1_3.rst |
-| Top after ECO 1 (`signoff/tarn_eq_eco1.toml`), sign-off | 30 checks pass, frozen (0 cells added, moved or removed; 110 nets rerouted) and equivalence included: func setup +17.3 ps, hold +10.7 ps; the record check fails until the configuration's first `--record` run | runs/release_1_3.rst |
-| Spares | lane 225 (1.40% of its synthesized cells), top 2,400 (3.81%); every placed logic cell within 24.7 um of a cluster | make cell-figures |
-| ECO 1 | 4 new registers and 4 changed on 28 spares, 85 connections; setup +75.8 ps (SS) and hold +51.1 ps (FF) through the spares; routed ECO equal to the patched netlist | make eco1-layout eco1-timing eco1-verify |
-| Own checks on the delivered design | flat timing (func setup +6.15 ps, hold +11.51 ps), trunk (474.2 to 555.7 ps, skew 30.0 ps), power ratio 6.22% at SS, scan shift, reset-x, gate and leaf-gate checks, hand-off views and checks: all pass | runs/release_1_3.rst |
+| Lane with spares, sign-off | SIGNOFF PASS, 28 checks: setup +44.3 ps (SS), hold +14.6 ps (FF), 11.25 mW | runs/release_1_3.rst |
+| Top after ECO 1 (`signoff/tarn_eq_eco1.toml`), sign-off | 29 checks pass, frozen (0 cells added, moved or removed; 72 nets rerouted) and equivalence included: func setup +34.7 ps (SS), hold +14.1 ps (FF); `levels` passes on its own after the lane's run; `record` has no row yet (signoff/pending) | runs/release_1_3.rst |
+| Top's base with spares, sign-off | not run on the current flow; a partial run on the previous flow's base passed every check it ran | runs/release_1_3.rst |
+| Spares | lane 225 (1.40% of its synthesized cells), top 2,160 (3.43%); every placed logic cell within 20.5 um (lane) and 21.7 um (top) of a cluster | make cell-figures |
+| ECO 1 | 4 new registers and the data of 4 report FIFO bits, on 28 spares with 85 connections; setup +70.1 ps (SS) and hold +39.4 ps (FF) through the spares; the routed ECO equal to the patched netlist | make eco1-layout eco1-timing eco1-verify |
+| Own checks on the delivered design | flat timing func setup +26.84 ps, hold +13.73 ps; trunk 472.8 to 555.4 ps, skew 31.3 ps, lane pins within 10.3 ps; power ratio 6.14% at SS; scan shift, reset-x, gate and leaf-gate checks, hand-off views and checks pass | runs/release_1_3.rst |
 
 **Status: release 1.2, signed off at both levels.** The release run
 (`runs/release_1_2.rst`) was made on commit 447387c: `make signoff` as one
