@@ -3,8 +3,9 @@ MUTANTS_PORT_BUILD := $(MUTANTS_PORT_PROJECT)/build/mutants_port
 MUTANTS_PORT_SCRIPTS := $(MUTANTS_PORT_PROJECT)/scripts
 
 # survivors of the top's draw, each proved unseen at the ports of tarn_eq,
-# and each proof on an input that a port sees or that breaks its protocol
-MUTANTS_PORT_PROOFS := icg.enable context.head_onu.port gate.ports back.spec engine.valid.ports context.sram_gate.port engine.busy.ports
+# and each proof on an input that a port sees or that breaks its protocol;
+# the gate's proof is the longest, so make starts it first
+MUTANTS_PORT_PROOFS := gate.ports icg.enable context.head_onu.port back.spec engine.valid.ports context.sram_gate.port engine.busy.ports
 MUTANTS_PORT_BAD := icg.late context.head_onu.held context.head_onu.visible context.sram_gate.early context.sram_gate.visible \
   back.output engine.valid.always engine.valid.phase engine.busy.early engine.busy.phase gate.early gate.closed gate.acc
 

@@ -114,10 +114,14 @@ case $mode in
   acc) sby_file schedule bmc 40 "abc bmc3" ; proofs=schedule ;;
 esac
 
+# The pair proof takes about 300 s alone and up to 600 s beside CI's other
+# proofs on the same cores (592 s in one passing run, a time-out at 600 s in
+# another), so each run has 1,200 s, as the back region's proof has. A
+# time-out still leaves the proof undecided, and the script fails.
 cd "$build"
 for proof in $proofs; do
   ( start=$(date +%s)
-    timeout 600 sby -f $proof.sby > $proof.out 2>&1 || true
+    timeout 1200 sby -f $proof.sby > $proof.out 2>&1 || true
     echo "$(( $(date +%s) - start ))" > $proof.seconds ) &
 done
 wait
