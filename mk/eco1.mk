@@ -37,7 +37,7 @@ eco1-rtl: $(ECO1_BUILD)/rtl/.patched
 # release's runs are compared with tests/cases: where none clamps they agree
 # byte for byte.
 ECO1_CASES := $(ECO1_BUILD)/cases
-ECO1_RUNS := bounds dropped full shift
+ECO1_RUNS := bounds dropped full shift last
 ECO1_LOCKED_RUNS := workload idle grants runt b2b config backpressure align gatereset resets minreset count
 ECO1_MODEL := $(sort $(wildcard $(ECO1_PROJECT)/model/*.py))
 

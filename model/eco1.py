@@ -250,9 +250,50 @@ def shift():
     return sc
 
 
+def last_commit():
+    sc = Scenario('last', 35)
+    t = opening(sc, preamble=256)
+    settings(sc, t, delta=DELTA_HIGH)
+
+    # zero windows keep updates 0 and 1 inside the bounds, and update 2 commits in the end word
+    start = 600
+    words = dp.FIRST_CAPTURE + 2 * 120 + 102 + 1
+    end = sc.burst(start, words, 90)
+    silent(sc, start + 18, 1)
+    silent(sc, start + 138, 1)
+    expect(sc, start, 'only the last update clamps, and it commits in the end word',
+           lambda b: len(committed(b)) == 3 and not b.updates[0].clamped
+           and not b.updates[1].clamped and b.updates[2].clamped)
+    expect_bit(sc, start, 1)
+    sc.note('burst at %d, %d words: only update 2 clamps, committed in the end word' % (start, words))
+
+    # one word shorter, from the cycle after: update 2 clamps and is dropped
+    second = sc.burst(end, words - 1, 91)
+    silent(sc, end + 18, 1)
+    silent(sc, end + 138, 1)
+    expect(sc, end, 'update 2 clamps and is dropped',
+           lambda b: len(committed(b)) == 2 and not any(u.clamped for u in committed(b))
+           and len(dropped(b)) == 1 and dropped(b)[0].clamped)
+    expect_bit(sc, end, 0)
+    sc.note('burst at %d, one word shorter, in the cycle after: update 2 clamps and is dropped' % end)
+
+    # a clamped burst, then one-word and two-word runts back to back
+    third = sc.burst(second + 200, 200, 92)
+    expect_bit(sc, second + 200, 1)
+    fourth = sc.burst(third, 1, 93)
+    expect_bit(sc, third, 0)
+    expect(sc, third, 'a one-word runt', lambda b: b.report[0] >> 10 & 1 == 1 and b.report[1] >> 16 == 1)
+    sc.burst(fourth, 2, 94)
+    expect_bit(sc, fourth, 0)
+    sc.note('clamped burst at %d, then runts of one and two words from %d, back to back'
+            % (second + 200, third))
+    return sc
+
+
 RUNS = {
     'bounds': bounds,
     'dropped': dropped_updates,
     'full': full,
     'shift': shift,
+    'last': last_commit,
 }

@@ -4,7 +4,7 @@ design = "eco/eco1/design.json"
 [[extra_bench]]
 top = "eco1_tb"
 files = ["tests/eco1/eco1_tb.sv"]
-plusargs = ["+test=bounds", "+test=dropped", "+test=full", "+test=shift"]
+plusargs = ["+test=bounds", "+test=dropped", "+test=full", "+test=shift", "+test=last"]
 
 # the top after ECO 1, made in metal on the base's spare cells; equivalence
 # is against the patched RTL, synthesized as the base was
