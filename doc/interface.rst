@@ -337,7 +337,8 @@ value on a ``dsp_clk`` reset. A write to another address is ignored.
      - ``DELTA``
      - 24
      - 0x100000 (1.0)
-     - diagonal of P in the default context
+     - diagonal of P in the default context, 0x000001 to 0x7FFFFF; a value
+       with bit 23 set is outside the specification
    * - 3
      - ``PREAMBLE_LEN``
      - 16
@@ -474,6 +475,8 @@ Where requests meet
    * - ECO 1: a report leaving when ``dsp_rst_n`` is asserted
      - completed with its clamped bit
    * - ECO 1: scan shift
-     - the ECO's two registers hold unknown values after shift; the report
-       of every burst that starts after it is correct (specification,
-       Reports)
+     - the ECO's two registers are spare flops outside the chains, so no
+       test pattern reaches them, and they hold unknown values after a
+       shift; the ``dsp_clk`` reset that must follow the shift clears the
+       report stage, and the report of every burst that starts after that
+       reset is correct (specification, Reports)

@@ -306,7 +306,9 @@ written. A load of an ONU whose bit is clear uses the default context.
 
 The default context has P = ``DELTA`` x I (the diagonal real parts equal
 ``DELTA``, every other part zero), taps w_X[1] = w_Y[4] = 16,384 + j0 and
-every other tap zero, and a stored-burst count of zero. After a ``dsp_clk``
+every other tap zero, and a stored-burst count of zero. ``DELTA`` is taken
+as a positive diagonal from 0x000001 to 0x7FFFFF, and a value with bit 23 set
+is outside the specification. After a ``dsp_clk``
 reset the lanes hold the default taps and the engine the default P, with the
 reset values of the configuration registers.
 
@@ -473,7 +475,9 @@ mode they take ``scan_clk`` like every other flop, with inputs from shifted
 logic, so after a shift they hold unknown values. The engine's register is
 defined again at the reciprocal start of the next update, before that update
 can commit, and the flag at the next accepted burst start, before that
-burst's report.
+burst's report. The report stage is shifted too, and only the ``dsp_clk``
+reset that must follow a shift (Modes and scan) keeps it from building a
+report before that start.
 
 Clocks, gating and resets
 -------------------------
@@ -714,6 +718,9 @@ logic, or the ``mac_clk`` logic). Falling-edge flops come first in a chain,
 nearest ``scan_in``, because a rising-edge flop that feeds a falling-edge one
 would copy its bit in the same shift cycle. No chain ends on a synchronizer's
 first stage.
+
+Every flop holds shifted data after a shift, so both resets must be applied
+before ``func`` mode is used again.
 
 Floorplan and clock plan
 ------------------------
