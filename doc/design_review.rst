@@ -443,9 +443,19 @@ order of the logic, each nearest its drivers. The ECO's paths then close with
 67.5 ps of setup at the slow corner and 50.9 ps of hold at the fast corner
 (``make eco1-timing``). The notes (``eco/eco1/README.rst``) give the plan's
 counts. The reach of Spare cells now says that it holds for one gate of a
-kind and that a larger patch is judged by the ECO's timing. The ``DELTA``
-range, the wording of the scan case and the proposed run ``last`` stay open
-(run record Release 1.3).
+kind and that a larger patch is judged by the ECO's timing.
+
+The three remaining rows were closed later. The interface now gives
+``DELTA`` the range 0x000001 to 0x7FFFFF with bit 23 set outside the
+specification, as the review proposed, and the model was left unsigned,
+which agrees with the RTL inside that range. The interface's scan row and
+Reports say that the ECO's registers are spare flops outside the chains and
+that the ``dsp_clk`` reset that must follow a shift (Modes and scan) clears
+the report stage. The reviewer's first run became the ECO's run ``last``.
+On the patched RTL its last update commits one cycle before the end word
+reaches the controller. A fault that sets the flag two cycles after the
+commit passes the other four runs and fails ``last``, and it stands as the
+thirteenth fault of ``make eco1-mutants``.
 
 After the review the flag was moved once more, from the runt bit's place in
 the report FIFO's word to bit 11 of the word, which release 1.2 keeps as a

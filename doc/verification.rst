@@ -163,7 +163,7 @@ ECO 1 (the clamped bit of the report, specification, Reports) is checked on
 a copy of the RTL with ``eco/eco1/rtl.patch`` applied (``make eco1-rtl``).
 ``make eco1-cases`` runs the model with ``--eco1`` into ``build/eco1/cases``:
 the twelve runs above, which must equal ``tests/cases`` while none of their
-committed updates clamps, and four runs of the ECO. Each run of the ECO holds
+committed updates clamps, and five runs of the ECO. Each run of the ECO holds
 checks on the model's result, so that the generator stops when a run no
 longer drives the edge it was written for.
 
@@ -190,6 +190,11 @@ longer drives the edge it was written for.
    * - ``shift``
      - a clamped burst, a scan shift of 300 cycles and both resets, then a
        runt, an unclamped and a clamped burst
+   * - ``last``
+     - a burst whose only clamped update is its last, committed one cycle
+       before the end word reaches the controller; the same burst one word
+       shorter in the cycle after, so that update is dropped; a clamped
+       burst followed by runts of one and two words back to back
 
 The ECO's bench (``tests/eco1/eco1_tb.sv``) replays them and checks every
 report beat and every symbol word. A run's ``shift.hex`` lists the cycles in

@@ -124,7 +124,7 @@ Files and commands
        the content of either changes
    * - ``make eco1-cases``
      - ``build/eco1/cases``: the twelve runs of the bench and the ECO's runs
-       ``bounds``, ``dropped``, ``full`` and ``shift``, from
+       ``bounds``, ``dropped``, ``full``, ``shift`` and ``last``, from
        ``python3 -m model --eco1``; each of the twelve is compared with
        ``tests/cases``
    * - ``make eco1-bench``
@@ -137,7 +137,7 @@ Files and commands
      - the sign-off command's lock, design, bench, coverage and mutants on
        ``signoff/tarn_eq_eco1.toml`` (design ``eco/eco1/design.json``)
    * - ``make eco1-mutants``
-     - twelve faults of the ECO's logic (``tests/eco1/mutants.txt``), each
+     - thirteen faults of the ECO's logic (``tests/eco1/mutants.txt``), each
        built with ``scripts/eco1_mutate.py`` and run on the ECO's bench,
        which must fail on every one
    * - ``make eco1-cases-selftest``
@@ -166,7 +166,7 @@ zero in every report, on the released and on the patched design.
      - Result
    * - ``make eco1-bench``, ECO's bench
      - 4 of 4 runs pass; 25 reports, 6 with the bit set; 29 ``scan_clk``
-       edges in the ``shift`` run
+       edges in the ``shift`` run. Later, with ``last``: 5 of 5 runs pass
    * - ``make eco1-bench``, locked bench on ``build/eco1/cases``
      - 12 of 12 runs pass
    * - ``make eco1-bench-selftest``
@@ -176,7 +176,9 @@ zero in every report, on the released and on the patched design.
    * - ``make eco1-mutants``
      - 12 of 12 faults caught, all by ``bounds`` (on the patch as it now
        stands, with the faults of the transmitter's runt logic replaced by
-       faults of bit 11 in the controller)
+       faults of bit 11 in the controller). Later, with ``last``: 13 of 13,
+       ``flag_set_two_cycles_late`` by ``last`` alone (``report 0 clamped
+       bit expected 1, got 0`` at cycle 973)
    * - ``make eco1-cases-selftest``
      - fails as it must: ``bounds: burst at 600: clamped bit 1 does not
        hold``
