@@ -32,7 +32,8 @@ ci:
 # The base of each level is signed off, then ECO 1 on the top's base, and
 # the own checks and the hand-off views take the ECO's layout and its
 # patched RTL, which together are the delivered design.
-SIGNOFF_STEPS := signoff-lane signoff-top eco1-timing eco1-verify eco1-verify-selftest signoff-eco1
+SIGNOFF_STEPS := signoff-lane signoff-top eco1-timing eco1-verify eco1-verify-selftest eco1-gates eco1-gates-selftest \
+  signoff-eco1
 DELIVERED_STEPS := flat-timing trunk-report cell-figures power-ratio scan-shift-final reset-x \
   shift-exception-check gate-check leaf-gate-check handoff handoff-check
 DELIVERED_TOP = $(CURDIR)/build/tarn_eq/results/asap7/tarn_eq/clamped

@@ -441,7 +441,8 @@ patch registers the NOR of the two bounds as it is in every cycle and keeps
 the divide step's value one cycle later, and the spares are taken in the
 order of the logic, each nearest its drivers. The ECO's paths then close with
 67.5 ps of setup at the slow corner and 50.9 ps of hold at the fast corner
-(``make eco1-timing``). The notes (``eco/eco1/README.rst``) give the plan's
+(``make eco1-timing``), and on the version now in the patch with 70.1 ps and
+39.4 ps. The notes (``eco/eco1/README.rst``) give the plan's
 counts. The reach of Spare cells now says that it holds for one gate of a
 kind and that a larger patch is judged by the ECO's timing.
 
@@ -464,5 +465,184 @@ version had dropped bit 11 of the words and of the held report, which the
 metal-only layout keeps, and the sign-off command's equivalence check could
 not decide those five registers. The rows above on the runt bit formed from
 the length apply to the reviewed version. The version now in the patch was
-not reviewed again; it is covered by the ECO's bench, its twelve faults and
-the locked bench on the patched RTL.
+reviewed again (ECO 1, final version).
+
+ECO 1, final version
+--------------------
+
+The version now in the patch, with the flag in bit 11 of the report FIFO's
+word and the runt bit left in bit 10, was reviewed by a reviewer with no part
+in it, from the specification (RLS update, Reports, Modes and scan, Spare
+cells), the interface description, the patch, the ECO's notes, the released
+RTL, the ECO's bench, its faults and the model's change. Each case was worked
+through the patched RTL cycle by cycle. ``make eco1-rtl eco1-cases
+eco1-bench`` was run and passed, and two runs of the reviewer's own (a
+clamped report held on ``m_axis`` through ``dsp_rst_n`` and then one lost to
+``mac_rst_n``; a clamped report dropped for a full FIFO with the next burst
+in the cycle after) passed on the patched RTL. The ECO's bench was also run
+on the routed ECO netlist that the sign-off command had flattened, in a
+two-state simulator from four random start states. The ECO's plan, match and
+timing outputs and the sign-off report were read, not run. The faults below
+are in what verifies the ECO, not in its logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The sign-off command never runs the ECO's bench. The ECO's
+       configuration lists ``eco1_tb`` with its five runs, but the report of
+       the final ECO holds, under bench and under the gate-level runs of the
+       synthesized and routed netlists, only the locked bench's twelve runs.
+       The 17 items of its bench check are those twelve runs and five
+       checks of the instance, the clocks and the reset. Bit 11 is zero in
+       every report of the twelve, so no gate-level run in sign-off has
+       shown the routed ECO set the bit. The first review's fix for the
+       tied-low clamp names "the ECO's four runs ... on the ECO's final
+       netlist" as its cover, and that run was never made. In func mode the
+       gap is closed formally.
+       The routed ECO equals the patched synthesis (16,832 of 16,832
+       registers proved), and the RTL check decides the ECO's four flops and
+       the FIFO's bit 11. Shift mode is outside both checks, which compare
+       only with ``scan_en`` and ``scan_mode`` low.
+     - moderate
+     - The sign-off command's help gives an extra bench to coverage and
+       mutants only. ``make eco1-gates`` runs the ECO's five runs on the
+       routed netlists of the ECO's top and the final lane, in four states
+       from X, and ``make signoff`` runs it before the ECO's sign-off.
+       ``make eco1-gates-selftest`` expects ``bounds`` to fail on the base's
+       routed top.
+     - ``make eco1-gates``: 5 of 5 runs pass on the routed ECO; the
+       self-test fails as it must (run record Release 1.3)
+   * - The ECO's ``shift`` run fails on the routed ECO netlist. It stops
+       after 10 mismatches, all in cycles 1,208 to 1,222, inside the
+       shift window (cycles 1,200 to 1,499), for instance ``report 1
+       clamped bit expected 0, got 1 (beat 0 00000400, got ffffdbbf)`` and
+       ``sym_valid`` high where no word is listed. The scan chains drive
+       ``m_axis`` and the symbol port with shifted data, and the bench
+       judges both ports during the shift. In RTL, which has no chains, the
+       run passes. The fault is in the bench, not in the ECO's logic, but
+       the one run written for the unknown state of the spare flops after a
+       shift cannot pass on any netlist with scan chains, so that state is
+       tested nowhere.
+     - moderate
+     - The ECO's bench stops judging ``m_axis`` and the symbol port from
+       the start of a shift until the reset that follows it in each domain,
+       and the ``shift`` run then checks the runt, unclamped and clamped
+       reports after the reset on the routed netlist.
+     - ``shift`` in ``make eco1-gates``. The bench before the change fails
+       it on the routed ECO in four states too (``report 1 clamped bit
+       expected 0, got 1`` at cycle 1,208); with the change it passes
+   * - The specification and the interface describe the first structure of
+       the patch. Reports says that two registers form the flag and that the
+       engine's register is written from the bound comparisons in the cycle
+       in which the reciprocal starts. The scan row of Where requests meet
+       speaks of the ECO's two registers. The patch has four flops.
+       ``inside_q`` (the NOR of the two bounds, every cycle), ``divide_q``
+       and the update's ``clamped`` are on ``engine_clk``, the burst's flag
+       is on the ungated ``dsp_clk``, and the update's clamp is written in
+       the cycle after the reciprocal starts. A check of the netlist written
+       from these texts (flops left unknown by a shift, spare flops whose
+       clocks join a leaf) would count two.
+     - minor
+     - Reports and the scan row now name the four flops, their clocks, the
+       cycle in which the update's clamp is written, and how each is
+       defined again after a shift.
+     - reading; ``shift`` in ``make eco1-gates``
+   * - The ECO's notes and records lag behind the patch. The notes list the
+       runs ``bounds``, ``dropped``, ``full`` and ``shift`` and give "4 of 4
+       runs pass; 25 reports, 6 with the bit set". With ``last`` there are
+       five runs, 30 reports and 8 with the bit set. They speak of twelve
+       faults, all caught by ``bounds``, while the fault list holds thirteen,
+       the last added with the run ``last``. The ECO's sign-off
+       configuration says the plan connects 124 nets, against the plan's 28
+       new nets and 85 connections. The design review's closing paragraph
+       keeps the ``DELTA`` range, the scan wording and the run ``last`` open,
+       though all three are now in place, and gives 67.5 ps of setup and
+       50.9 ps of hold. The ECO's timing outputs of the final version give
+       70.1 ps setup at the slow corner and 39.4 ps hold at the fast corner
+       through the spares, and 23.3 ps and 13.5 ps for the design.
+     - minor
+     - The notes, the configuration's comment and the paragraph below the
+       first review's table now give the patch as it stands.
+     - ``make eco1-bench`` and ``make eco1-mutants`` output; the ECO's
+       timing outputs
+   * - First committed update of a burst clamps, only the last one does,
+       none does. The update's clamp is written at step 28 after its
+       capture and read by the commit at step 100. The controller commits
+       update j in the cycle in which word f_j - 1 is in its port register,
+       only while that word is not the end word, so f_j <= e. A clamp in a
+       commit at f_j = e sets the flag one cycle before the end word reaches
+       the controller, and the report reads it two cycles later. No fault.
+       The specification gives the commit cycle and the cycle of the read.
+     - none
+     -
+     - ``bounds``, ``last``, on the patched RTL and at gate level
+   * - An update that clamps and is dropped, alone and followed by a
+       committed update that does not clamp. A dropped update never reaches
+       ``engine_commit``, so it never sets the flag, and the next update
+       writes the engine's register again before its commit. No fault. The
+       interface rows give both outcomes.
+     - none
+     -
+     - ``dropped``, ``last``
+   * - Both bounds and an unclamped d at a bound. ``below`` and ``above``
+       are strict comparisons of 16 ``LAMBDA`` + rnd(s, 6), as RLS update
+       says, and equal values are not clamped. No fault. The lower bound is
+       reached only outside the specification (``LAMBDA`` under 0x8000), as
+       RLS update states.
+     - none
+     -
+     - ``bounds`` (d = 2^19 and d = 2^24 - 1 exactly, clamps at both bounds)
+   * - Runt, unannounced burst, burst cut by ``dsp_rst_n``, report dropped
+       for a full FIFO and the report after it, a start in the cycle after
+       an end. A runt has no commit. The flag does not depend on the match.
+       A cut burst builds no report, and the next accepted start clears the
+       flag. A dropped report's flag is not carried, because the next start
+       clears it. The next start's clear and the FIFO's write of the
+       earlier report take the same edge, so the earlier report keeps its
+       flag. No fault. Report packets says that the bit covers only its own
+       burst, and Reports gives the cycles of the read and of the clear.
+     - none
+     -
+     - ``bounds``, ``dropped``, ``full``, ``last``; the reviewer's
+       ``rv_resets`` and ``rv_fullb2b``
+   * - Scan shift and leaving scan mode. The four flops hold unknown values
+       after a shift. The reset that must follow it holds the gates open and
+       resets ``busy``, so ``divide_q`` is zero by its end. The update's
+       clamp is written again before any commit, and the flag is cleared by
+       the first accepted start before that burst's report. No fault in the
+       logic. See the rows above for the text and for the run.
+     - none
+     -
+     - ``shift`` in ``make eco1-gates``
+   * - Crossing to ``mac_clk``. Bit 11 is written, held and read like the
+       other bits of the word: the FIFO's write data on the gated report
+       clock, its read multiplexer, and the transmitter's ``report``, from
+       which ``m_axis_tdata`` takes bits 32 x beat + 31 to 32 x beat. The
+       sign-off crossing report of the final ECO lists ``mem[0..3][11]`` to
+       ``u_axis_tx.report[11]`` under the queue words' entry, with no
+       crossing from the four new flops. Bits 15 to 12 stay zero, and the
+       runt bit stays in bit 10. No fault.
+     - none
+     -
+     - sign-off crossing check on the ECO; ``full`` (``m_axis_tready`` low
+       70% of cycles); ``rv_resets``; the locked bench's twelve runs
+   * - Registers that synthesis could drop or merge. The plan's match finds
+       four new registers and four changed ones (bit 11 of the FIFO's
+       words). The 540 base registers that it lists as gone are all spare
+       flops (135 clusters of four). Bit 11 of the words and of the held
+       report is read again, and the constant bits 15 to 12 are kept in both
+       netlists. No new register equals a register of the base. The
+       reciprocal's counter holds 22 in the cycle that ``divide_q`` is high,
+       but that is a decode, not a register. No fault. The equivalence is
+       decided. The routed ECO equals the patched synthesis in all 16,832
+       registers. In the RTL check, 1,402 compare points rest on random
+       cycles (1,316 in ``u_rls``, 86 in the controller's error energy),
+       none of them the ECO's, against 1,403 on the base.
+     - none
+     -
+     - sign-off equivalence and RTL checks of the final ECO (read, not run)

@@ -475,7 +475,7 @@ Where requests meet
    * - ECO 1: a report leaving when ``dsp_rst_n`` is asserted
      - completed with its clamped bit
    * - ECO 1: scan shift
-     - the ECO's two registers are spare flops outside the chains, so no
+     - the ECO's four flops are spare flops outside the chains, so no
        test pattern reaches them, and they hold unknown values after a
        shift; the ``dsp_clk`` reset that must follow the shift clears the
        report stage, and the report of every burst that starts after that

@@ -449,9 +449,11 @@ works alike. The error energy is the sum, over the burst's committed updates,
 of eXI^2 + eXQ^2 + eYI^2 + eYQ^2 of the error that each update used.
 
 ECO 1 adds the clamped bit, bit 11 of beat 0, which release 1.2 leaves at
-zero. Two registers form it. The engine keeps the clamp of the update in
-flight, written from the bound comparisons of step 4 at the cycle in which
-the reciprocal starts. The controller keeps the burst's flag, which a commit
+zero. Four flops form it. In the engine, on ``engine_clk``, one takes the
+NOR of the two bound comparisons of step 4 in every cycle, one takes the
+divide step (the cycle in which the reciprocal starts), and the update's
+clamp is written from the first in the cycle after the divide step. The
+controller keeps the burst's flag on the ungated ``dsp_clk``, which a commit
 sets when that update clamped and the next accepted burst start clears. The
 report FIFO takes the flag with the report in cycle e + 2, where the end word
 was at the sample port in cycle e, and a later start clears the flag at the
@@ -468,14 +470,15 @@ therefore keep their width, and the flag leaves in order with its report. A
 report dropped for a full FIFO, or built while ``mac_rst_n`` holds the FIFO
 in reset, loses its flag, which is not carried into the next report.
 
-Neither register has a reset. A ``dsp_rst_n`` that cuts a burst leaves the
+None of the four flops has a reset. A ``dsp_rst_n`` that cuts a burst leaves the
 flag as it was, and the next accepted start clears it before any report is
-built. The ECO's registers are spare cells outside the scan chains. In shift
+built. The ECO's flops are spare cells outside the scan chains. In shift
 mode they take ``scan_clk`` like every other flop, with inputs from shifted
-logic, so after a shift they hold unknown values. The engine's register is
-defined again at the reciprocal start of the next update, before that update
-can commit, and the flag at the next accepted burst start, before that
-burst's report. The report stage is shifted too, and only the ``dsp_clk``
+logic, so after a shift they hold unknown values. The ``dsp_clk`` reset
+holds the engine's gate open and clears the divide step's flop. The NOR flop
+is written in every cycle, and the update's clamp in the cycle after the
+next divide step, before that update can commit. The flag is defined again
+at the next accepted burst start, before that burst's report. The report stage is shifted too, and only the ``dsp_clk``
 reset that must follow a shift (Modes and scan) keeps it from building a
 report before that start.
 

@@ -199,15 +199,24 @@ longer drives the edge it was written for.
 The ECO's bench (``tests/eco1/eco1_tb.sv``) replays them and checks every
 report beat and every symbol word. A run's ``shift.hex`` lists the cycles in
 which the bench raises ``scan_mode`` and ``scan_en`` and clocks ``scan_clk``.
-The RTL has no scan chains, so the shift cannot leave the ECO's registers
-unknown as it does on the netlist. The ``shift`` run leaves them at 1 from
-the burst before instead, which the next reports must not show. ``make
+In a netlist the chains drive the symbol port and ``m_axis`` during a shift,
+so each port goes unjudged from the start of a shift to the end of its
+domain's reset after it. The RTL has no scan chains, so the shift cannot
+leave the ECO's flops unknown as it does on the netlist. The ``shift`` run
+leaves them at 1 from the burst before instead, which the next reports must
+not show. ``make
 eco1-bench`` runs this bench and the locked bench on the patched RTL, the
 latter on ``build/eco1/cases``. ``make eco1-bench-selftest`` expects the ECO's
 bench to fail on the released RTL and on a case whose first expected
 clamped bit is inverted. ``signoff/tarn_eq_eco1.toml`` gives the sign-off
 command the patched RTL, with the ECO's bench as an extra bench for coverage
-and mutants.
+and mutants. The command runs only the locked bench on the netlists, where
+bit 11 stays zero, so ``make eco1-gates`` runs the ECO's five runs on the
+routed netlists of the delivered design (the ECO's top and the final lane,
+written from their databases, with the kit's cell models) in four states
+from X. There the ECO's flops start unknown and stay so through the shift.
+``make eco1-gates-selftest`` runs ``bounds`` on the base's routed top, which
+never sets the bit, and expects it to fail.
 
 Idle-power ratio
 ----------------

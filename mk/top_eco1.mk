@@ -199,3 +199,39 @@ eco1-pictures: eco1-final
 	  $(addprefix --lef ,$(ECO1_PICTURE_LEFS)) --used $(ECO1_BUILD)/spares_used.txt \
 	  --out $(ECO1_FINAL_DIR)/tarn_eq_eco1_spares.png
 	rm -f $(TOP_BUILD)/tarn_eq_spares.png.ppm $(ECO1_FINAL_DIR)/tarn_eq_eco1_spares.png.ppm
+
+# The ECO's bench on the routed netlists of the delivered design, the ECO's
+# top with the final lane, in four states from X. The sign-off command runs
+# only the locked bench on netlists, where the bit stays zero. The base's
+# routed top never sets the bit, so the bench must fail on it.
+ECO1_GATES := $(ECO1_BUILD)/gates
+ECO1_GATE_LANE_ODB ?= $(LANE_BUILD)/results/asap7/tarn_lane/base/6_final.odb
+ECO1_GATE_FILES = $(1)/asap7_cells.v $(1)/tarn_lane.v $(1)/tarn_eq.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
+  $(ECO1_PROJECT)/tests/eco1/eco1_tb.sv
+
+.PHONY: eco1-gates eco1-gates-selftest
+
+eco1-gates: $(ECO1_RESULTS)/.final eco1-cases
+	+$(MAKE) --no-print-directory scan-netlists SCAN_BUILD=$(ECO1_GATES)/eco1 \
+	  SCAN_LANE_ODB=$(ECO1_GATE_LANE_ODB) SCAN_TOP_ODB=$(ECO1_RESULTS)/6_final.odb
+	+$(MAKE) --no-print-directory $(ECO1_GATES)/eco1/asap7_cells.v SCAN_BUILD=$(ECO1_GATES)/eco1
+	@status=0; \
+	for run in $(ECO1_RUNS); do \
+	  log=$(ECO1_GATES)/eco1/$$run.log; \
+	  $(call simulate_netlist,$$log,eco1_tb,,$(call ECO1_GATE_FILES,$(ECO1_GATES)/eco1),+test=$$run +period_ns=0.941) \
+	    || status=1; \
+	  grep -qx 'BENCH PASS' $$log || status=1; \
+	  echo "eco1 gates $$run: $$(grep -m1 -E '^BENCH (PASS|FAIL)' $$log || echo 'no verdict')"; \
+	done; \
+	exit $$status
+
+eco1-gates-selftest: $(TOP_FINAL)/.final eco1-cases
+	+$(MAKE) --no-print-directory scan-netlists SCAN_BUILD=$(ECO1_GATES)/base \
+	  SCAN_LANE_ODB=$(ECO1_GATE_LANE_ODB) SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb
+	+$(MAKE) --no-print-directory $(ECO1_GATES)/base/asap7_cells.v SCAN_BUILD=$(ECO1_GATES)/base
+	@log=$(ECO1_GATES)/base/bounds.log; \
+	if $(call simulate_netlist,$$log,eco1_tb,,$(call ECO1_GATE_FILES,$(ECO1_GATES)/base),+test=bounds +period_ns=0.941); then \
+	  echo "eco1 gates selftest base: FAIL: the ECO's bench passed on the base's top"; exit 1; fi; \
+	grep -m 1 'clamped bit expected 1, got 0' $$log \
+	  || { echo "eco1 gates selftest base: FAIL: no clamped bit mismatch"; exit 1; }; \
+	echo "eco1 gates selftest base: failed as expected"

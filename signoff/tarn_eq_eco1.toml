@@ -30,7 +30,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The plan connects 124 nets, and the router may take up a neighbour of each
+# The plan makes 85 connections, and the router may take up a neighbour of each
 # to clear a rule. On a trial base it took up 2.7 times the nets it was given.
 [[goal]]
 figure = "nets_rerouted"

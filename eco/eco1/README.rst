@@ -143,6 +143,11 @@ Files and commands
    * - ``make eco1-cases-selftest``
      - the ``bounds`` run generated without ``--eco1``, whose checks must
        stop the generator
+   * - ``make eco1-gates``
+     - the ECO's bench on the routed netlists of the ECO's top and the final
+       lane, in four states from X
+   * - ``make eco1-gates-selftest``
+     - the ECO's bench on the base's routed top, where ``bounds`` must fail
 
 Results
 -------
@@ -166,7 +171,8 @@ zero in every report, on the released and on the patched design.
      - Result
    * - ``make eco1-bench``, ECO's bench
      - 4 of 4 runs pass; 25 reports, 6 with the bit set; 29 ``scan_clk``
-       edges in the ``shift`` run. Later, with ``last``: 5 of 5 runs pass
+       edges in the ``shift`` run. Later, with ``last``: 5 of 5 runs pass,
+       30 reports, 8 with the bit set
    * - ``make eco1-bench``, locked bench on ``build/eco1/cases``
      - 12 of 12 runs pass
    * - ``make eco1-bench-selftest``
@@ -182,6 +188,12 @@ zero in every report, on the released and on the patched design.
    * - ``make eco1-cases-selftest``
      - fails as it must: ``bounds: burst at 600: clamped bit 1 does not
        hold``
+   * - ``make eco1-gates`` (layout of the current flow, before the release
+       cut)
+     - 5 of 5 runs pass on the routed ECO
+   * - ``make eco1-gates-selftest``
+     - fails as it must on the base: ``report 0 clamped bit expected 1, got
+       0`` at cycle 1,011 of ``bounds``
    * - ``make eco1-function`` (sign-off command, ``--only
        lock,design,bench,coverage,mutants``)
      - SIGNOFF PARTIAL with all five checks passed: lock 2 of 2, design 14

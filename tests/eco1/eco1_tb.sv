@@ -315,6 +315,12 @@ module eco1_tb;
   int dsp_low_cycles = 0;
   bit dsp_checking = 0;
 
+  // In a netlist the chains drive both ports during a shift, so each port
+  // goes unjudged from the start of a shift to the end of its domain's reset
+  // after it.
+  bit dsp_masked = 0;
+  bit dsp_reset_seen = 0;
+
   task automatic check_symbols(int at_cycle);
     logic [296:0] expected;
     bit listed;
@@ -352,7 +358,15 @@ module eco1_tb;
           dsp_checking = 1;
         dsp_low_cycles = 0;
       end
-      if (dsp_checking)
+      if (scan_mode)
+        dsp_masked = 1;
+      if (dsp_masked && !dsp_line[ended][227])
+        dsp_reset_seen = 1;
+      if (dsp_reset_seen && dsp_line[ended][227]) begin
+        dsp_masked = 0;
+        dsp_reset_seen = 0;
+      end
+      if (dsp_checking && !dsp_masked)
         check_symbols(ended);
     end
     if (ended == cycles - 1)
@@ -363,6 +377,8 @@ module eco1_tb;
   int axis_index = 0;
   int rep_index = 0;
   bit mac_low_seen = 0;
+  bit mac_masked = 0;
+  bit mac_reset_seen = 0;
 
   task automatic check_reports();
     logic [31:0] expected;
@@ -388,7 +404,15 @@ module eco1_tb;
     if (loaded) begin
       if (!mac_rst_n)
         mac_low_seen = 1;
-      if (mac_low_seen)
+      if (scan_mode)
+        mac_masked = 1;
+      if (mac_masked && !mac_rst_n)
+        mac_reset_seen = 1;
+      if (mac_reset_seen && mac_rst_n) begin
+        mac_masked = 0;
+        mac_reset_seen = 0;
+      end
+      if (mac_low_seen && !mac_masked)
         check_reports();
       if (s_axis_tvalid && s_axis_tready === 1'b1)
         axis_index++;
