@@ -8,7 +8,7 @@ tarn_eq,bench_preamble_updates,16
 tarn_eq,bench_symbols_per_cycle,8
 tarn_eq,bench_update_loop_cycles,110
 tarn_eq,bench_update_margin_cycles,120
-tarn_eq,cell_area_um2,12599.8
+tarn_eq,cell_area_um2,12976.1
 tarn_eq,core_area_um2,95595.8
 tarn_eq,die_area_um2,98308.7
 tarn_eq,excepted_endpoints,3670
