@@ -7,34 +7,21 @@ eight instances (``u_lane0`` to ``u_lane7``) of the hardened lane ``tarn_lane``
 and eleven ``fakeram_256x128`` SRAMs. Its function is given in the Tarn-EQ
 specification and its ports, packets and registers in the Tarn-EQ interface.
 
-The repository now builds release 1.3, which adds spare cells to both
+This is release 1.3 (run record Release 1.3). It adds spare cells to both
 levels and makes ECO 1 (the clamped-denominator flag in bit 11 of report beat
-0, Tarn-EQ interface) as a metal-only change on the top's spares. Its
-delivered top is the ECO's layout, and ``make handoff`` writes the views from
-that database. Release 1.3 has not been cut yet (run record Release 1.3), so
-the figures below are those of release 1.2 unless stated otherwise.
-
-This is release 1.2, cut from commit 447387c as release 1.1 was:
-``make signoff`` from a clean checkout, then the sign-off command's release
-run at both levels, then ``make handoff`` (run record Release 1.2). A first
-cut (commit 63ce4f7) missed the release's target for the top's static drop on
-``VSS``. The second cut widens the top's M8 and M9 supply straps from 1.6 to
-2.0 um, which gave a new layout of the top. The release adds three leaf
-clock gates (``u_window_gate``, ``u_store_gate`` and ``u_report_gate``) in
-front of the top's own registers that took the ungated ``dsp_clk`` between
-bursts while holding their value, or a value that no output uses. They clock
-the lane windows of ``u_front``, the 1,392 falling-edge SRAM write-data
-registers and the report FIFO's 448 words, and bring the idle-power ratio at
-SS from 14.88% down to 6.19%. The scan chains are stitched again for the new
-clock regions and the top is laid out again, so every figure of the top below
-is new. The lane and its layout are those of release 1.1, and the lane gives
-SIGNOFF PASS in the sign-off command, in both modes at SS, TT and FF. The
-block's verdict is that of its release run (run record Release 1.2). The
-items that stay open are listed under Open items. Each figure below is given
-with the run that produced it. Unless stated otherwise, the layout is the one
-routed from the flow of commit 36bf55f on the RTL of commit 907c1b5, with the
-ECO on the routed top (run record Release 1.2). The lane inside it is the one
-routed from the flow of commit 1e08daa (run record Lane partition, sign-off).
+0, Tarn-EQ interface) as a metal-only change on the top's spares. The
+delivered block is the ECO's layout, and ``make handoff`` writes the views
+from that database. Both levels were laid out again with the spares, from
+the flow of commit 9e51f3c on the RTL of release 1.2, and ECO 1 was made on
+the top's routed base. The lane, the top's base and the top after the ECO
+give SIGNOFF PASS in the sign-off command's release runs, in both modes at
+SS, TT and FF. The items that stay open are listed under Open items. Each
+figure below is given with the run that produced it, from ``make signoff``
+of the release cut unless stated otherwise. Where a section names a run of
+release 1.2 (the model corrections, the view checks' margins, the pin map's
+coordinates and the shift models), its figures were not written out again
+for release 1.3, whose ``make handoff-check`` passed the same checks on the
+ECO's database. The pins and the outline are frozen, so the pin map stands.
 The figures will change when either layout is replaced.
 
 Views
@@ -349,23 +336,26 @@ measured at the port registers are:
      - Largest offset from the mean (SS)
    * - ``dsp_clk``
      - 497
-     - 498.7 / 375.5 / 307.8 ps
-     - 20.1 ps late (``u_front.port_data[161]``, 518.8 ps)
+     - 499.5 / 376.2 / 307.8 ps
+     - 18.2 ps late (``u_back.sym_data[179]``, 517.7 ps)
    * - ``mac_clk``
      - 200
-     - 202.1 / 143.1 / 110.6 ps
-     - 1.6 ps late
+     - 192.3 / 135.4 / 103.9 ps
+     - 2.0 ps early (``u_axis_rx.beat_data[17]``, 190.3 ps)
    * - ``scan_clk``, shift mode
      - 96
-     - 529.2 / 392.0 / 317.1 ps
-     - 160.0 ps early (``u_align_fifo.mem[1][8]``, 369.2 ps)
+     - 535.4 / 397.0 / 320.7 ps
+     - 164.9 ps early (``u_desc_fifo.mem[6][27]``, 370.5 ps)
 
-Source: the clocks check of the top's sign-off run in the second release 1.2
-run of ``make signoff``. The whole trunk, measured by ``make trunk-report`` in
-the same run with every lane register's arrival from flat timing, spans
-498.9 to 529.3 ps nominal, 473.9 to 555.8 ps with 5% OCV, inside the window,
-with a skew of 30.4 ps and the eight lane clock pins within 4.3 ps. The
-registers behind the three leaf gates lie at 474.1 to 554.9 ps with OCV.
+Source: the clocks check of the ECO's sign-off run in ``make signoff`` of
+release 1.3. The whole trunk, measured by ``make trunk-report`` in the same
+run with every lane register's arrival from flat timing, spans 497.7 to
+529.0 ps nominal, 472.8 to 555.4 ps with 5% OCV, inside the window, with a
+skew of 31.3 ps and the eight lane clock pins within 10.3 ps, over the
+plan's 5 ps (4.3 ps in release 1.2) and inside the 20 ps limit. The
+registers behind the three leaf gates lie at 474.1 to 552.2 ps with OCV, and
+the ECO's flops join existing leaves of the ungated and the engine's
+branches.
 
 Neighbours
 ^^^^^^^^^^
@@ -941,25 +931,26 @@ lane. The top's analysis counts 3 mW for each SRAM.
      - Value
      - Source
    * - Static drop, top
-     - ``VDD`` 0.99% (6.95 mV), ``VSS`` 1.62% (11.32 mV, at lane 7's
+     - ``VDD`` 1.00% (6.97 mV), ``VSS`` 1.62% (11.31 mV, at lane 7's
        supply pin)
-     - top's sign-off run, ir check
+     - ECO's sign-off run, ir check
    * - Static drop, lane
      - 0.17%
      - lane's sign-off run, ir check
    * - Power on the workload, TT
-     - 167.85 mW, the top's 77.71 mW with the eight lanes at 11.27 mW each
-     - top's and lane's sign-off runs, power checks
+     - 168.34 mW, the top's 78.35 mW with the eight lanes at 11.25 mW each
+     - ECO's and lane's sign-off runs, power checks
    * - Idle to full-load ratio, standard cells
-     - 6.19% at SS (7.18 of 116.07 mW), 4.97% at TT (7.17 of 144.32 mW)
+     - 6.14% at SS (7.15 of 116.43 mW), 4.91% at TT (7.11 of 144.71 mW)
      - ``make power-ratio`` on the same layout
+   * - Spare cells' leakage, SS
+     - 3.63 uW at the top, 0.34 uW in each lane
+     - ``make cell-figures``
 
 The top's sign-off run counts each lane with the power of the lane's own
 sign-off run, and its drop analysis takes the lanes' current from it too.
-The figures above are those of the second release 1.2 run of ``make
-signoff``. The drop on ``VSS`` was 1.95% in release 1.1 (run record Release
-1.1) and 1.95% (13.68 mV) in the first cut of release 1.2 (commit 63ce4f7),
-against 1.62% now.
+The figures above are those of ``make signoff`` of release 1.3. Release
+1.2 gave 167.85 mW and a drop of 0.99% on ``VDD`` and 1.62% on ``VSS``.
 
 Estimates
 ---------
@@ -995,8 +986,12 @@ Nothing stands in the sign-off's pending list. These items stay open:
      - Figure
      - Source
    * - Idle-power ratio
-     - 6.19% at SS against the limit of 15% and the target of 12%
+     - 6.14% at SS against the limit of 15% and release 1.2's target of 12%
      - ``make power-ratio``
+   * - Lane clock pins
+     - within 10.3 ps of each other, over the clock plan's 5 ps and inside
+       the 20 ps limit
+     - ``make trunk-report``
    * - Delivered constraints
      - stricter than the sign-off ones on outputs by the common clock path
        credit, up to 20.3 ps in func mode and 58.5 ps on ``scan_out``
@@ -1011,14 +1006,13 @@ Nothing stands in the sign-off's pending list. These items stay open:
      - the platform ships none, so the merged GDS has empty SRAM cells
      - ``make handoff``
    * - Hold margin at FF
-     - 8.9 ps in func mode in the top's sign-off and 10.3 ps in flat timing,
-       at the ``s_axis_tdata`` input registers (13.1 and 14.3 ps in the
-       first cut)
-     - top's sign-off run, ``make flat-timing``
+     - 14.1 ps in func mode in the ECO's sign-off and 13.7 ps in flat timing,
+       at the ``s_axis_tdata`` input registers
+     - ECO's sign-off run, ``make flat-timing``
 
-In the second release 1.2 run of ``make signoff``, func-mode setup and hold
-pass at all three corners in the top's sign-off run (setup +40.5 ps at SS,
-hold +8.9 ps at FF), shift mode too (setup of +409.7 ps at SS, hold of
-+15.0 ps at FF), and flat timing of the whole block gives setup +31.5 ps at
-SS and hold +10.3 ps at FF in func mode, and setup +399.6 ps and hold
-+14.7 ps in shift mode.
+In ``make signoff`` of release 1.3, func-mode setup and hold pass at all
+three corners in the ECO's sign-off run (setup +34.7 ps at SS, hold +14.1 ps
+at FF), shift mode too (setup of +407.7 ps at SS, hold of +14.7 ps at FF),
+and flat timing of the whole block gives setup +26.84 ps at SS and hold
++13.73 ps at FF in func mode, and setup +399.24 ps and hold +15.10 ps in
+shift mode.
