@@ -10,56 +10,37 @@ trunk.
 
 ![Routed top level](runs/tarn_eq_final.png)
 
-**Release 1.3, in progress: spare cells at both levels and ECO 1 on them.**
-The repository now builds release 1.3. Both levels carry spare cells in
-clusters over their logic (2,160 at the top, 225 in each lane), and ECO 1,
-which reports a clamped RLS denominator in bit 11 of report beat 0, is made
-as a metal-only change on the base's routed top (`make eco1-layout`, 28
-spares, every base cell and fill where it was). The delivered top is the
-ECO's layout. Release 1.3 has not been cut yet; the runs that built and
-checked it in this repository's build so far are in `runs/release_1_3.rst`,
-and the figures in this README below this section are still release 1.2's.
-`runs/tarn_eq_eco1_spares.png` shows the top's spares, free in yellow and
-in use in red.
+**Status: release 1.3, signed off at `tarn_lane`, `tarn_eq` and
+`tarn_eq_eco1`.** Release 1.3 puts spare cells into both levels (225 in each
+lane, 2,160 at the top, in clusters over the logic) and proves them with
+ECO 1, which reports a clamped RLS denominator in bit 11 of report beat 0,
+made as a metal-only change on the base's routed top: 28 spares, 85
+connections, every cell of the base and its fill where it was. The
+delivered top is the ECO's layout with the patched RTL (`eco/eco1/`), which
+`make signoff` builds after the base from the frozen RTL and scripts.
+`runs/release_1_3.rst` gives the release runs: `make signoff` from a clean
+checkout with an empty build folder on commit 028dd35, then
+`signoff run --release` at `tarn_lane` (commit 028dd35), `tarn_eq`
+(cf8bedf) and `tarn_eq_eco1` (b49f7bd), then `make handoff` and
+`make handoff-check` (9a80906). No RTL, constraint or layout script changed
+between those commits; the later ones record the figures that the spares
+moved and add ECO 1's tests. The figures below come from those runs.
+`runs/tarn_eq_eco1_spares.png` shows the top's spares, free in yellow and in
+use in red.
 
-| Release 1.3 so far, current flow | Result | Source |
+| Release 1.3 | Result | Source |
 |---|---|---|
-| Lane with spares, sign-off | SIGNOFF PASS, 28 checks: setup +44.3 ps (SS), hold +14.6 ps (FF), 11.25 mW | runs/release_1_3.rst |
-| Top after ECO 1 (`signoff/tarn_eq_eco1.toml`), sign-off | 29 checks pass, frozen (0 cells added, moved or removed; 72 nets rerouted) and equivalence included: func setup +34.7 ps (SS), hold +14.1 ps (FF); `levels` passes on its own after the lane's run; `record` has no row yet (signoff/pending) | runs/release_1_3.rst |
-| Top's base with spares, sign-off | not run on the current flow; a partial run on the previous flow's base passed every check it ran | runs/release_1_3.rst |
-| Spares | lane 225 (1.40% of its synthesized cells), top 2,160 (3.43%); every placed logic cell within 20.5 um (lane) and 21.7 um (top) of a cluster | make cell-figures |
-| ECO 1 | 4 new registers and the data of 4 report FIFO bits, on 28 spares with 85 connections; setup +70.1 ps (SS) and hold +39.4 ps (FF) through the spares; the routed ECO equal to the patched netlist | make eco1-layout eco1-timing eco1-verify |
-| Own checks on the delivered design | flat timing func setup +26.84 ps, hold +13.73 ps; trunk 472.8 to 555.4 ps, skew 31.3 ps, lane pins within 10.3 ps; power ratio 6.14% at SS; scan shift, reset-x, gate and leaf-gate checks, hand-off views and checks pass | runs/release_1_3.rst |
+| Lane with spares | SIGNOFF PASS, 28 checks, in `make signoff` and in the release run: setup +44.3 ps (SS), hold +14.6 ps (FF), 11.25 mW | runs/release_1_3.rst |
+| Top's base with spares | SIGNOFF PASS, 30 checks, in the release run: func setup +34.7 ps (SS), hold +14.0 ps (FF); in `make signoff` OPEN on `record` alone, since the spares moved the cell area 3% from release 1.2's recorded figure, which was then recorded | runs/release_1_3.rst |
+| Top after ECO 1 (`signoff/tarn_eq_eco1.toml`) | SIGNOFF PASS, 31 checks, in the release run: frozen, equivalence with the patched RTL's synthesis, func setup +34.7 ps (SS), hold +14.1 ps (FF); in `make signoff` OPEN on `record` alone, since the configuration had no recorded figures yet | runs/release_1_3.rst |
+| ECO 1 metal-only | 0 cells added, removed, moved or resized; 72 nets rerouted (goal at most 400); ports, pins, pin order, outline and base layers kept | sign-off frozen check and goals |
+| ECO 1 logic | 4 new registers and the data of 4 report FIFO bits on 28 spares; setup +70.1 ps (SS) and hold +39.4 ps (FF) through the spares; the routed ECO equal to the patched netlist | make eco1-timing eco1-verify |
+| ECO 1 on the routed netlists | the ECO's 5 runs pass in four states from X; the base's top fails them | make eco1-gates eco1-gates-selftest |
+| Spares | lane 225 (1.40% of its synthesized cells), top 2,160 (3.43%); every logic cell of the placed databases within 20.5 um (lane) and 21.7 um (top) of a cluster (a later hold buffer of the final top lies 52.9 um out, shown and not judged); leakage 0.34 uW a lane and 3.63 uW at the top, at SS | make cell-figures |
+| Power and drop beside release 1.2 | top 168.34 mW on the workload at TT (167.85); drop VDD 1.00%, VSS 1.62% (0.99%, 1.62%); lane 11.25 mW (11.27), 0.17% | sign-off power and ir checks |
 
-**Status: release 1.2, signed off at both levels.** The release run
-(`runs/release_1_2.rst`) was made on commit 447387c: `make signoff` as one
-call from a clean checkout with an empty build folder, then
-`signoff run --release` at `tarn_lane` and at `tarn_eq`, then `make handoff`
-and `make handoff-check`. The lane and the top each give SIGNOFF PASS in both
-modes (func and shift) at SS, TT and FF, in `make signoff` and in the release
-run, and every own check of `make signoff` passes. Release 1.2 moves the
-windows, the SRAM write-data registers and the report FIFO's words of the
-top behind three leaf clock gates, holds the sample port register between
-bursts, and starts the `dsp_clk` trunk with a trim stage beside the root
-multiplexer. The idle-power ratio at SS falls from 14.88% to 6.19%. A first
-cut of the release (commit 63ce4f7) missed its target for the static drop on
-VSS by 0.002 points, so the top's M8 and M9 supply straps were widened from
-1.6 to 2.0 um and the release was cut again, with a new layout of the top.
-The lane is unchanged since release 1.0. The figures below come from the
-second cut's release run unless the source says otherwise.
-
-Release 1.2's own targets, against release 1.1:
-
-| Figure | Release 1.1 | Target | Release 1.2 | Source |
-|---|---|---|---|---|
-| Idle / full-load standard-cell power at SS | 14.88% | at most 12.0% | 6.19% | make power-ratio |
-| The same at TT | 13.77% | shown beside | 4.97% | make power-ratio |
-| Full-load standard-cell power at SS | 116.36 mW | no higher | 116.07 mW | make power-ratio |
-| Top power on the workload, TT | 169.29 mW | no higher | 167.85 mW | sign-off power check |
-| Top static drop, VDD and VSS | 1.27%, 1.95% | no higher | VDD 0.99% (6.95 mV), VSS 1.62% (11.32 mV) | sign-off ir check |
-
-Every target of the release is met. The first cut's drop on VSS was 1.95%
-(13.68 mV), 0.01 mV over release 1.1's.
+Every target of the specification and of release 1.2 holds on the delivered
+design, in the runs of `runs/release_1_3.rst`:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -67,79 +48,68 @@ Every target of the release is met. The first cut's drop on VSS was 1.95%
 | Update loop | at most 128 cycles | 110 | bench, RTL |
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
-| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks, in `make signoff` and in the release run: setup +39.1 ps (SS), hold +14.5 ps (FF) | runs/release_1_2.rst |
-| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 30 checks, in `make signoff` and in the release run: func setup +40.5 ps (SS), hold +8.9 ps (FF); shift setup +409.7 ps, hold +15.0 ps | runs/release_1_2.rst |
-| Flat timing, both modes | setup and hold met | func: setup +31.5 ps, hold +10.3 ps; shift: setup +399.6 ps, hold +14.7 ps | make flat-timing |
-| Synthesized cells, buffers and ties aside | lane at most 32,000, top at most 126,000 | lane 16,080, top 62,935 | sign-off size checks |
+| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks: setup +44.3 ps (SS), hold +14.6 ps (FF) | runs/release_1_3.rst |
+| Top sign-off after ECO 1, both modes, SS/TT/FF | SIGNOFF PASS | func setup +34.7 ps (SS), hold +14.1 ps (FF); shift setup +407.7 ps, hold +14.7 ps | runs/release_1_3.rst |
+| Flat timing, both modes | setup and hold met | func: setup +26.84 ps, hold +13.73 ps; shift: setup +399.24 ps, hold +15.10 ps | make flat-timing |
+| Synthesized cells, buffers and ties aside | lane at most 32,000, top at most 126,000 | lane 16,080, top 62,935 (63,027 with ECO 1's RTL) | sign-off size checks |
 | Die area | lane at most 4,512 um2, top at most 98,310 um2 | lane 4,510.6 um2 (96.0 x 47.0 um), top 98,308.7 um2 (396.63 x 247.86 um, 1.600:1) | sign-off goals |
 | Channels between lane rows | at most 12 um | 8.1 um | top floorplan |
-| Lane utilization | 60% start | 63.4% placed, 63.2% routed | make cell-figures |
-| Top utilization, own cells over free core | | 28.6% (84.9% with taps and decaps) | make cell-figures |
+| Lane utilization | 60% start | 63.4% placed, 63.2% routed (64.0% and 63.8% with the spares) | make cell-figures |
+| Top utilization, own cells over free core | | 28.8% (29.5% with the spares, 84.3% with taps and decaps) | make cell-figures |
 | SLVT share | at most 32% | 0% at both levels and in all | make cell-figures |
 | Scan chain length | at most 500 flops | lane 345, top 368 | make scan-shift-final |
 | Scan shift through every chain of the final netlists | every bit | 96 of 96 top chains, 6 of 6 lane chains | make scan-shift-final |
-| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 473.9 to 555.8 ps (498.9 to 529.3 ps nominal), sinks behind the leaf gates included | make trunk-report |
-| Skew across dsp_clk | at most 100 ps | 30.4 ps | make trunk-report |
-| Skew inside a partition | at most 80 ps | 3.9 to 4.0 ps in each lane | make trunk-report |
-| Partition clock pins | within 20 ps (plan 5 ps) | 4.3 ps | make trunk-report |
-| Idle power ratio, standard cells | at most 15% at SS | SS 6.19% (7.18 of 116.07 mW); TT 4.97% (7.17 of 144.32 mW) | make power-ratio |
-| Power on the workload, TT | | top 167.85 mW, lane 11.27 mW | sign-off power checks |
-| Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 0.99%, VSS 1.62% | sign-off ir checks |
-| Control outputs after reset | none unknown | none unknown | make reset-x |
+| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 472.8 to 555.4 ps (497.7 to 529.0 ps nominal), the ECO's flops included | make trunk-report |
+| Skew across dsp_clk | at most 100 ps | 31.3 ps | make trunk-report |
+| Skew inside a partition | at most 80 ps | 4.6 ps in each lane | make trunk-report |
+| Partition clock pins | within 20 ps (plan 5 ps) | 10.3 ps | make trunk-report |
+| Idle power ratio, standard cells | at most 15% at SS, release 1.2's target 12% | SS 6.14% (7.15 of 116.43 mW); TT 4.91% (7.11 of 144.71 mW) | make power-ratio |
+| Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 1.00%, VSS 1.62% | sign-off ir checks |
+| Control outputs after reset | none unknown | none unknown, on the patched RTL | make reset-x |
 | Regional gate enables against the gate table | every cycle of every run | 12 of 12 runs | make gate-check |
 | Leaf gates: registers against ungated ones, enables against their rule | every cycle of every run | 12 of 12 runs; each of 6 held enables fails its run | make leaf-gate-check |
-| Testbench | all runs pass | 12 of 12 | sign-off bench check |
+| Testbench | all runs pass | 12 of 12, on the RTL and on both netlists | sign-off bench and gatesim checks |
 | Coverage, top | 90% lines and branches | 100% lines, 98.7% branches | sign-off coverage check |
 | Coverage, lane | 90% lines and branches | 100% lines, 100% branches | sign-off coverage check |
-| Mutants, top | 85% of 30, 70% of 20 control | caught of drawn: 27 of 30, 17 of 20 (one more set aside); no port sees the 6 survivors: 5 proved at the ports of `tarn_eq` (commit 04eff23), mutant 24 proved equivalent on the lane | sign-off mutants check; make mutant-port-proofs, make mutant-top-proofs |
+| Mutants, top | 85% of 30, 70% of 20 control | caught of drawn: 27 of 30, 17 of 20 (one more set aside), release 1.2's six survivors, none in ECO 1's logic; no port sees them: 5 proved at the ports of `tarn_eq`, mutant 24 proved equivalent on the lane | sign-off mutants check; make mutant-port-proofs, make mutant-top-proofs |
+| Mutants, ECO 1's own faults | every fault caught | 13 of 13 | make eco1-mutants |
 | Mutants, lane | 85% of 30, 70% of 20 control | caught of drawn: 30 of 30, 15 of 20; no port of the top sees the 5 survivors (proved) | sign-off mutants check; make mutant-lane-proofs |
 | DRC | no violation | 0 in 200 of 1000 windows at the top; 0 at the lane | sign-off drc checks |
-| Hand-off views and their checks | every view, every check | 6 kinds of view, models of both modes; model checks at 20 and 80 ps (clock-to-output up to 30 ps wider, 25 before), LEF and SDC checks pass | make handoff handoff-check |
+| Hand-off views and their checks | every view, every check | views from the ECO's database; model checks at 20 and 80 ps, LEF and SDC checks pass | make handoff handoff-check |
 
-Cell counts: the lane has 16,080 cells at synthesis and 17,485 logic cells
-routed; the top 62,935 of its own at synthesis and 81,491 routed; the
-design holds 221,371 logic cells in all, near the planned 228,000. Taps per filter
-stay at 3, the planned and largest accepted value.
+Cell counts: the lane has 16,080 cells at synthesis and 17,448 logic cells
+routed; the top 62,935 of its own at synthesis and 83,630 routed; the
+design holds 223,214 logic cells in all, near the planned 228,000, with
+4,160 spares beside them. Taps per filter stay at 3, the planned and largest
+accepted value.
 
 The three exit criteria stand as follows.
 
 | Exit criterion | State |
 |---|---|
-| Partition and top sign off in both modes | met: SIGNOFF PASS at `tarn_lane` and `tarn_eq`, func and shift, SS/TT/FF |
-| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 473.9 to 555.8 ps with OCV against 470 to 560 ps, leaf gates' sinks included, pins within 4.3 ps, lanes 4.0 ps inside |
-| The idle-power ratio is measured from the testbench's idle and sustained runs | met: 6.19% at SS, 4.97% at TT, against 15% and release 1.2's 12% |
+| Partition and top sign off in both modes | met: SIGNOFF PASS at `tarn_lane`, `tarn_eq` and `tarn_eq_eco1`, func and shift, SS/TT/FF |
+| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 472.8 to 555.4 ps with OCV against 470 to 560 ps, leaf gates' sinks and the ECO's flops included, pins within 10.3 ps, lanes 4.6 ps inside |
+| The idle-power ratio is measured from the testbench's idle and sustained runs | met: 6.14% at SS, 4.91% at TT, against 15% and release 1.2's 12% |
 
-Release 1.2 was cut from commit 447387c as the release procedure asks: in a
-clean checkout with an empty build folder, `make signoff` (exit 0, 2 h 19 min), then
-`signoff run signoff/tarn_lane.toml --release` and
-`signoff run signoff/tarn_eq.toml --release` (SIGNOFF PASS, 28 and 30
-checks, every recorded figure in agreement: 23 of 23 and 24 of 24), then
-`make handoff` and `make handoff-check`. The lane's release run started once
-`make signoff` had finished the lane, and ran beside the top's layout and
-sign-off; the top's started when `make signoff` had finished the top's
-sign-off, and ran beside its own checks; `make handoff` and `make
-handoff-check` (exit 0) ran beside the top's release run.
-`runs/release_1_2.rst` gives the commands, times and verdict lines of both
-cuts, and `runs/release_1_1.rst` those of release 1.1.
-
-Open and weak, none of them a sign-off item (the integration notes list each
-with its figure): full-load power at SS stands only 0.29 mW under release
-1.1's, on this one layout, and the trial layouts of this release spread over
-more than 2 mW; the top's func hold margin at FF is 8.9 ps in sign-off; the
-hand-off constraints are stricter than the sign-off
-ones on outputs, by the common clock path credit they cannot carry; between
-their tables' index points the timing models can still differ from flat
-timing by up to about 1 ps, and their clock-to-output arcs may now be up to
-30 ps wider than flat timing (25 before); the platform has no SRAM layout,
-so the merged GDS holds empty SRAM cells. The controller's valid bits and
-error registers and the symbol registers of `u_back` still take the ungated
-clock (run record Release 1.2). The top's surviving mutants are proved
-unseen at the ports of `tarn_eq` (`make mutant-port-proofs`) or, mutant 24,
-equivalent on the lane; those proofs still read one fact from the SRAM model
-rather than running it (verification plan, Proofs at the ports), and the
-sign-off command counts neither them nor the gate checks. The lanes'
-`upd_valid` output and the flags of lanes 1 to 7 reach no output of the top
-(verification plan, Findings).
+Open and weak, none of them a sign-off item (the run record and the
+integration notes give each with its figure): the lane clock pins lie
+within 10.3 ps, over the plan's 5 ps (4.3 ps in release 1.2) and inside the
+20 ps limit; flat func setup is +26.84 ps against +31.5 ps in release 1.2;
+full-load power at SS is 116.43 mW, 0.07 mW over release 1.1's, and release
+1.3 sets no power target; the hold step of the ECO with delay spares was
+exercised only on a trial layout, since the released ECO needed none; the
+sign-off command runs the ECO's bench only for coverage and mutants, so its
+netlist runs stand in `make eco1-gates`, outside the command; the hand-off
+constraints are stricter than the sign-off ones on outputs, by the common
+clock path credit they cannot carry; the timing models can differ from flat
+timing by about 1 ps between their tables' index points, and their
+clock-to-output arcs may be up to 30 ps wider; the platform has no SRAM
+layout, so the merged GDS holds empty SRAM cells. The top's surviving
+mutants are proved unseen at the ports, and those proofs read one fact from
+the SRAM model rather than running it; the sign-off command counts neither
+them nor the gate checks. The lanes' `upd_valid` output and the flags of
+lanes 1 to 7 reach no output of the top (verification plan, Findings).
+Release 1.2 is described in `runs/release_1_2.rst`.
 
 Specified but not built: the 2-tap variant of the lane's filters. Everything
 above is for 3 taps, the planned and largest accepted value.
@@ -157,6 +127,7 @@ make fails at the end if one did.
 | `signoff-lane`, `signoff-top` | the sign-off command on `signoff/tarn_lane.toml` and `signoff/tarn_eq.toml`; the top's layout is the last pass of its ECO (`make top-final`) |
 | `eco1-timing` | setup and hold through every spare that ECO 1 uses, both modes, SS and FF |
 | `eco1-verify` | the routed ECO simulated against the patched netlist, with a self-test that moves one connection |
+| `eco1-gates` | ECO 1's own bench on the routed netlists of the ECO's top and the final lane, in four states from X, with a self-test on the base's top |
 | `signoff-eco1` | the sign-off command on `signoff/tarn_eq_eco1.toml`: the ECO's layout, equivalence with the patched RTL's synthesis, and `[frozen]` against the base's final DEF |
 | `flat-timing` | the whole chip timed flat, both modes, SS and FF, with each lane's routed netlist and wires |
 | `trunk-report` | insertion and skew of the dsp_clk trunk against the clock plan, with the lanes' register arrivals from flat timing |
