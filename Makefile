@@ -29,29 +29,15 @@ ci:
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts. Every step runs, and make fails
 # at the end if one did.
-# The base of each level is signed off, then ECO 1 on the top's base, and
-# the own checks and the hand-off views take the ECO's layout and its
-# patched RTL, which together are the delivered design.
-SIGNOFF_STEPS := signoff-lane signoff-top eco1-timing eco1-verify eco1-verify-selftest eco1-gates eco1-gates-selftest \
-  signoff-eco1
+SIGNOFF_STEPS := signoff-lane signoff-top clamp-bench reset-alone
 DELIVERED_STEPS := flat-timing trunk-report cell-figures power-ratio scan-shift-final reset-x \
   shift-exception-check gate-check leaf-gate-check handoff handoff-check
-DELIVERED_TOP = $(CURDIR)/build/tarn_eq/results/asap7/tarn_eq/clamped
-DELIVERED = FIG_TOP_ODB=$(DELIVERED_TOP)/6_final.odb TRUNK_RESULTS=$(DELIVERED_TOP) \
-  POWER_TOP_RESULTS=$(DELIVERED_TOP) SCAN_FINAL_TOP_ODB=$(DELIVERED_TOP)/6_final.odb \
-  HANDOFF_TOP_RESULTS=$(DELIVERED_TOP) HANDOFF_TOP_DEF=$(CURDIR)/build/tarn_eq_eco1/tarn_eq.final.def
 
 signoff:
 	@status=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(DELIVERED_STEPS); do \
 	  echo "== make $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
-	done; \
-	rtl="$$(ls $(CURDIR)/build/eco1/rtl/*.sv | tr '\n' ' ')"; \
-	for step in $(DELIVERED_STEPS); do \
-	  echo "== make $$step, on the delivered design"; \
-	  $(MAKE) --no-print-directory $$step $(DELIVERED) RESET_X_RTL="$$rtl" GATES_RTL="$$rtl" LEAF_GATES_RTL="$$rtl" \
-	    || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 

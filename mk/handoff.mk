@@ -15,13 +15,12 @@ HANDOFF ?= $(HANDOFF_PROJECT)/build/handoff
 HANDOFF_WORK ?= $(HANDOFF_PROJECT)/build/handoff_work
 HANDOFF_CHECK ?= $(HANDOFF_PROJECT)/build/handoff_check
 
-# the final databases of both levels; the top's is the delivered one, after
-# ECO 1 on the base (make eco1-layout)
-HANDOFF_TOP_RESULTS ?= $(HANDOFF_PROJECT)/build/tarn_eq/results/asap7/tarn_eq/clamped
+# the final databases of both levels, the top's after its ECO
+HANDOFF_TOP_RESULTS ?= $(HANDOFF_PROJECT)/build/tarn_eq/results/asap7/tarn_eq/final
 HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_RESULTS)/6_final.v
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
-HANDOFF_TOP_DEF ?= $(HANDOFF_PROJECT)/build/tarn_eq_eco1/tarn_eq.final.def
+HANDOFF_TOP_DEF ?= $(HANDOFF_PROJECT)/build/tarn_eq/tarn_eq.final.def
 HANDOFF_LANE_RESULTS ?= $(HANDOFF_PROJECT)/build/tarn_lane/results/asap7/tarn_lane/base
 HANDOFF_LANE_ODB ?= $(HANDOFF_LANE_RESULTS)/6_final.odb
 HANDOFF_LANE_NETLIST ?= $(HANDOFF_LANE_RESULTS)/6_final.v

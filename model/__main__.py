@@ -7,7 +7,7 @@ import time
 import numpy as np
 
 from . import casefiles
-from . import eco1
+from . import clamp
 from . import runs
 from . import scenario as scenarios
 from . import stream
@@ -68,8 +68,6 @@ def main(argv=None):
     parser.add_argument('--out', default='tests/cases')
     parser.add_argument('--timings', type=int, default=6, help='random timing sets besides the three fixed ones')
     parser.add_argument('--scenario', help='json file with a scenario of its own')
-    parser.add_argument('--eco1', action='store_true',
-                        help='report a clamped denominator in bit 11 of beat 0 (ECO 1)')
     parser.add_argument('runs', nargs='*')
     args = parser.parse_args(argv)
 
@@ -78,8 +76,8 @@ def main(argv=None):
             description = json.load(handle)
         builders = {description['name']: lambda: scenarios.from_description(description)}
     else:
-        known = dict(runs.RUNS, **eco1.RUNS)
-        builders = {name: known[name] for name in (args.runs or list(runs.RUNS))}
+        known = dict(runs.RUNS, **clamp.RUNS)
+        builders = {name: known[name] for name in (args.runs or list(known))}
     timings = stream.timing_set(count=args.timings)
     total_cycles = 0
     total_size = 0
@@ -87,7 +85,7 @@ def main(argv=None):
         began = time.time()
         sc = build()
         stimulus = sc.stimulus()
-        result = scenarios.run_checked(stimulus, timings, args.eco1)
+        result = scenarios.run_checked(stimulus, timings)
         result.cycles = stimulus.cycles
         for check in sc.checks:
             check(result)

@@ -177,12 +177,12 @@ def outcome(result):
             [(u.burst, u.lane, u.word, u.taps_before, u.taps_after) for u in result.updates])
 
 
-def run_checked(stimulus, timings, eco1=False):
+def run_checked(stimulus, timings):
     """Run under every timing; the outcome must not depend on any of them."""
     results = []
     reference = None
     for n, timing in enumerate(timings):
-        result = sequencer.Model(stimulus, timing, eco1).run()
+        result = sequencer.Model(stimulus, timing).run()
         key = outcome(result)
         if reference is None:
             reference = key

@@ -118,11 +118,9 @@ class TapTimeline:
 
 
 class Model:
-    def __init__(self, stimulus, timing=None, eco1=False):
+    def __init__(self, stimulus, timing=None):
         self.stimulus = stimulus
         self.timing = timing or stream.Timing()
-        # ECO 1: bit 11 of beat 0 reports a clamped denominator
-        self.eco1 = eco1
 
     # reset state
 
@@ -455,11 +453,9 @@ class Model:
         # report fields, queued next cycle
         count_after = burst.final.count
         committed = sum(1 for x in burst.updates if x.committed)
+        clamped = any(x.clamped for x in burst.updates if x.committed)
         beat0 = (burst.onu & 0xFF) | (burst.matched << 8) | (burst.stored << 9) | \
-            ((length < dp.SHORTEST_STORED) << 10)
-        if self.eco1:
-            clamped = any(x.clamped for x in burst.updates if x.committed)
-            beat0 |= clamped << 11
+            ((length < dp.SHORTEST_STORED) << 10) | (clamped << 11)
         beat1 = (committed & 0xFFFF) | (min(length, 0xFFFF) << 16)
         beat2 = min(energy, 0xFFFFFFFF)
         beat3 = count_after & 0xFFFF

@@ -51,6 +51,7 @@ module tarn_ctrl (
   output logic [47:0]      engine_error,
   output logic             engine_commit,
   output logic             engine_abort,
+  input  wire              engine_clamped,
   output logic [15:0]      lambda,
   output logic [17:0]      lambda_inv
 );
@@ -388,6 +389,19 @@ module tarn_ctrl (
     end
   end
 
+  // a committed update of the burst clamped its denominator. The report reads
+  // it in the cycle after the end word, before the next start clears it, so it
+  // needs no stage and no reset.
+  logic clamped;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      clamped <= 1'b0;
+    end else if (engine_commit && engine_clamped) begin
+      clamped <= 1'b1;
+    end
+  end
+
   // report, staged one cycle so that a one-word burst has its count
   logic        staged;
   logic [7:0]  staged_onu;
@@ -429,7 +443,7 @@ module tarn_ctrl (
   assign report_data = {count_after,
                         staged_energy,
                         staged_length, staged_updates,
-                        dropped, missed, 5'd0, staged_runt, staged_stored, staged_matched, staged_onu};
+                        dropped, missed, 4'd0, clamped, staged_runt, staged_stored, staged_matched, staged_onu};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

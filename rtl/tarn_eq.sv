@@ -644,6 +644,7 @@ module tarn_eq (
   wire [47:0]   engine_error;
   wire          engine_commit;
   wire          engine_abort;
+  wire          engine_clamped;
   wire [15:0]   lambda;
   wire [17:0]   lambda_inv;
 
@@ -691,6 +692,7 @@ module tarn_eq (
     .engine_error       (engine_error),
     .engine_commit      (engine_commit),
     .engine_abort       (engine_abort),
+    .engine_clamped     (engine_clamped),
     .lambda             (lambda),
     .lambda_inv         (lambda_inv)
   );
@@ -738,7 +740,8 @@ module tarn_eq (
     .p_out       (engine_p),
     .taps_out    (engine_taps),
     .taps_next   (engine_taps_next),
-    .ready       (engine_ready)
+    .ready       (engine_ready),
+    .clamped     (engine_clamped)
   );
 
   tarn_broadcast u_broadcast (

@@ -19,7 +19,8 @@ module tarn_rls #(
   output logic [1007:0] p_out,
   output logic [383:0]  taps_out,
   output logic [383:0]  taps_next,
-  output logic          ready
+  output logic          ready,
+  output logic          clamped
 );
 
   localparam int N = 2 * TAPS;
@@ -535,18 +536,42 @@ module tarn_rls #(
   logic signed [49:0] s_sum;
   logic signed [49:0] s_scaled;
   logic [23:0] denominator;
+  logic below;
+  logic above;
+  logic divide;
 
   assign s_sum = $signed(acc_re[0]) + $signed(acc_re[1]);
   assign s_scaled = s_sum >>> 6;
-  assign denominator = (s_scaled < 50'sh80000) ? 24'h80000 : (s_scaled > 50'shffffff) ? 24'hffffff : s_scaled[23:0];
+  assign below = s_scaled < 50'sh80000;
+  assign above = s_scaled > 50'shffffff;
+  assign denominator = below ? 24'h80000 : above ? 24'hffffff : s_scaled[23:0];
+  assign divide = busy && step == 7'(D_STEP);
 
   tarn_rls_recip u_recip (
     .clk      (clk),
     .rst_n    (rst_n),
-    .start    (busy && step == 7'(D_STEP)),
+    .start    (divide),
     .divisor  (denominator),
     .quotient (reciprocal)
   );
+
+  // clamp of the update in flight. The bounds settle late in the
+  // cycle, so they are registered as they are, and the divide step's value is
+  // kept one cycle later. That is before any commit can read it, so it needs
+  // no reset.
+  logic inside_q;
+  logic divide_q;
+
+  always_ff @(posedge clk) begin
+    inside_q <= !(below || above);
+    divide_q <= divide;
+  end
+
+  always_ff @(posedge clk) begin
+    if (divide_q) begin
+      clamped <= !inside_q;
+    end
+  end
 
 endmodule
 

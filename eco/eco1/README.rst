@@ -1,6 +1,15 @@
 ECO 1: clamped denominator in the report
 ========================================
 
+ECO 1 was made metal-only on the spare cells of release 1.3's routed top. Its
+RTL change is part of ``rtl/`` from release 1.4 on, and the top is laid out
+from that RTL, so the ECO's scripts are no longer part of the build or of
+CI. They are kept here as they ran, with ``tarn_eq_eco1.toml``, ``eco1.mk``,
+``top_eco1.mk``, ``eco_plan.py``, ``eco1_mutate.py``, ``spare_picture.py`` and
+``flow/``, and they run at commit 6ae6e2c (release 1.3), where they stood in
+``mk/``, ``scripts/``, ``flow/eco/`` and ``signoff/``. What follows describes
+the ECO as it was made then.
+
 Step 4 of the RLS update clamps the denominator d to 2^19 .. 2^24 - 1, and an
 update that clamps no longer follows the exact recursion. ECO 1 reports this
 per burst in bit 11 of beat 0: the bit is set when at least one committed

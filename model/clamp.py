@@ -1,4 +1,4 @@
-"""Runs of ECO 1, the report bit of a clamped denominator (bit 11 of beat 0).
+"""Runs on the clamped-denominator bit of the report (bit 11 of beat 0).
 
 Each run holds its own checks on the model's result, so that a run that no
 longer drives the edge it was written for fails when it is generated.

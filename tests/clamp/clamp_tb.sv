@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module eco1_tb;
+module clamp_tb;
 
   localparam int DSP_LINES = 8192;
   localparam int SYM_LINES = 8192;
@@ -79,7 +79,7 @@ module eco1_tb;
   logic [64:0] meta_line [0:4];
   logic [64:0] shift_line [0:SHIFT_LINES-1];
 
-  string cases = "build/eco1/cases";
+  string cases = "tests/cases";
   string test_name;
   int cycles;
   int sym_count;

@@ -1,4 +1,4 @@
-// kit cells of the RTL, function only, for the ECO's own simulations
+// kit cells of the RTL, function only
 
 module INVx1_ASAP7_75t_R (
   output Y,
