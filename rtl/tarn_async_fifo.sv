@@ -70,7 +70,10 @@ module tarn_async_fifo #(
 
   assign rd_bin_at_wr = gray_to_bin(rd_gray_at_wr);
   assign wr_count = wr_bin - rd_bin_at_wr;
-  assign wr_full = wr_count[DEPTH_LOG2];
+  // the write side's mirror of the read side's guard below: while its own
+  // reset stage is low the queue is never full, so the read pointer's jump to
+  // zero cannot turn a word that the reset flushes into a drop
+  assign wr_full = wr_count[DEPTH_LOG2] & wr_rst_n;
 
   // read side
   wire rd_take = rd_en & ~rd_empty;
@@ -93,7 +96,14 @@ module tarn_async_fifo #(
     .q     (wr_gray_at_rd)
   );
 
-  assign rd_empty = (wr_gray_at_rd == rd_gray);
+  // The two sides leave their pointers at zero at different edges when either
+  // reset is asserted, and the read side could take the write pointer's jump
+  // to zero as a write. The read side therefore shows the queue empty from the
+  // edge at which its own reset stage falls, one edge before its pointers are
+  // cleared: the jump needs two read-clock edges through the synchronizer after
+  // the write side's reset stage, which falls no earlier, so it never arrives
+  // before that.
+  assign rd_empty = (wr_gray_at_rd == rd_gray) | ~rd_rst_n;
   assign rd_data = mem[rd_bin[DEPTH_LOG2-1:0]];
 
 endmodule

@@ -108,8 +108,11 @@ module tarn_axis_rx (
   end
 
   // ready leaves room for the beat in the input register and the next one.
-  // link_alive drops ready at once when a reset is asserted, link_up raises it
-  // one stage before the crossings leave reset.
+  // link_alive, from mac_rst_n alone, drops s_axis_tready at once when the
+  // stream's reset is asserted. A dsp_rst_n reaches this side only through
+  // link_up, a stage of the queues' reset synchronizer on this clock, so ready
+  // falls and rises at a clock edge, and rises one stage before the crossings
+  // leave reset.
   wire [3:0] config_after = {1'b0, config_count} + {3'd0, config_write};
   wire [3:0] align_after = {1'b0, align_count} + {3'd0, align_write};
 

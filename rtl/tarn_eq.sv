@@ -513,7 +513,7 @@ module tarn_eq (
   tarn_axis_rx u_axis_rx (
     .clk               (mac_root),
     .rst_n             (mac_core_rst_n),
-    .link_alive        (mac_queue_sync_n),
+    .link_alive        (mac_sync_n),
     .link_up           (mac_queue_rst_stage),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tlast      (s_axis_tlast),

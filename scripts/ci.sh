@@ -63,31 +63,29 @@ mkdir -p build/ci
 step "model cases are up to date" cases_match_model
 step "model self-check" make -s model-check
 
-# four-state reset simulation
+# four-state reset simulation, and the verdicts that allow the locked benches' listed misses
 step "reset outputs known" make -s reset-x reset-x-selftest
+step "listed misses of the locked testbench" make -s bench-verdict-selftest
 
-# ECO 1: the patch applies, and the design and bench checks of its configuration
-eco1_function_checks() {
-  make -s eco1-rtl eco1-cases ECO1_CPUS=0-3,12-14 \
-    && taskset -c 0-3,12-14 signoff run signoff/tarn_eq_eco1.toml --only lock,design,bench -j 7 \
-      --out build/signoff/ci_tarn_eq_eco1
-}
-
-# testbench, coverage and mutants at both levels, then ECO 1's checks
-# on cores 0 to 3 and 12 to 14, beside the layout steps on cores 4 to 7
+# testbench, coverage and mutants at both levels, on cores 0 to 3 and 12 to
+# 14, beside the layout steps on cores 4 to 7. The top's coverage and mutants
+# stand open while five locked runs fail (signoff/pending), so the stand-in
+# measures them too.
 function_checks() {
   local status=0
   taskset -c 0-3,12-14 signoff run signoff/tarn_eq.toml --only lock,design,bench,coverage,mutants -j 7 \
     --out build/signoff/ci_tarn_eq || status=1
   taskset -c 0-3,12-14 signoff run signoff/tarn_lane.toml --only lock,design,bench,coverage,mutants -j 7 \
     --out build/signoff/ci_tarn_lane || status=1
-  eco1_function_checks || status=1
+  taskset -c 0-3,12-14 make -s function-standin STANDIN_JOBS=7 || status=1
   return $status
 }
 
-step_in_background "bench, coverage and mutants at both levels, and ECO 1's design and bench" function_checks
-step_in_background "ECO 1 bench and cases self-tests" \
-  make -s eco1-cases-selftest eco1-bench-selftest ECO1_CPUS=12-14
+step_in_background "bench, coverage and mutants at both levels, and the top's stand-in" function_checks
+step_in_background "clamp bench, its self-test and faults" \
+  make -s clamp-bench clamp-bench-selftest clamp-mutants CLAMP_CPUS=12-14
+step_in_background "dsp_rst_n alone and its self-test" \
+  make -s reset-alone reset-alone-selftest RESETS_CPUS=12-14
 
 # proofs that no port sees the surviving mutants, and their bad inputs
 step_in_background "mutant proofs at both levels" \

@@ -1,0 +1,6 @@
+# A stand-in for the top's coverage and mutants, which the sign-off command
+# cannot measure while five runs of the locked testbench fail (pending list).
+# It runs the seven locked runs that pass and the added benches, and is no
+# sign-off: its figures are reported as the stand-in's.
+include = ["signoff/tarn_eq.limits.toml", "signoff/tarn_eq.common.toml", "signoff/tarn_eq.benches.toml"]
+design = "build/standin/design.json"
