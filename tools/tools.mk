@@ -9,11 +9,6 @@ TOOL_THREADS ?= 4
 # $(call synthesize,DESIGN,SDC,OUT_DIR,RTL_FILES)
 synthesize = env SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(3)/synth.log 2>&1
 
-# a functional ECO's new logic mapped onto the kinds of the spare cells, for
-# area alone, since its paths are timed once it is routed
-# $(call map_to_cells,LIBERTY,NETLIST,SOURCE,LOG)
-map_to_cells = $(GATESYN) --top eco_patch --lib $(1) -o $(2) $(3) > $(4) 2>&1
-
 # the layout tool's own bound on the spread of a clock tree, in ps
 cts_skew_bound = -max_skew $(1)
 
