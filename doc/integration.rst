@@ -7,22 +7,19 @@ eight instances (``u_lane0`` to ``u_lane7``) of the hardened lane ``tarn_lane``
 and eleven ``fakeram_256x128`` SRAMs. Its function is given in the Tarn-EQ
 specification and its ports, packets and registers in the Tarn-EQ interface.
 
-This is release 1.3 (run record Release 1.3). It adds spare cells to both
-levels and makes ECO 1 (the clamped-denominator flag in bit 11 of report beat
-0, Tarn-EQ interface) as a metal-only change on the top's spares. The
-delivered block is the ECO's layout, and ``make handoff`` writes the views
-from that database. Both levels were laid out again with the spares, from
-the flow of commit 9e51f3c on the RTL of release 1.2, and ECO 1 was made on
-the top's routed base. The lane, the top's base and the top after the ECO
-give SIGNOFF PASS in the sign-off command's release runs, in both modes at
-SS, TT and FF. The items that stay open are listed under Open items. Each
-figure below is given with the run that produced it, from ``make signoff``
-of the release cut unless stated otherwise. Where a section names a run of
-release 1.2 (the model corrections, the view checks' margins, the pin map's
-coordinates and the shift models), its figures were not written out again
-for release 1.3, whose ``make handoff-check`` passed the same checks on the
-ECO's database. The pins and the outline are frozen, so the pin map stands.
-The figures will change when either layout is replaced.
+Both levels carry spare cells for logic fixes in metal (Tarn-EQ
+specification, Spare cells). The figures below come from the layouts of
+release 1.3 (run record Release 1.3), whose lane and top gave SIGNOFF PASS in
+the sign-off command's release runs, in both modes at SS, TT and FF. The
+top's figures are those of its final sign-off run there. The items that stay
+open are listed under Open items. Each figure below is given with the run
+that produced it, from ``make signoff`` of the release cut unless stated
+otherwise. Where a section names a run of release 1.2 (the model
+corrections, the view checks' margins, the pin map's coordinates and the
+shift models), its figures were not written out again for release 1.3,
+whose ``make handoff-check`` passed the same checks on the final top. The
+pins and the outline are frozen, so the pin map stands. The figures will
+change when either layout is replaced.
 
 Views
 -----
@@ -347,15 +344,13 @@ measured at the port registers are:
      - 535.4 / 397.0 / 320.7 ps
      - 164.9 ps early (``u_desc_fifo.mem[6][27]``, 370.5 ps)
 
-Source: the clocks check of the ECO's sign-off run in ``make signoff`` of
-release 1.3. The whole trunk, measured by ``make trunk-report`` in the same
+Source: the clocks check of the top's final sign-off run in ``make signoff``
+of release 1.3. The whole trunk, measured by ``make trunk-report`` in the same
 run with every lane register's arrival from flat timing, spans 497.7 to
 529.0 ps nominal, 472.8 to 555.4 ps with 5% OCV, inside the window, with a
 skew of 31.3 ps and the eight lane clock pins within 10.3 ps, over the
 plan's 5 ps (4.3 ps in release 1.2) and inside the 20 ps limit. The
-registers behind the three leaf gates lie at 474.1 to 552.2 ps with OCV, and
-the ECO's flops join existing leaves of the ungated and the engine's
-branches.
+registers behind the three leaf gates lie at 474.1 to 552.2 ps with OCV.
 
 Neighbours
 ^^^^^^^^^^
@@ -689,7 +684,18 @@ clock edge. The kit's scan flops have no reset pin, so all other registers
 take a synchronous reset from the synchronizer through two pipeline stages
 (the lanes register it once more). A second pair of synchronizers, one on each
 clock, takes the two pins together, so the four queues are reset on both
-sides by either pin.
+sides by either pin. A reset of one clock reaches the other clock's logic
+only through a synchronizer on that clock. Each queue's read side shows the
+queue empty, and each write side shows it never full, from the edge at which
+its own reset, two stages after its synchronizer, is asserted, one edge before
+its pointers are cleared. The other side's pointer, cleared to zero, is
+therefore never taken for a word or for a full queue.
+
+``dsp_rst_n`` alone reaches the stream ports only through the queues'
+synchronizer on ``mac_clk``. Every beat taken until ``s_axis_tready`` falls
+is parsed, and only a report whose first beat is valid on ``m_axis`` by then
+leaves before a burst after the release ends (Tarn-EQ specification,
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -701,13 +707,15 @@ sides by either pin.
    * - ``dsp_rst_n``
      - 16 ``dsp_clk`` cycles
      - top registers reset from a + 3, lane registers from a + 4, regional
-       gates held open
+       gates held open, ``s_axis_tready`` low just after the second
+       ``mac_clk`` edge after the fall
      - gates held open 8 more cycles after the synchronizer releases, counter
        at 0 in cycle c + 4, burst starts taken from c + 10, where c is the
        first cycle with the pin high
    * - ``mac_rst_n``
      - 8 ``mac_clk`` cycles
-     - stream receiver and transmitter reset, ``m_axis_tvalid`` low
+     - stream receiver and transmitter reset, ``s_axis_tready`` and
+       ``m_axis_tvalid`` low at once
      - ``s_axis_tready`` rises at most 5 ``mac_clk`` edges after the later
        of the two releases
 
@@ -933,13 +941,13 @@ lane. The top's analysis counts 3 mW for each SRAM.
    * - Static drop, top
      - ``VDD`` 1.00% (6.97 mV), ``VSS`` 1.62% (11.31 mV, at lane 7's
        supply pin)
-     - ECO's sign-off run, ir check
+     - top's final sign-off run, ir check
    * - Static drop, lane
      - 0.17%
      - lane's sign-off run, ir check
    * - Power on the workload, TT
      - 168.34 mW, the top's 78.35 mW with the eight lanes at 11.25 mW each
-     - ECO's and lane's sign-off runs, power checks
+     - top's final and lane's sign-off runs, power checks
    * - Idle to full-load ratio, standard cells
      - 6.14% at SS (7.15 of 116.43 mW), 4.91% at TT (7.11 of 144.71 mW)
      - ``make power-ratio`` on the same layout
@@ -1006,13 +1014,13 @@ Nothing stands in the sign-off's pending list. These items stay open:
      - the platform ships none, so the merged GDS has empty SRAM cells
      - ``make handoff``
    * - Hold margin at FF
-     - 14.1 ps in func mode in the ECO's sign-off and 13.7 ps in flat timing,
-       at the ``s_axis_tdata`` input registers
-     - ECO's sign-off run, ``make flat-timing``
+     - 14.1 ps in func mode in the top's final sign-off and 13.7 ps in flat
+       timing, at the ``s_axis_tdata`` input registers
+     - top's final sign-off run, ``make flat-timing``
 
 In ``make signoff`` of release 1.3, func-mode setup and hold pass at all
-three corners in the ECO's sign-off run (setup +34.7 ps at SS, hold +14.1 ps
-at FF), shift mode too (setup of +407.7 ps at SS, hold of +14.7 ps at FF),
-and flat timing of the whole block gives setup +26.84 ps at SS and hold
+three corners in the top's final sign-off run (setup +34.7 ps at SS, hold
++14.1 ps at FF), shift mode too (setup of +407.7 ps at SS, hold of +14.7 ps
+at FF), and flat timing of the whole block gives setup +26.84 ps at SS and hold
 +13.73 ps at FF in func mode, and setup +399.24 ps and hold +15.10 ps in
 shift mode.

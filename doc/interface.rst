@@ -124,7 +124,10 @@ Top-level ports
      - 1
      - ``mac_clk``
      - north
-     - high whenever both domains are out of reset
+     - low in reset, and for at most 8 ``mac_clk`` cycles while the
+       configuration or alignment crossing is busy; ``mac_rst_n`` drops it at
+       once, ``dsp_rst_n`` just after the second ``mac_clk`` edge after its fall
+       (specification, Resets)
    * - ``m_axis_tdata``
      - out
      - 32
@@ -276,8 +279,9 @@ Stream input packets
 
 A packet is one or more beats up to the beat with ``s_axis_tlast``. Its first
 beat is the header, which holds the whole packet. Further beats are accepted
-and ignored. Bits 7:0 of the header give the type, and a packet of any other
-type is accepted and ignored.
+and ignored. A descriptor or configuration packet acts at its header, an
+alignment at its last beat. Bits 7:0 of the header give the type, and a
+packet of any other type is accepted and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +311,10 @@ type is accepted and ignored.
 FIFO full is dropped and counted. A configuration packet that finds the
 configuration or alignment crossing busy waits, holding ``s_axis_tready`` low, for at most
 8 ``mac_clk`` cycles.
+
+While ``mac_rst_n`` is high, ``s_axis_tready`` changes only after ``mac_clk``
+rising edges, so a beat that the MAC sees taken is taken by the receiver,
+also when ``dsp_rst_n`` falls (specification, Resets).
 
 Configuration registers
 -----------------------
@@ -371,8 +379,7 @@ the fourth.
      - runt (shorter than 16 words)
    * - 0
      - 11
-     - clamped (ECO 1): a committed update of the burst had its denominator
-       clamped; zero in release 1.2
+     - clamped: a committed update of the burst had its denominator clamped
    * - 0
      - 23:16
      - missed grants since the previous queued report, saturating at 255
@@ -381,7 +388,7 @@ the fourth.
      - reports dropped since the previous queued report, saturating at 255
    * - 1
      - 15:0
-     - committed updates in the burst
+     - committed updates in the burst, saturating at 65,535
    * - 1
      - 31:16
      - burst length in words, saturating at 65,535
@@ -398,13 +405,20 @@ the fourth.
 
 Unlisted bits are zero. A report is built in cycle e + 1 of its burst and
 leaves after every earlier report. ``m_axis_tvalid`` stays high, and the beat
-unchanged, until ``m_axis_tready`` takes it.
+unchanged, until ``m_axis_tready`` takes it. When ``dsp_rst_n`` falls alone,
+a report whose first beat is valid by the second ``mac_clk`` edge after the
+fall is completed, and no other leaves until a burst after the release ends
+(specification, Resets).
 
-Release 1.2 leaves bit 11 of beat 0 at zero. With ECO 1 it is set when at
-least one committed update of the burst clamped its denominator d at either
-bound, that is when d before the clamp lay under 2^19 or over 2^24 - 1
-(specification, RLS update). A d exactly equal to a bound is not clamped. A
-dropped update never sets the bit, and the bit covers only its own burst.
+Bit 11 of beat 0 is set when at least one committed update of the burst
+clamped its denominator d at either bound, that is when d before the clamp
+lay under 2^19 or over 2^24 - 1 (specification, RLS update). A d exactly
+equal to a bound is not clamped. A dropped update never sets the bit, and the
+bit covers only its own burst.
+
+A descriptor dropped at the input counts in the first report whose first beat
+is valid at least 2 ``mac_clk`` edges after the edge that took the
+descriptor's header.
 
 Where requests meet
 -------------------
@@ -437,7 +451,8 @@ Where requests meet
    * - Configuration packet and burst start close together
      - a write whose shadow update comes in the cycle of the burst start or
        earlier takes effect for that burst; which cycle the crossing gives is
-       free within 4 ``dsp_clk`` cycles of the beat
+       free within 7 ``dsp_clk`` cycles of the ``mac_clk`` edge that takes
+       the header
    * - Alignment and burst start in the same cycle
      - the start is matched against the counter before the load
    * - Report FIFO full when a burst ends
@@ -450,33 +465,33 @@ Where requests meet
    * - ``dsp_rst_n`` during a burst
      - the burst is cut, not stored and not reported
    * - ``dsp_rst_n`` during a stream packet or report
-     - ``s_axis_tready`` falls; the receiver keeps its packet state and the
-       packet continues after release; a report already leaving is completed
+     - ``s_axis_tready`` falls just after the second ``mac_clk`` edge after
+       the fall, and every beat taken until then is parsed; the packet continues after release; a report
+       whose first beat is valid by that edge is completed, clamped bit
+       included, and every later one is flushed (specification, Resets)
    * - ``mac_rst_n`` during a stream packet or report
      - both are cut; the MAC is in reset too
-   * - ECO 1: update that clamps and is then dropped (its first new-tap word
-       lies after the burst end)
+   * - Update that clamps and is then dropped (its first new-tap word lies
+       after the burst end)
      - the clamped bit is not set by it; the bit follows the committed
        updates only
-   * - ECO 1: first update of a burst after a burst whose last update
-       clamped and was dropped
+   * - First update of a burst after a burst whose last update clamped and
+       was dropped
      - the bit is set only if this burst's own committed updates clamp
-   * - ECO 1: runt, or any burst with no committed update
+   * - Runt, or any burst with no committed update
      - clamped bit 0
-   * - ECO 1: unannounced burst
+   * - Unannounced burst
      - the clamped bit follows its updates on the default context, as for a
        matched burst
-   * - ECO 1: ``dsp_rst_n`` during a burst whose updates had clamped
+   * - ``dsp_rst_n`` during a burst whose updates had clamped
      - no report; the next burst's report gives only its own updates
-   * - ECO 1: report dropped because the report FIFO is full, or because
+   * - Report dropped because the report FIFO is full, or because
        ``mac_rst_n`` holds it in reset
      - the clamped bit is lost with its report; unlike the dropped and
        missed counts it is not carried into the next report
-   * - ECO 1: a report leaving when ``dsp_rst_n`` is asserted
-     - completed with its clamped bit
-   * - ECO 1: scan shift
-     - the ECO's four flops are spare flops outside the chains, so no
-       test pattern reaches them, and they hold unknown values after a
-       shift; the ``dsp_clk`` reset that must follow the shift clears the
-       report stage, and the report of every burst that starts after that
-       reset is correct (specification, Reports)
+   * - Scan shift
+     - the clamped flag's four flops are on the chains and have no reset, so
+       they hold chain values after a shift; the ``dsp_clk`` reset that must
+       follow the shift clears the report stage, every burst that starts
+       after that reset clears the flag at its start, and its report is
+       correct (specification, Reports)

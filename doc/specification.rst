@@ -218,8 +218,8 @@ with ``LAMBDA`` at 0x8000 or more d can fall under 2^19 only through the
 rounding of Pu, and the lower bound acts in practice only for ``LAMBDA``
 under 0x8000, which is outside the specification. The upper bound acts for
 a large P and a strong regressor, for instance the first update of a burst
-on a default context with ``DELTA`` near 8. Release 1.2 does not report
-clamping. ECO 1 reports it per burst (Reports).
+on a default context with ``DELTA`` near 8. The report of each burst says
+whether a committed update of the burst was clamped (Reports).
 
 Schedule
 ^^^^^^^^
@@ -334,6 +334,8 @@ synchronizer the counter is loaded with T + 6, where 6 compensates the
 nominal crossing time. The counter then lies within 3 cycles of the MAC's
 time. A burst start in the cycle of the load is matched against the counter's
 value before the load. Descriptor windows must be wider than this uncertainty.
+A descriptor that follows an alignment packet on the stream is classified on
+the aligned counter.
 
 Descriptors
 ^^^^^^^^^^^
@@ -363,10 +365,11 @@ the counter value of that cycle, with d = (c - W) mod 2^32:
      - otherwise
      - held
 
-At most one descriptor is discarded each cycle. A window more than 2^24
-cycles (15.8 ms) ahead cannot be a grant of this frame, so it is discarded
-rather than left to block the queue, for instance after a ``dsp_clk`` reset
-has cleared the counter.
+At most one descriptor is discarded each cycle. A descriptor in the FIFO is
+at the head in the cycle after the head is matched or discarded. A window
+more than 2^24 cycles (15.8 ms) ahead cannot be a grant of this frame, so it
+is discarded rather than left to block the queue, for instance after a
+``dsp_clk`` reset has cleared the counter.
 
 The queue holds nine descriptors, eight in the FIFO and one in the head
 register. A descriptor that arrives while nine are held is dropped on the
@@ -445,42 +448,44 @@ report is dropped and counted, and the count (saturating at 255) travels in
 the next report that is queued, and is then cleared. Five reports can wait
 while ``m_axis_tready`` is low: four in the FIFO and the one leaving, which
 is the one whose first beat is on ``m_axis``. The missed-grant count
-works alike. The error energy is the sum, over the burst's committed updates,
+works alike, and a grant missed in or before cycle e of a burst counts in its
+report. The error energy is the sum, over the burst's committed updates,
 of eXI^2 + eXQ^2 + eYI^2 + eYQ^2 of the error that each update used.
 
-ECO 1 adds the clamped bit, bit 11 of beat 0, which release 1.2 leaves at
-zero. Four flops form it. In the engine, on ``engine_clk``, one takes the
-NOR of the two bound comparisons of step 4 in every cycle, one takes the
-divide step (the cycle in which the reciprocal starts), and the update's
-clamp is written from the first in the cycle after the divide step. The
-controller keeps the burst's flag on the ungated ``dsp_clk``, which a commit
-sets when that update clamped and the next accepted burst start clears. The
-report FIFO takes the flag with the report in cycle e + 2, where the end word
-was at the sample port in cycle e, and a later start clears the flag at the
-end of that cycle at the earliest. A dropped
-update is never committed, so it never sets the flag, and the next update
-writes the engine's register again before its own commit. A burst with no
-committed update, such as a runt, reports zero. An unannounced burst is
-treated as any other.
+A report's first beat is on ``m_axis`` within 4 ``mac_clk`` cycles of its
+write in cycle e + 2, or of the previous report's last beat, whichever is
+later. Whether a report written within 3 ``dsp_clk`` cycles after a
+report's first beat becomes valid on ``m_axis`` finds the room that report
+freed is free.
 
-The flag takes bit 11 of the report FIFO's word, which release 1.2 writes
-as zero but keeps in every word, and the transmitter already passes that bit
-to bit 11 of beat 0. The FIFO and the report held by the transmitter
-therefore keep their width, and the flag leaves in order with its report. A
-report dropped for a full FIFO, or built while ``mac_rst_n`` holds the FIFO
-in reset, loses its flag, which is not carried into the next report.
+Bit 11 of beat 0 (clamped) is set when a committed update of the burst was
+clamped (RLS update). Four flops form it. In the engine, on ``engine_clk``,
+one takes in every cycle whether d lies inside both bounds of step 4, one
+takes the divide step (the cycle in which the reciprocal starts), and the
+update's clamp is written from the first in the cycle after the divide step.
+The controller keeps the burst's flag on the ungated ``dsp_clk``. A commit
+sets it when that update clamped, and every accepted burst start clears it.
+The report FIFO takes the flag with the report in cycle e + 2, where the end
+word was at the sample port in cycle e, and a later start clears the flag at
+the end of that cycle at the earliest. A dropped update is never committed,
+so it never sets the flag, and the next update writes the engine's clamp
+again before its own commit. A burst with no committed update, such as a
+runt, reports zero. An unannounced burst is treated as any other. The flag
+leaves in order with its report. A report dropped for a full FIFO, or built
+while ``mac_rst_n`` holds the FIFO in reset, loses its flag, which is not
+carried into the next report.
 
-None of the four flops has a reset. A ``dsp_rst_n`` that cuts a burst leaves the
-flag as it was, and the next accepted start clears it before any report is
-built. The ECO's flops are spare cells outside the scan chains. In shift
-mode they take ``scan_clk`` like every other flop, with inputs from shifted
-logic, so after a shift they hold unknown values. The ``dsp_clk`` reset
-holds the engine's gate open and clears the divide step's flop. The NOR flop
-is written in every cycle, and the update's clamp in the cycle after the
-next divide step, before that update can commit. The flag is defined again
-at the next accepted burst start, before that burst's report. The report stage is shifted too, and only the ``dsp_clk``
-reset that must follow a shift (Modes and scan) keeps it from building a
-report before that start.
+None of the four flops has a reset. A ``dsp_rst_n`` that cuts a burst leaves
+the flag as it was, and the next accepted start clears it before any report
+is built. In shift mode the four flops are on the scan chains like every
+other flop, so after a shift they hold whatever the chains left in them. The
+``dsp_clk`` reset holds the engine's gate open and its schedule idle, so the
+divide step's flop takes 0. The bounds flop is written in every cycle, and
+the update's clamp in the cycle after the next divide step, before that
+update can commit. The flag is defined again at the next accepted burst
+start, before that burst's report. The report stage is shifted too, and only
+the ``dsp_clk`` reset that must follow a shift (Modes and scan) keeps it from
+building a report before that start.
 
 Clocks, gating and resets
 -------------------------
@@ -667,6 +672,16 @@ their ``rst_n`` pin once more. With ``dsp_rst_n`` low from cycle a, the top's
 registers hold their reset values from cycle a + 3 and the lanes' from
 a + 4.
 
+A second synchronizer on each clock takes the two pins together and resets
+the four queues (descriptors, configuration, alignment and reports) on both
+sides. A reset of one clock reaches the other clock's logic only through a
+synchronizer on that clock. The read side of each queue shows it empty from
+the edge at which its own reset stage, the second flop after its
+synchronizer, falls, one edge before its pointers are cleared, and the write
+side shows it never full from the same edge of its own. Either pointer's
+return to zero reaches the other side no earlier than that edge, so it is
+never taken for a word, nor does it turn a word into a drop.
+
 .. list-table::
    :header-rows: 1
 
@@ -689,18 +704,32 @@ A reset of one domain alone:
   stored context, and flushes queued descriptors, configuration, alignment and
   reports. The receiver on ``mac_clk`` keeps its packet state, so a packet
   that was cut by the low ``s_axis_tready`` continues after release and is
-  read correctly. A report that has started to leave on ``m_axis`` is
-  completed. The counter restarts at 0, so the MAC must send an alignment
-  packet before new descriptors.
+  read correctly. The counter restarts at 0, so the MAC must send an
+  alignment packet before new descriptors.
 * ``mac_rst_n`` alone clears the receiver and transmitter and flushes the
   crossings. The prefetched head descriptor is kept. Bursts continue on
   ``dsp_clk`` with their contexts and settings. Reports built while the report
   FIFO is held in reset are dropped and counted in the ``dsp_clk`` count of
   dropped reports, which this reset does not clear.
 
-``s_axis_tready`` is low while either reset is asserted and until both
-synchronizers have released. It rises at most 5 ``mac_clk`` edges after the
-later release. ``m_axis_tvalid`` is low while ``mac_rst_n`` is asserted.
+``mac_rst_n`` is the stream's own reset and drops ``s_axis_tready`` at once.
+``dsp_rst_n`` alone reaches the ``mac_clk`` side only through the queues'
+reset synchronizer on ``mac_clk``, so while ``mac_rst_n`` is high
+``s_axis_tready`` changes only after ``mac_clk`` rising edges. It falls just
+after the second ``mac_clk`` edge after the fall of ``dsp_rst_n`` (the third
+where the fall comes within a flop's setup time before the first edge). Every
+beat taken up to and at that edge is taken by the receiver and parsed, and
+the descriptors, configuration and alignment that such beats carry are
+flushed with the queues, never counted as dropped. ``s_axis_tready`` stays low
+until the synchronizers on ``mac_clk`` have released, and rises at most 5
+``mac_clk`` edges after the later release.
+
+With ``dsp_rst_n`` alone, a report whose first beat is valid on ``m_axis`` by
+the same ``mac_clk`` edge is sent and completed. Every report not yet started
+then is flushed, and nothing leaves on ``m_axis`` until a burst after the
+release ends. The count of descriptors dropped at the input is not cleared
+by ``dsp_rst_n`` and goes into the next report that leaves.
+``m_axis_tvalid`` is low while ``mac_rst_n`` is asserted.
 
 Modes and scan
 --------------

@@ -156,15 +156,12 @@ self-test (``make leaf-gate-check-selftest``) holds each leaf gate's enable
 flop low inside a burst and high between bursts, one run each, and expects
 each run to fail on that gate in the cycle it names.
 
-ECO 1
------
+Clamped bit
+-----------
 
-ECO 1 (the clamped bit of the report, specification, Reports) is checked on
-a copy of the RTL with ``eco/eco1/rtl.patch`` applied (``make eco1-rtl``).
-``make eco1-cases`` runs the model with ``--eco1`` into ``build/eco1/cases``:
-the twelve runs above, which must equal ``tests/cases`` while none of their
-committed updates clamps, and five runs of the ECO. Each run of the ECO holds
-checks on the model's result, so that the generator stops when a run no
+The clamped bit of the report (specification, Reports) has five runs of its
+own in ``tests/cases``, which the model writes with the other twelve. Each
+holds checks on the model's result, so that the generator stops when a run no
 longer drives the edge it was written for.
 
 .. list-table::
@@ -196,27 +193,82 @@ longer drives the edge it was written for.
        shorter in the cycle after, so that update is dropped; a clamped
        burst followed by runts of one and two words back to back
 
-The ECO's bench (``tests/eco1/eco1_tb.sv``) replays them and checks every
-report beat and every symbol word. A run's ``shift.hex`` lists the cycles in
-which the bench raises ``scan_mode`` and ``scan_en`` and clocks ``scan_clk``.
-In a netlist the chains drive the symbol port and ``m_axis`` during a shift,
-so each port goes unjudged from the start of a shift to the end of its
-domain's reset after it. The RTL has no scan chains, so the shift cannot
-leave the ECO's flops unknown as it does on the netlist. The ``shift`` run
-leaves them at 1 from the burst before instead, which the next reports must
-not show. ``make
-eco1-bench`` runs this bench and the locked bench on the patched RTL, the
-latter on ``build/eco1/cases``. ``make eco1-bench-selftest`` expects the ECO's
-bench to fail on the released RTL and on a case whose first expected
-clamped bit is inverted. ``signoff/tarn_eq_eco1.toml`` gives the sign-off
-command the patched RTL, with the ECO's bench as an extra bench for coverage
-and mutants. The command runs only the locked bench on the netlists, where
-bit 11 stays zero, so ``make eco1-gates`` runs the ECO's five runs on the
-routed netlists of the delivered design (the ECO's top and the final lane,
-written from their databases, with the kit's cell models) in four states
-from X. There the ECO's flops start unknown and stay so through the shift.
-``make eco1-gates-selftest`` runs ``bounds`` on the base's routed top, which
-never sets the bit, and expects it to fail.
+The clamp testbench (``tests/clamp/clamp_tb.sv``) replays them on the RTL,
+checks every report beat and symbol word, and names the clamped bit of beat 0
+when that bit alone differs. A run's ``shift.hex`` lists the cycles in which
+the bench raises ``scan_mode`` and ``scan_en`` and clocks ``scan_clk``. In a
+netlist the chains drive the symbol port and ``m_axis`` during a shift, so
+each port goes unjudged from the start of a shift to the end of its domain's
+reset after it. The RTL has no scan chains, so the ``shift`` run leaves the
+four flops at 1 from the burst before, which the next reports must not show.
+``make clamp-bench`` runs the five runs, and ``make clamp-bench-selftest``
+expects the bench to fail on a copy of the RTL that never sets the flag and on
+a case whose first expected clamped bit is inverted. ``make clamp-mutants``
+builds each of the thirteen faults of ``tests/clamp/mutants.txt`` into a copy
+of the RTL, and every fault must fail at least one run. The sign-off command
+takes the bench as an added bench for coverage and mutants
+(``signoff/tarn_eq.benches.toml``).
+
+Resets of one domain alone
+--------------------------
+
+The reset testbench (``tests/resets/reset_alone_tb.sv``, ``make
+reset-alone``) holds ``mac_rst_n`` high after power-up and places each fall of
+``dsp_rst_n`` at a chosen phase of both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``phantom``
+     - 1 to 15 unannounced one-word bursts before each of 144 falls, never a
+       multiple of 8 since the last reset, all of whose reports must leave;
+       no ``m_axis_tvalid`` that belongs to no burst after the fall. The falls
+       take 12 offsets after a ``dsp_clk`` edge and 12 after a ``mac_clk``
+       edge, and 23 of them have the third ``dsp_clk`` edge before the first
+       ``mac_clk`` edge.
+   * - ``ready``
+     - stream beats without a gap through 130 falls that sweep the last
+       470 ps before a ``mac_clk`` edge; ``s_axis_tready`` changes only at a
+       ``mac_clk`` edge, and every beat that a MAC sampling
+       ``s_axis_tready`` 500 ps late counts as sent is taken by the receiver
+   * - ``drops``
+     - one-beat descriptors, discarded as soon as they reach the head,
+       through 192 falls that sweep the whole ``mac_clk`` period; no
+       descriptor is counted as dropped at the input
+
+``make reset-alone-selftest`` takes back the mends of the read side and of
+``s_axis_tready`` (``tests/resets/unmended.patch``) and expects ``phantom``
+to fail on reports that no burst built and ``ready`` on beats lost between
+edges. With only the write side's mend taken back
+(``tests/resets/unmended_full.patch``) it expects ``drops`` to fail on a
+descriptor counted as dropped. The bench reads the receiver's registers by
+name, so it runs on the RTL only, in CI and in ``make signoff``, and not as an added bench of the sign-off command, which builds benches that see only the ports.
+
+Listed misses of the locked testbench
+-------------------------------------
+
+The locked testbench checks that ``s_axis_tready`` is low at every
+``mac_clk`` edge at which either reset pin is low, and the four-state reset
+run that it is low at once when ``dsp_rst_n`` falls, also while ``mac_rst_n``
+is still unknown. The design changes ``s_axis_tready`` only after ``mac_clk``
+edges while ``mac_rst_n`` is high (specification, Resets), so runs
+``grants``, ``align``, ``gatereset``, ``resets`` and ``minreset`` fail on that
+check at the first one or two edges after each ``dsp_rst_n`` fall, and the
+reset run on one unknown and three wrong samples. These stay in as listed
+misses: the sign-off pending list holds the top's ``bench`` and ``gatesim``
+rows, and ``coverage`` and ``mutants``, which the command measures only when
+every locked run passes. The project's own runs of these benches (``make
+gate-check``, ``make leaf-gate-check``, ``make reset-x``) judge each run with
+``tests/listed/``: a listed run passes as a listed miss only when it reached
+its end and every failure it printed carries the listed message, and any
+other failure fails it. ``make bench-verdict-selftest`` feeds the verdict a
+failure of another kind, a run without its end, a wrong closing count and an
+unlisted run, and expects each to fail. ``make function-standin`` measures
+the top's coverage and mutants with the sign-off command on the seven locked
+runs that pass and the added benches (``signoff/tarn_eq_standin.toml``). It
+stands in for the two open items and is not sign-off.
 
 Idle-power ratio
 ----------------
