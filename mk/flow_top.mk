@@ -36,7 +36,7 @@ TOP_CTS_SKEW := $(call cts_skew_bound,12)
 # floorplan, the tree, the global route and the final report.
 TOP_HOOKS := $(addprefix $(TOP_PROJECT)/flow/, \
   $(addprefix tarn_eq/,config.mk outline.tcl plan.tcl macros.tcl tapcell.tcl pdn.tcl pins.tcl \
-    roots.tcl scan_stitch.tcl) \
+    roots.tcl scan_stitch.tcl port_buffers.tcl) \
   common/scan_swap.tcl common/place_repair.tcl common/spares.tcl common/place_spares.tcl) $(TOOLS_DIR)/pnr_settings.tcl
 TOP_CTS_HOOKS := $(addprefix $(TOP_PROJECT)/flow/tarn_eq/, \
   trunk.tcl clock_query.tcl balance.tcl cts_repair.tcl post_cts.tcl)

@@ -3,6 +3,9 @@
 # legalized with the rest held where they stand.
 set hook_dir [file dirname [info script]]
 source [file join $hook_dir place_repair.tcl]
+if { [info exists ::env(PORT_BUFFER_SCRIPT)] } {
+  source $::env(PORT_BUFFER_SCRIPT)
+}
 source [file join $hook_dir spares.tcl]
 
 # the spares as sited, for the figures of legalization's moves

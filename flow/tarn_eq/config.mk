@@ -96,6 +96,10 @@ export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
 # setup repair on the legal placement, 20 ps (2% of the period) kept for the tree and wires
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/place_spares.tcl
 export SPARE_PADDING = 1
+
+# a buffer at every input port after the setup repair, held from then on
+export PORT_BUFFER_SCRIPT = $(TOP_FLOW_DIR)/port_buffers.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PLACE_SETUP_MARGIN = 20
 
 # clock trunk, trees below the regional gates, then balance and repair

@@ -1,0 +1,53 @@
+# The setup repair may rebuild the logic behind an input port and take its
+# port buffer away (smp_valid and smp_burst_start met an AND5 and a NAND2),
+# and the buffer pass skips scan_clk, a clock of shift mode that meets the two
+# root multiplexers. Every input port that meets anything but one buffer gets
+# one here, beside the port, and its net is held so that no later repair takes
+# it away again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set added 0
+
+proc port_buffered { net } {
+  set loads [$net getITerms]
+  if { [llength $loads] != 1 } {
+    return 0
+  }
+  return [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]
+}
+
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] ne "INPUT" } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
+  if { [llength [$net getITerms]] == 0 || [port_buffered $net] } {
+    continue
+  }
+
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [sta::db_to_sta_pin $iterm]
+  }
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu) }]
+  set name port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  utl::info FLW 951 "port buffer: [$bterm getName] met [llength $pins] pins, now $name"
+  incr added
+}
+
+# no later repair may take a port buffer away
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] eq "INPUT" && $net ne "NULL" && [port_buffered $net] } {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+utl::info FLW 952 "port buffers: $added added"
