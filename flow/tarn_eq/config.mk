@@ -100,6 +100,9 @@ export SPARE_PADDING = 1
 # a buffer at every input port after the setup repair, held from then on
 export PORT_BUFFER_SCRIPT = $(TOP_FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+# dsp_clk and mac_clk meet their root multiplexers directly, as the clock plan
+# times them, and scan_mode holds one value in each mode
+export PORT_BUFFER_SKIP = dsp_clk mac_clk scan_mode
 export PLACE_SETUP_MARGIN = 20
 
 # clock trunk, trees below the regional gates, then balance and repair

@@ -1,9 +1,9 @@
 # The setup repair may rebuild the logic behind an input port and take its
 # port buffer away (smp_valid and smp_burst_start met an AND5 and a NAND2),
 # and the buffer pass skips scan_clk, a clock of shift mode that meets the two
-# root multiplexers. Every input port that meets anything but one buffer gets
-# one here, beside the port, and its net is held so that no later repair takes
-# it away again.
+# root multiplexers. Every input port that meets anything but one buffer or
+# inverter gets a buffer here, beside the port, and its net is held so that no
+# later repair takes it away again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -14,11 +14,12 @@ proc port_buffered { net } {
   if { [llength $loads] != 1 } {
     return 0
   }
-  return [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]
+  set master [[[lindex $loads 0] getInst] getMaster]
+  return [expr { [string match BUF* [$master getName]] || [string match INV* [$master getName]] }]
 }
 
 foreach bterm [$block getBTerms] {
-  if { [$bterm getIoType] ne "INPUT" } {
+  if { [$bterm getIoType] ne "INPUT" || [$bterm getName] in $::env(PORT_BUFFER_SKIP) } {
     continue
   }
   set net [$bterm getNet]
