@@ -2,8 +2,8 @@
 # port buffer away (smp_valid and smp_burst_start met an AND5 and a NAND2),
 # and the buffer pass skips scan_clk, a clock of shift mode that meets the two
 # root multiplexers. Every input port that meets anything but one buffer or
-# inverter gets a buffer here, beside the port, and its net is held so that no
-# later repair takes it away again.
+# inverter gets a buffer here, and the port's net is held so that no later
+# repair takes it away again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -30,13 +30,20 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
+  # the buffer stands at the centre of its loads, so that none of them hangs
+  # at the end of the whole wire from the port (scan_clk meets the root
+  # multiplexers at the south and north edges)
   set pins {}
+  set x 0
+  set y 0
   foreach iterm [$net getITerms] {
     lappend pins [sta::db_to_sta_pin $iterm]
+    set box [[$iterm getInst] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
   }
-  set box [$bterm getBBox]
-  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu) }]
-  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu) }]
+  set x [expr { min(max($x / [llength $pins], [$core xMin]), [$core xMax]) / $dbu }]
+  set y [expr { min(max($y / [llength $pins], [$core yMin]), [$core yMax]) / $dbu }]
   set name port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
   insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
