@@ -77,7 +77,7 @@ SV
 
 python3 "$project/scripts/mutant_top_miter.py" "$project/rtl/tarn_rls.sv" tarn_rls tarn_rls_mutant \
   mutant_top_rls_formal "$build/src/mutant_top_rls_formal.sv" \
-  --free p_out taps_out taps_next ready --extra "$build/sequencer.sv"
+  --free p_out taps_out taps_next ready clamped --extra "$build/sequencer.sv"
 cp "$project"/rtl/tarn_rls_mac.sv "$project"/rtl/tarn_rls_mult.sv "$project"/rtl/tarn_rls_recip.sv "$build/src/"
 
 cat > "$build/engine_busy.sby" <<'SBY'

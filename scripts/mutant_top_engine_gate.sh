@@ -1,12 +1,12 @@
 #!/bin/bash
 # usage: mutant_top_engine_gate.sh BUILD_DIR [closed|open|early]
 # Runs the engine region on every edge, as with engine_enable held at 1, and
-# proves that an edge the RTL's gate stops holds the sequencer, the committed
-# context and the broadcast's tap words, that it feeds the MACs and the
-# reciprocal no operand, and that the RTL's gate passes enough idle edges
-# before a capture or a reciprocal start for both to drain. "open" asks the
-# hold at open edges and "early" asks the MACs to drain one edge sooner. Both
-# must fail.
+# proves that an edge the RTL's gate stops holds the sequencer, the clamp
+# flag, the committed context and the broadcast's tap words, that it feeds the
+# MACs and the reciprocal no operand, and that the RTL's gate passes enough
+# idle edges before a capture or a reciprocal start for both to drain. "open"
+# asks the hold at open edges and "early" asks the MACs to drain one edge
+# sooner. Both must fail.
 set -euo pipefail
 
 build=$1
@@ -65,6 +65,7 @@ if "engine_enable <= engine_gate_next | hold_open;" not in top_logic:
 # registers the gate must hold, and registers that drain
 held = [("1", "u_rls.busy"), ("7", "u_rls.step"), ("1", "u_rls.ready"),
         ("21", "u_rls.issue_q[0]"), ("21", "u_rls.issue_q[1]"),
+        ("1", "u_rls.divide_q"), ("1", "engine_clamped"),
         ("84", "u_rls.window_q"), ("48", "u_rls.error_q"),
         ("1008", "engine_p"), ("384", "engine_taps"),
         ("384", "u_broadcast.stage1_taps"), ("3072", "tap_data")]
@@ -83,6 +84,7 @@ for h in range(2):
         mac += [("50", f"{unit}.u_mult_{m}.product")]
     mac += [("50", f"{unit}.acc_re"), ("50", f"{unit}.acc_im"),
             ("12", f"{unit}.result_tag"), ("1", f"{unit}.result_valid")]
+mac += [("1", "u_rls.inside_q")]
 mac += [("48", f"u_rls.pu[{i}]") for i in range(6)]
 mac += [("48", f"u_rls.gain[{i}]") for i in range(6)]
 mac += [("32", f"u_rls.tap_new[{t}]") for t in range(12)]
@@ -160,6 +162,7 @@ gate = f"""module mutant_top_engine_gate_formal (
   wire [47:0]   engine_error;
   wire          engine_commit;
   wire          engine_abort;
+  wire          engine_clamped;
   wire [15:0]   lambda;
   wire [17:0]   lambda_inv;
 
@@ -207,6 +210,7 @@ gate = f"""module mutant_top_engine_gate_formal (
     .engine_error       (engine_error),
     .engine_commit      (engine_commit),
     .engine_abort       (engine_abort),
+    .engine_clamped     (engine_clamped),
     .lambda             (lambda),
     .lambda_inv         (lambda_inv)
   );
@@ -236,7 +240,8 @@ gate = f"""module mutant_top_engine_gate_formal (
     .p_out       (engine_p),
     .taps_out    (engine_taps),
     .taps_next   (engine_taps_next),
-    .ready       (engine_ready)
+    .ready       (engine_ready),
+    .clamped     (engine_clamped)
   );
 
   tarn_broadcast u_broadcast (
@@ -291,7 +296,7 @@ hold_checks = f"""  // helpers for the induction
     if (closed) begin
       assert (engine_rst_n);
       assert (!engine_load && !engine_capture && !engine_error_valid && !engine_commit);
-      assert (!u_rls.busy && u_rls.step == 7'd0);
+      assert (!u_rls.busy && u_rls.step == 7'd0 && !u_rls.divide_q);
       assert (u_rls.issue_q[0] == '0 && u_rls.issue_q[1] == '0);
     end
   end
@@ -345,7 +350,8 @@ drain = f"""module mutant_top_engine_drain_formal (
     .p_out       (),
     .taps_out    (),
     .taps_next   (),
-    .ready       ()
+    .ready       (),
+    .clamped     ()
   );
 
   logic [5:0] edges = '0;
@@ -446,4 +452,4 @@ for proof in gate count drain recip; do
   tail -n 2 $proof.out
   grep -q "DONE (PASS" $proof.out || { echo "mutant_top_engine_gate: no proof of $proof ($when)"; exit 1; }
 done
-echo "mutant_top_engine_gate: every edge the engine's gate stops holds the sequencer, the context and the tap words, feeds the MACs no operand, and comes at least $mac_drain open edges before a capture and $recip_drain before a reciprocal start, which drain the MACs and the reciprocal"
+echo "mutant_top_engine_gate: every edge the engine's gate stops holds the sequencer, the clamp flag, the context and the tap words, feeds the MACs no operand, and comes at least $mac_drain open edges before a capture and $recip_drain before a reciprocal start, which drain the MACs and the reciprocal"

@@ -45,5 +45,5 @@ YS
 
 cd "$build"
 TMPDIR=/tmp yosys -q -l proof.log proof.ys
-grep -m1 "Found .* \$equiv cells" proof.log || true
+grep -A1 "^Found [0-9]* \$equiv cells" proof.log || true
 echo "mutant_top_lane_sum: bit $bit of the pair sum changes no output of tarn_lane"

@@ -88,7 +88,8 @@ module mutant_top_rls_formal (
     .p_out       (),
     .taps_out    (),
     .taps_next   (),
-    .ready       ()
+    .ready       (),
+    .clamped     ()
   );
 
 endmodule

@@ -28,6 +28,11 @@ def top_logic(project):
         once(top, line, "tarn_eq.sv")
     once(top, "engine_clk", "tarn_eq.sv", 4)
     once(top, "engine_enable", "tarn_eq.sv", 3)
+
+    # the engine's clamp flag goes to the controller alone
+    for line in (".engine_clamped     (engine_clamped),", ".clamped     (engine_clamped)\n  );"):
+        once(top, line, "tarn_eq.sv")
+    once(top, "engine_clamped", "tarn_eq.sv", 4)
     return logic
 
 
@@ -49,7 +54,7 @@ def store_logic(project):
 
 
 # tarn_ctrl with the top's logic around it, every other input free, as the
-# head of a module NAME
+# head of a module NAME, whose engine copy must drive engine_clamped
 def controller(project, name):
     return HEAD.replace("NAME", name).replace("TOP_LOGIC\n", top_logic(project))
 
@@ -101,6 +106,7 @@ TOP_LOGIC
   wire [47:0]   engine_error;
   wire          engine_commit;
   wire          engine_abort;
+  wire          engine_clamped;
   wire [15:0]   lambda;
   wire [17:0]   lambda_inv;
 
@@ -148,6 +154,7 @@ TOP_LOGIC
     .engine_error       (engine_error),
     .engine_commit      (engine_commit),
     .engine_abort       (engine_abort),
+    .engine_clamped     (engine_clamped),
     .lambda             (lambda),
     .lambda_inv         (lambda_inv)
   );

@@ -153,8 +153,8 @@ def gated_engine(project):
     rls = rls.replace(once(rls, "  input  wire           clk,\n", "tarn_rls.sv"),
                       "  input  wire           clk,\n  input  wire           clk_enable,\n")
     rls = rls.replace("always_ff @(posedge clk) begin", "always_ff @(posedge clk) if (clk_enable) begin")
-    if "always_ff @(posedge clk) begin" in rls or rls.count("if (clk_enable) begin") != 9:
-        fail("tarn_rls.sv does not have the nine clocked blocks of the sequencer and datapath")
+    if "always_ff @(posedge clk) begin" in rls or rls.count("if (clk_enable) begin") != 11:
+        fail("tarn_rls.sv does not have the eleven clocked blocks of the sequencer, datapath and clamp flag")
     return rls.replace("module tarn_rls ", "module tarn_rls_gated ", 1)
 
 
@@ -190,13 +190,16 @@ def protocol(project, capture_phase):
     .p_out       (),
     .taps_out    (),
     .taps_next   (),
-    .ready       ()
+    .ready       (),
+    .clamped     (engine_clamped)
   );
 
-  // every engine edge that takes a commit, in or out of reset
+  // Every commit, in or out of reset, comes at an engine edge with the engine
+  // ready. The controller reads the clamp flag only at a commit, so the miter
+  // compares it there.
   always_comb begin
-    if (engine_edge && engine_commit) begin
-      assert (u_rls.ready);
+    if (engine_commit) begin
+      assert (engine_edge && u_rls.ready);
     end
   end
 
@@ -250,6 +253,7 @@ def miter(mutant, bad, share=None):
         add(f"""  wire [1007:0]    {copy}_p;
   wire [383:0]     {copy}_taps;
   wire [383:0]     {copy}_taps_next;
+  wire             {copy}_clamped;
   wire [8*384-1:0] {copy}_tap_data;
 
   {module} #(.TAPS(3)) u_{copy} (
@@ -269,7 +273,8 @@ def miter(mutant, bad, share=None):
     .p_out       ({copy}_p),
     .taps_out    ({copy}_taps),
     .taps_next   ({copy}_taps_next),
-    .ready       ()
+    .ready       (),
+    .clamped     ({copy}_clamped)
   );
 
   // tap_load and stage1_load, on the root clock, lie outside the region
@@ -341,6 +346,17 @@ def miter(mutant, bad, share=None):
               (None, "gold_tap_data == mutant_tap_data"),
               (None, "u_gold_broadcast.stage1_taps == u_mutant_broadcast.stage1_taps"),
               (None, same("window_q")), (None, same("error_q"))]
+
+    # The clamp flag loads at the edge after a divide step, from the bounds of
+    # that step. Mutant 107's engine runs on between updates, so its flag
+    # matches only from the edge after the update's own load, before any
+    # commit.
+    if busy:
+        checks += [(after(2), f"u_gold.divide_q == (step == 7'd{D_STEP + 1})"), (after(2), same("divide_q")),
+                   (f"{after(2)} && u_gold.divide_q", same("inside_q")),
+                   (after(D_STEP + 2), "gold_clamped == mutant_clamped")]
+    else:
+        checks += [(None, same("divide_q")), (None, same("inside_q")), (None, "gold_clamped == mutant_clamped")]
 
     # the RTL's engine follows its schedule
     checks += [(None, "busy || step == 7'd0"), (None, f"step <= 7'd{DONE_STEP}"),
@@ -429,6 +445,15 @@ opt_clean
 
 # ready reaches only the unused-signal reduction, which opt_clean removes
 select -assert-none tarn_eq/w:engine_ready %co1 tarn_eq/w:engine_ready %d
+
+# the clamp flag is read by the controller alone, and there only with the commit
+select -assert-count 1 tarn_eq/w:engine_clamped %co1 tarn_eq/w:engine_clamped %d
+select -assert-count 1 tarn_eq/w:engine_clamped %co1 tarn_eq/w:engine_clamped %d tarn_eq/c:u_ctrl %i
+select -set reader tarn_ctrl$*/w:engine_clamped %co1 tarn_ctrl$*/w:engine_clamped %d
+select -assert-count 1 @reader
+select -assert-count 1 @reader t:$logic_and %i
+select -assert-count 1 @reader %ci1:+[A,B] tarn_ctrl$*/w:engine_commit %i
+select -assert-count 1 tarn_eq/c:u_ctrl %co1:+[engine_commit] tarn_eq/c:u_rls %ci1:+[commit] %i w:* %i
 
 # taps_next is read by the broadcast alone
 select -assert-count 1 tarn_eq/w:engine_taps_next %co1 tarn_eq/w:engine_taps_next %d

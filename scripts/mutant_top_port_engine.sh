@@ -31,9 +31,11 @@ cd "$build"
 # on engine_clk and its outputs come from flops, so one step per engine_clk
 # edge is exact. Both copies take the same inputs at every edge, from one RTL
 # copy of the rest of tarn_eq. When engine_p, engine_taps and tap_data match
-# at every edge, the rest of tarn_eq sees the same values as with the RTL, so
-# by induction over time every port of tarn_eq matches in every cycle.
-# engine_ready has no load and taps_next stays inside the region (loads.ys).
+# at every edge, and engine_clamped at every commit, the rest of tarn_eq sees
+# the same values as with the RTL, so by induction over time every port of
+# tarn_eq matches in every cycle. engine_ready has no load, taps_next stays
+# inside the region, and the controller reads engine_clamped only anded with
+# the commit (loads.ys), which the protocol run puts at an engine edge.
 
 # loads of the region's outputs
 if [ "$mode" = ports ]; then
@@ -41,7 +43,7 @@ if [ "$mode" = ports ]; then
     || { echo "mutant_top_port_engine: the loads of the engine's outputs have changed"; exit 1; }
 fi
 
-# commits only while the RTL's engine is ready
+# commits only at engine edges, while the RTL's engine is ready
 if [ "$mode" = ports ] || [ "$mode" = phase ]; then
   TMPDIR=/tmp timeout 900 sby -f protocol.sby > protocol.out 2>&1 || true
   tail -n 1 protocol.out
@@ -64,4 +66,4 @@ elif [ "$mode" != phase ]; then
   grep -q "DONE (PASS" ports.out || { echo "mutant_top_port_engine: no proof at the engine's outputs ($mutant $mode)"; exit 1; }
 fi
 
-echo "mutant_top_port_engine: p_out, taps_out and the tap words match the RTL's at every engine edge, so no port of tarn_eq sees mutant $number"
+echo "mutant_top_port_engine: p_out, taps_out and the tap words match the RTL's at every engine edge, and the clamp flag at every commit, so no port of tarn_eq sees mutant $number"

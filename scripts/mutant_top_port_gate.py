@@ -74,7 +74,7 @@ endmodule
 # holds enable | test_enable from the low phase through the high phase.
 engine = {"tarn_rls.sv": rls, "tarn_rls_mac.sv": read("tarn_rls_mac.sv"),
           "tarn_rls_mult.sv": mult, "tarn_rls_recip.sv": read("tarn_rls_recip.sv")}
-blocks = {"tarn_rls.sv": 9, "tarn_rls_mac.sv": 5, "tarn_rls_mult.sv": 1, "tarn_rls_recip.sv": 2}
+blocks = {"tarn_rls.sv": 11, "tarn_rls_mac.sv": 5, "tarn_rls_mult.sv": 1, "tarn_rls_recip.sv": 2}
 children = {"tarn_rls.sv": 2, "tarn_rls_mac.sv": 4, "tarn_rls_mult.sv": 0, "tarn_rls_recip.sv": 0}
 for name, text in engine.items():
     write(name, text)
@@ -182,11 +182,12 @@ closed_from = "1'b1" if mode == "closed" else "age != 2'd0"
 control += [
     ("1'b1", "core_rst_n == engine_rst_n && u_ctrl.busy == u_gold.busy"),
     ("age == 2'd0", "!engine_rst_n && !engine_load && !engine_capture && !engine_error_valid && !engine_commit"
-     " && !u_gold.busy"),
+     " && !u_gold.busy && !u_gold.divide_q"),
     ("age == 2'd1", "pass && !engine_rst_n && !u_gold.busy"),
     ("age == 2'd1", "!u_ctrl.sram_access && !u_ctrl.sram_write"),
     (f"{closed_from} && !pass",
-     "engine_rst_n && !engine_load && !engine_capture && !engine_error_valid && !engine_commit && !u_gold.busy"),
+     "engine_rst_n && !engine_load && !engine_capture && !engine_error_valid && !engine_commit && !u_gold.busy"
+     " && !u_gold.divide_q"),
     ("!pass", "u_gold_broadcast.tap_data == {8{u_gold_broadcast.stage1_taps}}"),
     ("!u_gold.busy", "u_gold.step == 7'd0 && u_gold.issue_q[0] == '0 && u_gold.issue_q[1] == '0"),
     ("1'b1", f"u_gold.ready == (u_gold.busy && u_gold.step == 7'd{DONE_STEP})"),
@@ -265,6 +266,13 @@ for name in ("stage1_load", "stage1_taps", "tap_load", "tap_data"):
     pair("1'b1", f"u_gold_broadcast.{name}")
 pair("age != 2'd1", "u_gold.p_out")
 pair("age != 2'd1", "u_gold.taps_out")
+
+# The clamp flag loads only at the edge after a divide step, from bounds taken
+# at that step, where both accumulators are fresh. It is the one output of the
+# region that the controller reads.
+pair("1'b1", "u_gold.divide_q")
+pair("u_gold.divide_q", "u_gold.inside_q")
+pair("1'b1", "u_gold.clamped")
 pair("1'b1", "gold_idle <= mutant_idle && mutant_idle <= 3'd4", "1'b1")
 for copy, idle in (("u_gold", "gold_idle"), ("u_mutant", "mutant_idle")):
     for h in range(2):
@@ -343,7 +351,8 @@ miter = """CONTROLLER
     .p_out       (),
     .taps_out    (),
     .taps_next   (),
-    .ready       ()
+    .ready       (),
+    .clamped     (engine_clamped)
   );
 
   tarn_broadcast_gated u_gold_broadcast (
@@ -375,7 +384,8 @@ miter = """CONTROLLER
     .p_out       (),
     .taps_out    (),
     .taps_next   (),
-    .ready       ()
+    .ready       (),
+    .clamped     ()
   );
 
   tarn_broadcast u_mutant_broadcast (

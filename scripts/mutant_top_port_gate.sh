@@ -61,7 +61,15 @@ select -assert-count 1 @store %ci1:+[CLK] w:store_clk %i
 select -assert-count 1 @store %ci1:+[CLK] %ci2 w:u_store_gate.u_icg.open %i
 select -assert-none @store %ci1:+[CLK] %co1 c:* %i @store %d
 
-select -assert-none a:src=*tarn_rls* a:src=*tarn_broadcast* %u %co1 a:src=*tarn_ctrl* %ci1 %i
+# the region feeds the controller directly through the clamp flag alone, and
+# otherwise only through the srams
+select -set region a:src=*tarn_rls* a:src=*tarn_broadcast* %u
+select -assert-count 1 @region %co1 a:src=*tarn_ctrl* %ci1 %i
+select -assert-count 1 @region %co1 a:src=*tarn_ctrl* %ci1 %i w:engine_clamped %i
+select -assert-count 1 w:engine_clamped %co1 w:engine_clamped %d a:src=*tarn_rls* %d
+select -assert-count 1 w:engine_clamped %co1 w:engine_clamped %d a:src=*tarn_rls* %d a:src=*tarn_ctrl* %i
+cutpoint w:engine_clamped
+select -assert-none @region %co1 a:src=*tarn_ctrl* %ci1 %i
 select -assert-any a:src=*tarn_rls* a:src=*tarn_broadcast* %u %co* a:src=*tarn_ctrl* %i
 select -assert-none a:src=*tarn_rls* a:src=*tarn_broadcast* %u %co*:-fakeram_256x128[rd_out] a:src=*tarn_ctrl* %i
 YS

@@ -36,7 +36,8 @@ module mutant_top_sram_gate_formal (
   input wire             report_full,
   input wire  [15:0]     read_count,
   input wire  [8*84-1:0] win_data,
-  input wire  [8*48-1:0] lane_error
+  input wire  [8*48-1:0] lane_error,
+  input wire             engine_clamped
 );
 
   wire sram_gate_next;
@@ -88,6 +89,7 @@ module mutant_top_sram_gate_formal (
     .engine_error       (),
     .engine_commit      (),
     .engine_abort       (),
+    .engine_clamped     (engine_clamped),
     .lambda             (),
     .lambda_inv         ()
   );
