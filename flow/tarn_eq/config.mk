@@ -100,6 +100,8 @@ export SPARE_PADDING = 1
 # a buffer at every input port after the setup repair, held from then on
 export PORT_BUFFER_SCRIPT = $(TOP_FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export PORT_BUFFER_WIDE_CELL = BUFx12f_ASAP7_75t_L
+export PORT_BUFFER_SPAN = 50
 # dsp_clk and mac_clk meet their root multiplexers directly, as the clock plan
 # times them, and scan_mode holds one value in each mode
 export PORT_BUFFER_SKIP = dsp_clk mac_clk scan_mode

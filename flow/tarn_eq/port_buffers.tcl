@@ -36,18 +36,29 @@ foreach bterm [$block getBTerms] {
   set pins {}
   set x 0
   set y 0
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     lappend pins [sta::db_to_sta_pin $iterm]
     set box [[$iterm getInst] getBBox]
-    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
-    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    set x [expr { $x + [lindex $xs end] }]
+    set y [expr { $y + [lindex $ys end] }]
   }
   set x [expr { min(max($x / [llength $pins], [$core xMin]), [$core xMax]) / $dbu }]
   set y [expr { min(max($y / [llength $pins], [$core yMin]), [$core yMax]) / $dbu }]
+
+  # Loads far apart are clocks or enables that no later repair buffers (the
+  # BUFx2 of scan_clk left 324 ps of slew at both root multiplexers, 112 um
+  # away each), so they take the wide cell.
+  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu }]
+  set cell [expr { $span > $::env(PORT_BUFFER_SPAN) ? $::env(PORT_BUFFER_WIDE_CELL) : $::env(PORT_BUFFER_CELL) }]
   set name port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-  insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $pins -location [list $x $y] \
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
-  utl::info FLW 951 "port buffer: [$bterm getName] met [llength $pins] pins, now $name"
+  utl::info FLW 951 "port buffer: [$bterm getName] met [llength $pins] pins over [format %.1f $span] um, now $name ($cell)"
   incr added
 }
 
