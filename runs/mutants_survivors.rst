@@ -355,3 +355,27 @@ lane alone could kill these four mutants. The lanes' flags of lanes 1 to 7
 reach no output either, because ``tarn_back`` takes lane 0's flags for all
 eight, so a flag mutant shows at the top only through ``u_lane0``. The RTL is
 unchanged.
+
+Release 1.4
+-----------
+
+The clamped flag of the report is part of the RTL from release 1.4 on, with
+two more clocked blocks in ``tarn_rls.sv`` and the engine's ``clamped`` output
+read by the controller. The proofs above state the same properties about the
+same mutants on that RTL (commit ad483ba): the guards expect the new
+structure exactly; the gate proof's load check allows ``engine_clamped`` as
+the one direct path from the engine region into the controller; the engine
+proofs compare the flag too, mutant 95 in every cycle and mutant 107 from
+step D + 2 of each update, which covers every commit; the engine-gate proof
+holds the divide-step flop and the flag on every stopped edge; and the
+engine-busy proof leaves the flag free, as the sequencer alone is its
+subject. The engine proofs now end::
+
+   mutant_top_port_engine: p_out, taps_out and the tap words match the RTL's at every engine edge, and the clamp flag at every commit, so no port of tarn_eq sees mutant 95
+   mutant_top_port_engine: p_out, taps_out and the tap words match the RTL's at every engine edge, and the clamp flag at every commit, so no port of tarn_eq sees mutant 107
+
+``make mutant-port-proofs`` and its self-test passed in 7 min 27 s on four
+cores, and ``make mutant-top-proofs``, ``make mutant-lane-proofs`` and their
+self-tests in 6 min 32 s. The new comparisons of the flag were seen to fail
+on scratch copies with the clamp inverted or loaded wrongly, by hand; no
+self-test target feeds them a bad input.
