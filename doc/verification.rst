@@ -257,18 +257,20 @@ edges while ``mac_rst_n`` is high (specification, Resets), so runs
 ``grants``, ``align``, ``gatereset``, ``resets`` and ``minreset`` fail on that
 check at the first one or two edges after each ``dsp_rst_n`` fall, and the
 reset run on one unknown and three wrong samples. These stay in as listed
-misses: the sign-off pending list holds the top's ``bench`` and ``gatesim``
-rows, and ``coverage`` and ``mutants``, which the command measures only when
-every locked run passes. The project's own runs of these benches (``make
+misses: the sign-off pending list holds the ``bench`` and ``gatesim`` rows
+of both levels, whose benches both run the locked testbench around the whole
+top, and their ``coverage`` and ``mutants``, which the command measures only
+when every locked run passes. The project's own runs of these benches (``make
 gate-check``, ``make leaf-gate-check``, ``make reset-x``) judge each run with
 ``tests/listed/``: a listed run passes as a listed miss only when it reached
 its end and every failure it printed carries the listed message, and any
 other failure fails it. ``make bench-verdict-selftest`` feeds the verdict a
 failure of another kind, a run without its end, a wrong closing count and an
 unlisted run, and expects each to fail. ``make function-standin`` measures
-the top's coverage and mutants with the sign-off command on the seven locked
-runs that pass and the added benches (``signoff/tarn_eq_standin.toml``). It
-stands in for the two open items and is not sign-off.
+each level's coverage and mutants with the sign-off command on the seven
+locked runs that pass, and at the top the added benches too
+(``signoff/tarn_eq_standin.toml``, ``signoff/tarn_lane_standin.toml``). It
+stands in for the open items and is not sign-off.
 
 Idle-power ratio
 ----------------

@@ -33,17 +33,24 @@ bench-verdict-selftest:
 	expect missing_log workload absent.log fail; \
 	exit $$status
 
-# The stand-in for the top's coverage and mutants: design.json with the listed
-# runs of the locked testbench left out, and the sign-off command on it.
-STANDIN_DESIGN := $(VERDICT_PROJECT)/build/standin/design.json
+# The stand-in for each level's coverage and mutants: its design file with the
+# listed runs of the locked testbench left out, and the sign-off command on it.
+# Both levels run the locked testbench around the whole top.
+STANDIN_BUILD := $(VERDICT_PROJECT)/build/standin
 STANDIN_JOBS ?= 4
+STANDIN_LEVELS := tarn_eq:design.json tarn_lane:designs/tarn_lane.json
 
 function-standin:
-	mkdir -p $(dir $(STANDIN_DESIGN))
-	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
-	  listed = {'+test=' + line.split()[0] for line in open(sys.argv[2]) if line.strip() and not line.startswith('#')}; \
-	  design['bench']['plusargs'] = [run for run in design['bench']['plusargs'] if run not in listed]; \
-	  json.dump(design, open(sys.argv[3], 'w'), indent=2)" \
-	  $(VERDICT_PROJECT)/design.json $(BENCH_MISSES) $(STANDIN_DESIGN)
-	cd $(VERDICT_PROJECT) && $(SIGNOFF) run signoff/tarn_eq_standin.toml --only lock,design,bench,coverage,mutants \
-	  -j $(STANDIN_JOBS) --out build/signoff/tarn_eq_standin
+	mkdir -p $(STANDIN_BUILD)
+	@status=0; \
+	for entry in $(STANDIN_LEVELS); do \
+	  level=$${entry%%:*}; design=$${entry#*:}; \
+	  $(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	    listed = {'+test=' + line.split()[0] for line in open(sys.argv[2]) if line.strip() and not line.startswith('#')}; \
+	    design['bench']['plusargs'] = [run for run in design['bench']['plusargs'] if run not in listed]; \
+	    json.dump(design, open(sys.argv[3], 'w'), indent=2)" \
+	    $(VERDICT_PROJECT)/$$design $(BENCH_MISSES) $(STANDIN_BUILD)/$$level.json || { status=1; continue; }; \
+	  (cd $(VERDICT_PROJECT) && $(SIGNOFF) run signoff/$${level}_standin.toml --only lock,design,bench,coverage,mutants \
+	    -j $(STANDIN_JOBS) --out build/signoff/$${level}_standin) || status=1; \
+	done; \
+	exit $$status

@@ -68,9 +68,9 @@ step "reset outputs known" make -s reset-x reset-x-selftest
 step "listed misses of the locked testbench" make -s bench-verdict-selftest
 
 # testbench, coverage and mutants at both levels, on cores 0 to 3 and 12 to
-# 14, beside the layout steps on cores 4 to 7. The top's coverage and mutants
-# stand open while five locked runs fail (signoff/pending), so the stand-in
-# measures them too.
+# 14, beside the layout steps on cores 4 to 7. Both levels' coverage and
+# mutants stand open while five locked runs fail (signoff/pending), so the
+# stand-in measures them too.
 function_checks() {
   local status=0
   taskset -c 0-3,12-14 signoff run signoff/tarn_eq.toml --only lock,design,bench,coverage,mutants -j 7 \
@@ -81,7 +81,7 @@ function_checks() {
   return $status
 }
 
-step_in_background "bench, coverage and mutants at both levels, and the top's stand-in" function_checks
+step_in_background "bench, coverage and mutants at both levels, and their stand-in" function_checks
 step_in_background "clamp bench, its self-test and faults" \
   make -s clamp-bench clamp-bench-selftest clamp-mutants CLAMP_CPUS=12-14
 step_in_background "dsp_rst_n alone and its self-test" \

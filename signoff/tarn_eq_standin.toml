@@ -3,4 +3,4 @@
 # It runs the seven locked runs that pass and the added benches, and is no
 # sign-off: its figures are reported as the stand-in's.
 include = ["signoff/tarn_eq.limits.toml", "signoff/tarn_eq.common.toml", "signoff/tarn_eq.benches.toml"]
-design = "build/standin/design.json"
+design = "build/standin/tarn_eq.json"
