@@ -8,7 +8,7 @@ tarn_eq,bench_preamble_updates,16
 tarn_eq,bench_symbols_per_cycle,8
 tarn_eq,bench_update_loop_cycles,110
 tarn_eq,bench_update_margin_cycles,120
-tarn_eq,cell_area_um2,12976.1
+tarn_eq,cell_area_um2,12799.5
 tarn_eq,core_area_um2,95595.8
 tarn_eq,die_area_um2,98308.7
 tarn_eq,excepted_endpoints,3670
@@ -20,7 +20,7 @@ tarn_eq,power_mw,167.845
 tarn_eq,setup_slack_ns,0.040471
 tarn_eq,synth_cells,62935
 tarn_eq,timed_endpoints,78850
-tarn_eq,wire_length_um,1.24337e+06
+tarn_eq,wire_length_um,1.19964e+06
 tarn_eq_eco1,bench_busy_end_ns,7099.9
 tarn_eq_eco1,bench_busy_start_ns,482.792
 tarn_eq_eco1,bench_context_load_cycles,5
