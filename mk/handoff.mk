@@ -309,11 +309,13 @@ handoff-check-sdc:
 # latency to the chain ends written 5 ps late, the slow model given its input
 # wires' growth a second time, a signal pin moved to another
 # layer in the abstract, the func constraints with the slow dsp_clk latency
-# 30 ps late and with a port pattern that matches nothing, the lane's netlist
+# 30 ps late and with a port pattern that matches nothing, an output's worst
+# hold or setup path in the hand-off figures started at another register than
+# the sign-off's worst path without credit, the lane's netlist
 # given twice, and a lane count that the GDS does not hold. HANDOFF_SELFTEST_CASES
 # picks some of them.
 HANDOFF_SELFTEST ?= $(HANDOFF_PROJECT)/build/handoff_selftest
-HANDOFF_SELFTEST_CASES ?= lib_corner lib_shift_latency wire_growth_twice lef_pin_layer sdc_late sdc_unmatched netlist_twice gds_lanes
+HANDOFF_SELFTEST_CASES ?= lib_corner lib_shift_latency wire_growth_twice lef_pin_layer sdc_late sdc_unmatched sdc_output_start netlist_twice gds_lanes
 HANDOFF_SUB_MAKE = $(MAKE) --no-print-directory -f $(HANDOFF_PROJECT)/mk/handoff.mk
 
 handoff-selftest:
@@ -365,6 +367,12 @@ handoff-selftest:
 	expect wire_growth_twice $(HANDOFF_SELFTEST)/wire_growth_twice.log "holds the growth already" \
 	  $(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_wire_growth.py --lib $(HANDOFF_SELFTEST)/views/corrected.lib \
 	  --growth $(HANDOFF_WORK)/lib/wire_growth_SS.txt; \
+	sed '0,/^output \(min\|max\) credited \([^ ]*\) \([^ ]*\) \([^ ]*\) \(m_axis_[^ ]*\)$$/s//output \1 credited \2 \3 u_other_start \5/' \
+	  $(HANDOFF_CHECK)/sdc_handoff_func_FF.txt > $(HANDOFF_SELFTEST)/views/output_start.txt; \
+	expect sdc_output_start $(HANDOFF_SELFTEST)/sdc_output_start.rpt "port path output" \
+	  $(HANDOFF_PY) $(HANDOFF_PROJECT)/scripts/handoff_sdc_check.py --signoff $(HANDOFF_CHECK)/sdc_signoff_func_FF.txt \
+	  --handoff $(HANDOFF_SELFTEST)/views/output_start.txt --handoff-log $(HANDOFF_CHECK)/sdc_handoff_func_FF.log \
+	  --label func_FF --tolerance 0.01 --out $(HANDOFF_SELFTEST)/sdc_output_start.rpt; \
 	expect gds_lanes $(HANDOFF_SELFTEST)/gds_lanes.rpt "instances of tarn_lane" \
 	  taskset -c $(HANDOFF_CPUS) $(PYTHON_EXE) $(HANDOFF_PROJECT)/scripts/handoff_gds.py --top $(HANDOFF_TOP_GDS) \
 	  --lane $(HANDOFF_LANE_GDS) --lanes 7 --srams $(HANDOFF_SRAMS) --platform $(HANDOFF_PLATFORM) \

@@ -59,9 +59,25 @@ def main():
     def clocks(rows):
         return {(row[1], row[2], row[3]): row[4] for row in rows if row[0] == "clock"}
 
+    # An output's worst path with the credit may start at another register
+    # than its worst path without it, since the credit differs from register
+    # to register. The hand-off constraints carry no credit, so such a row is
+    # keyed by its port alone, and its start is judged against the sign-off's
+    # worst path without credit below.
     def ports(rows):
-        return {(row[0], row[1], row[2], row[5], row[6]): (row[3], row[4])
-                for row in rows if row[0] in ("input", "output")}
+        found = {}
+        for row in rows:
+            if row[0] not in ("input", "output"):
+                continue
+            start = "*" if row[0] == "output" and row[2] == "credited" else row[5]
+            found[(row[0], row[1], row[2], start, row[6])] = (row[3], row[4], row[5])
+        return found
+
+    def plain_row(table, kind, check, end):
+        for (k, c, crpr, start, e), (value, _, _) in table.items():
+            if (k, c, crpr, e) == (kind, check, "plain", end):
+                return value, start
+        return "none", None
 
     def equal(one, other):
         if "none" in (one, other):
@@ -107,8 +123,15 @@ def main():
         if crpr != "credited":
             continue
         value, other = port_before[key][0], port_after[key][0]
-        plain = port_before.get((kind, check, "plain", start, end), ("none",))[0]
-        expected = value if kind == "input" else plain
+        if kind == "input":
+            plain = port_before.get((kind, check, "plain", start, end), ("none",))[0]
+            expected = value
+        else:
+            plain, plain_start = plain_row(port_before, kind, check, end)
+            expected = plain
+            if plain_start is not None and port_after[key][2] != plain_start:
+                odd.append((key + (port_after[key][2],), value, plain, other))
+                continue
         if not equal(expected, other):
             odd.append((key, value, plain, other))
         elif kind == "output" and "none" not in (value, other):
@@ -136,7 +159,7 @@ def main():
             continue
         if equal(value, other):
             continue
-        outputs = [float(slack) for (kind, c, mode, _, _), (slack, owner) in port_after.items()
+        outputs = [float(slack) for (kind, c, mode, _, _), (slack, owner, _) in port_after.items()
                    if kind == "output" and c == check and mode == crpr and owner == clock and slack != "none"]
         if crpr == "credited" and outputs and "none" not in (value, other) \
                 and float(other) < float(value) and abs(min(outputs) - float(other)) <= args.tolerance:
