@@ -85,3 +85,52 @@ reset-alone-selftest:
 	grep -h -E '^drops: ' $$bench/drops.log; \
 	if [ $$status = 0 ]; then echo "reset-alone selftest: every unmended copy failed as expected"; fi; \
 	exit $$status
+
+# dsp_rst_n alone with reports queued, seen only at the top's ports
+RESETS_FLUSH_TB := $(RESETS_PROJECT)/tests/resets/reset_flush_tb.sv
+RESETS_FLUSH := $(RESETS_BUILD)/flush
+RESETS_FLUSH_SELFTEST := $(RESETS_BUILD)/flush_selftest
+
+.PHONY: reset-flush reset-flush-selftest
+
+# $(call resets_flush_build,FOLDER,RTL_FILES)
+resets_flush_build = rm -rf $(1) && mkdir -p $(1) && taskset -c $(RESETS_CPUS) $(VERILATOR) $(RESETS_VERILATOR_FLAGS) \
+  --Mdir $(1)/obj --top-module reset_flush_tb -o bench $(RESETS_KIT) $(2) $(RESETS_FLUSH_TB) > $(1)/build.log 2>&1 \
+  || { tail -20 $(1)/build.log; exit 1; }
+
+reset-flush:
+	$(call resets_flush_build,$(RESETS_FLUSH),$(RESETS_SOURCES))
+	@if $(call resets_run,$(RESETS_FLUSH),flush); then \
+	  echo "reset-flush: pass"; grep '^flush: ' $(RESETS_FLUSH)/flush.log; \
+	else echo "reset-flush: FAIL"; grep -m 5 -E 'BENCH FAIL|^%Error' $(RESETS_FLUSH)/flush.log; exit 1; fi
+
+# Both copies must fail the flush run with reports that leave after the fall:
+# one with the queues' reset tied off on both clocks, one with only the
+# queues' synchronizer on mac_clk tied off.
+RESETS_QUEUE_TIED := $(RESETS_FLUSH_SELFTEST)/queue_reset_tied
+RESETS_MAC_TIED := $(RESETS_FLUSH_SELFTEST)/mac_queue_reset_tied
+
+reset-flush-selftest:
+	rm -rf $(RESETS_FLUSH_SELFTEST)
+	mkdir -p $(RESETS_QUEUE_TIED)/rtl $(RESETS_MAC_TIED)/rtl
+	cp $(RESETS_SOURCES) $(RESETS_QUEUE_TIED)/rtl/
+	cp $(RESETS_SOURCES) $(RESETS_MAC_TIED)/rtl/
+	sed -i "s/wire both_rst_n = dsp_rst_n & mac_rst_n;/wire both_rst_n = 1'b1;/" $(RESETS_QUEUE_TIED)/rtl/tarn_eq.sv
+	sed -i "/u_mac_queue_reset_sync (/,/);/s/\.arst_n (both_rst_n)/.arst_n (1'b1)/" $(RESETS_MAC_TIED)/rtl/tarn_eq.sv
+	grep -q "wire both_rst_n = 1'b1;" $(RESETS_QUEUE_TIED)/rtl/tarn_eq.sv
+	grep -A 3 'u_mac_queue_reset_sync (' $(RESETS_MAC_TIED)/rtl/tarn_eq.sv | grep -q "arst_n (1'b1)"
+	$(call resets_flush_build,$(RESETS_QUEUE_TIED)/bench,$$(ls $(RESETS_QUEUE_TIED)/rtl/*.sv))
+	$(call resets_flush_build,$(RESETS_MAC_TIED)/bench,$$(ls $(RESETS_MAC_TIED)/rtl/*.sv))
+	@status=0; \
+	expected='BENCH FAIL flush round [0-9]*: [0-9]* reports left after the fall, only the one loaded may'; \
+	for bench in $(RESETS_QUEUE_TIED)/bench $(RESETS_MAC_TIED)/bench; do \
+	  name=$$(basename $$(dirname $$bench)); \
+	  if $(call resets_run,$$bench,flush); then \
+	    echo "reset-flush selftest $$name: FAIL: the run passed"; status=1; \
+	  elif ! grep -q "$$expected" $$bench/flush.log; then \
+	    echo "reset-flush selftest $$name: FAIL: no line with '$$expected'"; status=1; \
+	  else echo "reset-flush selftest $$name: failed"; \
+	    { grep -m 2 'BENCH FAIL flush round' $$bench/flush.log; grep -m 1 "$$expected" $$bench/flush.log; } | uniq; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "reset-flush selftest: both copies failed as expected"; fi; \
+	exit $$status

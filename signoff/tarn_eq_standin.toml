@@ -4,3 +4,10 @@
 # sign-off: its figures are reported as the stand-in's.
 include = ["signoff/tarn_eq.limits.toml", "signoff/tarn_eq.common.toml", "signoff/tarn_eq.benches.toml"]
 design = "build/standin/tarn_eq.json"
+
+# dsp_rst_n alone with reports queued, seen at the ports only; it stands in
+# for the reset runs that the stand-in leaves out
+[[extra_bench]]
+top = "reset_flush_tb"
+files = ["tests/resets/reset_flush_tb.sv"]
+plusargs = ["+test=flush"]
