@@ -246,6 +246,28 @@ edges. With only the write side's mend taken back
 descriptor counted as dropped. The bench reads the receiver's registers by
 name, so it runs on the RTL only, in CI and in ``make signoff``, and not as an added bench of the sign-off command, which builds benches that see only the ports.
 
+The flush testbench (``tests/resets/reset_flush_tb.sv``, ``make
+reset-flush``) drives ``tarn_eq`` only at its ports. It queues two to six
+reports of unannounced one-word bursts with ``m_axis_tready`` low, then
+asserts ``dsp_rst_n`` alone for 16 ``dsp_clk`` cycles, with the fall at eight
+phases of both clocks. After the release exactly the report already on
+``m_axis`` at the fall must complete, every beat must match a runt report,
+and no other report may leave until a new burst ends, whose report must then
+leave as usual. A round with ``m_axis_tready`` high and a round that holds
+five reports without a reset keep it from passing vacuously. ``make
+reset-flush-selftest`` ties the queues' reset off on both clocks, and then
+only their ``mac_clk`` synchronizer, and expects both copies to fail.
+
+The phantom testbench (``tests/resets/reset_phantom_tb.sv``, ``make
+reset-phantom``) repeats the ``phantom`` run with ``tarn_eq`` driven only at
+its ports, so the sign-off command can build it as an added bench: the same
+144 falls, every report leaving before the fall, and no ``m_axis_tvalid``
+after it until the next burst. ``make reset-phantom-selftest`` expects it to
+fail on the RTL before the read side's mend and on a copy whose queue reset
+on ``mac_clk`` is asserted one edge late, because the output flop of
+``u_mac_queue_reset_sync`` has no asynchronous reset; the flush testbench
+passes on that copy.
+
 Listed misses of the locked testbench
 -------------------------------------
 
@@ -268,9 +290,10 @@ other failure fails it. ``make bench-verdict-selftest`` feeds the verdict a
 failure of another kind, a run without its end, a wrong closing count and an
 unlisted run, and expects each to fail. ``make function-standin`` measures
 each level's coverage and mutants with the sign-off command on the seven
-locked runs that pass, and at the top the added benches too
-(``signoff/tarn_eq_standin.toml``, ``signoff/tarn_lane_standin.toml``). It
-stands in for the open items and is not sign-off.
+locked runs that pass, and at the top the added benches and the flush and
+phantom testbenches too (``signoff/tarn_eq_standin.toml``,
+``signoff/tarn_lane_standin.toml``). It stands in for the open items and is
+not sign-off.
 
 Idle-power ratio
 ----------------

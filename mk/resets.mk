@@ -134,3 +134,59 @@ reset-flush-selftest:
 	done; \
 	if [ $$status = 0 ]; then echo "reset-flush selftest: both copies failed as expected"; fi; \
 	exit $$status
+
+# dsp_rst_n alone after one-word bursts, with no report that belongs to no
+# burst, seen only at the top's ports
+RESETS_PHANTOM_TB := $(RESETS_PROJECT)/tests/resets/reset_phantom_tb.sv
+RESETS_PHANTOM := $(RESETS_BUILD)/phantom
+RESETS_PHANTOM_SELFTEST := $(RESETS_BUILD)/phantom_selftest
+
+.PHONY: reset-phantom reset-phantom-selftest
+
+# $(call resets_phantom_build,FOLDER,RTL_FILES)
+resets_phantom_build = rm -rf $(1) && mkdir -p $(1) && taskset -c $(RESETS_CPUS) $(VERILATOR) $(RESETS_VERILATOR_FLAGS) \
+  --Mdir $(1)/obj --top-module reset_phantom_tb -o bench $(RESETS_KIT) $(2) $(RESETS_PHANTOM_TB) > $(1)/build.log 2>&1 \
+  || { tail -20 $(1)/build.log; exit 1; }
+
+reset-phantom:
+	$(call resets_phantom_build,$(RESETS_PHANTOM),$(RESETS_SOURCES))
+	@if $(call resets_run,$(RESETS_PHANTOM),phantom); then \
+	  echo "reset-phantom: pass"; grep '^phantom: ' $(RESETS_PHANTOM)/phantom.log; \
+	else echo "reset-phantom: FAIL"; grep -m 5 -E 'BENCH FAIL|^%Error' $(RESETS_PHANTOM)/phantom.log; exit 1; fi
+
+# Both copies must fail with a report that belongs to no burst: the RTL before
+# the read side's mend, and the queues' reset on mac_clk one edge late, its
+# synchronizer's output flop having no asynchronous reset.
+RESETS_PHANTOM_UNMENDED := $(RESETS_PHANTOM_SELFTEST)/unmended
+RESETS_PHANTOM_LATE := $(RESETS_PHANTOM_SELFTEST)/mac_queue_reset_late
+
+reset-phantom-selftest:
+	rm -rf $(RESETS_PHANTOM_SELFTEST)
+	mkdir -p $(RESETS_PHANTOM_UNMENDED)/rtl $(RESETS_PHANTOM_LATE)/rtl
+	cp $(RESETS_SOURCES) $(RESETS_PHANTOM_UNMENDED)/rtl/
+	cp $(RESETS_SOURCES) $(RESETS_PHANTOM_LATE)/rtl/
+	cd $(RESETS_PHANTOM_UNMENDED)/rtl && patch -p1 --no-backup-if-mismatch --forward < $(RESETS_PATCH)
+	printf '%s\n' '`default_nettype none' '' 'module tarn_reset_sync_late (' \
+	  '  input  wire  clk,' '  input  wire  arst_n,' '  output logic rst_n' ');' '' '  logic meta;' '' \
+	  '  always_ff @(posedge clk or negedge arst_n) begin' '    if (!arst_n) begin' "      meta <= 1'b0;" \
+	  '    end else begin' "      meta <= 1'b1;" '    end' '  end' '' '  always_ff @(posedge clk) begin' \
+	  '    rst_n <= meta;' '  end' '' 'endmodule' '' '`default_nettype wire' \
+	  > $(RESETS_PHANTOM_LATE)/rtl/tarn_reset_sync_late.sv
+	sed -i 's/^\( *\)tarn_reset_sync u_mac_queue_reset_sync (/\1tarn_reset_sync_late u_mac_queue_reset_sync (/' \
+	  $(RESETS_PHANTOM_LATE)/rtl/tarn_eq.sv
+	grep -q 'tarn_reset_sync_late u_mac_queue_reset_sync (' $(RESETS_PHANTOM_LATE)/rtl/tarn_eq.sv
+	$(call resets_phantom_build,$(RESETS_PHANTOM_UNMENDED)/bench,$$(ls $(RESETS_PHANTOM_UNMENDED)/rtl/*.sv))
+	$(call resets_phantom_build,$(RESETS_PHANTOM_LATE)/bench,$$(ls $(RESETS_PHANTOM_LATE)/rtl/*.sv))
+	@status=0; \
+	expected='BENCH FAIL phantom reset [0-9]*: m_axis_tvalid with no burst pending'; \
+	for bench in $(RESETS_PHANTOM_UNMENDED)/bench $(RESETS_PHANTOM_LATE)/bench; do \
+	  name=$$(basename $$(dirname $$bench)); \
+	  if $(call resets_run,$$bench,phantom); then \
+	    echo "reset-phantom selftest $$name: FAIL: the run passed"; status=1; \
+	  elif ! grep -q "$$expected" $$bench/phantom.log; then \
+	    echo "reset-phantom selftest $$name: FAIL: no line with '$$expected'"; status=1; \
+	  else echo "reset-phantom selftest $$name: failed"; \
+	    grep -m 2 "$$expected" $$bench/phantom.log; grep '^phantom: ' $$bench/phantom.log; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "reset-phantom selftest: both copies failed as expected"; fi; \
+	exit $$status

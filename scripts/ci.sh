@@ -85,7 +85,8 @@ step_in_background "bench, coverage and mutants at both levels, and their stand-
 step_in_background "clamp bench, its self-test and faults" \
   make -s clamp-bench clamp-bench-selftest clamp-mutants CLAMP_CPUS=12-14
 step_in_background "dsp_rst_n alone and its self-tests" \
-  make -s reset-alone reset-alone-selftest reset-flush reset-flush-selftest RESETS_CPUS=12-14
+  make -s reset-alone reset-alone-selftest reset-flush reset-flush-selftest reset-phantom \
+  reset-phantom-selftest RESETS_CPUS=12-14
 
 # proofs that no port sees the surviving mutants, and their bad inputs
 step_in_background "mutant proofs at both levels" \

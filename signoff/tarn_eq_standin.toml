@@ -11,3 +11,9 @@ design = "build/standin/tarn_eq.json"
 top = "reset_flush_tb"
 files = ["tests/resets/reset_flush_tb.sv"]
 plusargs = ["+test=flush"]
+
+# the phantom-report sweep of dsp_rst_n alone, seen at the ports only
+[[extra_bench]]
+top = "reset_phantom_tb"
+files = ["tests/resets/reset_phantom_tb.sv"]
+plusargs = ["+test=phantom"]
