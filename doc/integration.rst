@@ -9,17 +9,18 @@ specification and its ports, packets and registers in the Tarn-EQ interface.
 
 Both levels carry spare cells for logic fixes in metal (Tarn-EQ
 specification, Spare cells). The figures below come from the layouts of
-release 1.3 (run record Release 1.3), whose lane and top gave SIGNOFF PASS in
-the sign-off command's release runs, in both modes at SS, TT and FF. The
-top's figures are those of its final sign-off run there. The items that stay
-open are listed under Open items. Each figure below is given with the run
-that produced it, from ``make signoff`` of the release cut unless stated
-otherwise. Where a section names a run of release 1.2 (the model
-corrections, the view checks' margins, the pin map's coordinates and the
-shift models), its figures were not written out again for release 1.3,
-whose ``make handoff-check`` passed the same checks on the final top. The
-pins and the outline are frozen, so the pin map stands. The figures will
-change when either layout is replaced.
+release 1.4 (run record Release 1.4). In the sign-off command's release runs
+both levels give SIGNOFF FAIL on the function checks alone, because five runs
+of the locked testbench check the rule on ``s_axis_tready`` that release 1.4
+replaces (Resets, below); every layout, timing, power and physical check
+passes, in both modes at SS, TT and FF. The items that stay open are listed
+under Open items. Each figure below is given with the run that produced it,
+from ``make signoff`` of the release cut unless stated otherwise. Where a
+section names a run of release 1.2 (the model corrections, the view checks'
+margins, the pin map's coordinates and the shift models), its figures were
+not written out again for release 1.4, whose ``make handoff-check`` passed
+the same checks on the final top. The pins and the outline are frozen, so the
+pin map stands. The figures will change when either layout is replaced.
 
 Views
 -----
@@ -333,24 +334,26 @@ measured at the port registers are:
      - Largest offset from the mean (SS)
    * - ``dsp_clk``
      - 497
-     - 499.5 / 376.2 / 307.8 ps
-     - 18.2 ps late (``u_back.sym_data[179]``, 517.7 ps)
+     - 503.2 / 379.3 / 311.0 ps
+     - 14.2 ps late (``u_back.sym_data[101]``, 517.4 ps)
    * - ``mac_clk``
-     - 200
-     - 192.3 / 135.4 / 103.9 ps
-     - 2.0 ps early (``u_axis_rx.beat_data[17]``, 190.3 ps)
+     - 199
+     - 189.0 / 134.5 / 104.6 ps
+     - 2.2 ps early (``u_axis_rx.beat_data[48]``, 186.8 ps)
    * - ``scan_clk``, shift mode
      - 96
-     - 535.4 / 397.0 / 320.7 ps
-     - 164.9 ps early (``u_desc_fifo.mem[6][27]``, 370.5 ps)
+     - 589.4 / 444.0 / 363.7 ps
+     - 298.7 ps early (``u_axis_tx.report[64]``, 290.8 ps)
 
-Source: the clocks check of the top's final sign-off run in ``make signoff``
-of release 1.3. The whole trunk, measured by ``make trunk-report`` in the same
-run with every lane register's arrival from flat timing, spans 497.7 to
-529.0 ps nominal, 472.8 to 555.4 ps with 5% OCV, inside the window, with a
-skew of 31.3 ps and the eight lane clock pins within 10.3 ps, over the
-plan's 5 ps (4.3 ps in release 1.2) and inside the 20 ps limit. The
-registers behind the three leaf gates lie at 474.1 to 552.2 ps with OCV.
+Source: the clocks check of the top's sign-off run in ``make signoff`` of
+release 1.4. ``scan_clk`` reaches both root multiplexers through a buffer at
+the centre of the block, which the release 1.3 layout did not have. The
+whole trunk, measured by ``make trunk-report`` in the same run with every
+lane register's arrival from flat timing, spans 499.6 to 529.0 ps nominal,
+474.6 to 555.5 ps with 5% OCV, inside the window, with a skew of 29.4 ps and
+the eight lane clock pins within 9.1 ps, over the plan's 5 ps and inside the
+20 ps limit. The registers behind the three leaf gates lie at 478.0 to
+555.5 ps with OCV.
 
 Neighbours
 ^^^^^^^^^^
@@ -727,8 +730,10 @@ After a ``dsp_rst_n`` the burst-time counter restarts at 0, so the MAC must
 send an alignment packet before new descriptors.
 
 The bench run ``minreset`` applies both resets at their minimum lengths, alone
-and together, and passes (12 of 12 runs in the top's sign-off run's bench
-check).
+and together. Its reports, symbols and stream beats all match, and it fails
+only the locked testbench's check that ``s_axis_tready`` is low at the first
+``mac_clk`` edges after each ``dsp_rst_n`` fall, the rule that Resets above
+replaces (sign-off pending list).
 
 Scan
 ----
@@ -939,26 +944,28 @@ lane. The top's analysis counts 3 mW for each SRAM.
      - Value
      - Source
    * - Static drop, top
-     - ``VDD`` 1.00% (6.97 mV), ``VSS`` 1.62% (11.31 mV, at lane 7's
+     - ``VDD`` 0.99% (6.94 mV), ``VSS`` 1.61% (11.2 mV, at lane 7's
        supply pin)
      - top's final sign-off run, ir check
    * - Static drop, lane
      - 0.17%
      - lane's sign-off run, ir check
    * - Power on the workload, TT
-     - 168.34 mW, the top's 78.35 mW with the eight lanes at 11.25 mW each
+     - 167.27 mW, the top's 77.28 mW with the eight lanes at 11.25 mW each
      - top's final and lane's sign-off runs, power checks
    * - Idle to full-load ratio, standard cells
-     - 6.14% at SS (7.15 of 116.43 mW), 4.91% at TT (7.11 of 144.71 mW)
+     - 6.10% at SS (7.05 of 115.51 mW), 4.86% at TT (6.97 of 143.57 mW)
      - ``make power-ratio`` on the same layout
    * - Spare cells' leakage, SS
-     - 3.63 uW at the top, 0.34 uW in each lane
-     - ``make cell-figures``
+     - 3.47 uW at the top, 0.34 uW in each lane
+     - release 1.3's 3.63 uW for 135 clusters of the same 16 cells, taken
+       for the 129 clusters of ``make cell-figures``; the lane's spares are
+       as in release 1.3
 
 The top's sign-off run counts each lane with the power of the lane's own
 sign-off run, and its drop analysis takes the lanes' current from it too.
-The figures above are those of ``make signoff`` of release 1.3. Release
-1.2 gave 167.85 mW and a drop of 0.99% on ``VDD`` and 1.62% on ``VSS``.
+The figures above are those of ``make signoff`` of release 1.4. Release
+1.3 gave 168.34 mW and a drop of 1.00% on ``VDD`` and 1.62% on ``VSS``.
 
 Estimates
 ---------
@@ -985,7 +992,11 @@ Some results rest on models or samples, not on full analysis:
 Open items
 ----------
 
-Nothing stands in the sign-off's pending list. These items stay open:
+The sign-off's pending list holds the ``bench``, ``gatesim``, ``coverage``
+and ``mutants`` rows of both levels: the five locked runs that check the
+replaced ``s_axis_tready`` rule fail on that check alone, and coverage and
+mutants cannot be measured while they fail (``make function-standin``
+measures them with the seven runs that pass). These items stay open too:
 
 .. list-table::
    :header-rows: 1
@@ -994,10 +1005,10 @@ Nothing stands in the sign-off's pending list. These items stay open:
      - Figure
      - Source
    * - Idle-power ratio
-     - 6.14% at SS against the limit of 15% and release 1.2's target of 12%
+     - 6.10% at SS against the limit of 15% and release 1.2's target of 12%
      - ``make power-ratio``
    * - Lane clock pins
-     - within 10.3 ps of each other, over the clock plan's 5 ps and inside
+     - within 9.1 ps of each other, over the clock plan's 5 ps and inside
        the 20 ps limit
      - ``make trunk-report``
    * - Delivered constraints
@@ -1014,13 +1025,15 @@ Nothing stands in the sign-off's pending list. These items stay open:
      - the platform ships none, so the merged GDS has empty SRAM cells
      - ``make handoff``
    * - Hold margin at FF
-     - 14.1 ps in func mode in the top's final sign-off and 13.7 ps in flat
-       timing, at the ``s_axis_tdata`` input registers
-     - top's final sign-off run, ``make flat-timing``
+     - 8.4 ps in func mode in the top's sign-off and 10.1 ps in flat timing
+     - top's sign-off run, ``make flat-timing``
+   * - Setup margin at SS
+     - 25.2 ps in func mode in the top's sign-off and 14.8 ps in flat
+       timing, on a multiplier of the engine's MAC 1
+     - top's sign-off run, ``make flat-timing``
 
-In ``make signoff`` of release 1.3, func-mode setup and hold pass at all
-three corners in the top's final sign-off run (setup +34.7 ps at SS, hold
-+14.1 ps at FF), shift mode too (setup of +407.7 ps at SS, hold of +14.7 ps
-at FF), and flat timing of the whole block gives setup +26.84 ps at SS and hold
-+13.73 ps at FF in func mode, and setup +399.24 ps and hold +15.10 ps in
-shift mode.
+In ``make signoff`` of release 1.4, func-mode setup and hold pass at all
+three corners in the top's sign-off run (setup +25.2 ps at SS, hold +8.4 ps
+at FF), shift mode too (setup of +395.1 ps at SS, hold of +9.2 ps at FF), and
+flat timing of the whole block gives setup +14.82 ps at SS and hold +10.06 ps
+at FF in func mode, and setup +384.84 ps and hold +10.41 ps in shift mode.

@@ -820,7 +820,10 @@ Both levels carry spare cells, so that a logic fix after the base layers are
 fixed can be made in metal alone. The spares are placed in clusters by a query
 over the placed logic, once placement and its repairs of slew, load and setup
 have added their buffers, and are then legalized with every other cell held.
-They stand outside the scan chains. Every input of a spare is tied to a tie cell of its own
+At the top each spare keeps one site free on either side when it is
+legalized, because a cluster stands on logic and its tie nets take a pin of
+every spare input, which in pin-dense logic left the router a pin it could
+not reach. They stand outside the scan chains. Every input of a spare is tied to a tie cell of its own
 cluster and every output is left open. The gates and tie cells are marked
 dont_touch, so that no repair resizes, moves into logic or removes them. The
 flops are left free, because the tree builder stops on a dont_touch flop.

@@ -10,37 +10,41 @@ trunk.
 
 ![Routed top level](runs/tarn_eq_final.png)
 
-**Status: release 1.3, signed off at `tarn_lane`, `tarn_eq` and
-`tarn_eq_eco1`.** Release 1.3 puts spare cells into both levels (225 in each
-lane, 2,160 at the top, in clusters over the logic) and proves them with
-ECO 1, which reports a clamped RLS denominator in bit 11 of report beat 0,
-made as a metal-only change on the base's routed top: 28 spares, 85
-connections, every cell of the base and its fill where it was. The
-delivered top is the ECO's layout with the patched RTL (`eco/eco1/`), which
-`make signoff` builds after the base from the frozen RTL and scripts.
-`runs/release_1_3.rst` gives the release runs: `make signoff` from a clean
-checkout with an empty build folder on commit 028dd35, then
-`signoff run --release` at `tarn_lane` (commit 028dd35), `tarn_eq`
-(cf8bedf) and `tarn_eq_eco1` (b49f7bd), then `make handoff` and
-`make handoff-check` (9a80906). No RTL, constraint or layout script changed
-between those commits; the later ones record the figures that the spares
-moved and add ECO 1's tests. The figures below come from those runs.
-`runs/tarn_eq_eco1_spares.png` shows the top's spares, free in yellow and in
-use in red.
+**Status: release 1.4, not signed off: SIGNOFF FAIL at `tarn_lane` and
+`tarn_eq` in the release runs, on one check of the locked testbench that the
+mended design cannot meet and on what that check blocks; every other check
+passes.** Release 1.4 mends the resets of one domain alone: with
+`dsp_rst_n` alone the report queue no longer sends a report that no burst
+built, a reset no longer counts a flushed descriptor as dropped, and
+`s_axis_tready` changes only after `mac_clk` edges. It also makes the clamped-denominator flag of release 1.3's
+ECO 1 part of the RTL, and lays the top out again from that RTL. ECO 1's
+scripts are kept in `eco/eco1/` and run at commit 6ae6e2c (release 1.3).
 
-| Release 1.3 | Result | Source |
+The locked testbench wants `s_axis_tready` low at every `mac_clk` edge at
+which either reset pin is low, the rule that this release replaces
+(specification, Resets). Its runs `grants`, `align`, `gatereset`, `resets`
+and `minreset` fail on that check alone, and both levels' benches run it
+around the whole top, so `bench`, `gatesim`, `coverage` and `mutants` stand
+in `signoff/pending` at both levels. `make signoff` reports them as open; a
+release run takes no pending row, so they fail there, and the top's `levels`
+check fails on the lane's release verdict. `make function-standin` measures
+both levels' coverage and mutants with the seven locked runs that pass, as a
+stand-in and not as sign-off. `runs/release_1_4.rst` gives the release
+runs: `make signoff` from a clean checkout with an empty build folder on
+commit 89ac6d6, then `signoff run --release` at `tarn_lane` (89ac6d6) and
+`tarn_eq` (8da8252, with the new cell area and wire length recorded), then
+`make handoff` and `make handoff-check` (aefb762).
+
+| Release 1.4 | Result | Source |
 |---|---|---|
-| Lane with spares | SIGNOFF PASS, 28 checks, in `make signoff` and in the release run: setup +44.3 ps (SS), hold +14.6 ps (FF), 11.25 mW | runs/release_1_3.rst |
-| Top's base with spares | SIGNOFF PASS, 30 checks, in the release run: func setup +34.7 ps (SS), hold +14.0 ps (FF); in `make signoff` OPEN on `record` alone, since the spares moved the cell area 3% from release 1.2's recorded figure, which was then recorded | runs/release_1_3.rst |
-| Top after ECO 1 (`signoff/tarn_eq_eco1.toml`) | SIGNOFF PASS, 31 checks, in the release run: frozen, equivalence with the patched RTL's synthesis, func setup +34.7 ps (SS), hold +14.1 ps (FF); in `make signoff` OPEN on `record` alone, since the configuration had no recorded figures yet | runs/release_1_3.rst |
-| ECO 1 metal-only | 0 cells added, removed, moved or resized; 72 nets rerouted (goal at most 400); ports, pins, pin order, outline and base layers kept | sign-off frozen check and goals |
-| ECO 1 logic | 4 new registers and the data of 4 report FIFO bits on 28 spares; setup +70.1 ps (SS) and hold +39.4 ps (FF) through the spares; the routed ECO equal to the patched netlist | make eco1-timing eco1-verify |
-| ECO 1 on the routed netlists | the ECO's 5 runs pass in four states from X; the base's top fails them | make eco1-gates eco1-gates-selftest |
-| Spares | lane 225 (1.40% of its synthesized cells), top 2,160 (3.43%); every logic cell of the placed databases within 20.5 um (lane) and 21.7 um (top) of a cluster (a later hold buffer of the final top lies 52.9 um out, shown and not judged); leakage 0.34 uW a lane and 3.63 uW at the top, at SS | make cell-figures |
-| Power and drop beside release 1.2 | top 168.34 mW on the workload at TT (167.85); drop VDD 1.00%, VSS 1.62% (0.99%, 1.62%); lane 11.25 mW (11.27), 0.17% | sign-off power and ir checks |
+| Lane | release run SIGNOFF FAIL on bench, coverage, mutants and gatesim alone (the locked testbench's `s_axis_tready` check); 24 other checks pass: setup +44.3 ps (SS), hold +14.6 ps (FF), 11.25 mW, drop 0.17%, as in release 1.3 | runs/release_1_4.rst |
+| Top | release run SIGNOFF FAIL on bench, coverage, mutants and gatesim (the same check) and on levels (the lane's verdict); 25 other checks pass: func setup +25.2 ps (SS), hold +8.4 ps (FF); shift setup +395.1 ps, hold +9.2 ps; 167.27 mW; drop VDD 0.99%, VSS 1.61%; no DRC violation in 200 windows | runs/release_1_4.rst |
+| Resets of one domain alone | no report that no burst built in 144 placed falls (23 before the mend); `s_axis_tready` only at `mac_clk` edges and every beat counted as sent taken in 130 (26 lost before); no descriptor counted as dropped in 192 (3 before); queued reports flushed, seen at the ports | make reset-alone reset-flush reset-phantom and their self-tests |
+| Clamped flag in the RTL | the five runs pass; 13 of 13 faults caught | make clamp-bench clamp-mutants |
+| Stand-in for coverage and mutants | top: lines 100%, branches 98.35%, mutants 27 of 30 and 17 of 20 with the port-only reset benches (26 and 16 without them, in `make signoff`), each survivor with the effect of one of release 1.2's draw, proved unseen at the ports; lane: 100% and 100%, 30 of 30 and 15 of 20 | make function-standin |
 
-Every target of the specification and of release 1.2 holds on the delivered
-design, in the runs of `runs/release_1_3.rst`:
+Every target of the specification holds on the release build, in the runs of
+`runs/release_1_4.rst`, but for the sign-off of both levels above:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -48,68 +52,72 @@ design, in the runs of `runs/release_1_3.rst`:
 | Update loop | at most 128 cycles | 110 | bench, RTL |
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
-| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks: setup +44.3 ps (SS), hold +14.6 ps (FF) | runs/release_1_3.rst |
-| Top sign-off after ECO 1, both modes, SS/TT/FF | SIGNOFF PASS | func setup +34.7 ps (SS), hold +14.1 ps (FF); shift setup +407.7 ps, hold +14.7 ps | runs/release_1_3.rst |
-| Flat timing, both modes | setup and hold met | func: setup +26.84 ps, hold +13.73 ps; shift: setup +399.24 ps, hold +15.10 ps | make flat-timing |
-| Synthesized cells, buffers and ties aside | lane at most 32,000, top at most 126,000 | lane 16,080, top 62,935 (63,027 with ECO 1's RTL) | sign-off size checks |
+| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | FAIL at release on the locked testbench's check alone (pending rows); the 24 other checks pass: setup +44.3 ps (SS), hold +14.6 ps (FF) | runs/release_1_4.rst |
+| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | FAIL at release on the locked testbench's check and the lane's verdict alone (pending rows); the 25 other checks pass: func setup +25.2 ps (SS), hold +8.4 ps (FF); shift setup +395.1 ps, hold +9.2 ps | runs/release_1_4.rst |
+| Flat timing, both modes | setup and hold met | func: setup +14.82 ps, hold +10.06 ps; shift: setup +384.84 ps, hold +10.41 ps | make flat-timing |
+| Synthesized cells, buffers and ties aside | lane at most 32,000, top at most 126,000 | lane 16,080, top 62,785 | sign-off size checks |
 | Die area | lane at most 4,512 um2, top at most 98,310 um2 | lane 4,510.6 um2 (96.0 x 47.0 um), top 98,308.7 um2 (396.63 x 247.86 um, 1.600:1) | sign-off goals |
 | Channels between lane rows | at most 12 um | 8.1 um | top floorplan |
-| Lane utilization | 60% start | 63.4% placed, 63.2% routed (64.0% and 63.8% with the spares) | make cell-figures |
-| Top utilization, own cells over free core | | 28.8% (29.5% with the spares, 84.3% with taps and decaps) | make cell-figures |
+| Lane utilization | 60% start | 63.4% placed, 63.2% routed (64.0% and 63.8% with the spares), as in release 1.3 | make cell-figures |
+| Top utilization, own cells over free core | | 28.4% (29.0% with the spares, 84.3% with taps and decaps) | make cell-figures |
 | SLVT share | at most 32% | 0% at both levels and in all | make cell-figures |
 | Scan chain length | at most 500 flops | lane 345, top 368 | make scan-shift-final |
 | Scan shift through every chain of the final netlists | every bit | 96 of 96 top chains, 6 of 6 lane chains | make scan-shift-final |
-| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 472.8 to 555.4 ps (497.7 to 529.0 ps nominal), the ECO's flops included | make trunk-report |
-| Skew across dsp_clk | at most 100 ps | 31.3 ps | make trunk-report |
+| Insertion delay with 5% OCV, lanes' registers from flat timing | 470 to 560 ps | 474.6 to 555.5 ps (499.6 to 529.0 ps nominal) | make trunk-report |
+| Skew across dsp_clk | at most 100 ps | 29.4 ps | make trunk-report |
 | Skew inside a partition | at most 80 ps | 4.6 ps in each lane | make trunk-report |
-| Partition clock pins | within 20 ps (plan 5 ps) | 10.3 ps | make trunk-report |
-| Idle power ratio, standard cells | at most 15% at SS, release 1.2's target 12% | SS 6.14% (7.15 of 116.43 mW); TT 4.91% (7.11 of 144.71 mW) | make power-ratio |
-| Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 1.00%, VSS 1.62% | sign-off ir checks |
-| Control outputs after reset | none unknown | none unknown, on the patched RTL | make reset-x |
-| Regional gate enables against the gate table | every cycle of every run | 12 of 12 runs | make gate-check |
-| Leaf gates: registers against ungated ones, enables against their rule | every cycle of every run | 12 of 12 runs; each of 6 held enables fails its run | make leaf-gate-check |
-| Testbench | all runs pass | 12 of 12, on the RTL and on both netlists | sign-off bench and gatesim checks |
-| Coverage, top | 90% lines and branches | 100% lines, 98.7% branches | sign-off coverage check |
-| Coverage, lane | 90% lines and branches | 100% lines, 100% branches | sign-off coverage check |
-| Mutants, top | 85% of 30, 70% of 20 control | caught of drawn: 27 of 30, 17 of 20 (one more set aside), release 1.2's six survivors, none in ECO 1's logic; no port sees them: 5 proved at the ports of `tarn_eq`, mutant 24 proved equivalent on the lane | sign-off mutants check; make mutant-port-proofs, make mutant-top-proofs |
-| Mutants, ECO 1's own faults | every fault caught | 13 of 13 | make eco1-mutants |
-| Mutants, lane | 85% of 30, 70% of 20 control | caught of drawn: 30 of 30, 15 of 20; no port of the top sees the 5 survivors (proved) | sign-off mutants check; make mutant-lane-proofs |
-| DRC | no violation | 0 in 200 of 1000 windows at the top; 0 at the lane | sign-off drc checks |
-| Hand-off views and their checks | every view, every check | views from the ECO's database; model checks at 20 and 80 ps, LEF and SDC checks pass | make handoff handoff-check |
+| Partition clock pins | within 20 ps (plan 5 ps) | 9.1 ps | make trunk-report |
+| Idle power ratio, standard cells | at most 15% at SS, release 1.2's target 12% | SS 6.10% (7.05 of 115.51 mW); TT 4.86% (6.97 of 143.57 mW) | make power-ratio |
+| Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 0.99%, VSS 1.61% | sign-off ir checks |
+| Control outputs after reset | none unknown | none unknown but `s_axis_tready` at the first sample of power-up, where `mac_rst_n` is still unknown (listed miss, with three samples of the replaced rule) | make reset-x |
+| Regional gate enables against the gate table | every cycle of every run | 12 of 12 runs, 5 of them listed misses of the locked testbench's `s_axis_tready` check with every gate check passing | make gate-check |
+| Leaf gates: registers against ungated ones, enables against their rule | every cycle of every run | 12 of 12 runs, 5 of them listed misses as above; each of 6 held enables fails its run | make leaf-gate-check |
+| Testbench | all runs pass | 7 of 12 on the RTL and on both netlists; the other 5 fail the replaced `s_axis_tready` rule alone (pending) | sign-off bench and gatesim checks |
+| Coverage, top | 90% lines and branches | not measured by sign-off (pending); stand-in 100% lines, 98.35% branches | make function-standin |
+| Coverage, lane | 90% lines and branches | not measured by sign-off (pending); stand-in 100% lines, 100% branches | make function-standin |
+| Mutants, top | 85% of 30, 70% of 20 control | not measured by sign-off (pending); stand-in 27 of 30, 17 of 20 (one more set aside); each survivor has the effect of one of release 1.2's, proved unseen at the ports on the new RTL | make function-standin; make mutant-port-proofs, make mutant-top-proofs |
+| Mutants, the clamped flag's own faults | every fault caught | 13 of 13 | make clamp-mutants |
+| Mutants, lane | 85% of 30, 70% of 20 control | not measured by sign-off (pending); stand-in 30 of 30, 15 of 20; no port of the top sees the 5 survivors (proved) | make function-standin; make mutant-lane-proofs |
+| DRC | no violation | 0 in 200 of 1000 windows at the top; 0 in 36 of 50 at the lane | sign-off drc checks |
+| Hand-off views and their checks | every view, every check | views from the top's final database; model checks at 20 and 80 ps, LEF and SDC checks pass (the SDC check's matching of credited output paths mended in aefb762) | make handoff handoff-check |
 
 Cell counts: the lane has 16,080 cells at synthesis and 17,448 logic cells
-routed; the top 62,935 of its own at synthesis and 83,630 routed; the
-design holds 223,214 logic cells in all, near the planned 228,000, with
-4,160 spares beside them. Taps per filter stay at 3, the planned and largest
-accepted value.
+routed; the top 62,785 of its own at synthesis and 82,672 routed; the
+design holds 222,256 logic cells in all, near the planned 228,000, with
+3,864 spares beside them (2,064 at the top, 225 in each lane). Taps per
+filter stay at 3, the planned and largest accepted value.
 
 The three exit criteria stand as follows.
 
 | Exit criterion | State |
 |---|---|
-| Partition and top sign off in both modes | met: SIGNOFF PASS at `tarn_lane`, `tarn_eq` and `tarn_eq_eco1`, func and shift, SS/TT/FF |
-| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 472.8 to 555.4 ps with OCV against 470 to 560 ps, leaf gates' sinks and the ECO's flops included, pins within 10.3 ps, lanes 4.6 ps inside |
-| The idle-power ratio is measured from the testbench's idle and sustained runs | met: 6.14% at SS, 4.91% at TT, against 15% and release 1.2's 12% |
+| Partition and top sign off in both modes | not met: SIGNOFF FAIL at `tarn_lane` and `tarn_eq` in the release runs, on the locked testbench's `s_axis_tready` check alone and what it blocks (bench, gatesim, coverage, mutants, and at the top levels); every layout, timing, power and physical check passes in func and shift, SS/TT/FF |
+| A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 474.6 to 555.5 ps with OCV against 470 to 560 ps, leaf gates' sinks included, pins within 9.1 ps, lanes 4.6 ps inside |
+| The idle-power ratio is measured from the testbench's idle and sustained runs | met: 6.10% at SS, 4.86% at TT, against 15% and release 1.2's 12% |
 
-Open and weak, none of them a sign-off item (the run record and the
-integration notes give each with its figure): the lane clock pins lie
-within 10.3 ps, over the plan's 5 ps (4.3 ps in release 1.2) and inside the
-20 ps limit; flat func setup is +26.84 ps against +31.5 ps in release 1.2;
-full-load power at SS is 116.43 mW, 0.07 mW over release 1.1's, and release
-1.3 sets no power target; the hold step of the ECO with delay spares was
-exercised only on a trial layout, since the released ECO needed none; the
-sign-off command runs the ECO's bench only for coverage and mutants, so its
-netlist runs stand in `make eco1-gates`, outside the command; the hand-off
-constraints are stricter than the sign-off ones on outputs, by the common
-clock path credit they cannot carry; the timing models can differ from flat
-timing by about 1 ps between their tables' index points, and their
-clock-to-output arcs may be up to 30 ps wider; the platform has no SRAM
-layout, so the merged GDS holds empty SRAM cells. The top's surviving
-mutants are proved unseen at the ports, and those proofs read one fact from
-the SRAM model rather than running it; the sign-off command counts neither
-them nor the gate checks. The lanes' `upd_valid` output and the flags of
-lanes 1 to 7 reach no output of the top (verification plan, Findings).
-Release 1.2 is described in `runs/release_1_2.rst`.
+Open and weak (the run record and the integration notes give each with its
+figure): the locked testbench and its four-state reset run check the
+`s_axis_tready` rule that this release replaces, so both levels cannot sign
+off until that check follows the specification (Resets); the stand-in for
+coverage and mutants runs without the five locked reset runs, with two
+port-only reset benches in their place at the top; the reset bench that
+reads the receiver by name runs on the RTL only; flat func setup is +14.82 ps against
++26.84 ps in release 1.3, on a multiplier of the engine's MAC 1, and the
+top's hold at FF +8.4 ps against +14.0 ps; the lane clock pins lie within
+9.1 ps, over the plan's 5 ps and inside the 20 ps limit; a hold buffer of
+the final top lies 62.5 um from a spare cluster (placed cells within
+22.0 um); the new clamp comparisons in the mutant proofs were seen to fail
+by hand, with no self-test target; the hand-off constraints are stricter
+than the sign-off ones on outputs, by the common clock path credit they
+cannot carry; the timing models can differ from flat timing by about 1 ps
+between their tables' index points, and their clock-to-output arcs may be
+up to 30 ps wider; the platform has no SRAM layout, so the merged GDS holds
+empty SRAM cells. The top's surviving mutants are proved unseen at the
+ports, and those proofs read one fact from the SRAM model rather than
+running it; the sign-off command counts neither them nor the gate checks.
+The lanes' `upd_valid` output and the flags of lanes 1 to 7 reach no output
+of the top (verification plan, Findings). Release 1.3 is described in
+`runs/release_1_3.rst`.
 
 Specified but not built: the 2-tap variant of the lane's filters. Everything
 above is for 3 taps, the planned and largest accepted value.
@@ -125,7 +133,7 @@ end if one did.
 |---|---|
 | `signoff-lane`, `signoff-top` | the sign-off command on `signoff/tarn_lane.toml` and `signoff/tarn_eq.toml`; the top's layout is the last pass of its ECO (`make top-final`) |
 | `function-standin` | the sign-off command's coverage and mutant checks on each level with the seven locked runs that pass (and at the top the added benches), standing in for the items that stay open while five locked runs fail (`signoff/tarn_eq_standin.toml`, `signoff/tarn_lane_standin.toml`); no sign-off |
-| `clamp-bench`, `reset-alone` | the clamped bit's five runs, and `dsp_rst_n` alone at every phase of both clocks, on the RTL |
+| `clamp-bench`, `reset-alone`, `reset-flush`, `reset-phantom` | the clamped bit's five runs, and `dsp_rst_n` alone at every phase of both clocks, on the RTL (the last two see only the ports) |
 | `flat-timing` | the whole chip timed flat, both modes, SS and FF, with each lane's routed netlist and wires |
 | `trunk-report` | insertion and skew of the dsp_clk trunk against the clock plan, with the lanes' register arrivals from flat timing |
 | `cell-figures` | utilization, cell counts and SLVT share of each level and in all, and the spares by level and kind against their plan |
@@ -209,6 +217,7 @@ of both placed levels.
 | `make handoff` | the hand-off views of `tarn_eq` |
 | `make clamp-bench`, `make clamp-mutants` | the clamped bit's five runs on the RTL, and its thirteen faults |
 | `make reset-alone` | `dsp_rst_n` alone at every phase of both clocks: no report that no burst built, `s_axis_tready` only at `mac_clk` edges, no descriptor counted as dropped |
+| `make reset-flush`, `make reset-phantom` | `dsp_rst_n` alone seen at the ports only: queued reports flushed, and no report that no burst built |
 | `make function-standin` | the stand-in for both levels' coverage and mutants |
 | `make lane-floorplan-check`, `make top-floorplan-check` | each placed level held to its floorplan, scan and spare plan |
 | `make power-breakdown` | the top's own power by kind, clock, module and register in both windows, after `make power-ratio` |
