@@ -29,8 +29,7 @@ ci:
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts. Every step runs, and make fails
 # at the end if one did.
-SIGNOFF_STEPS := signoff-lane signoff-top function-standin clamp-bench reset-alone reset-flush \
-  reset-phantom
+SIGNOFF_STEPS := signoff-lane signoff-top clamp-bench reset-alone reset-flush reset-phantom
 DELIVERED_STEPS := flat-timing trunk-report cell-figures power-ratio scan-shift-final reset-x \
   shift-exception-check gate-check leaf-gate-check handoff handoff-check
 

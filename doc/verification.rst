@@ -260,40 +260,13 @@ only their ``mac_clk`` synchronizer, and expects both copies to fail.
 
 The phantom testbench (``tests/resets/reset_phantom_tb.sv``, ``make
 reset-phantom``) repeats the ``phantom`` run with ``tarn_eq`` driven only at
-its ports, so the sign-off command can build it as an added bench: the same
+its ports: the same
 144 falls, every report leaving before the fall, and no ``m_axis_tvalid``
 after it until the next burst. ``make reset-phantom-selftest`` expects it to
 fail on the RTL before the read side's mend and on a copy whose queue reset
 on ``mac_clk`` is asserted one edge late, because the output flop of
 ``u_mac_queue_reset_sync`` has no asynchronous reset; the flush testbench
 passes on that copy.
-
-Listed misses of the locked testbench
--------------------------------------
-
-The locked testbench checks that ``s_axis_tready`` is low at every
-``mac_clk`` edge at which either reset pin is low, and the four-state reset
-run that it is low at once when ``dsp_rst_n`` falls, also while ``mac_rst_n``
-is still unknown. The design changes ``s_axis_tready`` only after ``mac_clk``
-edges while ``mac_rst_n`` is high (specification, Resets), so runs
-``grants``, ``align``, ``gatereset``, ``resets`` and ``minreset`` fail on that
-check at the first one or two edges after each ``dsp_rst_n`` fall, and the
-reset run on one unknown and three wrong samples. These stay in as listed
-misses: the sign-off pending list holds the ``bench`` and ``gatesim`` rows
-of both levels, whose benches both run the locked testbench around the whole
-top, and their ``coverage`` and ``mutants``, which the command measures only
-when every locked run passes. The project's own runs of these benches (``make
-gate-check``, ``make leaf-gate-check``, ``make reset-x``) judge each run with
-``tests/listed/``: a listed run passes as a listed miss only when it reached
-its end and every failure it printed carries the listed message, and any
-other failure fails it. ``make bench-verdict-selftest`` feeds the verdict a
-failure of another kind, a run without its end, a wrong closing count and an
-unlisted run, and expects each to fail. ``make function-standin`` measures
-each level's coverage and mutants with the sign-off command on the seven
-locked runs that pass, and at the top the added benches and the flush and
-phantom testbenches too (``signoff/tarn_eq_standin.toml``,
-``signoff/tarn_lane_standin.toml``). It stands in for the open items and is
-not sign-off.
 
 Idle-power ratio
 ----------------

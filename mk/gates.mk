@@ -19,9 +19,10 @@ gate-check:
 	mkdir -p $(GATES_BUILD)
 	status=0; \
 	for run in $(GATES_RUNS); do \
-	  $(call simulate_netlist,$(GATES_BUILD)/$$run.log,tarn_eq_gates_tb,,$(GATES_FILES),+test=$$run +period_ns=0.941); \
-	  verdict=$$($(BENCH_VERDICT) --run $$run $(GATES_BUILD)/$$run.log) || status=1; \
-	  echo "$$verdict $$(grep -m1 '^gates:' $(GATES_BUILD)/$$run.log)"; \
+	  $(call simulate_netlist,$(GATES_BUILD)/$$run.log,tarn_eq_gates_tb,,$(GATES_FILES),+test=$$run +period_ns=0.941) \
+	    || status=1; \
+	  grep -q '^BENCH PASS' $(GATES_BUILD)/$$run.log || status=1; \
+	  echo "$$run: $$(grep -m1 -E '^BENCH (PASS|FAIL)' $(GATES_BUILD)/$$run.log) $$(grep -m1 '^gates:' $(GATES_BUILD)/$$run.log)"; \
 	done; \
 	exit $$status
 

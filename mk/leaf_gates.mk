@@ -19,9 +19,10 @@ leaf-gate-check:
 	status=0; \
 	for run in $(LEAF_GATES_RUNS); do \
 	  start=$$(date +%s); \
-	  $(call simulate_netlist,$(LEAF_GATES_BUILD)/$$run.log,tarn_eq_leaf_gates_tb,,$(LEAF_GATES_FILES),+test=$$run +period_ns=0.941); \
-	  verdict=$$($(BENCH_VERDICT) --run $$run $(LEAF_GATES_BUILD)/$$run.log) || status=1; \
-	  echo "$$verdict $$(grep -m1 '^leaf gates:' $(LEAF_GATES_BUILD)/$$run.log) ($$(( $$(date +%s) - start )) s)"; \
+	  $(call simulate_netlist,$(LEAF_GATES_BUILD)/$$run.log,tarn_eq_leaf_gates_tb,,$(LEAF_GATES_FILES),+test=$$run +period_ns=0.941) \
+	    || status=1; \
+	  grep -q '^BENCH PASS' $(LEAF_GATES_BUILD)/$$run.log || status=1; \
+	  echo "$$run: $$(grep -m1 -E '^BENCH (PASS|FAIL)' $(LEAF_GATES_BUILD)/$$run.log) $$(grep -m1 '^leaf gates:' $(LEAF_GATES_BUILD)/$$run.log) ($$(( $$(date +%s) - start )) s)"; \
 	done; \
 	exit $$status
 

@@ -63,25 +63,21 @@ mkdir -p build/ci
 step "model cases are up to date" cases_match_model
 step "model self-check" make -s model-check
 
-# four-state reset simulation, and the verdicts that allow the locked benches' listed misses
+# four-state reset simulation
 step "reset outputs known" make -s reset-x reset-x-selftest
-step "listed misses of the locked testbench" make -s bench-verdict-selftest
 
 # testbench, coverage and mutants at both levels, on cores 0 to 3 and 12 to
-# 14, beside the layout steps on cores 4 to 7. Both levels' coverage and
-# mutants stand open while five locked runs fail (signoff/pending), so the
-# stand-in measures them too.
+# 14, beside the layout steps on cores 4 to 7
 function_checks() {
   local status=0
   taskset -c 0-3,12-14 signoff run signoff/tarn_eq.toml --only lock,design,bench,coverage,mutants -j 7 \
     --out build/signoff/ci_tarn_eq || status=1
   taskset -c 0-3,12-14 signoff run signoff/tarn_lane.toml --only lock,design,bench,coverage,mutants -j 7 \
     --out build/signoff/ci_tarn_lane || status=1
-  taskset -c 0-3,12-14 make -s function-standin STANDIN_JOBS=7 || status=1
   return $status
 }
 
-step_in_background "bench, coverage and mutants at both levels, and their stand-in" function_checks
+step_in_background "bench, coverage and mutants at both levels" function_checks
 step_in_background "clamp bench, its self-test and faults" \
   make -s clamp-bench clamp-bench-selftest clamp-mutants CLAMP_CPUS=12-14
 step_in_background "dsp_rst_n alone and its self-tests" \
