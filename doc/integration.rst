@@ -696,9 +696,9 @@ therefore never taken for a word or for a full queue.
 
 ``dsp_rst_n`` alone reaches the stream ports only through the queues'
 synchronizer on ``mac_clk``. Every beat taken until ``s_axis_tready`` falls
-is parsed, and only a report whose first beat is valid on ``m_axis`` by then
-leaves before a burst after the release ends (Tarn-EQ specification,
-Resets).
+is parsed, and only a report whose ``m_axis_tvalid`` rises at or before the
+edge after which it falls leaves before a burst after the release ends
+(Tarn-EQ specification, Resets).
 
 .. list-table::
    :header-rows: 1

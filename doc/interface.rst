@@ -406,9 +406,10 @@ the fourth.
 Unlisted bits are zero. A report is built in cycle e + 1 of its burst and
 leaves after every earlier report. ``m_axis_tvalid`` stays high, and the beat
 unchanged, until ``m_axis_tready`` takes it. When ``dsp_rst_n`` falls alone,
-a report whose first beat is valid by the second ``mac_clk`` edge after the
-fall is completed, and no other leaves until a burst after the release ends
-(specification, Resets).
+a report whose ``m_axis_tvalid`` rises at or before the second ``mac_clk``
+edge after the fall (the third where the fall comes within a flop's setup
+time before the first edge) is completed, and no other leaves until a burst
+after the release ends (specification, Resets).
 
 Bit 11 of beat 0 is set when at least one committed update of the burst
 clamped its denominator d at either bound, that is when d before the clamp
@@ -416,9 +417,9 @@ lay under 2^19 or over 2^24 - 1 (specification, RLS update). A d exactly
 equal to a bound is not clamped. A dropped update never sets the bit, and the
 bit covers only its own burst.
 
-A descriptor dropped at the input counts in the first report whose first beat
-is valid at least 2 ``mac_clk`` edges after the edge that took the
-descriptor's header.
+A descriptor dropped at the input counts in the first report whose
+``m_axis_tvalid`` rises at least 2 ``mac_clk`` edges after the edge that took
+the descriptor's header.
 
 Where requests meet
 -------------------
@@ -467,8 +468,9 @@ Where requests meet
    * - ``dsp_rst_n`` during a stream packet or report
      - ``s_axis_tready`` falls just after the second ``mac_clk`` edge after
        the fall, and every beat taken until then is parsed; the packet continues after release; a report
-       whose first beat is valid by that edge is completed, clamped bit
-       included, and every later one is flushed (specification, Resets)
+       whose ``m_axis_tvalid`` rises at or before that edge is completed,
+       clamped bit included, and every later one is flushed
+       (specification, Resets)
    * - ``mac_rst_n`` during a stream packet or report
      - both are cut; the MAC is in reset too
    * - Update that clamps and is then dropped (its first new-tap word lies

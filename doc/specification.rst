@@ -452,11 +452,11 @@ works alike, and a grant missed in or before cycle e of a burst counts in its
 report. The error energy is the sum, over the burst's committed updates,
 of eXI^2 + eXQ^2 + eYI^2 + eYQ^2 of the error that each update used.
 
-A report's first beat is on ``m_axis`` within 4 ``mac_clk`` cycles of its
-write in cycle e + 2, or of the previous report's last beat, whichever is
-later. Whether a report written within 3 ``dsp_clk`` cycles after a
-report's first beat becomes valid on ``m_axis`` finds the room that report
-freed is free.
+A report's first beat is on ``m_axis`` within 4 ``mac_clk`` cycles of the
+latest of its write in cycle e + 2, the previous report's last beat, and the
+fourth ``mac_clk`` edge after the later reset release. Whether a report
+written within 3 ``dsp_clk`` cycles after a report's first beat becomes valid
+on ``m_axis`` finds the room that report freed is free.
 
 Bit 11 of beat 0 (clamped) is set when a committed update of the burst was
 clamped (RLS update). Four flops form it. In the engine, on ``engine_clk``,
@@ -718,16 +718,19 @@ reset synchronizer on ``mac_clk``, so while ``mac_rst_n`` is high
 ``s_axis_tready`` changes only after ``mac_clk`` rising edges. It falls just
 after the second ``mac_clk`` edge after the fall of ``dsp_rst_n`` (the third
 where the fall comes within a flop's setup time before the first edge). Every
-beat taken up to and at that edge is taken by the receiver and parsed, and
-the descriptors, configuration and alignment that such beats carry are
-flushed with the queues, never counted as dropped. ``s_axis_tready`` stays low
+beat taken up to and at that edge is taken by the receiver and parsed. A
+descriptor taken at the first of these edges still finds the queue as it
+was, and is dropped and counted if it is full. The rest, and the
+configuration and alignment that such beats carry, are flushed with the
+queues and never counted as dropped. ``s_axis_tready`` stays low
 until the synchronizers on ``mac_clk`` have released, and rises at most 5
 ``mac_clk`` edges after the later release.
 
-With ``dsp_rst_n`` alone, a report whose first beat is valid on ``m_axis`` by
-the same ``mac_clk`` edge is sent and completed. Every report not yet started
-then is flushed, and nothing leaves on ``m_axis`` until a burst after the
-release ends. The count of descriptors dropped at the input is not cleared
+With ``dsp_rst_n`` alone, a report whose ``m_axis_tvalid`` rises at or before
+the second ``mac_clk`` edge after the fall (the third where the fall comes
+within a flop's setup time before the first edge) is sent and completed.
+Every report not yet started then is flushed, and nothing leaves on
+``m_axis`` until a burst after the release ends. The count of descriptors dropped at the input is not cleared
 by ``dsp_rst_n`` and goes into the next report that leaves.
 ``m_axis_tvalid`` is low while ``mac_rst_n`` is asserted.
 
