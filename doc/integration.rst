@@ -9,13 +9,11 @@ specification and its ports, packets and registers in the Tarn-EQ interface.
 
 Both levels carry spare cells for logic fixes in metal (Tarn-EQ
 specification, Spare cells). The figures below come from the layouts of
-release 1.4 (run record Release 1.4). In the sign-off command's release runs
-both levels give SIGNOFF FAIL on the function checks alone, because five runs
-of the locked testbench check the rule on ``s_axis_tready`` that release 1.4
-replaces (Resets, below); every layout, timing, power and physical check
-passes, in both modes at SS, TT and FF. The items that stay open are listed
-under Open items. Each figure below is given with the run that produced it,
-from ``make signoff`` of the release cut unless stated otherwise. Where a
+release 1.4 (run record Release 1.4, second cut), which both give SIGNOFF
+PASS in the sign-off command's release runs, in both modes at SS, TT and FF.
+The items that stay open are listed under Open items. Each figure below is
+given with the run that produced it, from ``make signoff`` of the second cut
+unless stated otherwise. Where a
 section names a run of release 1.2 (the model corrections, the view checks'
 margins, the pin map's coordinates and the shift models), its figures were
 not written out again for release 1.4, whose ``make handoff-check`` passed
@@ -730,10 +728,9 @@ After a ``dsp_rst_n`` the burst-time counter restarts at 0, so the MAC must
 send an alignment packet before new descriptors.
 
 The bench run ``minreset`` applies both resets at their minimum lengths, alone
-and together. Its reports, symbols and stream beats all match, and it fails
-only the locked testbench's check that ``s_axis_tready`` is low at the first
-``mac_clk`` edges after each ``dsp_rst_n`` fall, the rule that Resets above
-replaces (sign-off pending list).
+and together, and passes on the RTL and on both netlists: its reports,
+symbols and stream beats all match, and ``s_axis_tready`` follows the rule
+above after each fall.
 
 Scan
 ----
@@ -964,7 +961,8 @@ lane. The top's analysis counts 3 mW for each SRAM.
 
 The top's sign-off run counts each lane with the power of the lane's own
 sign-off run, and its drop analysis takes the lanes' current from it too.
-The figures above are those of ``make signoff`` of release 1.4. Release
+The figures above are those of ``make signoff`` of release 1.4's second
+cut. Release
 1.3 gave 168.34 mW and a drop of 1.00% on ``VDD`` and 1.62% on ``VSS``.
 
 Estimates
@@ -992,11 +990,7 @@ Some results rest on models or samples, not on full analysis:
 Open items
 ----------
 
-The sign-off's pending list holds the ``bench``, ``gatesim``, ``coverage``
-and ``mutants`` rows of both levels: the five locked runs that check the
-replaced ``s_axis_tready`` rule fail on that check alone, and coverage and
-mutants cannot be measured while they fail (``make function-standin``
-measures them with the seven runs that pass). These items stay open too:
+The sign-off's pending list is empty. These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -1032,7 +1026,7 @@ measures them with the seven runs that pass). These items stay open too:
        timing, on a multiplier of the engine's MAC 1
      - top's sign-off run, ``make flat-timing``
 
-In ``make signoff`` of release 1.4, func-mode setup and hold pass at all
+In ``make signoff`` of release 1.4's second cut, func-mode setup and hold pass at all
 three corners in the top's sign-off run (setup +25.2 ps at SS, hold +8.4 ps
 at FF), shift mode too (setup of +395.1 ps at SS, hold of +9.2 ps at FF), and
 flat timing of the whole block gives setup +14.82 ps at SS and hold +10.06 ps

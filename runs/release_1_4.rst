@@ -1,6 +1,10 @@
 Release 1.4
 ===========
 
+This is the record of the first cut, which did not sign off. The second
+cut, which signs off both levels with the locked testbench's new check, is
+recorded in ``runs/release_1_4_second_cut.rst``.
+
 Release 1.4 mends the resets of one domain alone and makes the clamped
 flag of the report part of the RTL. The top is laid out again from that RTL,
 so ECO 1 of release 1.3, which made the flag metal-only on that release's

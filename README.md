@@ -10,41 +10,31 @@ trunk.
 
 ![Routed top level](runs/tarn_eq_final.png)
 
-**Status: release 1.4, not signed off: SIGNOFF FAIL at `tarn_lane` and
-`tarn_eq` in the release runs, on one check of the locked testbench that the
-mended design cannot meet and on what that check blocks; every other check
-passes.** Release 1.4 mends the resets of one domain alone: with
-`dsp_rst_n` alone the report queue no longer sends a report that no burst
-built, a reset no longer counts a flushed descriptor as dropped, and
-`s_axis_tready` changes only after `mac_clk` edges. It also makes the clamped-denominator flag of release 1.3's
+**Status: release 1.4, signed off: SIGNOFF PASS at `tarn_lane` and
+`tarn_eq` in the release runs, both modes, SS, TT and FF.** Release 1.4
+mends the resets of one domain alone: with `dsp_rst_n` alone the report
+queue no longer sends a report that no burst built, a reset no longer counts
+a flushed descriptor as dropped, and `s_axis_tready` changes only after
+`mac_clk` edges. It also makes the clamped-denominator flag of release 1.3's
 ECO 1 part of the RTL, and lays the top out again from that RTL. ECO 1's
 scripts are kept in `eco/eco1/` and run at commit 6ae6e2c (release 1.3).
 
-The locked testbench wants `s_axis_tready` low at every `mac_clk` edge at
-which either reset pin is low, the rule that this release replaces
-(specification, Resets). Its runs `grants`, `align`, `gatereset`, `resets`
-and `minreset` fail on that check alone, and both levels' benches run it
-around the whole top, so `bench`, `gatesim`, `coverage` and `mutants` stand
-in `signoff/pending` at both levels. `make signoff` reports them as open; a
-release run takes no pending row, so they fail there, and the top's `levels`
-check fails on the lane's release verdict. `make function-standin` measures
-both levels' coverage and mutants with the seven locked runs that pass, as a
-stand-in and not as sign-off. `runs/release_1_4.rst` gives the release
-runs: `make signoff` from a clean checkout with an empty build folder on
-commit 89ac6d6, then `signoff run --release` at `tarn_lane` (89ac6d6) and
-`tarn_eq` (8da8252, with the new cell area and wire length recorded), then
-`make handoff` and `make handoff-check` (aefb762).
+`runs/release_1_4_second_cut.rst` gives the release runs of the cut that
+signed off: `make signoff` from a clean checkout with an empty build folder
+on commit 96a4bff (exit 0), then `signoff run --release` at `tarn_lane` and
+`tarn_eq` on the same commit and build; `make signoff` runs `make handoff`
+and `make handoff-check`. It builds the layouts again from the sources of
+the first cut (`runs/release_1_4.rst`), and every figure came out the same.
 
 | Release 1.4 | Result | Source |
 |---|---|---|
-| Lane | release run SIGNOFF FAIL on bench, coverage, mutants and gatesim alone (the locked testbench's `s_axis_tready` check); 24 other checks pass: setup +44.3 ps (SS), hold +14.6 ps (FF), 11.25 mW, drop 0.17%, as in release 1.3 | runs/release_1_4.rst |
-| Top | release run SIGNOFF FAIL on bench, coverage, mutants and gatesim (the same check) and on levels (the lane's verdict); 25 other checks pass: func setup +25.2 ps (SS), hold +8.4 ps (FF); shift setup +395.1 ps, hold +9.2 ps; 167.27 mW; drop VDD 0.99%, VSS 1.61%; no DRC violation in 200 windows | runs/release_1_4.rst |
+| Lane | SIGNOFF PASS, 28 checks: setup +44.3 ps (SS), hold +14.6 ps (FF), 11.25 mW, drop 0.17%, lines and branches 100%, mutants 30 of 30 and 15 of 20 | runs/release_1_4_second_cut.rst |
+| Top | SIGNOFF PASS, 30 checks: func setup +25.2 ps (SS), hold +8.4 ps (FF); shift setup +395.1 ps, hold +9.2 ps; 167.27 mW; drop VDD 0.99%, VSS 1.61%; lines 99.74%, branches 98.35%; mutants 27 of 30 and 17 of 20 | runs/release_1_4_second_cut.rst |
 | Resets of one domain alone | no report that no burst built in 144 placed falls (23 before the mend); `s_axis_tready` only at `mac_clk` edges and every beat counted as sent taken in 130 (26 lost before); no descriptor counted as dropped in 192 (3 before); queued reports flushed, seen at the ports | make reset-alone reset-flush reset-phantom and their self-tests |
 | Clamped flag in the RTL | the five runs pass; 13 of 13 faults caught | make clamp-bench clamp-mutants |
-| Stand-in for coverage and mutants | top: lines 100%, branches 98.35%, mutants 27 of 30 and 17 of 20 with the port-only reset benches (26 and 16 without them, in `make signoff`), each survivor with the effect of one of release 1.2's draw, proved unseen at the ports; lane: 100% and 100%, 30 of 30 and 15 of 20 | make function-standin |
 
 Every target of the specification holds on the release build, in the runs of
-`runs/release_1_4.rst`, but for the sign-off of both levels above:
+`runs/release_1_4_second_cut.rst`:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -52,8 +42,8 @@ Every target of the specification holds on the release build, in the runs of
 | Update loop | at most 128 cycles | 110 | bench, RTL |
 | Updates inside the 2,048-word preamble | at least 16 | 16, 120 cycles spare | bench, RTL |
 | Context load | at most 8 cycles | 5 | bench, RTL |
-| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | FAIL at release on the locked testbench's check alone (pending rows); the 24 other checks pass: setup +44.3 ps (SS), hold +14.6 ps (FF) | runs/release_1_4.rst |
-| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | FAIL at release on the locked testbench's check and the lane's verdict alone (pending rows); the 25 other checks pass: func setup +25.2 ps (SS), hold +8.4 ps (FF); shift setup +395.1 ps, hold +9.2 ps | runs/release_1_4.rst |
+| Lane sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS in the release run: setup +44.3 ps (SS), hold +14.6 ps (FF) | runs/release_1_4_second_cut.rst |
+| Top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS in the release run: func setup +25.2 ps (SS), hold +8.4 ps (FF); shift setup +395.1 ps, hold +9.2 ps | runs/release_1_4_second_cut.rst |
 | Flat timing, both modes | setup and hold met | func: setup +14.82 ps, hold +10.06 ps; shift: setup +384.84 ps, hold +10.41 ps | make flat-timing |
 | Synthesized cells, buffers and ties aside | lane at most 32,000, top at most 126,000 | lane 16,080, top 62,785 | sign-off size checks |
 | Die area | lane at most 4,512 um2, top at most 98,310 um2 | lane 4,510.6 um2 (96.0 x 47.0 um), top 98,308.7 um2 (396.63 x 247.86 um, 1.600:1) | sign-off goals |
@@ -69,17 +59,17 @@ Every target of the specification holds on the release build, in the runs of
 | Partition clock pins | within 20 ps (plan 5 ps) | 9.1 ps | make trunk-report |
 | Idle power ratio, standard cells | at most 15% at SS, release 1.2's target 12% | SS 6.10% (7.05 of 115.51 mW); TT 4.86% (6.97 of 143.57 mW) | make power-ratio |
 | Static IR drop | 2% top, 1% lane | lane 0.17%; top VDD 0.99%, VSS 1.61% | sign-off ir checks |
-| Control outputs after reset | none unknown | none unknown but `s_axis_tready` at the first sample of power-up, where `mac_rst_n` is still unknown (listed miss, with three samples of the replaced rule) | make reset-x |
-| Regional gate enables against the gate table | every cycle of every run | 12 of 12 runs, 5 of them listed misses of the locked testbench's `s_axis_tready` check with every gate check passing | make gate-check |
-| Leaf gates: registers against ungated ones, enables against their rule | every cycle of every run | 12 of 12 runs, 5 of them listed misses as above; each of 6 held enables fails its run | make leaf-gate-check |
-| Testbench | all runs pass | 7 of 12 on the RTL and on both netlists; the other 5 fail the replaced `s_axis_tready` rule alone (pending) | sign-off bench and gatesim checks |
-| Coverage, top | 90% lines and branches | not measured by sign-off (pending); stand-in 100% lines, 98.35% branches | make function-standin |
-| Coverage, lane | 90% lines and branches | not measured by sign-off (pending); stand-in 100% lines, 100% branches | make function-standin |
-| Mutants, top | 85% of 30, 70% of 20 control | not measured by sign-off (pending); stand-in 27 of 30, 17 of 20 (one more set aside); each survivor has the effect of one of release 1.2's, proved unseen at the ports on the new RTL | make function-standin; make mutant-port-proofs, make mutant-top-proofs |
+| Control outputs after reset | none unknown | none unknown: 671 `dsp_clk` and 246 `mac_clk` samples, 0 unknown, 0 wrong | make reset-x |
+| Regional gate enables against the gate table | every cycle of every run | 12 of 12 runs | make gate-check |
+| Leaf gates: registers against ungated ones, enables against their rule | every cycle of every run | 12 of 12 runs; each of 6 held enables fails its run | make leaf-gate-check |
+| Testbench | all runs pass | 12 of 12 on the RTL and on both netlists from four start states; at the top the five clamp runs on the RTL too | sign-off bench and gatesim checks |
+| Coverage, top | 90% lines and branches | lines 99.74%, branches 98.35% by the locked testbench, which binds at a release (100% and 98.68% with the clamp bench) | sign-off coverage check |
+| Coverage, lane | 90% lines and branches | lines 100%, branches 100% | sign-off coverage check |
+| Mutants, top | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (one more set aside); the six survivors are those of release 1.2's draw, each proved unseen at the ports on the current RTL (mutant 24 by an equivalence proof of the lane) | sign-off mutants check; make mutant-port-proofs, make mutant-top-proofs |
 | Mutants, the clamped flag's own faults | every fault caught | 13 of 13 | make clamp-mutants |
-| Mutants, lane | 85% of 30, 70% of 20 control | not measured by sign-off (pending); stand-in 30 of 30, 15 of 20; no port of the top sees the 5 survivors (proved) | make function-standin; make mutant-lane-proofs |
+| Mutants, lane | 85% of 30, 70% of 20 control | 30 of 30, 15 of 20; no port of the top sees the 5 survivors (proved) | sign-off mutants check; make mutant-lane-proofs |
 | DRC | no violation | 0 in 200 of 1000 windows at the top; 0 in 36 of 50 at the lane | sign-off drc checks |
-| Hand-off views and their checks | every view, every check | views from the top's final database; model checks at 20 and 80 ps, LEF and SDC checks pass (the SDC check's matching of credited output paths mended in aefb762) | make handoff handoff-check |
+| Hand-off views and their checks | every view, every check | views from the top's final database; model checks at 20 and 80 ps, LEF and SDC checks pass | make handoff handoff-check |
 
 Cell counts: the lane has 16,080 cells at synthesis and 17,448 logic cells
 routed; the top 62,785 of its own at synthesis and 82,672 routed; the
@@ -91,19 +81,15 @@ The three exit criteria stand as follows.
 
 | Exit criterion | State |
 |---|---|
-| Partition and top sign off in both modes | not met: SIGNOFF FAIL at `tarn_lane` and `tarn_eq` in the release runs, on the locked testbench's `s_axis_tready` check alone and what it blocks (bench, gatesim, coverage, mutants, and at the top levels); every layout, timing, power and physical check passes in func and shift, SS/TT/FF |
+| Partition and top sign off in both modes | met: SIGNOFF PASS at `tarn_lane` and `tarn_eq` in the release runs, func and shift, SS/TT/FF |
 | A trunk report shows insertion and spread at every regional gate and partition clock pin, within target | met: 474.6 to 555.5 ps with OCV against 470 to 560 ps, leaf gates' sinks included, pins within 9.1 ps, lanes 4.6 ps inside |
 | The idle-power ratio is measured from the testbench's idle and sustained runs | met: 6.10% at SS, 4.86% at TT, against 15% and release 1.2's 12% |
 
 Open and weak (the run record and the integration notes give each with its
-figure): the locked testbench and its four-state reset run check the
-`s_axis_tready` rule that this release replaces, so both levels cannot sign
-off until that check follows the specification (Resets); the stand-in for
-coverage and mutants runs without the five locked reset runs, with two
-port-only reset benches in their place at the top; the reset bench that
-reads the receiver by name runs on the RTL only; flat func setup is +14.82 ps against
-+26.84 ps in release 1.3, on a multiplier of the engine's MAC 1, and the
-top's hold at FF +8.4 ps against +14.0 ps; the lane clock pins lie within
+figure): the reset bench that reads the receiver by name runs on the RTL
+only; flat func setup is +14.82 ps against +26.84 ps in release 1.3, on a
+multiplier of the engine's MAC 1, and the top's hold at FF +8.4 ps against
++14.1 ps; the lane clock pins lie within
 9.1 ps, over the plan's 5 ps and inside the 20 ps limit; a hold buffer of
 the final top lies 62.5 um from a spare cluster (placed cells within
 22.0 um); the new clamp comparisons in the mutant proofs were seen to fail
@@ -132,24 +118,24 @@ end if one did.
 | Step | What it checks |
 |---|---|
 | `signoff-lane`, `signoff-top` | the sign-off command on `signoff/tarn_lane.toml` and `signoff/tarn_eq.toml`; the top's layout is the last pass of its ECO (`make top-final`) |
-| `function-standin` | the sign-off command's coverage and mutant checks on each level with the seven locked runs that pass (and at the top the added benches), standing in for the items that stay open while five locked runs fail (`signoff/tarn_eq_standin.toml`, `signoff/tarn_lane_standin.toml`); no sign-off |
 | `clamp-bench`, `reset-alone`, `reset-flush`, `reset-phantom` | the clamped bit's five runs, and `dsp_rst_n` alone at every phase of both clocks, on the RTL (the last two see only the ports) |
 | `flat-timing` | the whole chip timed flat, both modes, SS and FF, with each lane's routed netlist and wires |
 | `trunk-report` | insertion and skew of the dsp_clk trunk against the clock plan, with the lanes' register arrivals from flat timing |
 | `cell-figures` | utilization, cell counts and SLVT share of each level and in all, and the spares by level and kind against their plan |
 | `power-ratio` | idle against full-load standard-cell power from the bench's runs on the final netlists, judged at SS with TT beside it |
 | `scan-shift-final` | a pattern shifted through every chain of the final netlists |
-| `reset-x` | a four-state simulation in which no control output is unknown after reset, but for the listed misses of `s_axis_tready` |
+| `reset-x` | a four-state simulation in which no control output is unknown after reset or wrong while a reset holds it |
 | `shift-exception-check` | that the shift mode's hold exceptions end only on D inputs of scan flops whose enable the mode holds |
-| `gate-check` | every regional gate's enable against the specification's gate table, in all twelve runs of the bench, five of them listed misses of the locked testbench (`tests/listed/`) |
-| `leaf-gate-check` | every leaf gate's registers against ungated ones and its enable against its rule, in all twelve runs of the bench, with the same listed misses |
+| `gate-check` | every regional gate's enable against the specification's gate table, in all twelve runs of the bench |
+| `leaf-gate-check` | every leaf gate's registers against ungated ones and its enable against its rule, in all twelve runs of the bench |
 | `handoff`, `handoff-check` | the hand-off views (below) and their checks against the layout |
 
 Each own check has a self-test target (`NAME-selftest`) that feeds it a bad
-input and passes only if the check fails. Items not yet met stand in
-`signoff/pending` with their figures. Each stage is redone when the content
-of its inputs changes, not their dates (`scripts/content_stamp.py`), so
-`make -n signoff` shows what a change would redo.
+input and passes only if the check fails. Items not yet met would stand in
+`signoff/pending` with their figures; it is empty. Each stage is redone when
+the content of its inputs changes, not their dates
+(`scripts/content_stamp.py`), so `make -n signoff` shows what a change would
+redo.
 
 ## Hand-off views
 
@@ -176,7 +162,7 @@ its corners and how the parent reads it.
 | `model/` | bit-exact and cycle-exact reference model in Python |
 | `tests/cases/` | bench stimulus and expected outputs, generated by the model |
 | `tb/` | self-checking testbench of `tarn_eq` (locked) |
-| `tests/` | the clamp and reset benches, the listed misses of the locked testbench, and the own checks' inputs |
+| `tests/` | the clamp and reset benches, and the own checks' inputs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan, clock trunk and routing scripts for the flow, and the own checks' scripts |
 | `mk/` | make includes by level and by check |
@@ -197,9 +183,8 @@ equivalence tools and the steps they run are listed in `tools/README.rst`.
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make ci`: the model's cases,
-the four-state reset simulation and the listed misses' verdicts with their
-self-test, the testbench with coverage and mutants at both levels and the
-stand-in of both levels, the clamp bench with its self-test and faults, the reset
+the four-state reset simulation with its self-test, the testbench with
+coverage and mutants at both levels, the clamp bench with its self-test and faults, the reset
 benches with their self-test, the proofs that no port sees the mutants that
 the bench leaves (with their self-tests), the lane through global placement
 with its stage checks, its equivalence and floorplan checks, the early
@@ -218,7 +203,6 @@ of both placed levels.
 | `make clamp-bench`, `make clamp-mutants` | the clamped bit's five runs on the RTL, and its thirteen faults |
 | `make reset-alone` | `dsp_rst_n` alone at every phase of both clocks: no report that no burst built, `s_axis_tready` only at `mac_clk` edges, no descriptor counted as dropped |
 | `make reset-flush`, `make reset-phantom` | `dsp_rst_n` alone seen at the ports only: queued reports flushed, and no report that no burst built |
-| `make function-standin` | the stand-in for both levels' coverage and mutants |
 | `make lane-floorplan-check`, `make top-floorplan-check` | each placed level held to its floorplan, scan and spare plan |
 | `make power-breakdown` | the top's own power by kind, clock, module and register in both windows, after `make power-ratio` |
 | `make mutant-port-proofs`, `make mutant-lane-proofs` | proofs that no port of the top sees the surviving mutants of each level's draw |
